@@ -1,0 +1,98 @@
+Top level
+=========
+
+``plaice_top`` holds everything around the four engines: the ingress, the
+queue banks, the packing scheduler, the frame table and the reassembly,
+which together form ``plaice_frames``, and the register block, the TAP, the
+top BIST controller and the reset logic. Every unit but the register
+block's host side and the TAP runs on ``core_clk``.
+
+Units
+-----
+
+=========================  ==================================================
+Module                     Job
+=========================  ==================================================
+``plaice_top``             ports, SRAM wrappers, engines, reset and BIST hold
+``plaice_frames``          frame handling between ingress, engines and output
+``plaice_ingress``         descriptor checks, admission, writes to the banks
+``plaice_scheduler``       bank choice at admission, grants and load reads
+``plaice_frame_table``     32 entries, reorder granule allocation
+``plaice_reassembly``      drain writes, sequence table, release, output
+``plaice_regs_host``       host side of the register handshake
+``plaice_regs``            core side: registers and counters
+``plaice_tap``             IEEE 1149.1 controller, IDCODE, BIST and scan mode
+``plaice_top_bist``        March C- on the six top macros, engine starts,
+                           done and fail flags, drop count
+=========================  ==================================================
+
+Resets
+------
+
+``core_rst_n`` passes a reset synchronizer (``plaice_reset_sync``) to give
+``core_reset_n``, which resets the register block's core side, the BIST
+controllers and the TAP-to-core synchronizers. The functional reset
+``func_reset_n`` is ``core_reset_n`` held low while a BIST run is active,
+taken from a flop so that it cannot glitch, and it resets
+``plaice_frames`` and the engines' ``rst_n``. ``host_rst_n`` passes its
+own synchronizer on ``host_clk``. In ``test_mode`` each reset comes from
+its pin.
+
+Boundary of ``plaice_frames``
+-----------------------------
+
+Engine buses are packed, engine e in bits [e*W +: W].
+
+=======================  ====  =====  ======================================
+Signal                   Dir   Width  Function
+=======================  ====  =====  ======================================
+``clk``, ``rst_n``       in    1      core clock, functional reset
+``in_*``, ``out_*``      -     -      the top's ingress and output ports
+``ld_start``             out   4      engine grants
+``ld_size``              out   16     size index for each engine
+``ld_tag``               out   20     frame-table entry for each engine
+``ld_valid``             out   4
+``ld_data``              out   256
+``ld_ready``             in    4
+``dr_valid``             in    4
+``dr_data``              in    128
+``dr_last``              in    4
+``dr_tag``               in    20
+``dr_ready``             out   4
+``queue_en``             out   4      queue bank enables
+``queue_we``             out   4
+``queue_addr``           out   36
+``queue_wdata``          out   256
+``queue_rdata``          in    256    registered read data, c + 2
+``seq_en``               out   1      sequence table
+``seq_we``               out   1
+``seq_addr``             out   9
+``seq_wdata``            out   16
+``seq_mask``             out   16
+``seq_rdata``            in    16
+``reorder_en``           out   1      reorder buffer
+``reorder_we``           out   1
+``reorder_addr``         out   9
+``reorder_wdata``        out   32
+``reorder_rdata``        in    32
+``admit_enable``         in    1      from ``CONTROL``
+``timeout``              in    16     from ``TIMEOUT``
+``event_admitted``       out   1      one-cycle pulses for the counters
+``event_released``       out   1
+``event_drop_format``    out   1
+``event_drop_late``      out   1
+``event_drop_duplicate`` out   1
+``event_gap``            out   1
+``event_drop_word``      out   1
+``decode_valid``         out   1      with ``decode_cycles``: one frame's
+                                      grant-to-last-drained-word count
+``decode_cycles``        out   16
+``engine_busy``          out   4
+``frames_admitted``      out   6
+``seq_ready``            out   1      sequence table cleared
+``frames_in_flight``     out   6      admitted frames, plus one while a
+                                      frame's words are arriving
+=======================  ====  =====  ======================================
+
+Sequence table word: bits 7:0 expected sequence, bit 8 valid, bits 15:9
+zero.
