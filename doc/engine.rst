@@ -96,7 +96,8 @@ and never overridden at instantiation.
    * - ``bist_start``
      - in
      - 1
-     - one-cycle pulse that starts a March C- run on the three macros
+     - one-cycle pulse that starts a March C- run on the three macros;
+       ``rst_n`` must be low from this cycle until ``bist_done`` rises
    * - ``bist_done``
      - out
      - 1
@@ -174,6 +175,7 @@ Signal               Dir   Width  Function
 ``even_wr_addr``     out   9
 ``even_wr_data``     out   16
 ``odd_*``                         the same for the odd bank
+``scan_en``          in    1      test enable of the decoder's clock gates
 ``done``             out   1      pulse after the last hard decision is
                                   written
 ``busy``             out   1      between ``start`` and ``done``

@@ -14,8 +14,11 @@ Ports of ``plaice_top``
 
 All ports are synchronous to the clock named in the table and are sampled on
 its rising edge, except ``tap_tdo``, which changes on the falling edge of
-``tck``. The three resets are active low, asserted asynchronously and
-released synchronously inside the block.
+``tck``. The three resets are active low and asserted asynchronously.
+``core_rst_n`` and ``host_rst_n`` are released synchronously inside the
+block. ``trst_n`` acts on the TAP directly, as IEEE 1149.1 allows, because
+``tap_tms`` is high when it is released and the controller stays in
+Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +156,18 @@ released synchronously inside the block.
 
 ``tap_tdo`` is driven low, not tristated, outside Shift-IR and Shift-DR,
 because the block has no tristate pins.
+
+Timing at the ports
+-------------------
+
+The outside logic may use this much of each period at the ports, on inputs
+and outputs alike: ingress 3.9 ns, output 4.3 ns, register port 9 ns, TAP
+20 ns and scan 16 ns. These delays count from the mean clock arrival at the
+block's own port registers, not from the clock pin. The hand-off states
+that arrival for each corner, and the chip's clock tree must clock the
+neighbouring registers at the same time, so a neighbour clocked straight
+from the clock pin would see the outputs late by the block's insertion
+delay.
 
 Ingress
 -------
@@ -403,8 +418,9 @@ Code   Instruction       DR     Contents
 =====  ================  =====  ===========================================
 
 Data registers shift least significant bit first. Update-DR writes
-``BIST_CTRL`` and ``SCAN_MODE``. ``trst_n`` clears ``run`` and
-``test_mode``.
+``BIST_CTRL`` and ``SCAN_MODE``. Test-Logic-Reset, entered by ``trst_n``
+or by ``tap_tms``, clears ``run`` and ``test_mode``, so the block returns to
+functional operation.
 
 A BIST run starts when ``run`` goes from 0 to 1; to run again, write 0 and
 then 1. ``BIST_STATUS`` captures {fail[17:0], busy, done} as bits 19:0:
@@ -422,8 +438,10 @@ The start crosses to the core clock through a two-flop synchronizer. From
 then until the run ends, the functional core logic is held in reset:
 ``in_ready`` and ``out_valid`` are low, no register access is acknowledged,
 and every frame in flight is dropped and counted in ``DROP_BIST``. The
-count is every admitted frame plus one for a frame whose words were
-arriving at the ingress. Every macro runs March C- through its BIST port,
+count is the number of admitted frames, each counted once, whether its
+words were still arriving, queued, decoding or waiting. A descriptor that
+was waiting for admission was never accepted, so the demodulator offers it
+again afterwards and it is not counted. Every macro runs March C- through its BIST port,
 all 18 in parallel: one pass of 10 x 512 operations on a single-port macro,
 and one pass through port A and then one through port B on a two-port
 macro. The run takes at most 12,000 core cycles from the synchronized
@@ -455,7 +473,7 @@ Each reset acts on its own domain only.
    the core side has finished any access already under way.
 
 ``trst_n``
-   Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected, and clears
+   Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected, which clears
    ``run`` and ``test_mode``. A BIST run that has started goes on to its
    end.
 

@@ -90,8 +90,7 @@ Signal                   Dir   Width  Function
 ``engine_busy``          out   4
 ``frames_admitted``      out   6
 ``seq_ready``            out   1      sequence table cleared
-``frames_in_flight``     out   6      admitted frames, plus one while a
-                                      frame's words are arriving
+``frames_in_flight``     out   6      admitted frames, each once
 =======================  ====  =====  ======================================
 
 Sequence table word: bits 7:0 expected sequence, bit 8 valid, bits 15:9

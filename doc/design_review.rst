@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan and worked concrete cases through
+it. Every finding below had a failing case, and each was fixed in the
+specification before the RTL was written. The last column names the test
+or run that covers it and its state at the time of writing: "bench" is the
+top-level testbench (see Verification), "model" the reference model or the
+Murphi models (see Ordering protocol), "flow" a run of the physical flow,
+and "open" a cover that is planned but not run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frame word counts were wrong on both ports: a 216-byte frame is 864
+       couples in 432 words, and output of L/4 words breaks at 53, 55, 57,
+       106, 110 and 214 bytes.
+     - high
+     - 2 x L data words follow the descriptor; output is ceil(L/4) payload
+       words with the last one padded; reorder regions are
+       1 + ceil(L/4) words.
+     - bench, all twelve sizes checked word for word (run ``sizes``)
+   * - R2
+     - A frame granted while still arriving lets the load read unwritten
+       words or stall the ingress that it waits for.
+     - high
+     - A frame is granted only once its last word is in the bank.
+     - bench, a single frame into an idle pool and a frame trickled in with
+       ``in_valid`` gaps
+   * - R3
+     - A 12-byte frame loaded during a 216-byte drain starts decoding and
+       needs seven extrinsic accesses a cycle on four ports.
+     - high
+     - Decoding starts only after the previous drain has ended; only the
+       load overlaps the drain.
+     - bench, 216-byte frame then 12-byte frame on one engine
+   * - R4
+     - The acquisition for the last window wrapped past couple N into
+       couples already overwritten.
+     - medium
+     - No acquisition crosses couple N; the last window's backward
+       recursion starts from this pass's beta at couple 0.
+     - model and bench, bit-exact decoding of all twelve sizes with noise
+   * - R5
+     - Early release let a short frame of a terminal overtake a slow
+       earlier one that was not lost.
+     - high
+     - A waiting frame may go early only when no admitted frame of its
+       terminal holds an earlier sequence.
+     - model (ordering), bench with the exact sequence
+   * - R6
+     - BIST started during traffic corrupted frames silently and left the
+       sequence table zeroed.
+     - high
+     - The BIST start holds the functional core in reset, the ports refuse
+       transfers, frames in flight are dropped and counted, memory enables
+       are low around every BIST_EN change, and the sequence table is
+       cleared afterwards.
+     - bench, BIST through the TAP in mid-traffic, then traffic again
+   * - R7
+     - A reset synchronizer on a chain clears the block during shift.
+     - medium
+     - In ``test_mode`` each reset comes from its pin through a mux after
+       the synchronizer; shift and capture hold the reset pins high.
+     - open: scan shift simulation through every chain on the final
+       netlist
+   * - R8
+     - A fail on the last compare reached the sticky flag after done, so a
+       capture between them read a pass.
+     - medium
+     - Done rises only after the last compare has reached the flags; done
+       crosses to ``tck`` through two flops; flags are captured only with
+       synchronized done.
+     - open: BIST simulation with a fault at the last address, on the final
+       netlist
+   * - R9
+     - The engine outline could not hold its macro row with halos.
+     - high
+     - Engine at least 1,680 um wide, about 1,700 x 860 um.
+     - flow, engine floorplan and the floorplan check
+   * - R10
+     - 131 south-edge nets could not pass the 40 um channel between engines
+       2 and 3.
+     - medium
+     - Register port, host clock, TAP and resets sit at the west end of the
+       south edge and run up the west margin; only the scan nets use the
+       channel.
+     - flow, top global route and the pin-side check
+   * - R11
+     - Forward and acquisition streams fetched LLR words on the same
+       cycles, costing 432 stall cycles a half-iteration.
+     - medium
+     - The acquisition stream fetches one cycle early into a holding
+       register.
+     - bench ``decode_cycles`` figure against 15,500; an assertion in the
+       decoder that the two streams never fetch in one cycle
+   * - R12
+     - SRAM input hold was understated (1.05 to 1.22 ns on data and mask
+       pins at the slow corner), so a fast-only repair misses.
+     - medium
+     - Hold is repaired at the slow and the fast corner, about two delay
+       cells a pin, counted in the hold-buffer share.
+     - open: sign-off hold at both corners and the hold-buffer share
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A BIST run or core reset 200 words into a 432-word frame drops the
+       frame, but the demodulator goes on with word 201. The ingress took
+       it as a descriptor, and about one random word in 21 looks legal, so
+       a false frame could swallow real descriptors. On the output, a frame
+       cut before ``out_last`` made the receiver read the next header as
+       payload.
+     - high
+     - Descriptors carry a marker in bit 63, and unmarked words are
+       discarded while a descriptor is due (counted in ``DROP_WORDS``). The
+       output sends an abort word with ``out_last`` after every core reset
+       and BIST run, before any header.
+     - bench, core reset and BIST in mid-frame with the demodulator going on
+   * - S2
+     - Terminal T expects 5; frame 6 waits; frame 5 is held at the ingress
+       by a full reorder buffer, so frame 6 is released early to free
+       space, and frame 5 then never matches. The plan gave late frames no
+       outcome.
+     - high
+     - One table entry and four reorder granules are reserved for a frame
+       that precedes an admitted frame of its terminal. A frame behind the
+       expected sequence is dropped and counted, and the table is left as
+       it is. Early release for a blocked descriptor never picks a later
+       frame of that descriptor's terminal.
+     - model (ordering), bench errors and ordering runs
+   * - S3
+     - A 57-byte frame at WINDOW 16 has a last window of four couples, so
+       the window before it got four couples of acquisition from equal
+       metrics; at rate 6/7 they carry no parity, and errors gather there.
+     - medium
+     - The acquisition over the last window starts from B0, the same
+       decoder's beta at couple 0 from its previous half-iteration.
+     - model and bench, sizes 212 and 228 couples at rate 6/7 with noise
+   * - S4
+     - Counted from the ``core_clk`` pin, 5.1 ns of insertion delay leaves
+       an output register 0.33 ns for its flop and buffer, and the plan
+       gave the port delays no clock reference.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers
+       of the block, which the hand-off publishes for each corner; the chip
+       clock tree balances the neighbouring registers to it (see
+       Integration). The block is timed so in every mode.
+     - sign-off timing (port budgets and port skew); the published arrival
+       is open until the clock tree is built

@@ -1,0 +1,172 @@
+// Ingress framing: descriptor search, format check and the hand-shake with admission.
+// A descriptor is looked at while in_ready is low and taken only once admission has
+// decided it, so in_ready is a flop that is raised for that one word. Unmarked words
+// that arrive while a descriptor is due are taken one every two cycles and dropped.
+module plaice_ingress
+  import plaice_frames_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  logic        in_marker,
+  input  logic [27:0] in_fields,
+  output logic        in_ready,
+
+  input  logic        seq_ready,
+
+  // descriptor under admission
+  output logic        desc_valid,
+  output logic [8:0]  desc_terminal,
+  output logic [7:0]  desc_sequence,
+  output logic [3:0]  desc_size,
+  output logic [2:0]  desc_rate,
+
+  // decision from the reassembly controller
+  input  logic        decide_valid,
+  input  logic [1:0]  decide_kind,
+  input  logic [1:0]  decide_bank,
+
+  // data words of an admitted frame
+  output logic        write_valid,
+  output logic        write_last,
+  input  logic [3:0]  read_soon,
+
+  output logic        event_admitted,
+  output logic        event_drop_format,
+  output logic        event_drop_late,
+  output logic        event_drop_duplicate,
+  output logic        event_drop_word
+);
+
+  localparam logic [1:0] KIND_ADMIT = 2'd0;
+  localparam logic [1:0] KIND_DUPLICATE = 2'd1;
+  localparam logic [1:0] KIND_LATE = 2'd2;
+
+  typedef enum logic [2:0] {
+    DUE,
+    TAKE_WORD,
+    TAKE_ILLEGAL,
+    ADMISSION,
+    TAKE_DESCRIPTOR,
+    DATA,
+    DISCARD
+  } state_t;
+
+  state_t      state_q;
+  state_t      state_next;
+  logic        ready_next;
+  logic        transfer;
+  logic [1:0]  kind_q;
+  logic [1:0]  bank_q;
+  logic [8:0]  left_q;
+  logic [4:0]  length_size;
+  logic        legal;
+
+  assign transfer = in_valid && in_ready;
+  assign length_size = size_of_length(in_fields[24:17]);
+  assign legal = !length_size[4] && in_fields[27:25] != 3'd7;
+
+  always_comb begin
+    state_next = state_q;
+    case (state_q)
+      DUE: begin
+        if (in_valid && seq_ready) begin
+          if (!in_marker) begin
+            state_next = TAKE_WORD;
+          end else if (!legal) begin
+            state_next = TAKE_ILLEGAL;
+          end else begin
+            state_next = ADMISSION;
+          end
+        end
+      end
+      TAKE_WORD, TAKE_ILLEGAL: begin
+        if (transfer) begin
+          state_next = DUE;
+        end
+      end
+      ADMISSION: begin
+        if (decide_valid && decide_kind != 2'd3) begin
+          state_next = TAKE_DESCRIPTOR;
+        end
+      end
+      TAKE_DESCRIPTOR: begin
+        if (transfer) begin
+          state_next = (kind_q == KIND_ADMIT) ? DATA : DISCARD;
+        end
+      end
+      DATA, DISCARD: begin
+        if (transfer && left_q == 9'd1) begin
+          state_next = DUE;
+        end
+      end
+      default: begin
+        state_next = DUE;
+      end
+    endcase
+  end
+
+  // An admitted word in cycle t is written in t + 1, where a load read of its bank would win
+  always_comb begin
+    case (state_next)
+      TAKE_WORD, TAKE_ILLEGAL, TAKE_DESCRIPTOR, DISCARD: ready_next = 1'b1;
+      DATA: ready_next = !read_soon[bank_q];
+      default: ready_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= DUE;
+      in_ready <= 1'b0;
+      kind_q <= '0;
+      bank_q <= '0;
+      left_q <= '0;
+      desc_terminal <= '0;
+      desc_sequence <= '0;
+      desc_size <= '0;
+      desc_rate <= '0;
+    end else begin
+      state_q <= state_next;
+      in_ready <= ready_next;
+      if (state_q == DUE && state_next == ADMISSION) begin
+        desc_terminal <= in_fields[8:0];
+        desc_sequence <= in_fields[16:9];
+        desc_size <= length_size[3:0];
+        desc_rate <= in_fields[27:25];
+      end
+      if (state_q == ADMISSION && decide_valid) begin
+        kind_q <= decide_kind;
+        bank_q <= decide_bank;
+      end
+      if (state_q == TAKE_DESCRIPTOR) begin
+        left_q <= words_of_size(desc_size);
+      end else if (transfer) begin
+        left_q <= left_q - 9'd1;
+      end
+    end
+  end
+
+  assign desc_valid = state_q == ADMISSION;
+  assign write_valid = state_q == DATA && transfer;
+  assign write_last = left_q == 9'd1;
+
+  // events, one per word or descriptor taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_admitted <= 1'b0;
+      event_drop_format <= 1'b0;
+      event_drop_late <= 1'b0;
+      event_drop_duplicate <= 1'b0;
+      event_drop_word <= 1'b0;
+    end else begin
+      event_admitted <= transfer && state_q == TAKE_DESCRIPTOR && kind_q == KIND_ADMIT;
+      event_drop_format <= transfer && state_q == TAKE_ILLEGAL;
+      event_drop_late <= transfer && state_q == TAKE_DESCRIPTOR && kind_q == KIND_LATE;
+      event_drop_duplicate <= transfer && state_q == TAKE_DESCRIPTOR && kind_q == KIND_DUPLICATE;
+      event_drop_word <= transfer && state_q == TAKE_WORD;
+    end
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+// Core side of the register port: configuration, status and counters.
+// An access is performed when the synchronized request is high, the acknowledge is low and
+// the functional logic runs. The request fields and the read data cross the clock domains
+// as held data, stable while the request and acknowledge levels pass the synchronizers.
+module plaice_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        func_active,
+  input  logic        req_level,
+  input  logic        held_we,
+  input  logic [5:0]  held_word,
+  input  logic [15:0] held_wdata,
+  output logic        ack_level,
+  output logic [31:0] rdata,
+  output logic        admit_enable,
+  output logic [15:0] timeout,
+  input  logic        event_admitted,
+  input  logic        event_released,
+  input  logic        event_drop_format,
+  input  logic        event_drop_late,
+  input  logic        event_drop_duplicate,
+  input  logic        event_gap,
+  input  logic        event_drop_word,
+  input  logic        decode_valid,
+  input  logic [15:0] decode_cycles,
+  input  logic [3:0]  engine_busy,
+  input  logic [5:0]  frames_admitted,
+  input  logic        seq_ready,
+  input  logic        drop_bist_valid,
+  input  logic [5:0]  drop_bist_count
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h504C0001;
+
+  localparam logic [5:0] WORD_ID          = 6'h00;
+  localparam logic [5:0] WORD_CONTROL     = 6'h01;
+  localparam logic [5:0] WORD_TIMEOUT     = 6'h02;
+  localparam logic [5:0] WORD_STATUS      = 6'h03;
+  localparam logic [5:0] WORD_FIRST_COUNT = 6'h04;
+  localparam logic [5:0] WORD_DECODE_MAX  = 6'h0C;
+
+  localparam int COUNTERS = 8;
+  localparam int DROP_BIST = 6;
+
+  logic        req_sync;
+  logic        access;
+  logic        write_control;
+  logic        write_timeout;
+  logic        clear_counters;
+  logic [31:0] read_value;
+  logic [2:0]  count_index;
+
+  logic [COUNTERS-1:0][31:0] count;
+  logic [COUNTERS-1:0][5:0]  count_step;
+  logic [15:0]               decode_max;
+
+  plaice_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req_level),
+    .q     (req_sync)
+  );
+
+  assign access = req_sync & ~ack_level & func_active;
+  assign write_control = access & held_we & (held_word == WORD_CONTROL);
+  assign write_timeout = access & held_we & (held_word == WORD_TIMEOUT);
+  assign clear_counters = write_control & held_wdata[1];
+
+  // Acknowledge level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_level <= 1'b0;
+    end else if (access) begin
+      ack_level <= 1'b1;
+    end else if (!req_sync) begin
+      ack_level <= 1'b0;
+    end
+  end
+
+  // Configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admit_enable <= 1'b1;
+      timeout <= 16'h0800;
+    end else begin
+      if (write_control) begin
+        admit_enable <= held_wdata[0];
+      end
+      if (write_timeout) begin
+        timeout <= held_wdata[15:0];
+      end
+    end
+  end
+
+  // Counters in address order
+  assign count_step[0] = {5'b0, event_admitted};
+  assign count_step[1] = {5'b0, event_released};
+  assign count_step[2] = {5'b0, event_drop_format};
+  assign count_step[3] = {5'b0, event_drop_late};
+  assign count_step[4] = {5'b0, event_drop_duplicate};
+  assign count_step[5] = {5'b0, event_gap};
+  assign count_step[DROP_BIST] = drop_bist_valid ? drop_bist_count : 6'b0;
+  assign count_step[7] = {5'b0, event_drop_word};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (clear_counters) begin
+      count <= '0;
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        count[index] <= count[index] + {26'b0, count_step[index]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_max <= 16'b0;
+    end else if (clear_counters) begin
+      decode_max <= 16'b0;
+    end else if (decode_valid && decode_cycles > decode_max) begin
+      decode_max <= decode_cycles;
+    end
+  end
+
+  // Read data
+  assign count_index = 3'(held_word - WORD_FIRST_COUNT);
+
+  always_comb begin
+    read_value = 32'b0;
+    if (held_word >= WORD_FIRST_COUNT && held_word < WORD_DECODE_MAX) begin
+      read_value = count[count_index];
+    end else begin
+      case (held_word)
+        WORD_ID:         read_value = BLOCK_ID;
+        WORD_CONTROL:    read_value = {31'b0, admit_enable};
+        WORD_TIMEOUT:    read_value = {16'b0, timeout};
+        WORD_STATUS:     read_value = {15'b0, seq_ready, 6'b0, frames_admitted, engine_busy};
+        WORD_DECODE_MAX: read_value = {16'b0, decode_max};
+        default:         read_value = 32'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      rdata <= read_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,259 @@
+// Reorder buffer port and output. The single-port buffer is shared in turn by the four
+// drains and the output reads: a winner is picked in cycle c, its dr_ready is high in
+// c + 1 and the buffer access, with the address built from the frame's granules, is in
+// c + 2. The output stage sends the header, then reads the payload words into a short
+// FIFO ahead of the output register, and sends the abort word first after reset.
+module plaice_reorder
+  import plaice_frames_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // drains
+  input  logic [3:0]   dr_valid,
+  input  logic [127:0] dr_data,
+  input  logic [3:0]   dr_last,
+  input  logic [19:0]  dr_tag,
+  output logic [3:0]   dr_ready,
+
+  // reorder buffer
+  output logic         reorder_en,
+  output logic         reorder_we,
+  output logic [8:0]   reorder_addr,
+  output logic [31:0]  reorder_wdata,
+  input  logic [31:0]  reorder_rdata,
+
+  // frame-table granules
+  output logic [4:0]   granule_entry,
+  output logic [1:0]   granule_index,
+  input  logic [4:0]   granule,
+
+  // drain end
+  output logic         drain_last_valid,
+  output logic [1:0]   drain_last_engine,
+  output logic         done_valid,
+  output logic [4:0]   done_entry,
+
+  // release
+  input  logic         start_valid,
+  input  logic [4:0]   start_entry,
+  input  logic [3:0]   start_size,
+  input  logic [31:0]  start_header,
+  output logic         start_ready,
+  output logic         entry_free_valid,
+  output logic [4:0]   entry_free_entry,
+  output logic         granule_free_valid,
+  output logic [4:0]   granule_free_granule,
+  output logic         event_released,
+
+  // output port
+  output logic         out_valid,
+  output logic [31:0]  out_data,
+  output logic         out_last,
+  input  logic         out_ready
+);
+
+  localparam logic [2:0] FIFO_DEPTH = 3'd4;
+
+  // output frame in progress
+  logic        active_q;
+  logic [4:0]  entry_q;
+  logic [5:0]  offset_q;
+  logic [5:0]  left_q;
+  logic [2:0]  in_flight;
+  logic [2:0]  fifo_count_q;
+  logic        read_request;
+
+  // buffer pipeline
+  logic        stage1_valid_q;
+  logic        stage1_read_q;
+  logic        stage1_last_q;
+  logic [1:0]  stage1_engine_q;
+  logic [4:0]  stage1_entry_q;
+  logic [5:0]  stage1_offset_q;
+  logic [2:0]  read_stage_q;
+  logic [2:0]  read_last_q;
+
+  assign in_flight = {2'b00, stage1_valid_q && stage1_read_q} + {2'b00, read_stage_q[0]}
+                     + {2'b00, read_stage_q[1]} + {2'b00, read_stage_q[2]};
+  assign read_request = active_q && (fifo_count_q + in_flight < FIFO_DEPTH);
+
+  // rotating priority over drains 0 to 3 and the output reads
+  logic [4:0]  request;
+  logic [2:0]  turn_q;
+  logic [2:0]  winner;
+  logic        win;
+  logic [5:0]  drain_count_q [4];
+
+  assign request = {read_request, dr_valid & ~dr_ready};
+
+  always_comb begin
+    win = 1'b0;
+    winner = '0;
+    for (int step = 4; step >= 0; step--) begin
+      logic [2:0] client;
+      client = (turn_q + 3'(step) >= 3'd5) ? turn_q + 3'(step) - 3'd5 : turn_q + 3'(step);
+      if (request[client]) begin
+        win = 1'b1;
+        winner = client;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_q <= '0;
+      dr_ready <= '0;
+      stage1_valid_q <= 1'b0;
+      stage1_read_q <= 1'b0;
+      stage1_last_q <= 1'b0;
+      stage1_engine_q <= '0;
+      stage1_entry_q <= '0;
+      stage1_offset_q <= '0;
+      for (int e = 0; e < 4; e++) begin
+        drain_count_q[e] <= '0;
+      end
+    end else begin
+      dr_ready <= '0;
+      stage1_valid_q <= win;
+      if (win) begin
+        turn_q <= (winner == 3'd4) ? 3'd0 : winner + 3'd1;
+        stage1_read_q <= winner == 3'd4;
+        stage1_engine_q <= winner[1:0];
+        if (winner == 3'd4) begin
+          stage1_entry_q <= entry_q;
+          stage1_offset_q <= offset_q;
+          stage1_last_q <= left_q == 6'd1;
+        end else begin
+          dr_ready[winner[1:0]] <= 1'b1;
+          stage1_entry_q <= dr_tag[winner[1:0]*5 +: 5];
+          stage1_offset_q <= drain_count_q[winner[1:0]] + 6'd1;
+          stage1_last_q <= dr_last[winner[1:0]];
+          drain_count_q[winner[1:0]] <= dr_last[winner[1:0]] ? 6'd0 : drain_count_q[winner[1:0]] + 6'd1;
+        end
+      end
+    end
+  end
+
+  // buffer access, address from the granule of the word's region offset
+  assign granule_entry = stage1_entry_q;
+  assign granule_index = stage1_offset_q[5:4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reorder_en <= 1'b0;
+      reorder_we <= 1'b0;
+      read_stage_q <= '0;
+      read_last_q <= '0;
+      done_valid <= 1'b0;
+      done_entry <= '0;
+      entry_free_valid <= 1'b0;
+      entry_free_entry <= '0;
+      granule_free_valid <= 1'b0;
+      granule_free_granule <= '0;
+      event_released <= 1'b0;
+    end else begin
+      reorder_en <= stage1_valid_q;
+      reorder_we <= stage1_valid_q && !stage1_read_q;
+      read_stage_q <= {read_stage_q[1:0], stage1_valid_q && stage1_read_q};
+      read_last_q <= {read_last_q[1:0], stage1_last_q};
+      done_valid <= stage1_valid_q && !stage1_read_q && stage1_last_q;
+      done_entry <= stage1_entry_q;
+      entry_free_valid <= stage1_valid_q && stage1_read_q && stage1_last_q;
+      entry_free_entry <= stage1_entry_q;
+      granule_free_valid <= stage1_valid_q && stage1_read_q && (stage1_last_q || stage1_offset_q[3:0] == 4'd15);
+      granule_free_granule <= granule;
+      event_released <= stage1_valid_q && stage1_read_q && stage1_last_q;
+    end
+  end
+
+  // Address loaded only with a valid request, so that it is never unknown at the macro
+  always_ff @(posedge clk) begin
+    if (stage1_valid_q) begin
+      reorder_addr <= {granule, stage1_offset_q[3:0]};
+    end
+    reorder_wdata <= dr_data[stage1_engine_q*32 +: 32];
+  end
+
+  assign drain_last_valid = stage1_valid_q && !stage1_read_q && stage1_last_q;
+  assign drain_last_engine = stage1_engine_q;
+
+  // output frame: header first, then one read a payload word
+  assign start_ready = !active_q && in_flight == 3'd0 && fifo_count_q != FIFO_DEPTH;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      entry_q <= '0;
+      offset_q <= '0;
+      left_q <= '0;
+    end else begin
+      if (start_valid) begin
+        active_q <= 1'b1;
+        entry_q <= start_entry;
+        offset_q <= 6'd1;
+        left_q <= payload_of_size(start_size);
+      end else if (win && winner == 3'd4) begin
+        offset_q <= offset_q + 6'd1;
+        left_q <= left_q - 6'd1;
+        if (left_q == 6'd1) begin
+          active_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // FIFO in front of the output register
+  logic [32:0] fifo_q [4];
+  logic [1:0]  fifo_write_q;
+  logic [1:0]  fifo_read_q;
+  logic        push;
+  logic [32:0] push_word;
+  logic        pop;
+  logic        abort_q;
+
+  assign push = start_valid || read_stage_q[2];
+  assign push_word = start_valid ? {1'b0, start_header} : {read_last_q[2], reorder_rdata};
+  assign pop = fifo_count_q != 3'd0 && !abort_q && (!out_valid || out_ready);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_q[fifo_write_q] <= push_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write_q <= '0;
+      fifo_read_q <= '0;
+      fifo_count_q <= '0;
+      abort_q <= 1'b1;
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_last <= 1'b0;
+    end else begin
+      if (push) begin
+        fifo_write_q <= fifo_write_q + 2'd1;
+      end
+      if (pop) begin
+        fifo_read_q <= fifo_read_q + 2'd1;
+      end
+      fifo_count_q <= fifo_count_q + {2'b00, push} - {2'b00, pop};
+
+      // The abort word goes out first after every functional reset
+      if (abort_q) begin
+        abort_q <= 1'b0;
+        out_valid <= 1'b1;
+        out_data <= 32'h8000_0000;
+        out_last <= 1'b1;
+      end else if (pop) begin
+        out_valid <= 1'b1;
+        out_data <= fifo_q[fifo_read_q][31:0];
+        out_last <= fifo_q[fifo_read_q][32];
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
