@@ -114,8 +114,9 @@ bits 9:5 and v(3) in bits 14:10; bit 15 is 0.
 
 In the last half-iteration (decoder 2 of iteration 8) decoder 2 writes the
 hard decision instead: the u with the largest LLRout(u), with LLRout(0) =
-0 and ties going to the smaller u, in natural order (A and B exchanged
-back when j is even). The bank word then holds u in bits 1:0, that is A in
+0 and ties going to the smaller u in decoder 2's own numbering, that is
+before A and B are exchanged back for even j. The decision is then written
+in natural order. The bank word then holds u in bits 1:0, that is A in
 bit 1 and B in bit 0, and 0 elsewhere.
 
 Windows and boundaries

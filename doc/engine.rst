@@ -163,7 +163,9 @@ output in cycle c + 2.
 ===================  ====  =====  ========================================
 Signal               Dir   Width  Function
 ===================  ====  =====  ========================================
-``start``            in    1      pulse: decode the loaded frame
+``clk``, ``rst_n``   in    1      core clock and functional reset
+``start``            in    1      pulse: decode the loaded frame, ignored
+                                  while busy
 ``size``             in    4      size index, valid with ``start``
 ``llr_en``           out   1      LLR buffer read
 ``llr_addr``         out   9      LLR buffer word
@@ -176,7 +178,7 @@ Signal               Dir   Width  Function
 ``even_wr_data``     out   16
 ``odd_*``                         the same for the odd bank
 ``scan_en``          in    1      test enable of the decoder's clock gates
-``done``             out   1      pulse after the last hard decision is
-                                  written
-``busy``             out   1      between ``start`` and ``done``
+``done``             out   1      pulse one cycle after the last hard
+                                  decision is written
+``busy``             out   1      from ``start`` until ``done``
 ===================  ====  =====  ========================================

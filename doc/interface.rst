@@ -175,7 +175,8 @@ Ingress
 A frame is one descriptor word followed by 2 x L data words, where L is the
 frame length in bytes. A transfer happens on each rising edge of
 ``core_clk`` with ``in_valid`` and ``in_ready`` both high. ``in_data`` must
-not change while ``in_valid`` is high and ``in_ready`` is low.
+not change, and ``in_valid`` must stay high, while ``in_valid`` is high and
+``in_ready`` is low.
 
 Descriptor word:
 
@@ -265,7 +266,10 @@ applies decides it.
    its terminal holds a later sequence ((other - sequence) mod 256 between
    1 and 127).
 
-While ``admit_enable`` in ``CONTROL`` is 0, descriptors wait at step 4 and
+While a descriptor waits at step 4, rules 2 and 3 are applied again, and it
+is admitted only if neither applies in the cycle of admission. A frame of
+its terminal may have gone out early meanwhile and made it late. While
+``admit_enable`` in ``CONTROL`` is 0, descriptors wait at step 4 and
 nothing is admitted.
 
 On admission the descriptor is accepted, a frame-table entry and reorder
@@ -343,11 +347,18 @@ earlier sequence ((other - sequence) mod 256 of 128 or more), and only in
 one of two cases:
 
 - it has waited at least 16 x ``TIMEOUT`` cycles, and ``TIMEOUT`` is not 0;
-- a descriptor has waited for admission for 64 cycles, and is not a
-  privileged frame that the reserve can take. A waiting frame of the
-  blocked descriptor's own terminal with a later sequence is never chosen
-  for this. Among the frames that qualify, the lowest frame-table entry
-  goes first.
+- a descriptor has waited for admission for 64 cycles with
+  ``admit_enable`` set, for want of a table entry or reorder granules (not
+  of queue room, which only decoding frees), and is not a privileged frame
+  that the reserve can take. One frame goes out for each such wait. A
+  waiting frame of the blocked descriptor's own terminal with a later
+  sequence is chosen only when no other frame qualifies; the blocked
+  descriptor is then late and is dropped. Without that last resort the
+  pool could stop for good with ``TIMEOUT`` at 0. Among the frames that
+  qualify, the lowest frame-table entry goes first.
+
+A frame whose in-order check is still due after its drain never goes out
+early, since it may be the expected one.
 
 After an early release E becomes sequence + 1. A frame of that terminal
 that arrives later with a sequence behind E is late and is dropped at

@@ -5,7 +5,7 @@
 // extrinsic words, or the hard decisions in the last half-iteration, and
 // writes them back to the two banks.
 module plaice_decoder #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -85,6 +85,7 @@ module plaice_decoder #(
   logic                 acquisition_step;
   logic                 forward_active_1;
   logic                 acquisition_active_1;
+  logic [SLOT_BITS-1:0] slot_3;
   logic                 forward_active_4;
   logic [SLOT_BITS-1:0] slot_4;
   logic                 forward_active_5;
@@ -124,6 +125,7 @@ module plaice_decoder #(
     .acquisition_step     (acquisition_step),
     .forward_active_1     (forward_active_1),
     .acquisition_active_1 (acquisition_active_1),
+    .slot_3               (slot_3),
     .forward_active_4     (forward_active_4),
     .slot_4               (slot_4),
     .forward_active_5     (forward_active_5),
@@ -315,6 +317,10 @@ module plaice_decoder #(
     return second ? {couple[29:20], 10'd0} : couple[19:0];
   endfunction
 
+  // Read data shows for one cycle, since the two streams fetch in turn. The
+  // forward stream takes the lower couple at once and the upper one held; the
+  // acquisition stream, one cycle early, takes the upper held and the lower
+  // held twice.
   logic [19:0] upper_hold;
   logic [19:0] lower_hold;
   logic [19:0] lower_delay;
@@ -357,13 +363,14 @@ module plaice_decoder #(
     .WIDTH (INPUT_BITS),
     .DEPTH (WINDOW)
   ) u_input_buffer (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write      (forward_active_4),
-    .slot       (slot_4),
-    .write_data (forward_inputs),
-    .read_slot  (slot_4),
-    .read_data  (backward_inputs)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write          (forward_active_4),
+    .slot           (slot_4),
+    .write_data     (forward_inputs),
+    .read_next_slot (slot_3),
+    .read_data      (backward_inputs)
   );
 
   // Branch metrics, registered in front of the recursions
@@ -472,13 +479,14 @@ module plaice_decoder #(
     .WIDTH (88),
     .DEPTH (WINDOW)
   ) u_alpha_buffer (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write      (forward_active_5),
-    .slot       (slot_5),
-    .write_data (forward_copy),
-    .read_slot  (slot_4),
-    .read_data  (stored_alpha)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write          (forward_active_5),
+    .slot           (slot_5),
+    .write_data     (forward_copy),
+    .read_next_slot (slot_3),
+    .read_data      (stored_alpha)
   );
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@
 // the previous drain has ended, is decoded and then drained, and the next grant may come
 // as soon as decoding has ended, so a load can overlap the drain before it.
 module plaice_engine #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = 12
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

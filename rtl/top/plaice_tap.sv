@@ -131,6 +131,9 @@ module plaice_tap (
     if (!trst_n) begin
       run <= 1'b0;
       test_mode <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      run <= 1'b0;
+      test_mode <= 1'b0;
     end else if (state == UPDATE_DR) begin
       if (ir == IR_BIST_CTRL) begin
         run <= dr_shift[0];
