@@ -28,8 +28,9 @@ First review
        106, 110 and 214 bytes.
      - high
      - 2 x L data words follow the descriptor; output is ceil(L/4) payload
-       words with the last one padded; reorder regions are
-       1 + ceil(L/4) words.
+       words with the last one padded; a reorder region holds the
+       ceil(L/4) payload words, and the header is built from the frame
+       table at release.
      - bench, all twelve sizes checked word for word (run ``sizes``)
    * - R2
      - A frame granted while still arriving lets the load read unwritten

@@ -248,8 +248,9 @@ A legal descriptor is checked in this order, and the first rule that
 applies decides it.
 
 1. An illegal length or rate code: the descriptor is accepted and refused.
-   Words that follow are discarded until the next word with bit 63 set.
-   Counted in ``DROP_FORMAT``.
+   Words that follow are discarded until the next word with bit 63 set,
+   since a descriptor is due, and each counts in ``DROP_WORDS``. The
+   descriptor counts in ``DROP_FORMAT``.
 2. Another admitted frame of the same terminal holds the same sequence:
    the descriptor and its 2 x L words are accepted and discarded. Counted
    in ``DROP_DUPLICATE``.
@@ -259,12 +260,14 @@ applies decides it.
    the sequence table is not changed.
 4. Otherwise the frame waits for resources. ``in_ready`` stays low, with
    the descriptor on ``in_data``, until it is admitted. Admission needs a
-   free frame-table entry, ceil((1 + ceil(L / 4)) / 16) free 16-word
-   granules of the reorder buffer, and room for 2 x L words in the chosen
-   queue bank. One table entry and four granules are kept in reserve. Only
-   a privileged frame may use them: one for which another admitted frame of
-   its terminal holds a later sequence ((other - sequence) mod 256 between
-   1 and 127).
+   free frame-table entry, ceil(ceil(L / 4) / 18) free granules of the
+   reorder buffer, and room for 2 x L words in the chosen queue bank. The
+   frame table has 32 entries, and the reorder buffer holds 28 granules of
+   18 words (words 0 to 503), so a 216-byte frame takes three granules and
+   a frame of 57 bytes or less takes one. One table entry and three
+   granules are kept in reserve. Only a privileged frame may use them: one
+   for which another admitted frame of its terminal holds a later sequence
+   ((other - sequence) mod 256 between 1 and 127).
 
 While a descriptor waits at step 4, rules 2 and 3 are applied again, and it
 is admitted only if neither applies in the cycle of admission. A frame of
@@ -379,7 +382,7 @@ the cycle after ``reg_ack`` is seen low.
 Every register sits in the core domain. No acknowledge is given while the
 core is in reset or a BIST run holds it, so an access started then waits
 and completes after the core is running again. Writes to read-only
-addresses are ignored, and unmapped addresses read as 0. Counters are 32
+addresses are ignored, unmapped addresses and unused bits read as 0. Counters are 32
 bits, wrap, and are cleared by a core reset or by ``clear_counters``.
 
 =======  ===============  ======  =========  ===================================

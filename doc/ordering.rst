@@ -28,7 +28,7 @@ blocked at admission. An early release is allowed only for a frame with no
 earlier admitted frame of its terminal, so a frame that is merely slow is
 never overtaken.
 
-One table entry and four granules are held back for privileged frames,
+One table entry and three granules are held back for privileged frames,
 those with a later admitted frame of the same terminal. Without the reserve
 a terminal's later frames could fill the pool while the frame that they all
 wait for stands at the ingress.
@@ -175,7 +175,7 @@ What the models leave out
 Bench cases
 -----------
 
-Each counterexample, translated to the real sizes (32 entries, 32
+Each counterexample, translated to the real sizes (32 entries, 28
 granules, sequences modulo 256). Frames are 12 bytes unless stated.
 
 Counterexample 1: frame overtaken while waiting at admission
@@ -189,12 +189,12 @@ Counterexample 1: frame overtaken while waiting at admission
 
 Counterexample 2: pool stops with ``TIMEOUT`` = 0
    ``TIMEOUT`` = 0. Terminal 30 sends 100 and it goes out. Then it sends
-   103 to 130 (28 frames, which use every granule outside the reserve),
-   then 102 as a 216-byte frame (privileged, it takes the four reserve
+   103 to 127 (25 frames, which use every granule outside the reserve),
+   then 102 as a 216-byte frame (privileged, it takes the three reserve
    granules), then 101. Frame 101 is privileged but the reserve is taken,
    and every waiting frame is a later one of its own terminal. Expected
    with rule 2: once 102 has decoded, 64 cycles after 101 was refused,
-   102 goes out with the gap flag, 103 to 130 follow in order, and 101 is
+   102 goes out with the gap flag, 103 to 127 follow in order, and 101 is
    dropped as late (``DROP_LATE`` = 1, ``GAPS`` = 1). Then one frame of
    another terminal must still pass. Without rule 2 ``in_ready`` stays low
    for good.
@@ -203,9 +203,9 @@ Counterexample 3: gap flag on an in-order frame
    The race needs a frame with sequence E to end its drain while a blocked
    descriptor's early release is being chosen. Terminal 61 sends 0 as a
    216-byte frame first, so that it holds entry 0 and decodes for about
-   15,000 cycles. Terminal 60 sends 0, which goes out, and then 2 to 25
-   (24 frames that wait for 1 and, with 61:0, fill the granules outside the
-   reserve). Send a descriptor of terminal 62, which is refused, and sweep
+   15,000 cycles. Terminal 60 sends 0, which goes out, and then 2 to 23
+   (22 frames that wait for 1 and, with the three granules of 61:0, fill
+   the 25 granules outside the reserve). Send a descriptor of terminal 62, which is refused, and sweep
    its arrival over 0 to 80 cycles before 61:0's drain ends. Expected in every
    run: 61:0 goes out with gap 0, and ``GAPS`` counts only frames of
    terminal 60. The scoreboard should check on every run that a header has

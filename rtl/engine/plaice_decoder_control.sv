@@ -26,6 +26,7 @@ module plaice_decoder_control #(
   output logic                 acquisition_step,
   output logic                 forward_active_1,
   output logic                 acquisition_active_1,
+  output logic [SLOT_BITS-1:0] slot_3,
   output logic                 forward_active_4,
   output logic [SLOT_BITS-1:0] slot_4,
   output logic                 forward_active_5,
@@ -220,6 +221,7 @@ module plaice_decoder_control #(
 
   assign forward_active_1 = forward_delay[0];
   assign acquisition_active_1 = acquisition_delay[0];
+  assign slot_3 = slot_delay[2];
   assign forward_active_4 = forward_delay[3];
   assign slot_4 = slot_delay[3];
   assign forward_active_5 = forward_delay[4];

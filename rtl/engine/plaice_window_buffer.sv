@@ -1,18 +1,22 @@
-// One window of flops, a gated clock per slot; read before write in the same cycle
+// One window of flops, a gated clock per slot. The read select is decoded a
+// cycle ahead into one-hot flops; a slot read while it is written gives the
+// old contents.
 module plaice_window_buffer #(
   parameter int WIDTH = 88,
   parameter int DEPTH = 16,
   localparam int SLOT_BITS = $clog2(DEPTH)
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 write,
   input  logic [SLOT_BITS-1:0] slot,
   input  logic [WIDTH-1:0]     write_data,
-  input  logic [SLOT_BITS-1:0] read_slot,
+  input  logic [SLOT_BITS-1:0] read_next_slot,
   output logic [WIDTH-1:0]     read_data
 );
 
+  logic [DEPTH-1:0] read_select;
   logic [WIDTH-1:0] contents [DEPTH];
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_slot
@@ -30,9 +34,22 @@ module plaice_window_buffer #(
       value <= write_data;
     end
 
-    assign contents[k] = value;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_select[k] <= 1'b0;
+      end else begin
+        read_select[k] <= read_next_slot == SLOT_BITS'(k);
+      end
+    end
+
+    assign contents[k] = value & {WIDTH{read_select[k]}};
   end
 
-  assign read_data = contents[read_slot];
+  always_comb begin
+    read_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      read_data = read_data | contents[k];
+    end
+  end
 
 endmodule

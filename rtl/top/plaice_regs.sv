@@ -52,6 +52,7 @@ module plaice_regs (
 
   logic [COUNTERS-1:0][31:0] count;
   logic [COUNTERS-1:0][5:0]  count_step;
+  logic [COUNTERS-1:0][5:0]  count_step_q;
   logic [15:0]               decode_max;
 
   plaice_sync u_req_sync (
@@ -102,6 +103,17 @@ module plaice_regs (
   assign count_step[DROP_BIST] = drop_bist_valid ? drop_bist_count : 6'b0;
   assign count_step[7] = {5'b0, event_drop_word};
 
+  // Events are registered before the adders, because they come from deep logic of the frame handling
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_step_q <= '0;
+    end else if (clear_counters) begin
+      count_step_q <= '0;
+    end else begin
+      count_step_q <= count_step;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
@@ -109,7 +121,7 @@ module plaice_regs (
       count <= '0;
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
-        count[index] <= count[index] + {26'b0, count_step[index]};
+        count[index] <= count[index] + {26'b0, count_step_q[index]};
       end
     end
   end

@@ -1,0 +1,297 @@
+Floorplan
+=========
+
+Plaice-TDP is laid out in two levels. The engine partition ``plaice_engine``
+is placed and routed once, and its abstract is placed four times at the top
+(``u_engine0`` to ``u_engine3``) in a 2x2 array around a spine that holds the
+six top SRAMs and the frame logic. Every size below is derived by the flow
+from the synthesized netlist, so the numbers are those of this round's RTL.
+
+Engine partition
+----------------
+
+Outline
+~~~~~~~
+
+The three macros sit in one row along the north edge of the core, so the
+row sets the width:
+
+=============================  ==========
+Item                           Width (um)
+=============================  ==========
+even bank (2P 512x16)          402.61
+LLR buffer (1P 512x64)         784.48
+odd bank (2P 512x16)           402.61
+two gaps of 40 um              80.00
+10 um at each end of the row   20.00
+macro row                      1,689.70
+=============================  ==========
+
+The die width is rounded up so that one engine and one 40 um channel span
+whole pitches of the supply straps (24 x 72.5 um = 1,740 um). The die is
+therefore 1,700.00 um wide, and the core 1,690.08 um (3,521 sites of
+0.48 um) with margins of 4.80 um on the west and 5.12 um on the east.
+
+The height follows from the utilisation target of 54%, counted as standard
+cells plus macros over the core. The flow computes it after scan flops have
+replaced the plain ones and ABC's buffers have been removed. For the engine
+RTL of this round, whose ``WINDOW`` default is 12, this gives:
+
+=====================================  ======================
+Item                                   Value
+=====================================  ======================
+standard cells after scan replacement  461,438 um2
+three macros                           327,066 um2
+core area at 54%                       1,460,192 um2
+core height (229 rows of 3.78 um)      865.62 um
+die                                    1,700.00 x 873.18 um
+utilisation                            53.9%
+=====================================  ======================
+
+At ``WINDOW`` = 16 the same derivation gave a die of 1,700.00 x 929.88 um.
+Both are close to the first estimate of 860 um although the engine has
+about 30,000 cells against the 18,000 that were planned, because its cells
+average about 16 um2, where the estimate had allowed 26 um2. The height is
+recomputed on every run, so it moves with the RTL.
+
+Macros
+~~~~~~
+
+All three macros keep orientation R0. Their signal pins lie on the bottom
+edge, so R0 at the north edge of the core faces them to the logic below. The
+LLR buffer is placed in the middle, straight above the load ports, because
+the load writes it and the decoder reads it. The even bank lies at the west
+end and the odd bank at the east end, both read and written by the decoder
+that fills the area below the row.
+
+=============  ======================  ================  ===========
+Macro          Master                  Origin (um)       Orientation
+=============  ======================  ================  ===========
+even bank      RM_IHPSG13_2P_512x16    15.36, 649.63     R0
+LLR buffer     RM_IHPSG13_1P_512x64    458.40, 678.06    R0
+odd bank       RM_IHPSG13_2P_512x16    1,283.04, 649.63  R0
+=============  ======================  ================  ===========
+
+Rows end 10 um short of every macro, and the 40 um gaps hold no rows, so no
+cell can sit in a channel. A 20 um band under each macro, below that halo,
+is held to 50% density. The read data of every macro goes straight into a
+capture flop with no logic in front, and the band keeps room for those flops
+and for the wires that reach the pins.
+
+Ports
+~~~~~
+
+Every port is on the south edge, on Metal4, because that edge faces the
+spine at the top. Engines 2 and 3 are mirrored about the x axis, which turns
+their south edge to the north and keeps every port at the same x.
+
+===========================================  =================
+Ports                                        Span of the width
+===========================================  =================
+``bist_*``, ``scan_*``, ``rst_n``,           4% to 30%
+``bist_rst_n``, ``test_mode``
+``ld_*``                                     30% to 64%
+``core_clk``                                 50% (x = 850 um)
+``dr_*``                                     66% to 96%
+===========================================  =================
+
+The load ports sit in the middle because the queue bank of engine 0 lies
+under that engine's east half and the bank of engine 1 under that engine's
+west half, and both engines share one pin plan. The drain ports lie east of
+them, towards the reassembly at the east end of the spine.
+
+Power grid
+~~~~~~~~~~
+
+The grid has three parts:
+
+- Metal1 rails, 0.44 um wide, along every row.
+- TopMetal1 straps, 4.0 um wide at a pitch of 72.5 um for each net. The
+  first VSS strap is centred 24.80 um from the west edge of the die, and
+  each VDD strap lies 36.25 um east of a VSS strap. They run over the whole
+  die, macros included, and are the engine's supply pins. Each strap is
+  joined to every rail it crosses by a via stack.
+- Metal5 straps over each SRAM, 2.0 um wide with 2.0 um spacing and a
+  pitch of 15 um. The SRAM supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``)
+  run upright on Metal4, so each Metal5 strap crosses all of them and is
+  joined to them and to the TopMetal1 straps above. ``VDD!`` covers only the
+  lower 39 um (47 um on the two-port macro) of each pin column, and the 15 um
+  pitch puts at least two VDD straps across that part.
+
+``VDD!`` and ``VDDARRAY!`` are both connected to ``VDD``, and ``VSS!`` to
+``VSS``. Metal1 to Metal4 stay clear of power wires over the logic, and
+Metal5 carries power only over the macros, so signals keep Metal2 to Metal5
+elsewhere.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the middle of the south edge, where the top's tree
+reaches each engine at the middle of its spine edge. Inside the engine the
+decoder gates its clock with 38 ``sg13g2_slgcp_1`` cells: six for the
+recursions and their start and parked metrics, and one for each of the 32
+slots of the two window buffers. The tree is built in the next
+stage of the flow. The kit's fanout limit of 8 binds it, so leaf clusters
+hold at most 8 sinks.
+
+Scan
+~~~~
+
+Every flop is replaced by its scan twin at the floorplan
+(``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1``), before the power grid, because
+``scan_replace`` fails on this kit once the grid exists. After global
+placement the flops are stitched into 6 chains by location. Each chain
+takes an equal share of the flops in a vertical stripe, west to east, and
+runs through the stripe in 40 um bands of alternating direction. Inside a
+chain the flops are grouped by clock branch (the net on their clock pin
+before the tree is built), and a lockup latch ``sg13g2_dllrq_1`` sits at
+every change of branch. It is open while the launching branch is low, and
+its reset is tied high. The first stage of a synchronizer always travels
+with its second stage, so it never ends a chain and its output still feeds
+only that stage.
+
+With the RTL of this round the 3,695 flops give five chains of 616 flops and
+one of 615, with 121 lockup latches. The latches are named
+``lockup_CHAIN_N`` and their ties ``tie_lockup_CHAIN_N``. The placement stage
+writes the order of every chain, from its scan input to its scan output, to
+``build/LEVEL/scan_chains.txt``.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The engines stand in two columns 40 um apart, and the margins beside them
+carry the nets that run along the west and east edges. The spine between
+the engine rows is sized for the top's own cells and its six SRAMs at a
+utilisation of 55%, and it must hold the two SRAM rows with their halos and
+a 60 um band of logic on each side.
+
+=======================================  ==========================
+Item                                     Value
+=======================================  ==========================
+width: 60 + 1,700 + 40 + 1,700 + 40 um   3,540.00 um
+top cells after scan replacement         438,609 um2
+six SRAMs                                725,436 um2
+spine at 55% over 3,440 um               616.14 um (163 rows)
+height: 60.48 + 873.18 + 616.14 +        2,483.46 um
+873.18 + 60.48 um
+=======================================  ==========================
+
+The engines' origins lie 1,740 um (24 strap pitches) apart in x, so one
+regular pattern of top straps lies over the straps of all four engines.
+
+==========  ===================  ===========
+Engine      Origin (um)          Orientation
+==========  ===================  ===========
+u_engine0   60.00, 1,549.80      R0
+u_engine1   1,800.00, 1,549.80   R0
+u_engine2   60.00, 60.48         MX
+u_engine3   1,800.00, 60.48      MX
+==========  ===================  ===========
+
+Engines 2 and 3 are mirrored about the x axis, so every engine's ports face
+the spine.
+
+Spine SRAMs
+~~~~~~~~~~~
+
+The two SRAM rows lie back to back in the middle of the spine, with their
+pins facing outwards: the north row is mirrored (MX, pins up) and the south
+row upright (R0, pins down). Queue bank e is centred under the load ports of
+engine e (47% of the engine's width from its west edge), so bank 0 and bank
+2 start at x = 466.56 um and banks 1 and 3 at x = 2,206.56 um. The sequence
+table closes the north row and the reorder buffer the south row, both at x =
+3,031.20 um, next to the reassembly and the output at the east end. The
+west end of the spine, from the die edge to bank 0, is left to the ingress,
+the register block and the TAP.
+
+Ports
+~~~~~
+
+=======================================  =====  ==========================
+Ports                                    Edge   Place
+=======================================  =====  ==========================
+``core_clk``                             west   y = 2,458.6 um
+``core_rst_n``                           west   y = 2,466 to 2,473 um
+``in_*``                                 west   42% to 58% (spine)
+``out_*``                                east   42% to 58% (spine)
+``host_*``, ``reg_*``, ``tck``,          south  x = 11 to 425 um
+``trst_n``, ``tap_*``
+``scan_*``                               south  x = 1,761 to 1,798 um
+=======================================  =====  ==========================
+
+The clock and core reset pins sit in the north margin, which holds no rows,
+so that their pins keep clear of the rails' vias. The 49 scan pins fill the
+channel between engines 2 and 3, on Metal2 and Metal4 at 0.8 um spacing.
+
+Power grid
+~~~~~~~~~~
+
+- TopMetal2 straps, 4.0 um wide at the engines' pitch of 72.5 um, run north
+  to south over the whole die, 49 for each net. Each lies over one
+  TopMetal1 strap of an engine and is joined to it along its length. The
+  flow finds their offset from the first VSS strap of ``u_engine0``.
+- TopMetal1 bars, 20 um wide and 5 um apart, one VDD and one VSS along each
+  of the north and south edges, 2 um inside the core. They join every strap
+  of their net. The margins under them hold no rows.
+- Metal1 rails in the spine and the margins, joined to the TopMetal2 straps
+  by via stacks.
+- Metal5 straps across each SRAM, as in the engine, joined up to TopMetal2.
+
+Supply enters at six taps a net: pin shapes 10 um long on the ends of the
+straps at 10%, 50% and 90% of that net's straps, at both the north and the
+south edge. Note that TopMetal2 is horizontal and TopMetal1 vertical in the
+kit's LEF. pdngen draws a layer only in its preferred direction, so the flow
+swaps the two directions while it runs and restores them afterwards.
+
+Scan
+~~~~
+
+Each of the 24 chains runs a top segment of 178 or 179 flops, a lockup
+latch, and then one engine chain: chain 6e + j continues into chain j of
+engine e. The segments take the top's flops in vertical stripes, ordered so
+that a segment lies on the side of its engine. With 616 or 615 flops in each
+engine chain, every chain holds 794 or 795 flops. The TAP's 61 flops hold
+``test_mode`` and stay off the chains, with their scan enable tied low. The
+63 flops of the register port's host side lead chains 0 and 12, so each of
+these chains crosses once from ``host_clk`` to ``core_clk``, through a
+lockup latch.
+
+Flow
+----
+
+``make`` runs one script per stage for each level and keeps a database after
+each stage under ``build/LEVEL/``. Settings are Tcl files under
+``flow/settings/``, one for the kit and one for each stage of each level.
+
+- ``synth`` (``flow/synth.tcl``, Yosys with ``read_slang``): the SRAMs and,
+  at the top, the engine as black boxes, flops named after their nets,
+  mapping for delay at the slow corner, and the cell count by module. It
+  writes ``synth.v``.
+- ``floorplan`` (``flow/floorplan.tcl`` with ``floorplan_partition.tcl`` or
+  ``floorplan_top.tcl``): ABC's buffers removed, scan flops, outline, tracks,
+  macros, ports and tie cells. It writes ``floorplan.odb``.
+- ``pdn`` (``flow/pdn.tcl`` with ``pdn_partition.tcl`` or ``pdn_top.tcl``):
+  the grids above. It writes ``pdn.odb``.
+- ``place`` (``flow/place.tcl``): timing-driven global placement, scan
+  stitching (``flow/scan_stitch.tcl``), electrical repair, legalisation,
+  setup repair and reports at the slow corner. It writes ``placed.odb`` and
+  ``placed.def``.
+- ``views`` (``flow/abstract.tcl``, engine only): the abstract LEF, and a
+  Liberty view for each corner, each written in a session that loads that
+  corner alone and reads the SDC without driving cells.
+
+Clock tree synthesis, routing and finishing follow as the stages ``cts``,
+``route`` and ``finish``. A stage is redone when the content of its scripts,
+settings, sources or the previous stage's output changes, and not when only
+their dates do: each stage keeps a stamp with the sha256 sum of its inputs.
+Every OpenROAD command runs with ``THREADS`` threads (4 unless set).
+``make runs/LEVEL_placed.png`` draws the placed level with KLayout.
+
+``make ci-flow`` runs the engine through global placement and scan
+stitching, and fails on an unconstrained endpoint, on a constraint that
+names nothing (an STA warning or error while the SDC is read), on a macro
+that is not fixed, off the grid, outside the core, rotated or overlapping,
+and on a supply pin or grid that is not connected.

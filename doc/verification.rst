@@ -1,0 +1,204 @@
+Verification
+============
+
+The top-level testbench ``plaice_tb`` (``tb/``) drives ``plaice_top`` at its
+ports only and checks everything it sees against this specification and the
+reference model. It was written from doc/interface.rst without reference to
+the RTL. Every run ends with ``BENCH PASS`` only when all of its checks have
+passed. Each failure prints a line starting with ``BENCH FAIL``, with the time,
+the test and what was expected and seen.
+
+Testbench
+---------
+
+=======================  =====================================================
+Module                   Job
+=======================  =====================================================
+``plaice_tb``            clocks, resets, ``dut``, the tests and the verdict
+``plaice_tb_cases``      reads the model's pool cases and indexes their frames
+``plaice_tb_ingress``    queue of ingress words, each held until taken
+``plaice_tb_output``     ``out_ready`` patterns, protocol checks, scoreboard
+``plaice_tb_host``       four-phase register accesses on ``host_clk``
+``plaice_tb_tap``        TAP state machine, IR and DR scans
+=======================  =====================================================
+
+The core clock period comes from ``+period_ns`` (8.695 ns by default). The
+host clock runs at 20 ns and ``tck`` at 50 ns. Inputs change on the falling
+edge of their clock and outputs are sampled on the rising edge, so the bench
+has no race with the design at the sampling edge, with or without delays.
+All three resets are asserted at time zero and nothing is judged until they
+have acted, because gate-level runs start from random states.
+
+Expected data comes only from the model's pool cases in ``tests/cases``
+(``pool_<name>_in.hex`` and ``pool_<name>_out.hex``, see doc/model.rst). A
+frame of a case can be sent under another terminal and sequence, because the
+decoder does not use them and the header only repeats them. The bench writes
+no files of its own.
+
+Scoreboard
+~~~~~~~~~~
+
+Each frame that the test expects to come out is registered with its header
+and payload words when it is queued. It counts as admitted when its
+descriptor is taken, which is when the block admits it. The output monitor
+keeps the expected sequence E of every terminal as the block must: set by the
+first admitted frame of a terminal, moved to sequence + 1 by every release,
+and cleared by a core reset or a BIST run. For every output frame it checks:
+
+- the header matches an admitted frame by terminal and sequence, bits 30:29
+  are 0 and every other field equals the descriptor's;
+- the gap flag is 0 exactly when the sequence is E, and a frame with the gap
+  flag is ahead of E by 1 to 127;
+- no frame goes out with the gap flag while an earlier frame of its terminal
+  is admitted, and no test without a lost frame sees a gap flag at all;
+- exactly ceil(L / 4) payload words follow, equal to the model's words
+  (padding included), with ``out_last`` on the last one only;
+- the abort word (``32'h8000_0000`` with ``out_last``) comes first after every
+  core reset and BIST run, and at no other time.
+
+At the end of a test every registered frame must have come out, and the
+counters are read through the register port and compared with the bench's
+own counts.
+
+Protocol checks
+~~~~~~~~~~~~~~~
+
+These run in every test once the resets have acted:
+
+- ``out_valid``, ``out_data`` and ``out_last`` hold while ``out_ready`` is low;
+- ``in_ready`` and ``out_valid`` are low at every core clock edge during a
+  core reset, and during a BIST run (from ten cycles after the start until
+  the shortest run could end);
+- ``reg_ack`` is low during a host reset and never rises without a request;
+- ``tap_tdo`` is low outside Shift-IR and Shift-DR.
+
+Runs
+----
+
+Each run is one ``+test=`` value. ``+seed=`` seeds the bench's own random
+numbers (``out_ready`` patterns, ingress gaps, frame mixes).
+
+==================================  ===============================================  =========================
+Plusargs                            Checks                                           Covers
+==================================  ===============================================  =========================
+``+test=workload``                  the ``sustained`` case: 16 frames of 216 bytes   throughput, power activity,
+                                    on four engines, every word against the model,   R4, R11
+                                    ``FIGURE decode_cycles`` (``DECODE_MAX``),
+                                    ``FIGURE pool_kbps`` and the power window
+``+test=sizes``                     the ``sizes`` case: all twelve sizes back to     R1, R4, S3
+                                    back, 57 bytes at all seven rates, junk in the
+                                    reserved descriptor bits
+``+test=order_load``                a 216-byte frame into an idle pool, another      R2, R3
+                                    trickled in with random ``in_valid`` gaps; the
+                                    ``short_after_long`` case with three 216-byte
+                                    fillers, so the 12-byte frame follows the long
+                                    one in bank 0
+``+test=order_release``             the ``same_terminal`` case followed by 48        R5, S2
+                                    12-byte frames of other terminals; the ``wrap``
+                                    case; terminal 50 expecting 5 and holding 6
+                                    with the output stalled, so 5 must take the
+                                    reserve
+``+test=order_cases``               the three counterexamples of doc/ordering.rst    ordering models
+                                    at full size; the third is swept over twelve
+                                    arrival times of the blocking descriptor
+``+test=errors +seed=3``            illegal length and rate, unmarked words, lost    S1, S2
+                                    sequence with ``TIMEOUT`` 4, late by 128,
+                                    ahead by 127, duplicate, wrap 255 to 0 with a
+                                    slow 255
+``+test=backpressure +seed=2``      36 frames of six terminals under random,         output stall rules
+                                    stalled, sparse and mostly-high ``out_ready``
+``+test=resets +seed=4``            each reset alone in mid-traffic and an access    resets, S1
+                                    in the first cycle after each
+``+test=registers``                 reset values, access types, unmapped             registers
+                                    addresses, ``admit_enable``, every counter,
+                                    ``clear_counters``, ``STATUS`` fields, an
+                                    access during core reset
+``+test=tap``                       IDCODE, IR capture, BYPASS and unlisted codes,   TAP, BIST
+                                    ``SCAN_MODE``, ``trst_n``, BIST on an idle pool
+                                    with an access during the run
+``+test=bist +seed=5``              BIST started through the TAP in mid-traffic      R6, S1
+==================================  ===============================================  =========================
+
+Workload figures
+~~~~~~~~~~~~~~~~
+
+``pool_kbps`` is measured over a steady window that starts when the fourth
+frame has come out (the first frame of every engine) and ends with the last
+frame. It counts the 12 frames that end in the window, at 1,728 bits each,
+and scales the window's core cycles to 115 MHz. The window is also printed as
+``window_start_ns`` and ``window_end_ns`` for the power run.
+``decode_cycles`` is ``DECODE_MAX`` read at the end of the run. The run fails
+if it reads less than the load and drain of one 216-byte frame (486 cycles).
+Its limit of 15,500 is judged by sign-off, not by the bench.
+
+Directed cases
+--------------
+
+Resets
+~~~~~~
+
+Core reset is asserted 200 words into a 216-byte frame, with three frames
+decoding and ``TIMEOUT`` written away from its reset value. A ``TIMEOUT``
+read started during the reset must be acknowledged only after it ends and
+return the reset value. The demodulator goes on, so the bench keeps
+presenting the cut frame's 232 remaining words. They must not be taken for
+512 cycles after the reset ends, and must then be discarded and counted in
+``DROP_WORDS``. The abort word comes first, and three new frames decode.
+
+A second core reset is released just after a host clock edge, with a
+descriptor already presented: the ``STATUS`` read in the first host cycle is
+served after the reset and shows the sequence table not yet ready, and the
+descriptor is taken no sooner than 512 cycles after the release.
+
+A host reset cuts a read in mid-traffic. The read in the first host cycle
+after the reset must be served, and the core traffic must go on with no abort
+word. A ``trst_n`` pulse with ``BYPASS`` loaded must bring back ``IDCODE`` on
+the very next DR scan, without disturbing traffic.
+
+BIST
+~~~~
+
+On an idle pool, ``BIST_STATUS`` must read busy before any run, then busy on
+the first poll after the start, then done with every fail flag 0, captured
+no later than 12,000 core cycles after the start plus the two
+synchronizers. A register read started with the run must be acknowledged no
+sooner than 10,240 core cycles after the start, the length of the two-port
+macros' March C-.
+
+In mid-traffic, four 216-byte frames are decoding and a 12-byte frame has
+sent 10 of its 24 words when the run starts. The run must drop them all,
+``in_ready`` and ``out_valid`` stay low, the abort word comes first, and two
+new frames decode. The bench offers the 14 remaining words only 20 cycles
+after the start, once the run surely holds the core, so they must all be
+discarded into ``DROP_WORDS``.
+
+Ordering counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``order_cases`` run follows doc/ordering.rst. For the third case a first
+pass measures the slow frame's time from admission to release, and eleven
+more passes send the blocking descriptor 40 to 96 cycles before the
+estimated end of its drain (the release less the 55 words of the frame). In
+every pass the slow frame must come out with gap 0.
+
+Readings of the specification
+-----------------------------
+
+Where the interface page leaves room, the bench takes these readings:
+
+- Words that follow a descriptor refused for its length or rate are counted
+  in ``DROP_WORDS`` as well, because a descriptor is due while they are
+  discarded (the ``errors`` run expects 39).
+- Unused bits of ``CONTROL`` and ``TIMEOUT`` read 0.
+- The reserve case fills exactly the 25 ordinary granules of the reorder
+  buffer with short frames before the privileged frame arrives.
+
+Not covered
+-----------
+
+- A write cut by a host reset: the block may perform or lose it.
+- Fail flags with a real fault: the bench runs BIST only on good memories.
+- Scan shift, and ``test_mode`` with traffic.
+- Sizes other than 57 bytes at every rate; the ``sizes`` case holds the other
+  sizes at one rate each.
+- A BIST run cut by ``core_rst_n``.

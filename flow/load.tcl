@@ -1,0 +1,49 @@
+# Views, design and constraints for one OpenROAD session of a level
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings/common.tcl
+foreach stage {synth floorplan pdn place abstract} {
+  if {[file exists $flow_dir/settings/$::env(LEVEL)/$stage.tcl]} {
+    source $flow_dir/settings/$::env(LEVEL)/$stage.tcl
+  }
+}
+
+# A timing view is written with its own corner alone
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+}
+set out $::env(OUT)
+set build [file dirname $out]
+set_thread_count $::env(THREADS)
+
+# Corners, with the SRAMs and hardened blocks in each
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_lib($corner)
+  foreach master $macro_masters {
+    read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix($corner).lib
+  }
+  foreach master $block_masters {
+    read_liberty -corner $corner $build/$master/views/${master}_$corner.lib
+  }
+}
+
+# Netlist on the kit's LEFs, or the previous stage's database
+if {[info exists ::env(FROM_DB)]} {
+  read_db $::env(FROM_DB)
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+  foreach master $block_masters {
+    read_lef $build/$master/views/$master.lef
+  }
+  read_verilog $out/synth.v
+  link_design $top_module
+}
+
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use

@@ -1,0 +1,2 @@
+# Timing views, one corner a session
+set view_corners {slow typ fast}

@@ -1,0 +1,17 @@
+run,level,rtl,window,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilisation_pct,record
+S1,plaice_engine,scratch netlist,16,pdn,,,,,,,,pdn_tie_cells.rst
+Y1,plaice_engine,first,16,synth (failed),,,,,,,,engine_synthesis.rst
+Y2,plaice_engine,third,16 (set for the count),synth,,,,,,479444,,engine_synthesis.rst
+Y3,plaice_engine,third,12,synth,,,,,,437266,,engine_synthesis.rst
+Y4,plaice_top,third,,synth,,,,,,396562,,engine_synthesis.rst
+P0,plaice_engine,first,16,place (failed in scan stitching),,,,,,,,scan_stitch.rst
+P1,plaice_engine,first,16,place,-0.41,-7.21,-0.32,,,574820,59,engine_placement.rst
+P2,plaice_engine,second,16,place,-0.09,-0.09,-0.64,,,566176,58,engine_placement.rst
+P3,plaice_engine,second,16,place,0.15,0.00,-0.64,,,566179,58,engine_placement.rst
+P4,plaice_engine,third,12,place,0.16,0.00,-0.66,,,514371,58,engine_placement.rst
+T1,plaice_top,third,12,pdn (failed: PDN-0179),,,,,,,,top_floorplan.rst
+T2,plaice_top,third,12,place (failed: scan pattern),,,,,,,,scan_stitch.rst
+T3,plaice_top,third,12,place (failed: RSZ-0025),,,,,,,,top_floorplan.rst
+T4,plaice_top,third,12,place,-10.43,-655.10,-25.21,,,494048,82,top_floorplan.rst
+T5,plaice_top,fourth,12,place,-10.10,-636.65,-25.22,,,494458,82,top_floorplan.rst
+T6,plaice_top,fifth,12,place,-9.92,-638.61,-25.29,,,493875,82,scan_stitch.rst

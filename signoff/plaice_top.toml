@@ -1,0 +1,140 @@
+# Decoder pool top level with four engine partitions
+include = "signoff/plaice_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/plaice_top/synth.v"
+odb = "build/plaice_top/final.odb"
+gds = "build/plaice_top/final.gds"
+
+# Modes, one SDC for all
+[[mode]]
+name = "func"
+sdc = ["constraints/plaice_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plaice_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/plaice_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/plaice_top.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "plaice_engine"
+lef = "build/plaice_engine/views/plaice_engine.lef"
+gds = "build/plaice_engine/final.gds"
+lib = { slow = "build/plaice_engine/views/plaice_engine_slow.lib", typical = "build/plaice_engine/views/plaice_engine_typ.lib", fast = "build/plaice_engine/views/plaice_engine_fast.lib" }
+
+# Port budgets where the specification gives none: functional ports while shifting keep their own
+# figures, and clocks, resets and scan pins outside shift get the board's driver and load
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "chains are stitched by the flow after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches where a chain passes between clock branches or into an engine"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func", "bist"]
+reason = "each pin asserts at once and is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test_mode each reset comes straight from its pin through the bypass mux, and the tester holds it inactive"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST: it is released with TMS high, which keeps the controller in Test-Logic-Reset whatever tck edge it meets"
+
+# Register handshake, host_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_host.req_level*", "u_regs.ack_level*"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_host.held_*", "u_regs.rdata*"]
+reason = "address, write data and read data are held while the request or acknowledge level crosses"
+
+# TAP and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run*", "u_bist.done*"]
+reason = "BIST run level into the core and BIST done level back to the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail*"]
+reason = "fail flags settle before done rises, and the TAP captures them only with the synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode*"]
+reason = "test_mode is set through the TAP before scan starts and does not change while the core or host clock runs"
+
+# Power: three taps a rail on the north edge and three on the south, on the TopMetal2 straps
+[power]
+sources.VDD = [["TopMetal2", 580.0, 2590.0], ["TopMetal2", 1750.0, 2590.0], ["TopMetal2", 2920.0, 2590.0],
+               ["TopMetal2", 580.0, 10.0], ["TopMetal2", 1750.0, 10.0], ["TopMetal2", 2920.0, 10.0]]
+sources.VSS = [["TopMetal2", 600.0, 2590.0], ["TopMetal2", 1770.0, 2590.0], ["TopMetal2", 2940.0, 2590.0],
+               ["TopMetal2", 600.0, 10.0], ["TopMetal2", 1770.0, 10.0], ["TopMetal2", 2940.0, 10.0]]
