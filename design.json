@@ -51,7 +51,17 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=order_load",
+      "+test=order_release",
+      "+test=order_cases",
+      "+test=errors +seed=3",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=4",
+      "+test=registers",
+      "+test=tap",
+      "+test=bist +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -132,9 +132,15 @@ is a separate operating state in which the core logic is held in reset.
 The flow mode is what the physical flow reads. It keeps ``scan_en`` free so
 that the shift paths get hold repair together with the functional ones, and
 times the scan ports at four core periods (34.8 ns, a little tighter than
-the 40 ns shift period) by multicycle paths. It runs ``host_clk`` at twice
-the core period on the same edges, so the host and core flops on one chain
-get a sensible hold check, and the register port's budget still fits.
+the 40 ns shift period). It runs ``host_clk`` at twice the core period on
+the same edges, so the host and core flops on one chain get a sensible hold
+check, and the register port's budget still fits. Into ``core_clk`` flops
+the scan ports get multicycle paths of 4 (setup) and 3 (hold). The
+stitcher puts ``host_clk`` flops first in their chains (0 and 12 in the
+current placement), and there a maximum delay of 34.8 ns takes
+the place of the one-period crossing bound, while hold is checked on the
+common edge. Without it the bound of 8.695 ns met the 16 ns input delay and
+the placed top read -9.9 ns of setup and -25 ns of hold on those two flops.
 
 Port budgets
 ------------
@@ -159,10 +165,26 @@ For ``tap_tdo`` the flop launches at the falling edge (25 ns) and the tester
 samples at the next rising edge (50 ns), so 25 - 20 - 1.5 leaves 3.5 ns for
 the flop and the pad wire.
 
-Outside shift, the scan pins carry their shift budget but are cut by a false
-path, because no flop selects its scan input while ``scan_en`` is low. The
-cell still checks its scan input, so without the false path the first flop
-of every chain would be timed against a functional period.
+Outside shift, the scan pins keep their shift budget, and their paths are
+cut or bounded as follows. We checked in the placed databases of both levels
+that every ``scan_in`` port drives exactly one load, the ``SCD`` pin of its
+chain's first flop, and that ``scan_en`` drives the ``SCE`` pin of every
+scan flop and clock gate, through buffers only. In func, capture and
+bist ``scan_en`` is held 0 by case analysis, so every scan mux selects
+``D`` and a value on ``scan_in`` never reaches a ``Q``. The cell still
+checks its ``SCD`` pin against the clock, so without an exception the first
+flop of every chain would be timed against a functional period. A false
+path from ``scan_in`` to ``core_clk`` removes these checks. At the top,
+the chains that hold ``host_clk`` flops begin with them, and that path
+counts as a crossing, which must keep a bound. It gets one shift period (40 ns) with no
+hold check, which is no looser than the check that shift makes on the same
+arcs.
+
+``scan_out`` is sampled by the tester only in shift cycles. Between the
+last flop of a chain and the port there is no cell that a mode switches
+(the flop's ``Q``, or the engine's ``scan_out`` pin, drives the port), so
+shift mode times exactly these arcs at 40 ns, and a false path to
+``scan_out`` in the other modes loses no check.
 
 Engine budget split
 ~~~~~~~~~~~~~~~~~~~
@@ -197,14 +219,23 @@ max delay 8.695 ns between             flow       the same, with hold kept on
 ``host_clk`` and ``core_clk``                     the scan links
 max delay 8.695 ns, no hold, between   all        BIST run, done and fail
 ``tck`` and ``core_clk``                          flags, see below
-false path from ``scan_in``, to        func,      scan pins are used only in
-``scan_out``                           capture,   shift
+false path from ``scan_in`` to         func,      ``scan_en`` held 0, so no
+``core_clk``                           capture,   mux selects ``SCD``, see
+                                       bist       port budgets
+max delay 40 ns, no hold, from         func,      the same, into the
+``scan_in`` to ``host_clk`` (top)      capture,   ``host_clk`` flops that
+                                       bist       begin a chain
+false path to ``scan_out``             func,      sampled only in shift,
+                                       capture,   which times the same arcs
                                        bist
-multicycle 4 (setup), 3 (hold) on the  flow       scan pins shift at 40 ns
-scan ports and ``scan_en``
+multicycle 4 (setup), 3 (hold) from    flow       scan pins shift at 40 ns
+``scan_in`` and ``scan_en`` to
+``core_clk``, and to ``scan_out``
+max delay 34.8 ns from ``scan_in`` and flow       the same, into ``host_clk``
+``scan_en`` to ``host_clk`` (top)                 flops
 =====================================  =========  ============================
 
-One core period bounds every crossing. It is the shortest period of any
+One core period bounds every functional crossing. It is the shortest period of any
 clock involved, and every scheme below allows at least two cycles of the
 receiving clock, so a bit that arrives within the bound is always seen in
 time. The bound also keeps the skew between the bits of a held word well
@@ -218,9 +249,6 @@ Signal                      Scheme        How it is safe
 ==========================  ============  ===================================
 ``core_rst_n``,             reset         asserted at once, released through
 ``host_rst_n``                            ``plaice_reset_sync`` on its clock
-``core_rst_n``,             other (shift  in ``test_mode`` each reset comes
-``host_rst_n``              and capture)  straight from its pin, held
-                                          inactive by the tester
 ``trst_n``                  other         released with TMS high, which keeps
                                           the TAP in Test-Logic-Reset
 ``req_level``               synchronizer  host to core, two flops
@@ -237,6 +265,13 @@ BIST fail flags             qualified     settle before done rises, and are
 ``test_mode``               static        set through the TAP before scan
                                           starts
 ==========================  ============  ===================================
+
+The reset entry covers func and bist. In shift and capture both reset pins
+are held at 1 by case analysis and reach the flops through the
+``test_mode`` bypass, so no reset crosses there and the reset pins need no
+entry of their own. The crossing check reads the final netlist. Until there
+is one, we run it on the placed top through a copy of the configuration
+whose ``files.odb`` names ``build/plaice_top/placed.odb``.
 
 Floorplan check
 ---------------

@@ -145,11 +145,12 @@ Second review
        space, and frame 5 then never matches. The plan gave late frames no
        outcome.
      - high
-     - One table entry and four reorder granules are reserved for a frame
+     - Three reorder granules are reserved for a frame
        that precedes an admitted frame of its terminal. A frame behind the
        expected sequence is dropped and counted, and the table is left as
-       it is. Early release for a blocked descriptor never picks a later
-       frame of that descriptor's terminal.
+       it is. Early release for a blocked descriptor picks a later frame
+       of that descriptor's terminal only as a last resort, which the
+       Murphi model showed is needed to avoid a hang.
      - model (ordering), bench errors and ordering runs
    * - S3
      - A 57-byte frame at WINDOW 16 has a last window of four couples, so

@@ -122,5 +122,5 @@ mapped for delay), the symbol output and the forward-metric buffer.
 ``WINDOW`` = 12, the smallest that the architecture accepts, comes nearest
 to the plan, so it is the default, and the decode time falls with it. The
 top's own logic was about 26,000 cells against 14,000 planned, most of it
-the 32-entry frame table and the scheduler's load pipeline. Neither level
+the frame table and the scheduler's load pipeline. Neither level
 was padded or cut to reach its figure.

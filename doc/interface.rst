@@ -262,12 +262,13 @@ applies decides it.
    the descriptor on ``in_data``, until it is admitted. Admission needs a
    free frame-table entry, ceil(ceil(L / 4) / 18) free granules of the
    reorder buffer, and room for 2 x L words in the chosen queue bank. The
-   frame table has 32 entries, and the reorder buffer holds 28 granules of
-   18 words (words 0 to 503), so a 216-byte frame takes three granules and
-   a frame of 57 bytes or less takes one. One table entry and three
-   granules are kept in reserve. Only a privileged frame may use them: one
-   for which another admitted frame of its terminal holds a later sequence
-   ((other - sequence) mod 256 between 1 and 127).
+   reorder buffer holds 28 granules of 18 words (words 0 to 503), so a
+   216-byte frame takes three granules and a frame of 57 bytes or less
+   takes one. The frame table has 28 entries, one for each granule, so an
+   entry is always free when granules are. Three granules are kept in
+   reserve. Only a privileged frame may use them: one for which another
+   admitted frame of its terminal holds a later sequence ((other -
+   sequence) mod 256 between 1 and 127).
 
 While a descriptor waits at step 4, rules 2 and 3 are applied again, and it
 is admitted only if neither applies in the cycle of admission. A frame of
@@ -351,7 +352,7 @@ one of two cases:
 
 - it has waited at least 16 x ``TIMEOUT`` cycles, and ``TIMEOUT`` is not 0;
 - a descriptor has waited for admission for 64 cycles with
-  ``admit_enable`` set, for want of a table entry or reorder granules (not
+  ``admit_enable`` set, for want of reorder granules (not
   of queue room, which only decoding frees), and is not a privileged frame
   that the reserve can take. One frame goes out for each such wait. A
   waiting frame of the blocked descriptor's own terminal with a later

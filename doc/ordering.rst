@@ -28,7 +28,7 @@ blocked at admission. An early release is allowed only for a frame with no
 earlier admitted frame of its terminal, so a frame that is merely slow is
 never overtaken.
 
-One table entry and three granules are held back for privileged frames,
+Three granules are held back for privileged frames,
 those with a later admitted frame of the same terminal. Without the reserve
 a terminal's later frames could fill the pool while the frame that they all
 wait for stands at the ingress.
@@ -175,7 +175,7 @@ What the models leave out
 Bench cases
 -----------
 
-Each counterexample, translated to the real sizes (32 entries, 28
+Each counterexample, translated to the real sizes (28 entries, 28
 granules, sequences modulo 256). Frames are 12 bytes unless stated.
 
 Counterexample 1: frame overtaken while waiting at admission

@@ -17,7 +17,7 @@ Module                     Job
 ``plaice_frames``          frame handling between ingress, engines and output
 ``plaice_ingress``         descriptor checks, admission, writes to the banks
 ``plaice_scheduler``       bank choice at admission, grants and load reads
-``plaice_frame_table``     32 entries, reorder granule allocation
+``plaice_frame_table``     28 entries, reorder granule allocation
 ``plaice_reassembly``      drain writes, sequence table, release, output
 ``plaice_regs_host``       host side of the register handshake
 ``plaice_regs``            core side: registers and counters
@@ -47,6 +47,7 @@ Engine buses are packed, engine e in bits [e*W +: W].
 Signal                   Dir   Width  Function
 =======================  ====  =====  ======================================
 ``clk``, ``rst_n``       in    1      core clock, functional reset
+``scan_en``              in    1      scan shift enable, opens the clock gates
 ``in_*``, ``out_*``      -     -      the top's ingress and output ports
 ``ld_start``             out   4      engine grants
 ``ld_size``              out   16     size index for each engine

@@ -1,13 +1,15 @@
 // Frame table: 32 entries in flops, reorder granule allocation and the terminal search.
 // An entry is allocated at admission and freed once its last payload word has been read
 // for the output. The search compares a key against every entry in one registered step,
-// so the controller sees the match vectors two cycles after it loads the key. Granules
-// are taken one a cycle, lowest free first, after the entry is allocated.
+// so the controller sees the match vectors two cycles after it loads the key. An entry's
+// fields and granule list are written together at allocation through the entry's own
+// clock gate, with the lowest free granules found one cycle ahead.
 module plaice_frame_table
   import plaice_frames_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // allocation at admission
   input  logic        alloc_valid,
@@ -17,7 +19,7 @@ module plaice_frame_table
   input  logic [2:0]  alloc_rate,
   output logic [4:0]  free_entry,
   output logic [5:0]  entries_used,
-  output logic [5:0]  granules_free,
+  output logic [4:0]  granules_free,
 
   // state changes
   input  logic        done_valid,
@@ -67,38 +69,102 @@ module plaice_frame_table
   logic [7:0]  sequence_q [32];
   logic [3:0]  size_q [32];
   logic [2:0]  rate_q [32];
-  logic [4:0]  granule_q [32][4];
+  logic [4:0]  granule_q [32][3];
   logic [4:0]  stamp_q [32];
   logic [31:0] valid_q;
   logic [31:0] waiting_q;
   logic [31:0] releasing_q;
   logic [31:0] check_q;
-  logic [31:0] granule_free_q;
-  logic [5:0]  granules_free_q;
+  logic [GRANULES-1:0] granule_free_q;
+  logic [4:0]  granules_free_q;
   logic [5:0]  entries_used_q;
   logic [4:0]  free_entry_q;
 
-  // granule allocation
-  logic [2:0]  pick_left_q;
-  logic [1:0]  pick_index_q;
-  logic [4:0]  pick_entry_q;
-  logic [4:0]  pick_granule;
-  logic [31:0] pick_mask;
-  logic [31:0] release_mask;
+  // Lowest three free granules, merged over a binary tree of the free vector. The picks
+  // are registered and so one cycle old at allocation, which is safe because only
+  // allocation takes granules and two allocations are at least five cycles apart.
+  typedef struct packed {
+    logic [1:0] count;
+    logic [4:0] first;
+    logic [4:0] second;
+    logic [4:0] third;
+  } lowest_t;
+
+  function automatic lowest_t merge(input lowest_t low, input lowest_t high);
+    lowest_t merged;
+    logic [2:0] sum;
+    sum = {1'b0, low.count} + {1'b0, high.count};
+    merged.count = sum[2] ? 2'd3 : sum[1:0];
+    case (low.count)
+      2'd0: begin
+        merged.first = high.first;
+        merged.second = high.second;
+        merged.third = high.third;
+      end
+      2'd1: begin
+        merged.first = low.first;
+        merged.second = high.first;
+        merged.third = high.second;
+      end
+      2'd2: begin
+        merged.first = low.first;
+        merged.second = low.second;
+        merged.third = high.first;
+      end
+      default: begin
+        merged = low;
+      end
+    endcase
+    return merged;
+  endfunction
+
+  lowest_t     leaf [32];
+  lowest_t     level1 [16];
+  lowest_t     level2 [8];
+  lowest_t     level3 [4];
+  lowest_t     level4 [2];
+  lowest_t     lowest;
 
   always_comb begin
-    pick_granule = '0;
-    for (int g = 31; g >= 0; g--) begin
-      if (granule_free_q[g]) begin
-        pick_granule = 5'(g);
-      end
+    for (int g = 0; g < 32; g++) begin
+      leaf[g].count = {1'b0, g < GRANULES && granule_free_q[g % GRANULES]};
+      leaf[g].first = 5'(g);
+      leaf[g].second = '0;
+      leaf[g].third = '0;
     end
+    for (int n = 0; n < 16; n++) begin
+      level1[n] = merge(leaf[2 * n], leaf[2 * n + 1]);
+    end
+    for (int n = 0; n < 8; n++) begin
+      level2[n] = merge(level1[2 * n], level1[2 * n + 1]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      level3[n] = merge(level2[2 * n], level2[2 * n + 1]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      level4[n] = merge(level3[2 * n], level3[2 * n + 1]);
+    end
+    lowest = merge(level4[0], level4[1]);
   end
+
+  // granule allocation
+  logic [4:0]  pick_q [3];
+  logic [1:0]  need;
+  logic [GRANULES-1:0] pick_mask;
+  logic [GRANULES-1:0] release_mask;
+
+  assign need = granules_of_size(alloc_size);
 
   always_comb begin
     pick_mask = '0;
-    if (pick_left_q != 3'd0) begin
-      pick_mask[pick_granule] = 1'b1;
+    if (alloc_valid) begin
+      pick_mask[pick_q[0]] = 1'b1;
+      if (need >= 2'd2) begin
+        pick_mask[pick_q[1]] = 1'b1;
+      end
+      if (need == 2'd3) begin
+        pick_mask[pick_q[2]] = 1'b1;
+      end
     end
     release_mask = '0;
     if (granule_free_valid) begin
@@ -109,35 +175,59 @@ module plaice_frame_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       granule_free_q <= '1;
-      granules_free_q <= 6'd32;
-      pick_left_q <= '0;
-      pick_index_q <= '0;
-      pick_entry_q <= '0;
+      granules_free_q <= 5'(GRANULES);
+      pick_q[0] <= 5'd0;
+      pick_q[1] <= 5'd1;
+      pick_q[2] <= 5'd2;
     end else begin
       granule_free_q <= (granule_free_q & ~pick_mask) | release_mask;
-      granules_free_q <= granules_free_q - (alloc_valid ? {3'b000, granules_of_size(alloc_size)} : 6'd0) + {5'd0, granule_free_valid};
-      if (alloc_valid) begin
-        pick_left_q <= granules_of_size(alloc_size);
-        pick_index_q <= '0;
-        pick_entry_q <= free_entry_q;
-      end else if (pick_left_q != 3'd0) begin
-        pick_left_q <= pick_left_q - 3'd1;
-        pick_index_q <= pick_index_q + 2'd1;
-      end
+      granules_free_q <= granules_free_q - (alloc_valid ? {3'b000, need} : 5'd0) + {4'd0, granule_free_valid};
+      pick_q[0] <= lowest.first;
+      pick_q[1] <= lowest.second;
+      pick_q[2] <= lowest.third;
     end
   end
 
-  // entry fields
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      terminal_q[free_entry_q] <= alloc_terminal;
-      sequence_q[free_entry_q] <= alloc_sequence;
-      size_q[free_entry_q] <= alloc_size;
-      rate_q[free_entry_q] <= alloc_rate;
+  // Entry fields, loaded only at allocation through a clock gate per entry. The gate's
+  // enable is a shallow decode of flops, so it settles long before the falling edge.
+  logic [31:0] entry_write;
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      entry_write[e] = alloc_valid && free_entry_q == 5'(e);
     end
-    if (pick_left_q != 3'd0) begin
-      granule_q[pick_entry_q][pick_index_q] <= pick_granule;
+  end
+
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic       entry_clk;
+    logic [8:0] terminal;
+    logic [7:0] sequence_number;
+    logic [3:0] size;
+    logic [2:0] rate;
+    logic [4:0] granules [3];
+
+    plaice_clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (entry_write[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      terminal <= alloc_terminal;
+      sequence_number <= alloc_sequence;
+      size <= alloc_size;
+      rate <= alloc_rate;
+      for (int k = 0; k < 3; k++) begin
+        granules[k] <= pick_q[k];
+      end
     end
+
+    assign terminal_q[e] = terminal;
+    assign sequence_q[e] = sequence_number;
+    assign size_q[e] = size;
+    assign rate_q[e] = rate;
+    assign granule_q[e] = granules;
   end
 
   // entry state

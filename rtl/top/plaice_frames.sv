@@ -2,6 +2,7 @@
 module plaice_frames (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic [63:0]  in_data,
@@ -79,7 +80,7 @@ module plaice_frames (
   // frame table
   logic [4:0]  free_entry;
   logic [5:0]  entries_used;
-  logic [5:0]  granules_free;
+  logic [4:0]  granules_free;
   logic [31:0] waiting;
   logic [31:0] check;
   logic [31:0] expired;
@@ -179,6 +180,7 @@ module plaice_frames (
   plaice_frame_table u_frame_table (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .alloc_valid          (admit_valid),
     .alloc_terminal       (desc_terminal),
     .alloc_sequence       (desc_sequence),

@@ -1,6 +1,10 @@
 // Frame size tables shared by the frame-handling units
 package plaice_frames_pkg;
 
+  // reorder buffer granules, 18 words each (words 0 to 503)
+  localparam int GRANULES = 28;
+  localparam logic [4:0] GRANULE_LAST_WORD = 5'd17;
+
   // Size index of a length in bytes, bit 4 set for an illegal length
   function automatic logic [4:0] size_of_length(input logic [7:0] length);
     case (length)
@@ -59,13 +63,12 @@ package plaice_frames_pkg;
     endcase
   endfunction
 
-  // Reorder granules, ceil((1 + ceil(L / 4)) / 16)
-  function automatic logic [2:0] granules_of_size(input logic [3:0] size);
+  // Reorder granules of 18 words, ceil(ceil(L / 4) / 18)
+  function automatic logic [1:0] granules_of_size(input logic [3:0] size);
     case (size)
-      4'd5, 4'd6, 4'd7: return 3'd2;
-      4'd8:             return 3'd3;
-      4'd9, 4'd10, 4'd11: return 3'd4;
-      default:          return 3'd1;
+      4'd5, 4'd6, 4'd7:          return 2'd2;
+      4'd8, 4'd9, 4'd10, 4'd11: return 2'd3;
+      default:                   return 2'd1;
     endcase
   endfunction
 

@@ -29,7 +29,7 @@ module plaice_reassembly
 
   // frame table
   input  logic [5:0]  entries_used,
-  input  logic [5:0]  granules_free,
+  input  logic [4:0]  granules_free,
   input  logic [31:0] waiting,
   input  logic [31:0] check,
   input  logic [31:0] expired,
@@ -71,6 +71,7 @@ module plaice_reassembly
   localparam logic [1:0] KIND_WAIT = 2'd3;
   localparam logic [6:0] BLOCK_CYCLES = 7'd64;
   localparam logic [3:0] RETRY_CYCLES = 4'd8;
+  localparam logic [4:0] RESERVE_GRANULES = 5'd3;
 
   typedef enum logic [4:0] {
     CLEAR,
@@ -138,7 +139,7 @@ module plaice_reassembly
   logic        expected_valid;
   logic [7:0]  expected;
   logic        late;
-  logic [2:0]  need_granules;
+  logic [1:0]  need_granules;
   logic        entries_ok;
   logic        granules_ok;
 
@@ -148,7 +149,7 @@ module plaice_reassembly
   assign need_granules = granules_of_size(desc_size);
   assign entries_ok = privileged_q ? entries_used <= 6'd31 : entries_used <= 6'd30;
   assign granules_ok = privileged_q ? granules_free >= {3'b000, need_granules}
-                                    : granules_free >= {3'b000, need_granules} + 6'd4;
+                                    : granules_free >= {3'b000, need_granules} + RESERVE_GRANULES;
 
   // sequence table port and controller
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,8 +1,9 @@
 // Reorder buffer port and output. The single-port buffer is shared in turn by the four
-// drains and the output reads: a winner is picked in cycle c, its dr_ready is high in
-// c + 1 and the buffer access, with the address built from the frame's granules, is in
-// c + 2. The output stage sends the header, then reads the payload words into a short
-// FIFO ahead of the output register, and sends the abort word first after reset.
+// drains and the output reads: a winner is picked in cycle c, its granule is looked up in
+// the frame table in c + 1 and registered, and in c + 2 the address is formed, dr_ready
+// is high and the access is registered for the buffer in c + 3. The output stage sends
+// the header, then reads the payload words into a short FIFO ahead of the output
+// register, and sends the abort word first after reset.
 module plaice_reorder
   import plaice_frames_pkg::*;
 (
@@ -58,7 +59,8 @@ module plaice_reorder
   // output frame in progress
   logic        active_q;
   logic [4:0]  entry_q;
-  logic [5:0]  offset_q;
+  logic [1:0]  index_q;
+  logic [4:0]  offset_q;
   logic [5:0]  left_q;
   logic [2:0]  in_flight;
   logic [2:0]  fifo_count_q;
@@ -70,29 +72,48 @@ module plaice_reorder
   logic        stage1_last_q;
   logic [1:0]  stage1_engine_q;
   logic [4:0]  stage1_entry_q;
-  logic [5:0]  stage1_offset_q;
+  logic [1:0]  stage1_index_q;
+  logic [4:0]  stage1_offset_q;
+  logic        stage2_valid_q;
+  logic        stage2_read_q;
+  logic        stage2_last_q;
+  logic [1:0]  stage2_engine_q;
+  logic [4:0]  stage2_entry_q;
+  logic [4:0]  stage2_offset_q;
+  logic [4:0]  stage2_granule_q;
   logic [2:0]  read_stage_q;
   logic [2:0]  read_last_q;
 
-  assign in_flight = {2'b00, stage1_valid_q && stage1_read_q} + {2'b00, read_stage_q[0]}
-                     + {2'b00, read_stage_q[1]} + {2'b00, read_stage_q[2]};
+  assign in_flight = {2'b00, stage1_valid_q && stage1_read_q} + {2'b00, stage2_valid_q && stage2_read_q}
+                     + {2'b00, read_stage_q[0]} + {2'b00, read_stage_q[1]} + {2'b00, read_stage_q[2]};
   assign read_request = active_q && (fifo_count_q + in_flight < FIFO_DEPTH);
 
   // rotating priority over drains 0 to 3 and the output reads
   logic [4:0]  request;
+  logic [3:0]  drain_pending;
   logic [2:0]  turn_q;
   logic [2:0]  winner;
   logic        win;
-  logic [5:0]  drain_count_q [4];
+  logic [1:0]  drain_index_q [4];
+  logic [4:0]  drain_offset_q [4];
 
-  assign request = {read_request, dr_valid & ~dr_ready};
+  // A drain that has won waits two cycles for its dr_ready and must not win again meanwhile
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      drain_pending[e] = dr_ready[e] || (stage1_valid_q && !stage1_read_q && stage1_engine_q == 2'(e));
+    end
+  end
+
+  assign request = {read_request, dr_valid & ~drain_pending};
 
   always_comb begin
     win = 1'b0;
     winner = '0;
     for (int step = 4; step >= 0; step--) begin
+      logic [3:0] position;
       logic [2:0] client;
-      client = (turn_q + 3'(step) >= 3'd5) ? turn_q + 3'(step) - 3'd5 : turn_q + 3'(step);
+      position = {1'b0, turn_q} + 4'(step);
+      client = (position >= 4'd5) ? 3'(position - 4'd5) : 3'(position);
       if (request[client]) begin
         win = 1'b1;
         winner = client;
@@ -103,18 +124,18 @@ module plaice_reorder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_q <= '0;
-      dr_ready <= '0;
       stage1_valid_q <= 1'b0;
       stage1_read_q <= 1'b0;
       stage1_last_q <= 1'b0;
       stage1_engine_q <= '0;
       stage1_entry_q <= '0;
+      stage1_index_q <= '0;
       stage1_offset_q <= '0;
       for (int e = 0; e < 4; e++) begin
-        drain_count_q[e] <= '0;
+        drain_index_q[e] <= '0;
+        drain_offset_q[e] <= '0;
       end
     end else begin
-      dr_ready <= '0;
       stage1_valid_q <= win;
       if (win) begin
         turn_q <= (winner == 3'd4) ? 3'd0 : winner + 3'd1;
@@ -122,23 +143,58 @@ module plaice_reorder
         stage1_engine_q <= winner[1:0];
         if (winner == 3'd4) begin
           stage1_entry_q <= entry_q;
+          stage1_index_q <= index_q;
           stage1_offset_q <= offset_q;
           stage1_last_q <= left_q == 6'd1;
         end else begin
-          dr_ready[winner[1:0]] <= 1'b1;
           stage1_entry_q <= dr_tag[winner[1:0]*5 +: 5];
-          stage1_offset_q <= drain_count_q[winner[1:0]] + 6'd1;
+          stage1_index_q <= drain_index_q[winner[1:0]];
+          stage1_offset_q <= drain_offset_q[winner[1:0]];
           stage1_last_q <= dr_last[winner[1:0]];
-          drain_count_q[winner[1:0]] <= dr_last[winner[1:0]] ? 6'd0 : drain_count_q[winner[1:0]] + 6'd1;
+          if (dr_last[winner[1:0]]) begin
+            drain_index_q[winner[1:0]] <= '0;
+            drain_offset_q[winner[1:0]] <= '0;
+          end else if (drain_offset_q[winner[1:0]] == GRANULE_LAST_WORD) begin
+            drain_index_q[winner[1:0]] <= drain_index_q[winner[1:0]] + 2'd1;
+            drain_offset_q[winner[1:0]] <= '0;
+          end else begin
+            drain_offset_q[winner[1:0]] <= drain_offset_q[winner[1:0]] + 5'd1;
+          end
         end
       end
     end
   end
 
-  // buffer access, address from the granule of the word's region offset
+  // granule of the word's region index, registered ahead of the address arithmetic
   assign granule_entry = stage1_entry_q;
-  assign granule_index = stage1_offset_q[5:4];
+  assign granule_index = stage1_index_q;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dr_ready <= '0;
+      stage2_valid_q <= 1'b0;
+      stage2_read_q <= 1'b0;
+      stage2_last_q <= 1'b0;
+      stage2_engine_q <= '0;
+      stage2_entry_q <= '0;
+      stage2_offset_q <= '0;
+      stage2_granule_q <= '0;
+    end else begin
+      dr_ready <= '0;
+      if (stage1_valid_q && !stage1_read_q) begin
+        dr_ready[stage1_engine_q] <= 1'b1;
+      end
+      stage2_valid_q <= stage1_valid_q;
+      stage2_read_q <= stage1_read_q;
+      stage2_last_q <= stage1_last_q;
+      stage2_engine_q <= stage1_engine_q;
+      stage2_entry_q <= stage1_entry_q;
+      stage2_offset_q <= stage1_offset_q;
+      stage2_granule_q <= granule;
+    end
+  end
+
+  // buffer access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reorder_en <= 1'b0;
@@ -153,30 +209,31 @@ module plaice_reorder
       granule_free_granule <= '0;
       event_released <= 1'b0;
     end else begin
-      reorder_en <= stage1_valid_q;
-      reorder_we <= stage1_valid_q && !stage1_read_q;
-      read_stage_q <= {read_stage_q[1:0], stage1_valid_q && stage1_read_q};
-      read_last_q <= {read_last_q[1:0], stage1_last_q};
-      done_valid <= stage1_valid_q && !stage1_read_q && stage1_last_q;
-      done_entry <= stage1_entry_q;
-      entry_free_valid <= stage1_valid_q && stage1_read_q && stage1_last_q;
-      entry_free_entry <= stage1_entry_q;
-      granule_free_valid <= stage1_valid_q && stage1_read_q && (stage1_last_q || stage1_offset_q[3:0] == 4'd15);
-      granule_free_granule <= granule;
-      event_released <= stage1_valid_q && stage1_read_q && stage1_last_q;
+      reorder_en <= stage2_valid_q;
+      reorder_we <= stage2_valid_q && !stage2_read_q;
+      read_stage_q <= {read_stage_q[1:0], stage2_valid_q && stage2_read_q};
+      read_last_q <= {read_last_q[1:0], stage2_last_q};
+      done_valid <= stage2_valid_q && !stage2_read_q && stage2_last_q;
+      done_entry <= stage2_entry_q;
+      entry_free_valid <= stage2_valid_q && stage2_read_q && stage2_last_q;
+      entry_free_entry <= stage2_entry_q;
+      granule_free_valid <= stage2_valid_q && stage2_read_q && (stage2_last_q || stage2_offset_q == GRANULE_LAST_WORD);
+      granule_free_granule <= stage2_granule_q;
+      event_released <= stage2_valid_q && stage2_read_q && stage2_last_q;
     end
   end
 
-  // Address loaded only with a valid request, so that it is never unknown at the macro
+  // Address loaded only with a valid request, so that it is never unknown at the macro.
+  // Granule g starts at word 18 g.
   always_ff @(posedge clk) begin
-    if (stage1_valid_q) begin
-      reorder_addr <= {granule, stage1_offset_q[3:0]};
+    if (stage2_valid_q) begin
+      reorder_addr <= {stage2_granule_q, 4'b0000} + {3'b000, stage2_granule_q, 1'b0} + {4'b0000, stage2_offset_q};
     end
-    reorder_wdata <= dr_data[stage1_engine_q*32 +: 32];
+    reorder_wdata <= dr_data[stage2_engine_q*32 +: 32];
   end
 
-  assign drain_last_valid = stage1_valid_q && !stage1_read_q && stage1_last_q;
-  assign drain_last_engine = stage1_engine_q;
+  assign drain_last_valid = stage2_valid_q && !stage2_read_q && stage2_last_q;
+  assign drain_last_engine = stage2_engine_q;
 
   // output frame: header first, then one read a payload word
   assign start_ready = !active_q && in_flight == 3'd0 && fifo_count_q != FIFO_DEPTH;
@@ -185,17 +242,24 @@ module plaice_reorder
     if (!rst_n) begin
       active_q <= 1'b0;
       entry_q <= '0;
+      index_q <= '0;
       offset_q <= '0;
       left_q <= '0;
     end else begin
       if (start_valid) begin
         active_q <= 1'b1;
         entry_q <= start_entry;
-        offset_q <= 6'd1;
+        index_q <= '0;
+        offset_q <= '0;
         left_q <= payload_of_size(start_size);
       end else if (win && winner == 3'd4) begin
-        offset_q <= offset_q + 6'd1;
         left_q <= left_q - 6'd1;
+        if (offset_q == GRANULE_LAST_WORD) begin
+          index_q <= index_q + 2'd1;
+          offset_q <= '0;
+        end else begin
+          offset_q <= offset_q + 5'd1;
+        end
         if (left_q == 6'd1) begin
           active_q <= 1'b0;
         end

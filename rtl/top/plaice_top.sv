@@ -133,6 +133,7 @@ module plaice_top (
   plaice_frames u_frames (
     .clk                  (core_clk),
     .rst_n                (func_reset_n),
+    .scan_en              (scan_en),
     .in_valid             (frames_in_valid),
     .in_data              (in_data),
     .in_ready             (frames_in_ready),

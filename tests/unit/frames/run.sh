@@ -2,7 +2,7 @@
 # Lint and run the plaice_frames unit testbench
 set -e
 cd "$(dirname "$0")/../../.."
-RTL="rtl/top/plaice_frames_pkg.sv rtl/top/plaice_ingress.sv rtl/top/plaice_scheduler.sv rtl/top/plaice_frame_table.sv rtl/top/plaice_reassembly.sv rtl/top/plaice_reorder.sv rtl/top/plaice_frames.sv"
+RTL="rtl/common/plaice_clock_gate.sv tests/models/sg13g2_slgcp_1.v rtl/top/plaice_frames_pkg.sv rtl/top/plaice_ingress.sv rtl/top/plaice_scheduler.sv rtl/top/plaice_frame_table.sv rtl/top/plaice_reassembly.sv rtl/top/plaice_reorder.sv rtl/top/plaice_frames.sv"
 TB="tests/unit/frames/tb_sram.sv tests/unit/frames/tb_engine.sv tests/unit/frames/tb_frames.sv"
 mkdir -p build/frames/sim
 verilator --lint-only -Wall tests/unit/frames/lint.vlt $RTL --top-module plaice_frames

@@ -60,6 +60,7 @@ module tb_frames;
   logic [5:0]   frames_admitted;
   logic         seq_ready;
   logic [5:0]   frames_in_flight;
+  logic         scan_en = 1'b0;
 
   plaice_frames u_dut (.*);
 
@@ -276,6 +277,66 @@ module tb_frames;
     end
   end
 
+  // reorder accesses stay inside the 28 granules
+  always @(posedge clk) begin
+    if (rst_n && reorder_en && reorder_addr > 9'd503) begin
+      fail($sformatf("reorder access at word %0d", reorder_addr));
+    end
+  end
+
+  // Gated entry writes: the entry clock must pulse in exactly the cycles where the ungated
+  // table had its write enable, and the fields must match a table written with that enable.
+  logic [31:0] write_expected = '0;
+  int          gated_writes [32];
+  int          enabled_writes [32];
+  logic [31:0] shadow_written = '0;
+  logic [38:0] shadow_fields [32];
+
+  always @(negedge clk) begin
+    for (int e = 0; e < 32; e++) begin
+      write_expected[e] <= u_dut.u_frame_table.alloc_valid && u_dut.u_frame_table.free_entry_q == 5'(e);
+      if (shadow_written[e] && shadow_fields[e] != {u_dut.u_frame_table.terminal_q[e], u_dut.u_frame_table.sequence_q[e],
+                                                    u_dut.u_frame_table.size_q[e], u_dut.u_frame_table.rate_q[e],
+                                                    u_dut.u_frame_table.granule_q[e][0], u_dut.u_frame_table.granule_q[e][1],
+                                                    u_dut.u_frame_table.granule_q[e][2]}) begin
+        fail($sformatf("frame-table entry %0d differs from the ungated table", e));
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (u_dut.u_frame_table.alloc_valid) begin
+      logic [4:0] entry;
+      logic [1:0] need;
+      entry = u_dut.u_frame_table.free_entry_q;
+      need = granules_of_size(u_dut.u_frame_table.alloc_size);
+      shadow_written[entry] <= 1'b1;
+      shadow_fields[entry] <= {u_dut.u_frame_table.alloc_terminal, u_dut.u_frame_table.alloc_sequence,
+                               u_dut.u_frame_table.alloc_size, u_dut.u_frame_table.alloc_rate,
+                               u_dut.u_frame_table.pick_q[0], u_dut.u_frame_table.pick_q[1], u_dut.u_frame_table.pick_q[2]};
+      for (int k = 0; k < 3; k++) begin
+        if (k < int'(need) && (u_dut.u_frame_table.pick_q[k] > 5'd27
+                               || !u_dut.u_frame_table.granule_free_q[u_dut.u_frame_table.pick_q[k]]
+                               || (k > 0 && u_dut.u_frame_table.pick_q[k] == u_dut.u_frame_table.pick_q[0])
+                               || (k > 1 && u_dut.u_frame_table.pick_q[k] == u_dut.u_frame_table.pick_q[1]))) begin
+          fail($sformatf("granule pick %0d is %0d, not a distinct free granule", k, u_dut.u_frame_table.pick_q[k]));
+        end
+      end
+    end
+    for (int e = 0; e < 32; e++) begin
+      enabled_writes[e] += int'(write_expected[e]);
+    end
+  end
+
+  for (genvar e = 0; e < 32; e++) begin : g_gate_check
+    always @(posedge u_dut.u_frame_table.g_entry[e].entry_clk) begin
+      gated_writes[e]++;
+      if (!write_expected[e]) begin
+        fail($sformatf("entry %0d clocked without its write enable", e));
+      end
+    end
+  end
+
   // event counts
   int count_admitted;
   int count_released;
@@ -375,6 +436,16 @@ module tb_frames;
     end
   endtask
 
+  // every entry and granule free once the pool has drained
+  task automatic check_idle();
+    repeat (20) @(posedge clk);
+    check_count("frames left", int'(frames_admitted), 0);
+    check_count("granules free", int'(u_dut.u_frame_table.granules_free), 28);
+    if (u_dut.u_frame_table.granule_free_q != {28{1'b1}}) begin
+      fail($sformatf("granules still taken: %07x", u_dut.u_frame_table.granule_free_q));
+    end
+  endtask
+
   // functional reset, abort word and seq table clear
   task automatic reset_block();
     int ready_cycle;
@@ -408,6 +479,7 @@ module tb_frames;
   endtask
 
   int start_cycle;
+  int total_writes;
   int uid_list [$];
 
   initial begin
@@ -508,44 +580,107 @@ module tb_frames;
     timeout = 16'd0;
     $display("%0d: timeout done, %0d errors", cycle, errors);
 
-    // Reserve: plain frames stop at 28 granules, a privileged frame takes the reserve
+    // Reserve: plain frames stop at 25 granules, a privileged frame takes the reserve
     reset_block();
     void'(send_frame(20, 0, 12, 0, 4000));
-    for (int s = 1; s < 28; s++) begin
+    for (int s = 1; s < 25; s++) begin
       void'(send_frame(20, s, 12, 0, 10));
     end
     wait_sent(8000);
     repeat (20) @(posedge clk);
-    check_count("frames", int'(frames_admitted), 28);
+    check_count("frames", int'(frames_admitted), 25);
+    check_count("free granules", int'(u_dut.u_frame_table.granules_free), 3);
     void'(send_frame(21, 0, 12, 0, 10));
     repeat (300) @(posedge clk);
-    check_count("frames with a plain frame waiting", int'(frames_admitted), 28);
+    check_count("frames with a plain frame waiting", int'(frames_admitted), 25);
     if (!in_valid || in_ready) begin
       fail("plain frame not waiting");
     end
-    wait_outputs(29, 8000);
-    for (int i = 0; i < 28; i++) begin
+    wait_outputs(26, 8000);
+    for (int i = 0; i < 26; i++) begin
       check_output(i, i, 1'b0);
     end
-    check_output(28, 28, 1'b0);
+    check_idle();
 
+    // A two-granule frame waits with 24 granules taken, where a short one would fit
     reset_block();
-    void'(send_frame(20, 0, 12, 0, 4000));
-    for (int s = 2; s < 29; s++) begin
-      void'(send_frame(20, s, 12, 0, 10));
+    void'(send_frame(22, 0, 216, 0, 4000));
+    for (int s = 1; s < 11; s++) begin
+      void'(send_frame(22, s, 106 + 2 * (s % 3), 0, 10));
     end
-    void'(send_frame(20, 1, 12, 0, 10));
+    void'(send_frame(22, 11, 12, 0, 10));
     wait_sent(8000);
     repeat (20) @(posedge clk);
-    check_count("frames with the privileged one", int'(frames_admitted), 29);
-    wait_outputs(29, 8000);
+    check_count("frames", int'(frames_admitted), 12);
+    check_count("free granules", int'(u_dut.u_frame_table.granules_free), 4);
+    void'(send_frame(23, 0, 110, 0, 10));
+    repeat (300) @(posedge clk);
+    check_count("frames with a two-granule frame waiting", int'(frames_admitted), 12);
+    if (!in_valid || in_ready) begin
+      fail("two-granule frame not waiting");
+    end
+    wait_outputs(13, 8000);
+    for (int i = 0; i < 13; i++) begin
+      check_output(i, i, 1'b0);
+    end
+    check_idle();
+
+    // The privileged frame takes all three reserve granules
+    reset_block();
+    void'(send_frame(20, 0, 12, 0, 4000));
+    for (int s = 2; s < 26; s++) begin
+      void'(send_frame(20, s, 12, 0, 10));
+    end
+    void'(send_frame(20, 1, 216, 0, 10));
+    wait_sent(8000);
+    repeat (20) @(posedge clk);
+    check_count("frames with the privileged one", int'(frames_admitted), 26);
+    check_count("free granules with the privileged one", int'(u_dut.u_frame_table.granules_free), 0);
+    wait_outputs(26, 8000);
     check_output(0, 0, 1'b0);
-    check_output(1, 28, 1'b0);
-    for (int i = 2; i < 29; i++) begin
+    check_output(1, 25, 1'b0);
+    for (int i = 2; i < 26; i++) begin
       check_output(i, i - 1, 1'b0);
     end
     check_count("gap", count_gap, 0);
+    check_idle();
     $display("%0d: reserve done, %0d errors", cycle, errors);
+
+    // Full pool: eight 216-byte frames, four decoding and four queued, and the ninth waits
+    reset_block();
+    for (int t = 0; t < 9; t++) begin
+      void'(send_frame(70 + t, 0, 216, t % 7, 9000));
+    end
+    start_cycle = cycle;
+    while (!(in_valid && !in_ready && in_data[63] && frames_admitted == 6'd8 && send_queue.size() == 432)
+           && cycle - start_cycle < 9000) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+    check_count("frames in a full pool", int'(frames_admitted), 8);
+    check_count("free granules in a full pool", int'(u_dut.u_frame_table.granules_free), 4);
+    if (engine_busy != 4'hF) begin
+      fail($sformatf("engines busy %04b in a full pool", engine_busy));
+    end
+    for (int b = 0; b < 4; b++) begin
+      check_count($sformatf("frames queued in bank %0d", b), int'(u_dut.u_scheduler.queued_q[b]), 1);
+    end
+    if (!in_valid || in_ready || !in_data[63]) begin
+      fail("ninth frame not waiting");
+    end
+    wait_outputs(9, 40000);
+    for (int i = 0; i < 9; i++) begin
+      int index;
+      index = -1;
+      for (int o = 0; o < outputs.size(); o++) begin
+        if (find_frame(outputs[o]) == i) begin
+          index = o;
+        end
+      end
+      check_output(index, i, 1'b0);
+    end
+    check_idle();
+    $display("%0d: full pool done, %0d errors", cycle, errors);
 
     // blocked admission releases the lowest qualifying waiting frame early
     reset_block();
@@ -567,6 +702,12 @@ module tb_frames;
     check_count("gap", count_gap, 1);
     $display("%0d: blocked admission done, %0d errors", cycle, errors);
 
+    total_writes = 0;
+    for (int e = 0; e < 32; e++) begin
+      check_count($sformatf("entry %0d gated writes", e), gated_writes[e], enabled_writes[e]);
+      total_writes += gated_writes[e];
+    end
+    $display("%0d gated entry writes, %0d entries used", total_writes, $countones(shadow_written));
     for (int e = 0; e < 4; e++) begin
       errors += engine_errors[e];
     end
