@@ -1,9 +1,9 @@
-// Frame table: 32 entries in flops, reorder granule allocation and the terminal search.
-// An entry is allocated at admission and freed once its last payload word has been read
-// for the output. The search compares a key against every entry in one registered step,
-// so the controller sees the match vectors two cycles after it loads the key. An entry's
-// fields and granule list are written together at allocation through the entry's own
-// clock gate, with the lowest free granules found one cycle ahead.
+// Frame table: 28 entries in flops, one for each reorder granule, the granule allocation
+// and the terminal search. An entry is allocated at admission and freed once its last
+// payload word has been read for the output. The search compares a key against every
+// entry in one registered step, so the controller sees the match vectors two cycles after
+// it loads the key. An entry's fields and granule list are written together at allocation
+// through the entry's own clock gate, with the lowest free granules found one cycle ahead.
 module plaice_frame_table
   import plaice_frames_pkg::*;
 (
@@ -18,16 +18,14 @@ module plaice_frame_table
   input  logic [3:0]  alloc_size,
   input  logic [2:0]  alloc_rate,
   output logic [4:0]  free_entry,
-  output logic [5:0]  entries_used,
+  output logic [4:0]  entries_used,
   output logic [4:0]  granules_free,
 
   // state changes
   input  logic        done_valid,
   input  logic [4:0]  done_entry,
   input  logic        check_clear_valid,
-  input  logic [4:0]  check_clear_entry,
   input  logic        release_valid,
-  input  logic [4:0]  release_entry,
   input  logic        entry_free_valid,
   input  logic [4:0]  entry_free_entry,
   input  logic        granule_free_valid,
@@ -35,19 +33,19 @@ module plaice_frame_table
   input  logic        timeout_tick,
 
   // state vectors
-  output logic [31:0] waiting,
-  output logic [31:0] check,
-  output logic [31:0] expired,
+  output logic [ENTRIES-1:0] waiting,
+  output logic [ENTRIES-1:0] check,
+  output logic [ENTRIES-1:0] expired,
 
   // terminal search
   input  logic [8:0]  key_terminal,
   input  logic [7:0]  key_sequence,
-  output logic [31:0] match_same,
-  output logic [31:0] match_later,
-  output logic [31:0] match_earlier,
+  output logic [ENTRIES-1:0] match_same,
+  output logic [ENTRIES-1:0] match_later,
+  output logic [ENTRIES-1:0] match_earlier,
 
-  // field read for the controller
-  input  logic [4:0]  read_entry,
+  // field read and state changes of the controller's entry, one-hot
+  input  logic [ENTRIES-1:0] read_select,
   output logic [8:0]  read_terminal,
   output logic [7:0]  read_sequence,
   output logic [3:0]  read_size,
@@ -65,19 +63,19 @@ module plaice_frame_table
 
   localparam logic [4:0] EXPIRED_COUNT = 5'd17;
 
-  logic [8:0]  terminal_q [32];
-  logic [7:0]  sequence_q [32];
-  logic [3:0]  size_q [32];
-  logic [2:0]  rate_q [32];
-  logic [4:0]  granule_q [32][3];
-  logic [4:0]  stamp_q [32];
-  logic [31:0] valid_q;
-  logic [31:0] waiting_q;
-  logic [31:0] releasing_q;
-  logic [31:0] check_q;
+  logic [8:0]  terminal_q [ENTRIES];
+  logic [7:0]  sequence_q [ENTRIES];
+  logic [3:0]  size_q [ENTRIES];
+  logic [2:0]  rate_q [ENTRIES];
+  logic [4:0]  granule_q [ENTRIES][3];
+  logic [4:0]  stamp_q [ENTRIES];
+  logic [ENTRIES-1:0] valid_q;
+  logic [ENTRIES-1:0] waiting_q;
+  logic [ENTRIES-1:0] releasing_q;
+  logic [ENTRIES-1:0] check_q;
   logic [GRANULES-1:0] granule_free_q;
   logic [4:0]  granules_free_q;
-  logic [5:0]  entries_used_q;
+  logic [4:0]  entries_used_q;
   logic [4:0]  free_entry_q;
 
   // Lowest three free granules, merged over a binary tree of the free vector. The picks
@@ -190,15 +188,15 @@ module plaice_frame_table
 
   // Entry fields, loaded only at allocation through a clock gate per entry. The gate's
   // enable is a shallow decode of flops, so it settles long before the falling edge.
-  logic [31:0] entry_write;
+  logic [ENTRIES-1:0] entry_write;
 
   always_comb begin
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       entry_write[e] = alloc_valid && free_entry_q == 5'(e);
     end
   end
 
-  for (genvar e = 0; e < 32; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic       entry_clk;
     logic [8:0] terminal;
     logic [7:0] sequence_number;
@@ -247,20 +245,21 @@ module plaice_frame_table
         waiting_q[done_entry] <= 1'b1;
         check_q[done_entry] <= 1'b1;
       end
-      if (check_clear_valid) begin
-        check_q[check_clear_entry] <= 1'b0;
-      end
-      if (release_valid) begin
-        releasing_q[release_entry] <= 1'b1;
-        check_q[release_entry] <= 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if ((check_clear_valid || release_valid) && read_select[e]) begin
+          check_q[e] <= 1'b0;
+        end
+        if (release_valid && read_select[e]) begin
+          releasing_q[e] <= 1'b1;
+        end
       end
       if (entry_free_valid) begin
         valid_q[entry_free_entry] <= 1'b0;
         waiting_q[entry_free_entry] <= 1'b0;
         releasing_q[entry_free_entry] <= 1'b0;
       end
-      entries_used_q <= entries_used_q + {5'd0, alloc_valid} - {5'd0, entry_free_valid};
-      for (int e = 31; e >= 0; e--) begin
+      entries_used_q <= entries_used_q + {4'd0, alloc_valid} - {4'd0, entry_free_valid};
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
         if (!valid_q[e]) begin
           free_entry_q <= 5'(e);
         end
@@ -283,7 +282,7 @@ module plaice_frame_table
       if (timeout_tick) begin
         tick_count_q <= tick_count_q + 5'd1;
       end
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (done_valid && done_entry == 5'(e)) begin
           expired[e] <= 1'b0;
         end else if (waiting_q[e] && stamp_q[e] == tick_target) begin
@@ -306,10 +305,10 @@ module plaice_frame_table
   assign granules_free = granules_free_q;
 
   // terminal search
-  logic [7:0] distance [32];
+  logic [7:0] distance [ENTRIES];
 
   always_comb begin
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       distance[e] = sequence_q[e] - key_sequence;
     end
   end
@@ -320,7 +319,7 @@ module plaice_frame_table
       match_later <= '0;
       match_earlier <= '0;
     end else begin
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         match_same[e] <= valid_q[e] && terminal_q[e] == key_terminal && distance[e] == 8'd0;
         match_later[e] <= valid_q[e] && terminal_q[e] == key_terminal && !distance[e][7] && distance[e] != 8'd0;
         match_earlier[e] <= valid_q[e] && terminal_q[e] == key_terminal && distance[e][7];
@@ -328,11 +327,22 @@ module plaice_frame_table
     end
   end
 
+  // The controller's read is an AND-OR over a one-hot select, so no entry decode sits
+  // in its path to the sequence table and the header
+  always_comb begin
+    read_terminal = '0;
+    read_sequence = '0;
+    read_size = '0;
+    read_rate = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_terminal = read_terminal | ({9{read_select[e]}} & terminal_q[e]);
+      read_sequence = read_sequence | ({8{read_select[e]}} & sequence_q[e]);
+      read_size = read_size | ({4{read_select[e]}} & size_q[e]);
+      read_rate = read_rate | ({3{read_select[e]}} & rate_q[e]);
+    end
+  end
+
   // read ports
-  assign read_terminal = terminal_q[read_entry];
-  assign read_sequence = sequence_q[read_entry];
-  assign read_size = size_q[read_entry];
-  assign read_rate = rate_q[read_entry];
   assign grant_size = size_q[grant_entry];
   assign granule = granule_q[granule_entry][granule_index];
 

@@ -1,5 +1,7 @@
 // Frame handling between the ingress, the four engines and the output
-module plaice_frames (
+module plaice_frames
+  import plaice_frames_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -79,16 +81,17 @@ module plaice_frames (
 
   // frame table
   logic [4:0]  free_entry;
-  logic [5:0]  entries_used;
+  logic [4:0]  entries_used;
   logic [4:0]  granules_free;
-  logic [31:0] waiting;
-  logic [31:0] check;
-  logic [31:0] expired;
-  logic [31:0] match_same;
-  logic [31:0] match_later;
-  logic [31:0] match_earlier;
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] check;
+  logic [ENTRIES-1:0] expired;
+  logic [ENTRIES-1:0] match_same;
+  logic [ENTRIES-1:0] match_later;
+  logic [ENTRIES-1:0] match_earlier;
   logic [8:0]  key_terminal;
   logic [7:0]  key_sequence;
+  logic [ENTRIES-1:0] read_select;
   logic [4:0]  read_entry;
   logic [8:0]  read_terminal;
   logic [7:0]  read_sequence;
@@ -192,9 +195,7 @@ module plaice_frames (
     .done_valid           (done_valid),
     .done_entry           (done_entry),
     .check_clear_valid    (check_clear_valid),
-    .check_clear_entry    (read_entry),
     .release_valid        (release_valid),
-    .release_entry        (read_entry),
     .entry_free_valid     (entry_free_valid),
     .entry_free_entry     (entry_free_entry),
     .granule_free_valid   (granule_free_valid),
@@ -208,7 +209,7 @@ module plaice_frames (
     .match_same           (match_same),
     .match_later          (match_later),
     .match_earlier        (match_earlier),
-    .read_entry           (read_entry),
+    .read_select          (read_select),
     .read_terminal        (read_terminal),
     .read_sequence        (read_sequence),
     .read_size            (read_size),
@@ -235,7 +236,6 @@ module plaice_frames (
     .choice_valid      (choice_valid),
     .choice_bank       (choice_bank),
     .admit_valid       (admit_valid),
-    .entries_used      (entries_used),
     .granules_free     (granules_free),
     .waiting           (waiting),
     .check             (check),
@@ -245,6 +245,7 @@ module plaice_frames (
     .match_earlier     (match_earlier),
     .key_terminal      (key_terminal),
     .key_sequence      (key_sequence),
+    .read_select       (read_select),
     .read_entry        (read_entry),
     .read_terminal     (read_terminal),
     .read_sequence     (read_sequence),
@@ -303,7 +304,7 @@ module plaice_frames (
     .out_ready            (out_ready)
   );
 
-  assign frames_admitted = entries_used;
-  assign frames_in_flight = entries_used;
+  assign frames_admitted = {1'b0, entries_used};
+  assign frames_in_flight = {1'b0, entries_used};
 
 endmodule

@@ -5,6 +5,9 @@ package plaice_frames_pkg;
   localparam int GRANULES = 28;
   localparam logic [4:0] GRANULE_LAST_WORD = 5'd17;
 
+  // Frame-table entries, one for each granule since every frame takes at least one
+  localparam int ENTRIES = GRANULES;
+
   // Size index of a length in bytes, bit 4 set for an illegal length
   function automatic logic [4:0] size_of_length(input logic [7:0] length);
     case (length)

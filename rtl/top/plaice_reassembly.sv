@@ -28,16 +28,16 @@ module plaice_reassembly
   output logic        admit_valid,
 
   // frame table
-  input  logic [5:0]  entries_used,
   input  logic [4:0]  granules_free,
-  input  logic [31:0] waiting,
-  input  logic [31:0] check,
-  input  logic [31:0] expired,
-  input  logic [31:0] match_same,
-  input  logic [31:0] match_later,
-  input  logic [31:0] match_earlier,
+  input  logic [ENTRIES-1:0] waiting,
+  input  logic [ENTRIES-1:0] check,
+  input  logic [ENTRIES-1:0] expired,
+  input  logic [ENTRIES-1:0] match_same,
+  input  logic [ENTRIES-1:0] match_later,
+  input  logic [ENTRIES-1:0] match_earlier,
   output logic [8:0]  key_terminal,
   output logic [7:0]  key_sequence,
+  output logic [ENTRIES-1:0] read_select,
   output logic [4:0]  read_entry,
   input  logic [8:0]  read_terminal,
   input  logic [7:0]  read_sequence,
@@ -98,7 +98,7 @@ module plaice_reassembly
   state_t      state_q;
   logic [8:0]  clear_addr_q;
   logic        gap_q;
-  logic [31:0] candidates_q;
+  logic [ENTRIES-1:0] candidates_q;
   logic        fallback_q;
   logic        duplicate_q;
   logic        privileged_q;
@@ -113,20 +113,20 @@ module plaice_reassembly
   logic        prefer_admit_q;
   logic [15:0] tick_count_q;
 
-  // lowest set bit of each pick vector
-  function automatic logic [4:0] lowest(input logic [31:0] vector);
-    logic [4:0] index;
-    index = '0;
-    for (int e = 31; e >= 0; e--) begin
-      if (vector[e]) begin
-        index = 5'(e);
-      end
+  // lowest set bit of each pick vector, one-hot
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] first;
+    logic               below;
+    below = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      first[e] = vector[e] && !below;
+      below = below || vector[e];
     end
-    return index;
+    return first;
   endfunction
 
-  logic [31:0] check_pick;
-  logic [31:0] chain_pick;
+  logic [ENTRIES-1:0] check_pick;
+  logic [ENTRIES-1:0] chain_pick;
   logic        timeout_on;
   logic        early_want;
 
@@ -140,14 +140,12 @@ module plaice_reassembly
   logic [7:0]  expected;
   logic        late;
   logic [1:0]  need_granules;
-  logic        entries_ok;
   logic        granules_ok;
 
   assign expected_valid = seq_rdata[8];
   assign expected = seq_rdata[7:0];
   assign late = expected_valid && desc_sequence - expected >= 8'd128;
   assign need_granules = granules_of_size(desc_size);
-  assign entries_ok = privileged_q ? entries_used <= 6'd31 : entries_used <= 6'd30;
   assign granules_ok = privileged_q ? granules_free >= {3'b000, need_granules}
                                     : granules_free >= {3'b000, need_granules} + RESERVE_GRANULES;
 
@@ -163,7 +161,7 @@ module plaice_reassembly
       seq_ready <= 1'b0;
       key_terminal <= '0;
       key_sequence <= '0;
-      read_entry <= '0;
+      read_select <= '0;
       gap_q <= 1'b0;
       candidates_q <= '0;
       fallback_q <= 1'b0;
@@ -201,7 +199,7 @@ module plaice_reassembly
 
         IDLE: begin
           if (|check_pick) begin
-            read_entry <= lowest(check_pick);
+            read_select <= lowest(check_pick);
             state_q <= CHECK_ISSUE;
           end else if (desc_valid && retry_q == 4'd0 && (prefer_admit_q || !early_want)) begin
             seq_en <= 1'b1;
@@ -231,12 +229,12 @@ module plaice_reassembly
         ADMIT_DECIDE: begin
           bank_q <= choice_bank;
           set_expected_q <= !expected_valid;
-          short_q <= !(entries_ok && granules_ok);
+          short_q <= !granules_ok;
           if (duplicate_q) begin
             kind_q <= KIND_DUPLICATE;
           end else if (late) begin
             kind_q <= KIND_LATE;
-          end else if (admit_enable && entries_ok && granules_ok && choice_valid) begin
+          end else if (admit_enable && granules_ok && choice_valid) begin
             kind_q <= KIND_ADMIT;
           end else begin
             kind_q <= KIND_WAIT;
@@ -289,7 +287,7 @@ module plaice_reassembly
           if (fallback_q) begin
             candidates_q <= waiting & ~check & match_later;
           end else begin
-            candidates_q <= waiting & ~check & ((timeout_on ? expired : 32'd0) | (armed_q ? ~match_later : 32'd0));
+            candidates_q <= waiting & ~check & ((timeout_on ? expired : '0) | (armed_q ? ~match_later : '0));
           end
           state_q <= EARLY_PICK;
         end
@@ -298,8 +296,8 @@ module plaice_reassembly
         // its own terminal, which makes it late; otherwise the pool could stop for good.
         EARLY_PICK: begin
           if (|candidates_q) begin
-            read_entry <= lowest(candidates_q);
-            candidates_q[lowest(candidates_q)] <= 1'b0;
+            read_select <= lowest(candidates_q);
+            candidates_q <= candidates_q & ~lowest(candidates_q);
             state_q <= EARLY_KEY;
           end else if (armed_q && !fallback_q) begin
             key_terminal <= desc_terminal;
@@ -346,7 +344,7 @@ module plaice_reassembly
         end
         CHAIN_DECIDE: begin
           if (|chain_pick) begin
-            read_entry <= lowest(chain_pick);
+            read_select <= lowest(chain_pick);
             gap_q <= 1'b0;
             state_q <= RELEASE;
           end else begin
@@ -358,6 +356,14 @@ module plaice_reassembly
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // entry number of the one-hot select, for the output stage
+  always_comb begin
+    read_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_entry = read_entry | ({5{read_select[e]}} & 5'(e));
     end
   end
 

@@ -235,8 +235,10 @@ module plaice_reorder
   assign drain_last_valid = stage2_valid_q && !stage2_read_q && stage2_last_q;
   assign drain_last_engine = stage2_engine_q;
 
-  // output frame: header first, then one read a payload word
-  assign start_ready = !active_q && in_flight == 3'd0 && fifo_count_q != FIFO_DEPTH;
+  // Output frame: header first, then one read a payload word. The empty pipeline is tested
+  // bit by bit rather than through the in-flight sum, which sits on the header push path.
+  assign start_ready = !active_q && !(stage1_valid_q && stage1_read_q) && !(stage2_valid_q && stage2_read_q)
+                       && read_stage_q == 3'd0 && fifo_count_q != FIFO_DEPTH;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,8 +282,10 @@ module plaice_reorder
   assign push_word = start_valid ? {1'b0, start_header} : {read_last_q[2], reorder_rdata};
   assign pop = fifo_count_q != 3'd0 && !abort_q && (!out_valid || out_ready);
 
+  // The free slot at the write pointer is loaded in every cycle that the FIFO is not full,
+  // so its enable does not wait for the release decision. Only a push moves the pointer on.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (fifo_count_q != FIFO_DEPTH) begin
       fifo_q[fifo_write_q] <= push_word;
     end
   end

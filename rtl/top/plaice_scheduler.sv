@@ -60,8 +60,8 @@ module plaice_scheduler
   logic [11:0] work_q [4];
   logic [4:0]  head_q [4];
   logic [4:0]  tail_q [4];
-  logic [5:0]  queued_q [4];
-  logic [4:0]  next_q [32];
+  logic [4:0]  queued_q [4];
+  logic [4:0]  next_q [ENTRIES];
   logic [3:0]  running_q;
   logic [8:0]  reads_left_q [4];
 
@@ -128,7 +128,7 @@ module plaice_scheduler
   assign head_complete = !(arriving_q && arriving_bank_q == grant_bank && arriving_entry_q == head_q[grant_bank]);
 
   // No grant in an admission cycle, so that the list head and tail never change twice at once
-  assign grant_now = ld_ready[grant_bank] && !running_q[grant_bank] && queued_q[grant_bank] != 6'd0
+  assign grant_now = ld_ready[grant_bank] && !running_q[grant_bank] && queued_q[grant_bank] != 5'd0
                      && head_complete && !admit_valid;
 
   // A read in cycle t + 2 is known in cycle t: the ingress must not send a word for that bank in t + 1
@@ -175,7 +175,7 @@ module plaice_scheduler
       if (admit_valid) begin
         alloc_ptr_q[admit_bank] <= alloc_ptr_q[admit_bank] + {1'b0, words_of_size(admit_size)};
         tail_q[admit_bank] <= admit_entry;
-        if (queued_q[admit_bank] == 6'd0) begin
+        if (queued_q[admit_bank] == 5'd0) begin
           head_q[admit_bank] <= admit_entry;
         end
         arriving_q <= 1'b1;
@@ -202,7 +202,7 @@ module plaice_scheduler
       end
 
       for (int b = 0; b < 4; b++) begin
-        queued_q[b] <= queued_q[b] + {5'd0, admit_valid && admit_bank == 2'(b)} - {5'd0, grant_now && grant_bank == 2'(b)};
+        queued_q[b] <= queued_q[b] + {4'd0, admit_valid && admit_bank == 2'(b)} - {4'd0, grant_now && grant_bank == 2'(b)};
         work_q[b] <= work_q[b]
                      + ((admit_valid && admit_bank == 2'(b)) ? work_of_size(admit_size) : 12'd0)
                      - (decode_end[b] ? work_of_size(ld_size[b*4 +: 4]) : 12'd0);
@@ -218,7 +218,7 @@ module plaice_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (admit_valid && queued_q[admit_bank] != 6'd0) begin
+    if (admit_valid && queued_q[admit_bank] != 5'd0) begin
       next_q[tail_q[admit_bank]] <= admit_entry;
     end
   end

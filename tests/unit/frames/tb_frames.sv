@@ -286,14 +286,14 @@ module tb_frames;
 
   // Gated entry writes: the entry clock must pulse in exactly the cycles where the ungated
   // table had its write enable, and the fields must match a table written with that enable.
-  logic [31:0] write_expected = '0;
-  int          gated_writes [32];
-  int          enabled_writes [32];
-  logic [31:0] shadow_written = '0;
-  logic [38:0] shadow_fields [32];
+  logic [ENTRIES-1:0] write_expected = '0;
+  int          gated_writes [ENTRIES];
+  int          enabled_writes [ENTRIES];
+  logic [ENTRIES-1:0] shadow_written = '0;
+  logic [38:0] shadow_fields [ENTRIES];
 
   always @(negedge clk) begin
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       write_expected[e] <= u_dut.u_frame_table.alloc_valid && u_dut.u_frame_table.free_entry_q == 5'(e);
       if (shadow_written[e] && shadow_fields[e] != {u_dut.u_frame_table.terminal_q[e], u_dut.u_frame_table.sequence_q[e],
                                                     u_dut.u_frame_table.size_q[e], u_dut.u_frame_table.rate_q[e],
@@ -310,6 +310,9 @@ module tb_frames;
       logic [1:0] need;
       entry = u_dut.u_frame_table.free_entry_q;
       need = granules_of_size(u_dut.u_frame_table.alloc_size);
+      if (int'(entry) >= ENTRIES || u_dut.u_frame_table.valid_q[entry]) begin
+        fail($sformatf("allocation of entry %0d, which is not a free entry", entry));
+      end
       shadow_written[entry] <= 1'b1;
       shadow_fields[entry] <= {u_dut.u_frame_table.alloc_terminal, u_dut.u_frame_table.alloc_sequence,
                                u_dut.u_frame_table.alloc_size, u_dut.u_frame_table.alloc_rate,
@@ -323,17 +326,39 @@ module tb_frames;
         end
       end
     end
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       enabled_writes[e] += int'(write_expected[e]);
     end
   end
 
-  for (genvar e = 0; e < 32; e++) begin : g_gate_check
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_gate_check
     always @(posedge u_dut.u_frame_table.g_entry[e].entry_clk) begin
       gated_writes[e]++;
       if (!write_expected[e]) begin
         fail($sformatf("entry %0d clocked without its write enable", e));
       end
+    end
+  end
+
+  // one entry for each granule: the table never holds more frames than granules
+  always @(posedge clk) begin
+    if (rst_n && int'(frames_admitted) + int'(u_dut.u_frame_table.granules_free) > GRANULES) begin
+      fail($sformatf("%0d frames with %0d free granules", frames_admitted, u_dut.u_frame_table.granules_free));
+    end
+  end
+
+  // the output FIFO is never pushed while full
+  always @(posedge clk) begin
+    if (rst_n && u_dut.u_reorder.push && u_dut.u_reorder.fifo_count_q == 3'd4) begin
+      fail("push into a full output FIFO");
+    end
+  end
+
+  // the controller's one-hot select and its entry number agree
+  always @(posedge clk) begin
+    if (rst_n && (!$onehot0(u_dut.read_select)
+                  || (u_dut.read_select != '0 && !u_dut.read_select[u_dut.read_entry]))) begin
+      fail($sformatf("read select %07x for entry %0d", u_dut.read_select, u_dut.read_entry));
     end
   end
 
@@ -644,6 +669,46 @@ module tb_frames;
     end
     check_count("gap", count_gap, 0);
     check_idle();
+
+    // One-granule frames fill the table: 25 plain, then privileged ones up to all 28
+    // entries, and a twenty-ninth privileged frame waits for a granule
+    reset_block();
+    void'(send_frame(24, 0, 12, 0, 5000));
+    for (int s = 5; s < 29; s++) begin
+      void'(send_frame(24, s, 12, 0, 10));
+    end
+    wait_sent(8000);
+    repeat (20) @(posedge clk);
+    check_count("plain frames", int'(frames_admitted), 25);
+    for (int s = 1; s < 4; s++) begin
+      void'(send_frame(24, s, 57, 0, 10));
+    end
+    wait_sent(8000);
+    repeat (20) @(posedge clk);
+    check_count("frames with the privileged ones", int'(frames_admitted), 28);
+    check_count("free granules in a full table", int'(u_dut.u_frame_table.granules_free), 0);
+    if (u_dut.u_frame_table.valid_q != {ENTRIES{1'b1}}) begin
+      fail($sformatf("entries %07x valid in a full table", u_dut.u_frame_table.valid_q));
+    end
+    void'(send_frame(24, 4, 12, 0, 10));
+    repeat (300) @(posedge clk);
+    check_count("frames with a privileged frame waiting", int'(frames_admitted), 28);
+    if (!in_valid || in_ready) begin
+      fail("twenty-ninth frame not waiting");
+    end
+    if (outputs.size() != 0) begin
+      fail("frame released while the slow frame decodes");
+    end
+    wait_outputs(29, 8000);
+    check_output(0, 0, 1'b0);
+    for (int i = 1; i < 5; i++) begin
+      check_output(i, 24 + i, 1'b0);
+    end
+    for (int i = 5; i < 29; i++) begin
+      check_output(i, i - 4, 1'b0);
+    end
+    check_count("gap", count_gap, 0);
+    check_idle();
     $display("%0d: reserve done, %0d errors", cycle, errors);
 
     // Full pool: eight 216-byte frames, four decoding and four queued, and the ninth waits
@@ -703,7 +768,7 @@ module tb_frames;
     $display("%0d: blocked admission done, %0d errors", cycle, errors);
 
     total_writes = 0;
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       check_count($sformatf("entry %0d gated writes", e), gated_writes[e], enabled_writes[e]);
       total_writes += gated_writes[e];
     end
