@@ -110,8 +110,10 @@ if {$mode eq "flow"} {
   set_multicycle_path 4 -setup -to [get_ports scan_out*]
   set_multicycle_path 3 -hold -to [get_ports scan_out*]
 } elseif {$mode ne "shift"} {
-  # Scan pins are driven and read only while shifting. With scan_en low no flop selects its scan input,
-  # though the cell still checks it, so these paths carry no functional or capture timing.
+  # scan_in drives only the SCD pins of the chains' first flops. scan_en is held 0 here and drives every SCE pin
+  # through buffers alone, so each mux selects D and scan_in never reaches a Q. The cell still checks SCD, so cut it.
   set_false_path -from [get_ports scan_in*]
+  # scan_out is sampled only in shift cycles. Its paths hold no cell that the mode switches, so shift times
+  # exactly these arcs at 40 ns.
   set_false_path -to [get_ports scan_out*]
 }

@@ -113,6 +113,8 @@ set_output_delay {*}$outside -max 4.3 [get_ports {out_valid out_data* out_last}]
 set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_data* out_last}]
 
 # core_clk: scan
+# The tester drives and samples the scan pins on core_clk edges. A chain that holds host_clk flops begins with
+# them, so some scan inputs are captured by host_clk (chains 0 and 12 in the current placement).
 set scan_inputs [get_ports scan_in*]
 if {$mode eq "flow"} {
   set scan_inputs [get_ports {scan_en scan_in*}]
@@ -122,15 +124,22 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 if {$mode eq "flow"} {
-  # Scan ports shift at 40 ns on the tester. Four core periods (34.8 ns) are held here, a little tighter.
-  set_multicycle_path 4 -setup -from [get_ports {scan_en scan_in*}]
-  set_multicycle_path 3 -hold -from [get_ports {scan_en scan_in*}]
+  # Scan pins shift at 40 ns on the tester, so they get four core periods (34.8 ns), a little tighter.
+  # Into host_clk flops the same figure replaces the one-period crossing bound, and hold stays on the common edge.
+  set_multicycle_path 4 -setup -from $scan_inputs -to [get_clocks core_clk]
+  set_multicycle_path 3 -hold -from $scan_inputs -to [get_clocks core_clk]
+  set_max_delay [expr {4 * $core_period}] -from $scan_inputs -to [get_clocks host_clk]
   set_multicycle_path 4 -setup -to [get_ports scan_out*]
   set_multicycle_path 3 -hold -to [get_ports scan_out*]
 } elseif {$mode ne "shift"} {
-  # Scan pins are driven and read by the tester only while shifting. With scan_en low no flop selects its scan
-  # input, though the cell still checks it, so these paths carry no functional or capture timing.
-  set_false_path -from [get_ports scan_in*]
+  # scan_in drives only the SCD pins of the chains' first flops. scan_en is held 0 here and drives every SCE pin
+  # through buffers alone, so each mux selects D and scan_in never reaches a Q. The cell still checks SCD, so cut it.
+  set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
+  # The same holds for the host_clk flops that begin a chain. That crossing keeps a bound of one shift period,
+  # as in shift, and its hold check goes with the other core-to-host paths below.
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks host_clk]
+  # scan_out is sampled only in shift cycles. Its paths hold no cell that the mode switches, so shift times
+  # exactly these arcs at 40 ns.
   set_false_path -to [get_ports scan_out*]
 }
 

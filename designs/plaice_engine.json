@@ -37,14 +37,19 @@
     "seconds": 30,
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=tap",
+      "+test=bist +seed=5"
     ]
   },
   "spec": "doc/engine.rst",
   "model": "model/plaice_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

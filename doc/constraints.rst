@@ -167,8 +167,8 @@ the flop and the pad wire.
 
 Outside shift, the scan pins keep their shift budget, and their paths are
 cut or bounded as follows. We checked in the placed databases of both levels
-that every ``scan_in`` port drives exactly one load, the ``SCD`` pin of its
-chain's first flop, and that ``scan_en`` drives the ``SCE`` pin of every
+that every ``scan_in`` port reaches one flop input only, the ``SCD`` pin of
+its chain's first flop, and that ``scan_en`` drives the ``SCE`` pin of every
 scan flop and clock gate, through buffers only. In func, capture and
 bist ``scan_en`` is held 0 by case analysis, so every scan mux selects
 ``D`` and a value on ``scan_in`` never reaches a ``Q``. The cell still
@@ -304,10 +304,11 @@ pins, top                     ``in_`` west, ``out_`` east, register, host,
                               ``core_clk`` and ``core_rst_n`` at the
                               northwest corner
 macros                        R0, MX, MY or R180; in the engine one row
-                              within 20 um of the north edge, pins facing
-                              south
+                              whose north edges line up within 20 um of
+                              the core's north edge, pins facing south
 chains                        6 in the engine, 24 at the top (through the
-                              engines), lengths within 2%
+                              engines), lengths within 2%, traced through
+                              the buffers that placement repair adds
 routing layers                engine up to Metal5, top up to TopMetal1
 ============================  ==============================================
 

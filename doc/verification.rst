@@ -202,3 +202,136 @@ Not covered
 - Sizes other than 57 bytes at every rate; the ``sizes`` case holds the other
   sizes at one rate each.
 - A BIST run cut by ``core_rst_n``.
+
+Netlist and target checks
+-------------------------
+
+Sign-off does not trace scan chains, run BIST on a netlist, time the levels
+flat or measure the floorplan's own targets, so a few short scripts of ours
+cover these. ``make checks`` runs them all on the latest database of each
+level (``final.odb`` once it exists, ``placed.odb`` until then) and writes
+their logs and results to ``build/checks/``. ``make checks-selftest`` runs
+only the bad-input tests. Every check fails when it cannot run, for example
+on a missing file, tool or report line.
+
+=============================  ===============================================
+Script                         Check
+=============================  ===============================================
+``scripts/netlist_sim.py``     ``scan``: random bits through every chain in
+                               shift, then one capture cycle and shift again.
+                               ``bist``: BIST started and read through the TAP
+``scripts/rtl_xprop.py``       four-state reset of the RTL in Icarus
+``scripts/flat_timing.tcl``    setup and hold of one mode with all engines
+                               linked, and the clock's insertion delay and skew
+``scripts/check_targets.py``   utilisation, channels, clock, hold buffers,
+                               chains and BIST length against their targets
+=============================  ===============================================
+
+Scan
+~~~~
+
+Both levels' netlists are written from their databases by
+``scripts/write_netlist.tcl``. The top bench (``tests/netlist/top_tb.sv``)
+sets ``test_mode`` through the TAP (``SCAN_MODE``, read back once) and holds
+both resets high, while the engine bench drives the engine's ``test_mode``
+port. Each chain's length comes from the chain reports. At the top it is the
+top segment plus the engine chain that it enters. A bit must reach
+``scan_out`` exactly that many cycles after it entered, with no X, for every
+bit of a stream twice as long as the longest chain. After one capture cycle
+with ``scan_en`` low the same test runs again. Captured values are not
+judged.
+
+The engine runs in Icarus with the kit's cell models, four-state. Those
+models are copied with 100 ps on every flop and latch output, because with
+zero delay a flop behind a clock gate samples its neighbour's new value. The
+top runs in Verilator (about two minutes to build) with cell models read
+from the Liberty and ``tests/models/sg13g2_slgcp_1.v`` for the clock gate.
+Verilator has no X, so every flop and array starts random, and two seeds
+must both pass.
+
+BIST on the netlist
+~~~~~~~~~~~~~~~~~~~
+
+The top bench writes ``run`` through ``BIST_CTRL`` and then polls
+``BIST_STATUS``. Every capture must read busy alone until done, and done must
+come with exactly the expected fail flags. The cycles are counted on the
+netlist from the run synchronizer's output to the done flop, within 12,000.
+A second run holds bit 7 of the last word (address 511) of engine 3's odd
+extrinsic bank at 1 after every clock edge, so that no write clears it, and
+expects fail flag 17 alone.
+
+Reset X check
+~~~~~~~~~~~~~
+
+Every input starts at X. The resets are asserted together with the idle
+values of ``in_valid``, ``out_ready``, ``reg_req``, ``tap_tms`` and
+``scan_en``, while the data inputs stay X. From then until 1,200 core cycles
+after the release, ``in_ready``, ``out_valid``, ``out_last``, ``reg_ack``,
+``tap_tdo`` and every engine's ``ld_ready`` and ``dr_valid`` must be 0 or 1.
+Icarus 13 parses neither a package import in a module header nor an unpacked
+array parameter, so the RTL is elaborated by Yosys's ``read_slang``, as for
+synthesis, and simulated as Yosys writes it (registers, muxes and operators).
+A mux written this way turns an X select into X, where an ``if`` would take
+its else branch, so the check is if anything stricter than a run of the
+source.
+
+Flat timing
+~~~~~~~~~~~
+
+``sta`` reads both netlists, links ``u_engine0`` to ``u_engine3`` to the
+engine's, and reads ``constraints/plaice_top.sdc`` with ``SIGNOFF_MODE`` set,
+one mode a session:
+
+.. code-block:: sh
+
+   MODE=func TOP_NETLIST=build/checks/netlist/plaice_top.v \
+   ENGINE_NETLIST=build/checks/netlist/plaice_engine.v \
+   RESULT=build/checks/flat_timing/func.txt sta -no_init -exit scripts/flat_timing.tcl
+
+When sign-off has extracted both levels (``build/signoff/LEVEL/parasitics/``),
+``make checks`` adds ``TOP_SPEF_DIR`` and ``ENGINE_SPEF_DIR``, each engine's
+SPEF is read with ``-path``, clocks are propagated, and any negative slack
+fails. Without parasitics the clocks stay ideal for the slack, and the result
+says ``verdict ESTIMATED``, which is never a pass. The insertion delay and
+skew of ``core_clk`` are taken over every flop, latch and SRAM clock pin at
+the slow corner, with propagated clocks.
+
+Targets
+~~~~~~~
+
+``check_targets.py`` runs under ``openroad -python``. Utilisation is left to
+the floorplan check, which it runs on the engine's latest database. Hold
+buffers are the cells that ``repair_timing -hold`` names ``holdN`` and every
+``sg13g2_dlygate`` cell, over the area of the standard cells without fill,
+decap and taps. The total counts the engine four times.
+
+==========================  ===============================================
+Item                        Target
+==========================  ===============================================
+utilisation                 engine 54%, from ``check_floorplan.py``
+channels                    engines side by side at most 40 um apart
+clock                       insertion at most 5.1 ns, skew at most 0.7 ns
+hold buffers                under 10% of cell area per level and in total
+chains                      24, lengths within 2% of the longest
+BIST                        done within 12,000 core cycles
+==========================  ===============================================
+
+Bad inputs
+~~~~~~~~~~
+
+Each check must refuse one input that is known to be wrong:
+
+==================================  ==========================================
+Test                                Bad input
+==================================  ==========================================
+``bad_xprop_no_reset``              ``core_rst_n`` never pulses low
+``bad_scan_broken_link``            flop 300 of engine chain 2 takes its scan
+                                    input from 0
+                                    (``tests/cases/scan_broken_link.txt``)
+``bad_scan_long_chain``             top chain 7 reported 20 flops too long
+                                    (``tests/cases/scan_chains_top_long.txt``)
+``bad_bist_fault_missed``           the stuck bit with no fail flag expected
+``bad_bist_slow``                   a limit of 4,000 cycles
+``bad_flat_timing_parasitics``      parasitics named where there are none
+``bad_targets_long_chain``          the long chain report again
+==================================  ==========================================

@@ -20,6 +20,7 @@ CHAIN_SPREAD = 0.02
 LEGAL_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 LOCKUP_MASTERS = {"sg13g2_dllrq_1"}
+REPEATER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
 
 
 class Report:
@@ -233,7 +234,7 @@ def check_macros(report, block, level):
     if level != "plaice_engine":
         return
     core = box_of(block.getCoreArea())
-    rows = {inst.getBBox().yMin() for inst in macros}
+    rows = {inst.getBBox().yMax() for inst in macros}
     far = [inst.getName() for inst in macros if core[3] - inst.getBBox().yMax() > 20 * dbu]
     report.item("macros/row", len(rows) == 1 and not far,
                 f"{len(rows)} rows of macros" + (f", away from the north edge: {', '.join(far)}" if far else ""))
@@ -248,15 +249,43 @@ def check_macros(report, block, level):
                 "signal pins face the logic to the south" + (f", except {', '.join(facing)}" if facing else ""))
 
 
-def next_stage(net, visited):
-    """The scan flop or lockup latch that a chain net feeds, an engine's scan input, or the scan output port."""
-    for bterm in net.getBTerms():
-        if bterm.getName().startswith("scan_out") and bterm.getIoType() == "OUTPUT":
-            return "port", bterm.getName()
-    found = []
+def is_repeater(inst):
+    """A buffer or delay cell that placement repair may put on a chain net."""
+    name = inst.getMaster().getName()
+    return name.startswith(REPEATER_PREFIXES)
+
+
+def chain_loads(net, seen=None):
+    """Input pins and output ports that a net reaches, through any repeaters on it."""
+    seen = set() if seen is None else seen
+    if net.getName() in seen:
+        return [], []
+    seen.add(net.getName())
+    iterms = []
+    bterms = list(net.getBTerms())
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
+        inst = iterm.getInst()
+        if is_repeater(inst):
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    more_iterms, more_bterms = chain_loads(output.getNet(), seen)
+                    iterms += more_iterms
+                    bterms += more_bterms
+        else:
+            iterms.append(iterm)
+    return iterms, bterms
+
+
+def next_stage(net, visited):
+    """The scan flop or lockup latch that a chain net feeds, an engine's scan input, or the scan output port."""
+    iterms, bterms = chain_loads(net)
+    for bterm in bterms:
+        if bterm.getName().startswith("scan_out") and bterm.getIoType() == "OUTPUT":
+            return "port", bterm.getName()
+    found = []
+    for iterm in iterms:
         inst = iterm.getInst()
         pin = iterm.getMTerm().getName()
         if inst.getName() in visited:

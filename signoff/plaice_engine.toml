@@ -31,6 +31,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# Top-level SRAMs, for the bench only: the engine is tested where it stands in the top
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
 # Port budgets: 40% of the period outside the engine on each side
 [[timing.port]]
 name = "*"

@@ -96,12 +96,6 @@ reason = "each pin asserts at once and is released through its own two-flop rese
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "host_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test_mode each reset comes straight from its pin through the bypass mux, and the tester holds it inactive"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TRST: it is released with TMS high, which keeps the controller in Test-Logic-Reset whatever tck edge it meets"
 

@@ -194,8 +194,14 @@ module plaice_scheduler
       // grant
       if (grant_now) begin
         ld_start[grant_bank] <= 1'b1;
-        ld_size[grant_bank*4 +: 4] <= grant_size;
-        ld_tag[grant_bank*5 +: 5] <= head_q[grant_bank];
+        // Constant slices per bank: a part-select write at a variable base elaborates to an
+        // out-of-range select that some simulators read as zero
+        for (int b = 0; b < 4; b++) begin
+          if (grant_bank == 2'(b)) begin
+            ld_size[b*4 +: 4] <= grant_size;
+            ld_tag[b*5 +: 5] <= head_q[b];
+          end
+        end
         head_q[grant_bank] <= next_q[head_q[grant_bank]];
         running_q[grant_bank] <= 1'b1;
         reads_left_q[grant_bank] <= words_of_size(grant_size);

@@ -1,0 +1,147 @@
+# Flat timing of plaice_top with its four engines, one mode a session, in sta
+
+proc fail {message} {
+  puts "flat_timing: FAIL: $message"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    fail "missing file $path"
+  }
+  return $path
+}
+
+foreach name {MODE TOP_NETLIST ENGINE_NETLIST RESULT} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set mode $::env(MODE)
+if {$mode ni {func shift capture bist}} {
+  fail "unknown mode $mode"
+}
+set top_spef_dir [expr {[info exists ::env(TOP_SPEF_DIR)] ? $::env(TOP_SPEF_DIR) : ""}]
+set engine_spef_dir [expr {[info exists ::env(ENGINE_SPEF_DIR)] ? $::env(ENGINE_SPEF_DIR) : ""}]
+set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+
+# Kit views at the slow and fast corners
+set ::env(LEVEL) plaice_top
+source flow/settings/common.tcl
+set corners {slow fast}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner [need_file $cell_lib($corner)]
+  foreach master $sram_masters {
+    read_liberty -corner $corner [need_file $sram_dir/lib/${master}_$sram_suffix($corner).lib]
+  }
+}
+
+# Both levels' netlists, the engine linked under each instance
+read_verilog [need_file $::env(ENGINE_NETLIST)]
+read_verilog [need_file $::env(TOP_NETLIST)]
+if {![link_design plaice_top]} {
+  fail "link_design plaice_top failed"
+}
+foreach engine $engines {
+  set instance [get_cells -quiet $engine]
+  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "plaice_engine"} {
+    fail "$engine is not linked to the engine netlist"
+  }
+}
+
+# Parasitics of each level, or none before extraction
+set extracted 0
+if {$top_spef_dir ne "" || $engine_spef_dir ne ""} {
+  if {$top_spef_dir eq "" || $engine_spef_dir eq ""} {
+    fail "parasitics are given for one level only"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner [need_file $top_spef_dir/$corner.spef]
+    foreach engine $engines {
+      read_spef -corner $corner -path $engine [need_file $engine_spef_dir/$corner.spef]
+    }
+  }
+  set extracted 1
+}
+
+# The mode's constraints; after the tree, port budgets follow the propagated clock
+set ::SIGNOFF_MODE $mode
+if {$extracted} {
+  set ::clock_tree_built 1
+}
+read_sdc [need_file constraints/plaice_top.sdc]
+if {$extracted} {
+  set_propagated_clock [all_clocks]
+}
+
+set result [open $::env(RESULT) w]
+proc record {line} {
+  puts $::result $line
+  puts "flat_timing: $line"
+}
+record "mode $mode"
+record "parasitics [expr {$extracted ? {extracted} : {none, estimated}}]"
+record "clocks [expr {$extracted ? {propagated} : {ideal}}]"
+
+# Setup and hold at each corner
+set negative 0
+foreach corner $corners {
+  foreach side {max min} check {setup hold} {
+    set wns [sta::worst_slack -corner $corner -$side]
+    set tns [sta::total_negative_slack -corner $corner -$side]
+    if {abs($wns) > 1e6} {
+      fail "$check at $corner has no constrained path"
+    }
+    record [format "%s %s wns %.3f tns %.3f" $check $corner $wns $tns]
+    if {$wns < 0} {
+      incr negative
+    }
+  }
+}
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $::env(RESULT).setup_slow.rpt
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $::env(RESULT).hold_fast.rpt
+
+# core_clk insertion delay and skew over every sink, flops, latches and SRAM clock pins alike
+set_propagated_clock [all_clocks]
+set sinks [get_pins -quiet [all_registers -clock core_clk -edge_triggered -clock_pins]]
+foreach instance [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -quiet [get_full_name $instance]/*CLK] {
+    lappend sinks $pin
+  }
+}
+if {[llength $sinks] == 0} {
+  fail "no sink of core_clk"
+}
+set latest -1e30
+set earliest 1e30
+set latest_pin ""
+set earliest_pin ""
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e20} continue
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin [get_full_name $pin]
+  }
+}
+if {$latest_pin eq ""} {
+  fail "no clock arrival at the sinks of core_clk"
+}
+record [format "clock core_clk sinks %d insertion %.3f skew %.3f corner slow" [llength $sinks] $latest [expr {$latest - $earliest}]]
+record "clock latest $latest_pin"
+record "clock earliest $earliest_pin"
+
+# Without parasitics the figures are estimates, never a pass
+if {!$extracted} {
+  record "verdict ESTIMATED, no parasitics"
+  close $result
+  exit 0
+}
+record "verdict [expr {$negative ? {FAIL} : {PASS}}]"
+close $result
+exit [expr {$negative ? 1 : 0}]
