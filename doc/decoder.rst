@@ -151,8 +151,8 @@ the half-iteration it runs.
 
 No acquisition crosses position N. Acquisition over the last window from
 B0, rather than from all zero, keeps its betas informed when the last
-window is short: for N = 212 and N = 228 at W = 16 it holds only four
-couples, which at rate 6/7 carry no parity at all.
+window is short: for N = 64, 220, 424 and 856 at W = 12 it holds only four
+couples, of which at rate 6/7 at most one carries parity.
 
 Schedule
 --------
@@ -165,5 +165,5 @@ extrinsic banks in every cycle and the backward stream writes one bank.
 The LLR buffer word holds two couples: each of the two reading streams
 fetches one word every two cycles, and the acquisition stream fetches one
 cycle early into a holding register, so the LLR buffer sees at most one
-read a cycle. A half-iteration takes about N + W + 10 cycles, and a frame
-16 times that.
+read a cycle. A half-iteration takes N + W + 8 cycles, and a frame
+16 x (N + W + 8) + 2.

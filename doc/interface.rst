@@ -216,7 +216,8 @@ Index  Bytes   Couples  P0     P1, P2, P3
 =====  ======  =======  =====  ===================
 
 Data word k of a frame carries couples 2k (bits 29:0) and 2k + 1 (bits
-59:30). Bits 63:60 are spare and should be 0. Inside a couple the six LLRs
+59:30). Bits 63:60 are spare and must be 0, because the ingress finds
+the next descriptor by bit 63 after a reset or BIST run. Inside a couple the six LLRs
 lie at these bits:
 
 ====  =====  =====  =====  =====  =====
@@ -266,9 +267,10 @@ applies decides it.
    216-byte frame takes three granules and a frame of 57 bytes or less
    takes one. The frame table has 28 entries, one for each granule, so an
    entry is always free when granules are. Three granules are kept in
-   reserve. Only a privileged frame may use them: one for which another
-   admitted frame of its terminal holds a later sequence ((other -
-   sequence) mod 256 between 1 and 127).
+   reserve: a frame that is not privileged is admitted only if at least
+   three granules stay free after it. A privileged frame may use them: one
+   for which another admitted frame of its terminal holds a later sequence
+   ((other - sequence) mod 256 between 1 and 127).
 
 While a descriptor waits at step 4, rules 2 and 3 are applied again, and it
 is admitted only if neither applies in the cycle of admission. A frame of
@@ -286,7 +288,7 @@ Packing scheduler
 
 The frame goes to the bank whose engine has the least pending work among
 the banks with room for 2 x L words. Pending work is the sum, over the
-bank's queued frames and the engine's running frame, of 16 x (N + 26)
+bank's queued frames and the engine's running frame, of 16 x (N + 20)
 cycles for a frame of N couples. Ties go to the lowest bank number. An
 engine e is granted the head frame of bank e when it is ready for a load
 and that frame's last word is in the bank. The order of frames inside one
@@ -352,9 +354,12 @@ one of two cases:
 
 - it has waited at least 16 x ``TIMEOUT`` cycles, and ``TIMEOUT`` is not 0;
 - a descriptor has waited for admission for 64 cycles with
-  ``admit_enable`` set, for want of reorder granules (not
-  of queue room, which only decoding frees), and is not a privileged frame
-  that the reserve can take. One frame goes out for each such wait. A
+  ``admit_enable`` set, for want of reorder granules (not of queue room,
+  which the loads free), it is not a privileged frame that the reserve can
+  take, and every admitted frame has finished decoding and is waiting. As
+  long as some frame is still arriving, queued, decoding or draining, its
+  end frees granules without help, so nothing goes out early. One frame
+  goes out for each such wait. A
   waiting frame of the blocked descriptor's own terminal with a later
   sequence is chosen only when no other frame qualifies; the blocked
   descriptor is then late and is dropped. Without that last resort the
@@ -449,18 +454,23 @@ bank).
 BIST run
 ~~~~~~~~
 
-The start crosses to the core clock through a two-flop synchronizer. From
-then until the run ends, the functional core logic is held in reset:
-``in_ready`` and ``out_valid`` are low, no register access is acknowledged,
-and every frame in flight is dropped and counted in ``DROP_BIST``. The
-count is the number of admitted frames, each counted once, whether its
-words were still arriving, queued, decoding or waiting. A descriptor that
-was waiting for admission was never accepted, so the demodulator offers it
-again afterwards and it is not counted. Every macro runs March C- through its BIST port,
+The start crosses to the core clock through a two-flop synchronizer. The
+ingress then stops taking words (``in_ready`` low), no further frame is
+released, and the output finishes the frame that it is sending, if any, so
+that a run never cuts a frame on the output. A receiver that holds
+``out_ready`` low delays the run by as long. From then until the run ends,
+the functional core logic is held in reset: ``in_ready`` and
+``out_valid`` are low, no register access is acknowledged, and every frame
+in flight is dropped and counted in ``DROP_BIST``. The count is the number
+of admitted frames, each counted once, whether its words were still
+arriving, queued, decoding or waiting. A descriptor that was waiting for
+admission was never accepted, so the demodulator offers it again
+afterwards and it is not counted. Every macro runs March C- through its BIST port,
 all 18 in parallel: one pass of 10 x 512 operations on a single-port macro,
 and one pass through port A and then one through port B on a two-port
 macro. The run takes at most 12,000 core cycles from the synchronized
-start. Done rises only after the last compare has reached the fail flags.
+start, with ``out_ready`` high. Done rises only after the last compare has
+reached the fail flags. A start edge during a run is ignored.
 After the run the core leaves reset, sends the abort word, and clears the
 sequence table before taking descriptors. The contents of every SRAM are
 undefined after a run.
@@ -477,9 +487,14 @@ Each reset acts on its own domain only.
    Clears all core logic: frames in flight are lost, counters are cleared,
    ``CONTROL`` and ``TIMEOUT`` return to their reset values, and a BIST run
    stops. ``in_ready`` and ``out_valid`` are low during the reset, and
-   ``in_ready`` stays low while the sequence table is cleared. The abort
-   word is sent first. A register access waits, unacknowledged, until the
-   core is out of reset.
+   ``in_ready`` stays low while the sequence table is cleared. This is the
+   one case where ``out_valid`` may fall without a transfer. The abort word
+   is sent first. A frame cut on the output by the reset ends with the
+   abort word in place of its remaining payload, and the receiver can tell
+   it from a complete frame unless exactly one payload word was left, when
+   the abort word (``out_last`` high) arrives where the last word was due.
+   The receiver should therefore be reset with the core. A register access
+   waits, unacknowledged, until the core is out of reset.
 
 ``host_rst_n``
    Clears the host side of the register port. ``reg_ack`` is low during the
@@ -490,7 +505,9 @@ Each reset acts on its own domain only.
 ``trst_n``
    Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected, which clears
    ``run`` and ``test_mode``. A BIST run that has started goes on to its
-   end.
+   end. ``tap_tms`` must be high, or ``tck`` stopped, while ``trst_n``
+   rises, and ``trst_n`` must stay high throughout scan, since
+   Test-Logic-Reset clears ``test_mode``.
 
 Scan
 ----
