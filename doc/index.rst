@@ -28,6 +28,7 @@ IEEE 1149.1 TAP runs memory BIST and selects scan mode.
    constraints
    floorplan
    verification
+   integration
    design_review
 
 Sizes and budgets
@@ -87,10 +88,15 @@ SRAM read path: the macros give data 6.3 to 6.6 ns after the clock. With
 straight into a flop at the pin edge, and BIST compares that flop's output.
 
 Add-compare-select: each state metric is the largest of four sums of an
-11-bit metric and an 8-bit branch metric, taken by two levels of
-compare-select. The loop has 8.43 ns after uncertainty, and about 6.5 ns
-was planned for it. Synthesis without wires gives 6.7 to 7.1 ns, the
-backward loop being the longest.
+11-bit metric and an 8-bit branch metric. The four sums are compared in
+pairs, six compares side by side, and the winner is chosen by a one-hot
+select, so the loop holds one adder, one comparator and a select. The
+recursion registers feed only the recursion; a copy of the backward state
+feeds the symbol output, and a window's start value enters through a seed
+register and an OR, not a select. The loop has 8.43 ns after uncertainty.
+Synthesis without wires gives 5.0 to 5.3 ns; the first routed engine, with
+two levels of compare-select and shared sums, missed by 0.36 ns, because
+the clock tree and wires cost about 1.2 ns on this loop.
 
 Static IR drop: 2% at 1.25 times the workload's power is 1.6% at the
 workload's power, split 0.9% to the top and 0.7% to an engine, since their
@@ -118,7 +124,8 @@ WINDOW   Engine cells          Note
 
 Both lie far above the 18,000 cells that were planned. Most of the engine
 is the three radix-4 add-compare-select units (about 4,000 cells each when
-mapped for delay), the symbol output and the forward-metric buffer.
+mapped for delay, before the pairwise compare was adopted), the symbol
+output and the forward-metric buffer.
 ``WINDOW`` = 12, the smallest that the architecture accepts, comes nearest
 to the plan, so it is the default, and the decode time falls with it. The
 top's own logic was about 26,000 cells against 14,000 planned, most of it

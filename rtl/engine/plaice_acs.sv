@@ -1,14 +1,13 @@
 // One radix-4 add-compare-select step over the eight states, forward or backward.
 // Metrics are 11-bit modulo numbers, compared by the sign of the wrapped difference.
-// The sums are offered outside, indexed by state and input, so that the backward
-// step's beta + gamma terms can be shared with the symbol output.
+// The four sums of a state are compared pairwise in a single level and the winner
+// is picked one-hot, which takes one compare and one select off the loop.
 module plaice_acs #(
   parameter bit BACKWARD = 1'b0
 ) (
-  input  logic [7:0][10:0]      metric,
-  input  logic [15:0][7:0]      branch,
-  output logic [7:0][3:0][10:0] candidate,
-  output logic [7:0][10:0]      update
+  input  logic [7:0][10:0] metric,
+  input  logic [15:0][7:0] branch,
+  output logic [7:0][10:0] update
 );
 
   // Trellis of the constituent encoder
@@ -35,15 +34,16 @@ module plaice_acs #(
     return found;
   endfunction
 
-  function automatic logic [10:0] larger(input logic [10:0] x, input logic [10:0] y);
+  function automatic logic below(input logic [10:0] x, input logic [10:0] y);
     logic signed [10:0] difference;
     difference = x - y;
-    return difference < 0 ? y : x;
+    return difference < 0;
   endfunction
 
   for (genvar s = 0; s < 8; s++) begin : g_state
     logic [3:0][10:0] sum;
-    assign candidate[s] = sum;
+    logic [3:0]       pick;
+
     for (genvar u = 0; u < 4; u++) begin : g_symbol
       if (BACKWARD) begin : g_backward
         localparam int NEXT = int'(successor(3'(s), 2'(u)));
@@ -55,7 +55,30 @@ module plaice_acs #(
         assign sum[u] = metric[PREVIOUS] + {{3{branch[INDEX][7]}}, branch[INDEX]};
       end
     end
-    assign update[s] = larger(larger(sum[0], sum[1]), larger(sum[2], sum[3]));
+
+    // Largest sum, ties to the lower index; any tie gives the same value
+    logic below_01;
+    logic below_02;
+    logic below_03;
+    logic below_12;
+    logic below_13;
+    logic below_23;
+    assign below_01 = below(sum[0], sum[1]);
+    assign below_02 = below(sum[0], sum[2]);
+    assign below_03 = below(sum[0], sum[3]);
+    assign below_12 = below(sum[1], sum[2]);
+    assign below_13 = below(sum[1], sum[3]);
+    assign below_23 = below(sum[2], sum[3]);
+
+    assign pick[0] = !below_01 && !below_02 && !below_03;
+    assign pick[1] = below_01 && !below_12 && !below_13;
+    assign pick[2] = below_02 && below_12 && !below_23;
+    assign pick[3] = below_03 && below_13 && below_23;
+
+    assign update[s] = (sum[0] & {11{pick[0]}})
+                     | (sum[1] & {11{pick[1]}})
+                     | (sum[2] & {11{pick[2]}})
+                     | (sum[3] & {11{pick[3]}});
   end
 
 endmodule

@@ -95,7 +95,8 @@ module plaice_decoder #(
   logic                 backward_active_5;
   logic                 load_acquisition_5;
   logic                 load_start_5;
-  logic                 capture_start_5;
+  logic                 capture_start_6;
+  logic                 seed_6;
   logic                 swap_5;
   logic                 rotate_5;
   logic [SLOT_BITS-1:0] slot_5;
@@ -135,7 +136,8 @@ module plaice_decoder #(
     .backward_active_5    (backward_active_5),
     .load_acquisition_5   (load_acquisition_5),
     .load_start_5         (load_start_5),
-    .capture_start_5      (capture_start_5),
+    .capture_start_6      (capture_start_6),
+    .seed_6               (seed_6),
     .swap_5               (swap_5),
     .rotate_5             (rotate_5),
     .slot_5               (slot_5),
@@ -312,6 +314,28 @@ module plaice_decoder #(
     end
   end
 
+  // Local copies of the pass controls for the LLR and prior selects, so that the
+  // pass counter's flops keep a small load. Each copy lags by a cycle, which is
+  // harmless because no stream reads data within three cycles of a pass start.
+  logic second_fields;
+  logic forward_exchange;
+  logic acquisition_exchange;
+  logic prior_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_fields <= 1'b0;
+      forward_exchange <= 1'b0;
+      acquisition_exchange <= 1'b0;
+      prior_off <= 1'b0;
+    end else begin
+      second_fields <= decoder_2;
+      forward_exchange <= decoder_2 && forward_even_position[1];
+      acquisition_exchange <= decoder_2 && acquisition_even_position[1];
+      prior_off <= prior_zero;
+    end
+  end
+
   // LLR fields of a couple as {W, Y, B, A}; decoder 2 takes Y2, W2 and no systematic part
   function automatic logic [19:0] select_fields(input logic [29:0] couple, input logic second);
     return second ? {couple[29:20], 10'd0} : couple[19:0];
@@ -326,14 +350,14 @@ module plaice_decoder #(
   logic [19:0] lower_delay;
 
   always_ff @(posedge clk) begin
-    upper_hold <= select_fields(llr_rdata[59:30], decoder_2);
-    lower_hold <= select_fields(llr_rdata[29:0], decoder_2);
+    upper_hold <= select_fields(llr_rdata[59:30], second_fields);
+    lower_hold <= select_fields(llr_rdata[29:0], second_fields);
     lower_delay <= lower_hold;
   end
 
   logic [19:0] forward_fields;
   logic [19:0] acquisition_fields;
-  assign forward_fields = forward_even_position[2] ? select_fields(llr_rdata[29:0], decoder_2) : upper_hold;
+  assign forward_fields = forward_even_position[2] ? select_fields(llr_rdata[29:0], second_fields) : upper_hold;
   assign acquisition_fields = acquisition_even_position[2] ? lower_delay : upper_hold;
 
   // Bank word as a-priori values; decoder 2 exchanges 1 and 2 at even positions
@@ -353,10 +377,10 @@ module plaice_decoder #(
   logic [INPUT_BITS-1:0] acquisition_inputs;
   logic [INPUT_BITS-1:0] backward_inputs;
   assign forward_inputs = {forward_fields[19:10],
-                           select_prior(forward_word, decoder_2 && forward_even_position[2], prior_zero),
+                           select_prior(forward_word, forward_exchange, prior_off),
                            forward_fields[9:0]};
   assign acquisition_inputs = {acquisition_fields[19:10],
-                               select_prior(acquisition_word, decoder_2 && acquisition_even_position[2], prior_zero),
+                               select_prior(acquisition_word, acquisition_exchange, prior_off),
                                acquisition_fields[9:0]};
 
   plaice_window_buffer #(
@@ -424,24 +448,24 @@ module plaice_decoder #(
 
   // Forward recursion; the swap at the end of the frame parks this decoder's
   // final alpha and brings back the other decoder's. The copy carries the
-  // buffer and parking loads, so the loop register drives only the adders,
-  // and it must survive register merging in synthesis.
+  // buffer and parking loads, so the loop register drives only the adders.
+  // The copy has its own clock gate because synthesis merges flops that share
+  // clock and data, and it would keep one flop for both jobs.
   logic [7:0][10:0] forward_state;
-  (* keep *)
   logic [7:0][10:0] forward_copy;
   logic [7:0][10:0] forward_update;
   logic [7:0][10:0] forward_parked;
   logic [7:0][10:0] forward_next;
   logic             forward_clk;
+  logic             forward_copy_clk;
   logic             parked_clk;
 
   plaice_acs #(
     .BACKWARD (1'b0)
   ) u_forward_acs (
-    .metric    (forward_state),
-    .branch    (forward_branch),
-    .candidate (),
-    .update    (forward_update)
+    .metric (forward_state),
+    .branch (forward_branch),
+    .update (forward_update)
   );
 
   assign forward_next = (swap_5 || clear) ? (forward_parked & {88{!clear}}) : forward_update;
@@ -453,8 +477,18 @@ module plaice_decoder #(
     .gclk    (forward_clk)
   );
 
+  plaice_clock_gate u_forward_copy_gate (
+    .clk     (clk),
+    .enable  (forward_active_5 || swap_5 || clear),
+    .scan_en (scan_en),
+    .gclk    (forward_copy_clk)
+  );
+
   always_ff @(posedge forward_clk) begin
     forward_state <= forward_next;
+  end
+
+  always_ff @(posedge forward_copy_clk) begin
     forward_copy <= forward_next;
   end
 
@@ -474,6 +508,7 @@ module plaice_decoder #(
   // because the forward stream wrote it into the same slot in that very cycle.
   logic [7:0][10:0] stored_alpha;
   logic [7:0][10:0] window_alpha;
+  logic             alpha_bypass;
 
   plaice_window_buffer #(
     .WIDTH (88),
@@ -489,8 +524,16 @@ module plaice_decoder #(
     .read_data      (stored_alpha)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_bypass <= 1'b0;
+    end else begin
+      alpha_bypass <= forward_active_4 && slot_4 == slot_3;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    window_alpha <= (forward_active_5 && slot_5 == slot_4) ? forward_copy : stored_alpha;
+    window_alpha <= alpha_bypass ? forward_copy : stored_alpha;
   end
 
   // Beta at couple 0: this half-iteration's value and the previous one of each decoder
@@ -510,10 +553,9 @@ module plaice_decoder #(
   plaice_acs #(
     .BACKWARD (1'b1)
   ) u_acquisition_acs (
-    .metric    (acquisition_state),
-    .branch    (acquisition_branch),
-    .candidate (),
-    .update    (acquisition_update)
+    .metric (acquisition_state),
+    .branch (acquisition_branch),
+    .update (acquisition_update)
   );
 
   plaice_clock_gate u_acquisition_gate (
@@ -527,58 +569,87 @@ module plaice_decoder #(
     acquisition_state <= acquisition_restart_5 ? (start_this & {88{acquisition_last_5}}) : acquisition_update;
   end
 
-  // Backward recursion; at each window end it takes the acquisition's result
-  // or, before the last window, this half-iteration's beta at couple 0. Its
-  // beta + gamma sums also feed the symbol output, which saves 32 adders.
-  logic [7:0][10:0]      backward_state;
-  logic [7:0][3:0][10:0] backward_candidate;
-  logic [7:0][10:0]      backward_update;
-  logic [7:0][10:0] backward_next;
+  // Backward recursion. At a window end the acquisition's result, or before the
+  // last window this half-iteration's beta at couple 0, goes into the seed
+  // register and the loop register is cleared, so the adders see the seed
+  // through an OR for one cycle and no select sits in the loop. The seed is
+  // cleared again after that cycle.
+  logic [7:0][10:0] backward_state;
+  logic [7:0][10:0] backward_seed;
+  logic [7:0][10:0] backward_metric_in;
+  logic [7:0][10:0] backward_update;
+  logic             backward_restart;
   logic             backward_clk;
-  logic             take_start;
+  logic             seed_clk;
+
+  assign backward_restart = load_acquisition_5 || load_start_5;
+  assign backward_metric_in = backward_state | backward_seed;
 
   plaice_acs #(
     .BACKWARD (1'b1)
   ) u_backward_acs (
-    .metric    (backward_state),
-    .branch    (backward_branch),
-    .candidate (backward_candidate),
-    .update    (backward_update)
+    .metric (backward_metric_in),
+    .branch (backward_branch),
+    .update (backward_update)
   );
-
-  // With two windows only, beta at couple 0 is being computed in that very cycle
-  assign take_start = load_start_5 && !capture_start_5;
-
-  always_comb begin
-    if (load_acquisition_5) begin
-      backward_next = acquisition_update;
-    end else if (take_start) begin
-      backward_next = start_current;
-    end else begin
-      backward_next = backward_update;
-    end
-  end
 
   plaice_clock_gate u_backward_gate (
     .clk     (clk),
-    .enable  (backward_active_5 || load_acquisition_5 || load_start_5),
+    .enable  (backward_active_5 || backward_restart),
     .scan_en (scan_en),
     .gclk    (backward_clk)
   );
 
   always_ff @(posedge backward_clk) begin
-    backward_state <= backward_next;
+    backward_state <= backward_update & {88{!backward_restart}};
   end
 
+  plaice_clock_gate u_seed_gate (
+    .clk     (clk),
+    .enable  (backward_restart || seed_6),
+    .scan_en (scan_en),
+    .gclk    (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    if (load_acquisition_5) begin
+      backward_seed <= acquisition_update;
+    end else if (load_start_5) begin
+      backward_seed <= start_current;
+    end else begin
+      backward_seed <= '0;
+    end
+  end
+
+  // Beta for the symbol output, kept apart from the loop: the copy follows the
+  // recursion, and in a window's first cycle the seed stands in for it
+  logic [7:0][10:0] backward_copy;
+  logic [7:0][10:0] backward_beta;
+  logic             backward_copy_clk;
+
+  plaice_clock_gate u_backward_copy_gate (
+    .clk     (clk),
+    .enable  (backward_active_5),
+    .scan_en (scan_en),
+    .gclk    (backward_copy_clk)
+  );
+
+  always_ff @(posedge backward_copy_clk) begin
+    backward_copy <= backward_update;
+  end
+
+  assign backward_beta = seed_6 ? backward_seed : backward_copy;
+
+  // Beta at couple 0 is still in the copy in the cycle after the first window ends
   plaice_clock_gate u_start_current_gate (
     .clk     (clk),
-    .enable  (capture_start_5),
+    .enable  (capture_start_6),
     .scan_en (scan_en),
     .gclk    (start_current_clk)
   );
 
   always_ff @(posedge start_current_clk) begin
-    start_current <= backward_update;
+    start_current <= backward_copy;
   end
 
   plaice_clock_gate u_start_gate (
@@ -599,7 +670,7 @@ module plaice_decoder #(
   plaice_extrinsic u_extrinsic (
     .clk          (clk),
     .alpha        (window_alpha),
-    .candidate    (backward_candidate),
+    .beta         (backward_beta),
     .branch       (backward_branch),
     .systematic_a (backward_systematic[4:0]),
     .systematic_b (backward_systematic[9:5]),

@@ -2,7 +2,8 @@
 // half-iterations. Within a pass, tick n decides what ACS cycle n needs, and
 // shift registers carry each decision to the stage that acts on it: the
 // address generators at 0, the reads at 1, the branch metrics at 4, the
-// recursions at 5 and the write stream at 7 and 8.
+// recursions at 5, the backward start value at 6 and the write stream at 7
+// and 8.
 module plaice_decoder_control #(
   parameter int WINDOW = 16,
   localparam int SLOT_BITS = $clog2(WINDOW)
@@ -36,7 +37,8 @@ module plaice_decoder_control #(
   output logic                 backward_active_5,
   output logic                 load_acquisition_5,
   output logic                 load_start_5,
-  output logic                 capture_start_5,
+  output logic                 capture_start_6,
+  output logic                 seed_6,
   output logic                 swap_5,
   output logic                 rotate_5,
   output logic [SLOT_BITS-1:0] slot_5,
@@ -150,7 +152,8 @@ module plaice_decoder_control #(
                            && (period <= last_window || (final_period && offset < last_length));
   assign backward_first = backward_active && offset == 5'd0;
   assign load_acquisition = running && window_end && period < last_window;
-  assign load_start = running && window_end && period == last_window;
+  // With two windows the recursion itself delivers beta at couple 0
+  assign load_start = running && window_end && period == last_window && period != 7'd1;
   assign capture_start = running && window_end && period == 7'd1;
   assign swap = running && tick == {1'b0, couples};
   assign rotate = running && tick == 11'({1'b0, couples} + 11'(WINDOW));
@@ -179,7 +182,8 @@ module plaice_decoder_control #(
   logic [6:0]           backward_first_delay;
   logic [4:0]           load_acquisition_delay;
   logic [4:0]           load_start_delay;
-  logic [4:0]           capture_delay;
+  logic                 seed_delay;
+  logic [5:0]           capture_delay;
   logic [4:0]           swap_delay;
   logic [4:0]           rotate_delay;
   logic [SLOT_BITS-1:0] slot_delay [5];
@@ -194,6 +198,7 @@ module plaice_decoder_control #(
       backward_first_delay <= '0;
       load_acquisition_delay <= '0;
       load_start_delay <= '0;
+      seed_delay <= '0;
       capture_delay <= '0;
       swap_delay <= '0;
       rotate_delay <= '0;
@@ -209,7 +214,8 @@ module plaice_decoder_control #(
       backward_first_delay <= {backward_first_delay[5:0], backward_first};
       load_acquisition_delay <= {load_acquisition_delay[3:0], load_acquisition};
       load_start_delay <= {load_start_delay[3:0], load_start};
-      capture_delay <= {capture_delay[3:0], capture_start};
+      seed_delay <= load_acquisition_delay[4] || load_start_delay[4];
+      capture_delay <= {capture_delay[4:0], capture_start};
       swap_delay <= {swap_delay[3:0], swap};
       rotate_delay <= {rotate_delay[3:0], rotate};
       slot_delay[0] <= slot;
@@ -232,7 +238,8 @@ module plaice_decoder_control #(
   assign backward_active_5 = backward_delay[4];
   assign load_acquisition_5 = load_acquisition_delay[4];
   assign load_start_5 = load_start_delay[4];
-  assign capture_start_5 = capture_delay[4];
+  assign capture_start_6 = capture_delay[5];
+  assign seed_6 = seed_delay;
   assign swap_5 = swap_delay[4];
   assign rotate_5 = rotate_delay[4];
   assign slot_5 = slot_delay[4];

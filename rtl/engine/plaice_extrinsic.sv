@@ -1,12 +1,12 @@
-// Symbol output of one couple in four stages: alpha added to the backward
-// step's beta + gamma sums and the first compare-select level, the remaining
-// two levels, the differences to M(0) with the symbol part taken off and the
-// hard decision, then the 3/4 scaling, saturation and the A/B exchange. The
-// word lands in the write data register.
+// Symbol output of one couple in four stages: alpha + gamma + beta for the 32
+// transitions and the first compare-select level, the remaining two levels, the
+// differences to M(0) with the symbol part taken off and the hard decision, then
+// the 3/4 scaling, saturation and the A/B exchange. The word lands in the write
+// data register.
 module plaice_extrinsic (
   input  logic                  clk,
   input  logic [7:0][10:0]      alpha,
-  input  logic [7:0][3:0][10:0] candidate,
+  input  logic [7:0][10:0]      beta,
   input  logic [15:0][7:0]      branch,
   input  logic [4:0]       systematic_a,
   input  logic [4:0]       systematic_b,
@@ -14,6 +14,19 @@ module plaice_extrinsic (
   input  logic             decide,
   output logic [15:0]      word
 );
+
+  // Trellis of the constituent encoder
+  function automatic logic [2:0] successor(input logic [2:0] state, input logic [1:0] symbol);
+    logic f;
+    f = symbol[1] ^ symbol[0] ^ state[2] ^ state[0];
+    return {f, state[2] ^ symbol[0], state[1] ^ symbol[0]};
+  endfunction
+
+  function automatic logic [1:0] outputs(input logic [2:0] state, input logic [1:0] symbol);
+    logic f;
+    f = symbol[1] ^ symbol[0] ^ state[2] ^ state[0];
+    return {f ^ state[1] ^ state[0], f ^ state[0]};
+  endfunction
 
   function automatic logic [10:0] larger(input logic [10:0] x, input logic [10:0] y);
     logic signed [10:0] difference;
@@ -29,7 +42,9 @@ module plaice_extrinsic (
   for (genvar u = 0; u < 4; u++) begin : g_symbol
     logic [7:0][10:0] sum;
     for (genvar s = 0; s < 8; s++) begin : g_state
-      assign sum[s] = alpha[s] + candidate[s][u];
+      localparam int NEXT = int'(successor(3'(s), 2'(u)));
+      localparam int INDEX = 4 * u + int'(outputs(3'(s), 2'(u)));
+      assign sum[s] = alpha[s] + beta[NEXT] + {{3{branch[INDEX][7]}}, branch[INDEX]};
     end
     for (genvar k = 0; k < 4; k++) begin : g_pair
       always_ff @(posedge clk) begin
