@@ -26,7 +26,10 @@ and through the shared table the whole pool, so a waiting frame may also go
 out early, with the gap flag, after ``TIMEOUT`` or when a descriptor is
 blocked at admission. An early release is allowed only for a frame with no
 earlier admitted frame of its terminal, so a frame that is merely slow is
-never overtaken.
+never overtaken. A blocked descriptor releases a frame only once every
+admitted frame has ended its drain and waits. Until then some frame is
+still arriving, queued, decoding or draining, and its end frees granules
+without help.
 
 Three granules are held back for privileged frames,
 those with a later admitted frame of the same terminal. Without the reserve
@@ -66,6 +69,17 @@ rule 3 binds the reassembly design.
 
 Other decisions taken for the models:
 
+- A blocked descriptor releases a frame early only when every admitted
+  frame is waiting. Without this guard a stream of short frames at the full
+  ingress rate fills the granules while the engines are still busy, and the
+  blocked descriptor then sends out frames whose predecessors are only late
+  (they are dropped when they arrive), although the next decode end would
+  have freed a granule within a few hundred cycles. In the message model
+  the guard sits on the blocked-release rule. In the pipeline model it sits
+  on the 64-cycle rule that arms the descriptor, and every release disarms
+  it, because the granules that a release frees may be enough for the
+  descriptor. The reassembly does the same: it arms only with the frame
+  table's all-waiting flag set, and disarms on every release.
 - The 64-cycle count of a blocked descriptor runs only while
   ``admit_enable`` is 1 and the descriptor is refused for want of a table
   entry or granules. Queue room frees itself as the engines load, and with
@@ -135,20 +149,31 @@ Results
 -------
 
 Runs with ``make -f model/model.mk model`` and ``model-counterexamples``,
-rumur 2025.02.02, two threads:
+rumur 2025.02.02, two threads, both models with the all-waiting guard on
+blocked releases. The ``TIMEOUT`` off and rule 2 off rows that pass are the
+same sources with the constant set by hand. A failing run stops at the first
+error, and with two threads the states explored by then differ from run to
+run.
 
 ==================================================  ===========  ======  ==========
 Model                                               States       Time    Result
 ==================================================  ===========  ======  ==========
-ordering.m                                          1,410,354    47 s    pass
-ordering.m, ``TIMEOUT`` off                         1,408,238    38 s    pass
-ordering.m, without rule 2                          1,410,354    49 s    pass
-ordering.m, without rule 1                          187,334      3 s     fails, 1
-ordering.m, without rule 2, ``TIMEOUT`` off         264,079      4 s     fails, 2
-release_pipeline.m                                  2,462,320    44 s    pass
-release_pipeline.m, ``TIMEOUT`` off                 910,824      8 s     pass
-release_pipeline.m, without rule 3                  4,885        < 1 s   fails, 3
+ordering.m                                          1,410,354    54 s    pass
+ordering.m, ``TIMEOUT`` off                         1,408,190    40 s    pass
+ordering.m, without rule 2                          1,410,354    54 s    pass
+ordering.m, without rule 1                          87,393       1 s     fails, 1
+ordering.m, without rule 2, ``TIMEOUT`` off         382,519      6 s     fails, 2
+release_pipeline.m                                  2,233,634    45 s    pass
+release_pipeline.m, ``TIMEOUT`` off                 799,596      9 s     pass
+release_pipeline.m, without rule 3                  62,935       1 s     fails, 3
 ==================================================  ===========  ======  ==========
+
+The guard leaves the message model's reachable states as they were, since
+with ``TIMEOUT`` on any early release that it forbids can still happen as a
+timeout. The pipeline model loses about a tenth of its states, because a
+descriptor can no longer be armed while a frame decodes. The deadlock of
+counterexample 2 is still found without rule 2, in a state where every
+admitted frame waits.
 
 With five frames the message model explored its whole state space, about
 10.6 million states, in 205 s without a safety or deadlock error, but the
@@ -211,6 +236,16 @@ Counterexample 3: gap flag on an in-order frame
    terminal 60. The scoreboard should check on every run that a header has
    gap 0 exactly when its sequence is one after the last released
    sequence of its terminal (or it is the terminal's first frame).
+
+No early release while a frame decodes
+   ``TIMEOUT`` = 0. Terminal 80 sends 0, which goes out, and then 2, which
+   waits for 1. Terminal 81 sends 0 as a 216-byte frame and then 1 to 21,
+   which fill the 25 granules outside the reserve together with 80:2. A
+   descriptor of terminal 82 is refused, and 80:1 follows it. Expected:
+   nothing goes out until 81:0 has decoded, then 81:0 to 21, 82:0, 80:1 and
+   80:2, all with gap 0, and ``DROP_LATE`` = 0. Without the all-waiting
+   guard 80:2 goes out early 64 cycles after the refusal, and 80:1 is
+   dropped as late.
 
 The directed cases in ``tests/cases`` add the ordinary ones: a 216-byte
 frame overtaken by nothing while the 12-byte frame after it waits

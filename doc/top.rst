@@ -38,6 +38,16 @@ taken from a flop so that it cannot glitch, and it resets
 own synchronizer on ``host_clk``. In ``test_mode`` each reset comes from
 its pin.
 
+A BIST run does not start the hold at once. On the synchronized start the
+top BIST controller blocks the ingress port and raises ``stop``, so that
+``plaice_frames`` begins no further admission or release, and waits for
+``out_idle``. Only then does it block the output port, sample
+``frames_in_flight`` for ``DROP_BIST`` and pull ``func_reset_n`` low. A
+frame that was being sent therefore always ends with its ``out_last``
+word, however long ``out_ready`` is held low. An admission decided in the
+cycle before the start can leave a descriptor allocated but not taken at
+the port, and ``frames_in_flight`` leaves that entry out.
+
 Boundary of ``plaice_frames``
 -----------------------------
 
@@ -78,6 +88,10 @@ Signal                   Dir   Width  Function
 ``reorder_rdata``        in    32
 ``admit_enable``         in    1      from ``CONTROL``
 ``timeout``              in    16     from ``TIMEOUT``
+``stop``                 in    1      BIST start: no new admission or
+                                      release, the operation under way ends
+``out_idle``             out   1      output between frames, nothing in its
+                                      FIFO or output register
 ``event_admitted``       out   1      one-cycle pulses for the counters
 ``event_released``       out   1
 ``event_drop_format``    out   1
@@ -91,7 +105,8 @@ Signal                   Dir   Width  Function
 ``engine_busy``          out   4
 ``frames_admitted``      out   6
 ``seq_ready``            out   1      sequence table cleared
-``frames_in_flight``     out   6      admitted frames, each once
+``frames_in_flight``     out   6      admitted frames whose descriptor was
+                                      taken, each once
 =======================  ====  =====  ======================================
 
 Sequence table word: bits 7:0 expected sequence, bit 8 valid, bits 15:9

@@ -219,6 +219,12 @@ begin
   endforall;
 end;
 
+-- every admitted frame has ended its drain
+function all_waiting(): boolean;
+begin
+  return forall j: entry_t do !admitted(j) | table[j].state = Waiting endforall;
+end;
+
 function in_order(i: entry_t): boolean;
 begin
   return table[i].state = Waiting & table[i].seq = expected[table[i].terminal];
@@ -490,11 +496,13 @@ ruleset i: entry_t do
     release(i);
   end;
 
-  -- a privileged descriptor that the reserve can take is not blocked
+  -- a privileged descriptor that the reserve can take is not blocked, and nothing
+  -- goes early while a frame is queued, decoding or draining
   rule "release for blocked admission"
     at_resource_step() & !admissible()
     & !(privileged(ingress.terminal, ingress.seq)
         & free_entries() >= 1 & free_granules() >= need(ingress.size))
+    & all_waiting()
     & !in_order(i) & lowest_candidate(i)
   ==>
   begin

@@ -282,9 +282,11 @@ ruleset i: entry_t do
   end;
 endruleset;
 
--- 64 cycles after a refusal for want of entries
+-- 64 cycles after a refusal for want of entries, once every admitted frame has
+-- ended its drain
 rule "admission blocked"
   ingress.valid & ingress.refused & !ingress.armed
+  & forall i: entry_t do !admitted(i) | waiting(i) endforall
 ==>
 begin
   ingress.armed := true;
@@ -474,8 +476,12 @@ ruleset ready: boolean; choose_early: boolean do
         ingress.refused := false;
       endif;
 
+    -- a release frees resources, so the blocked descriptor tries again first
     case RELEASE:
       if ready then
+        if ingress.valid then
+          ingress.armed := false;
+        endif;
         key_terminal := table[read_entry].terminal;
         key_sequence := (table[read_entry].seq + 1) % SEQ_MOD;
         next_en := true;

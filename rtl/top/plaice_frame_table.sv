@@ -36,6 +36,7 @@ module plaice_frame_table
   output logic [ENTRIES-1:0] waiting,
   output logic [ENTRIES-1:0] check,
   output logic [ENTRIES-1:0] expired,
+  output logic        all_waiting,
 
   // terminal search
   input  logic [8:0]  key_terminal,
@@ -154,19 +155,11 @@ module plaice_frame_table
   assign need = granules_of_size(alloc_size);
 
   always_comb begin
-    pick_mask = '0;
-    if (alloc_valid) begin
-      pick_mask[pick_q[0]] = 1'b1;
-      if (need >= 2'd2) begin
-        pick_mask[pick_q[1]] = 1'b1;
-      end
-      if (need == 2'd3) begin
-        pick_mask[pick_q[2]] = 1'b1;
-      end
-    end
-    release_mask = '0;
-    if (granule_free_valid) begin
-      release_mask[granule_free_granule] = 1'b1;
+    for (int g = 0; g < GRANULES; g++) begin
+      pick_mask[g] = alloc_valid && (pick_q[0] == 5'(g)
+                                     || (need >= 2'd2 && pick_q[1] == 5'(g))
+                                     || (need == 2'd3 && pick_q[2] == 5'(g)));
+      release_mask[g] = granule_free_valid && granule_free_granule == 5'(g);
     end
   end
 
@@ -235,29 +228,33 @@ module plaice_frame_table
       waiting_q <= '0;
       releasing_q <= '0;
       check_q <= '0;
+      all_waiting <= 1'b1;
       entries_used_q <= '0;
       free_entry_q <= '0;
     end else begin
-      if (alloc_valid) begin
-        valid_q[free_entry_q] <= 1'b1;
-      end
-      if (done_valid) begin
-        waiting_q[done_entry] <= 1'b1;
-        check_q[done_entry] <= 1'b1;
-      end
       for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_write[e]) begin
+          valid_q[e] <= 1'b1;
+        end
+        if (done_valid && done_entry == 5'(e)) begin
+          waiting_q[e] <= 1'b1;
+          check_q[e] <= 1'b1;
+        end
         if ((check_clear_valid || release_valid) && read_select[e]) begin
           check_q[e] <= 1'b0;
         end
         if (release_valid && read_select[e]) begin
           releasing_q[e] <= 1'b1;
         end
+        if (entry_free_valid && entry_free_entry == 5'(e)) begin
+          valid_q[e] <= 1'b0;
+          waiting_q[e] <= 1'b0;
+          releasing_q[e] <= 1'b0;
+        end
       end
-      if (entry_free_valid) begin
-        valid_q[entry_free_entry] <= 1'b0;
-        waiting_q[entry_free_entry] <= 1'b0;
-        releasing_q[entry_free_entry] <= 1'b0;
-      end
+      // Every admitted frame has ended its drain. The flag lags the table by a cycle, which is
+      // safe because only an admission clears it and admissions are five cycles apart.
+      all_waiting <= (valid_q & ~waiting_q) == '0;
       entries_used_q <= entries_used_q + {4'd0, alloc_valid} - {4'd0, entry_free_valid};
       for (int e = ENTRIES - 1; e >= 0; e--) begin
         if (!valid_q[e]) begin
@@ -293,8 +290,10 @@ module plaice_frame_table
   end
 
   always_ff @(posedge clk) begin
-    if (done_valid) begin
-      stamp_q[done_entry] <= tick_count_q;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (done_valid && done_entry == 5'(e)) begin
+        stamp_q[e] <= tick_count_q;
+      end
     end
   end
 

@@ -45,6 +45,8 @@ module plaice_frames
 
   input  logic         admit_enable,
   input  logic [15:0]  timeout,
+  input  logic         stop,
+  output logic         out_idle,
 
   output logic         event_admitted,
   output logic         event_released,
@@ -78,6 +80,7 @@ module plaice_frames
   logic        write_valid;
   logic        write_last;
   logic [3:0]  read_soon;
+  logic        take_pending;
 
   // frame table
   logic [4:0]  free_entry;
@@ -86,6 +89,7 @@ module plaice_frames
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] check;
   logic [ENTRIES-1:0] expired;
+  logic        all_waiting;
   logic [ENTRIES-1:0] match_same;
   logic [ENTRIES-1:0] match_later;
   logic [ENTRIES-1:0] match_earlier;
@@ -139,6 +143,7 @@ module plaice_frames
     .write_valid          (write_valid),
     .write_last           (write_last),
     .read_soon            (read_soon),
+    .take_pending         (take_pending),
     .event_admitted       (event_admitted),
     .event_drop_format    (event_drop_format),
     .event_drop_late      (event_drop_late),
@@ -204,6 +209,7 @@ module plaice_frames
     .waiting              (waiting),
     .check                (check),
     .expired              (expired),
+    .all_waiting          (all_waiting),
     .key_terminal         (key_terminal),
     .key_sequence         (key_sequence),
     .match_same           (match_same),
@@ -226,6 +232,7 @@ module plaice_frames
     .rst_n             (rst_n),
     .admit_enable      (admit_enable),
     .timeout           (timeout),
+    .stop              (stop),
     .desc_valid        (desc_valid),
     .desc_terminal     (desc_terminal),
     .desc_sequence     (desc_sequence),
@@ -240,6 +247,7 @@ module plaice_frames
     .waiting           (waiting),
     .check             (check),
     .expired           (expired),
+    .all_waiting       (all_waiting),
     .match_same        (match_same),
     .match_later       (match_later),
     .match_earlier     (match_earlier),
@@ -298,6 +306,7 @@ module plaice_frames
     .granule_free_valid   (granule_free_valid),
     .granule_free_granule (granule_free_granule),
     .event_released       (event_released),
+    .out_idle             (out_idle),
     .out_valid            (out_valid),
     .out_data             (out_data),
     .out_last             (out_last),
@@ -305,6 +314,6 @@ module plaice_frames
   );
 
   assign frames_admitted = {1'b0, entries_used};
-  assign frames_in_flight = {1'b0, entries_used};
+  assign frames_in_flight = {1'b0, entries_used - {4'd0, take_pending}};
 
 endmodule

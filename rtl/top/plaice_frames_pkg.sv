@@ -75,9 +75,9 @@ package plaice_frames_pkg;
     endcase
   endfunction
 
-  // Decode work N + 26, in units of 16 cycles
+  // Decode work N + 20, in units of 16 cycles
   function automatic logic [11:0] work_of_size(input logic [3:0] size);
-    return {2'b00, length_of_size(size), 2'b00} + 12'd26;
+    return {2'b00, length_of_size(size), 2'b00} + 12'd20;
   endfunction
 
 endpackage

@@ -31,6 +31,7 @@ module plaice_ingress
   output logic        write_valid,
   output logic        write_last,
   input  logic [3:0]  read_soon,
+  output logic        take_pending,
 
   output logic        event_admitted,
   output logic        event_drop_format,
@@ -151,6 +152,9 @@ module plaice_ingress
   assign desc_valid = state_q == ADMISSION;
   assign write_valid = state_q == DATA && transfer;
   assign write_last = left_q == 9'd1;
+
+  // An admitted descriptor that the port has not taken yet, kept out of the BIST drop count
+  assign take_pending = state_q == TAKE_DESCRIPTOR && kind_q == KIND_ADMIT;
 
   // events, one per word or descriptor taken
   always_ff @(posedge clk or negedge rst_n) begin

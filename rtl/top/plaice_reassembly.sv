@@ -3,7 +3,8 @@
 // table, waits for the registered data and the frame-table search, decides, and writes
 // before the next one starts, so no bypass is needed. In-order releases come from frames
 // whose drain has ended and from the chain after every release; early releases scan the
-// waiting frames from entry 0 upwards.
+// waiting frames from entry 0 upwards. A BIST start (stop) lets the operation under way
+// run to its end but starts no other and sends no further frame to the output.
 module plaice_reassembly
   import plaice_frames_pkg::*;
 (
@@ -12,6 +13,7 @@ module plaice_reassembly
 
   input  logic        admit_enable,
   input  logic [15:0] timeout,
+  input  logic        stop,
 
   // descriptor under admission
   input  logic        desc_valid,
@@ -32,6 +34,7 @@ module plaice_reassembly
   input  logic [ENTRIES-1:0] waiting,
   input  logic [ENTRIES-1:0] check,
   input  logic [ENTRIES-1:0] expired,
+  input  logic        all_waiting,
   input  logic [ENTRIES-1:0] match_same,
   input  logic [ENTRIES-1:0] match_later,
   input  logic [ENTRIES-1:0] match_earlier,
@@ -198,22 +201,24 @@ module plaice_reassembly
         end
 
         IDLE: begin
-          if (|check_pick) begin
-            read_select <= lowest(check_pick);
-            state_q <= CHECK_ISSUE;
-          end else if (desc_valid && retry_q == 4'd0 && (prefer_admit_q || !early_want)) begin
-            seq_en <= 1'b1;
-            seq_addr <= desc_terminal;
-            key_terminal <= desc_terminal;
-            key_sequence <= desc_sequence;
-            prefer_admit_q <= 1'b0;
-            state_q <= ADMIT_WAIT1;
-          end else if (early_want) begin
-            key_terminal <= desc_terminal;
-            key_sequence <= desc_sequence;
-            prefer_admit_q <= 1'b1;
-            fallback_q <= 1'b0;
-            state_q <= EARLY_WAIT;
+          if (!stop) begin
+            if (|check_pick) begin
+              read_select <= lowest(check_pick);
+              state_q <= CHECK_ISSUE;
+            end else if (desc_valid && retry_q == 4'd0 && (prefer_admit_q || !early_want)) begin
+              seq_en <= 1'b1;
+              seq_addr <= desc_terminal;
+              key_terminal <= desc_terminal;
+              key_sequence <= desc_sequence;
+              prefer_admit_q <= 1'b0;
+              state_q <= ADMIT_WAIT1;
+            end else if (early_want) begin
+              key_terminal <= desc_terminal;
+              key_sequence <= desc_sequence;
+              prefer_admit_q <= 1'b1;
+              fallback_q <= 1'b0;
+              state_q <= EARLY_WAIT;
+            end
           end
         end
 
@@ -250,7 +255,9 @@ module plaice_reassembly
           end
           if (kind_q == KIND_WAIT) begin
             retry_q <= RETRY_CYCLES;
-            if (short_q && admit_enable && wait_count_q == BLOCK_CYCLES && start_ready) begin
+            // While a frame is still arriving, queued, decoding or draining, its end frees
+            // granules without an early release
+            if (short_q && admit_enable && wait_count_q == BLOCK_CYCLES && all_waiting && start_ready) begin
               armed_q <= 1'b1;
             end
           end
@@ -322,14 +329,15 @@ module plaice_reassembly
             state_q <= EARLY_PICK;
           end else begin
             gap_q <= 1'b1;
-            armed_q <= 1'b0;
             state_q <= RELEASE;
           end
         end
 
-        // release, then look for the next sequence of the terminal
+        // Release, then look for the next sequence of the terminal. Every release frees
+        // granules, so a blocked descriptor tries admission again before another early release.
         RELEASE: begin
-          if (start_ready) begin
+          if (start_ready && !stop) begin
+            armed_q <= 1'b0;
             seq_en <= 1'b1;
             seq_we <= 1'b1;
             seq_addr <= read_terminal;
@@ -367,13 +375,17 @@ module plaice_reassembly
     end
   end
 
-  // Blocked admission: the wait counts from the first refusal for resources
+  // Blocked admission: the wait counts from a refusal for want of granules with admission
+  // enabled, and starts again after any other refusal or while admission is disabled
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waited_q <= 1'b0;
       wait_count_q <= '0;
     end else begin
-      if (!desc_valid) begin
+      if (!desc_valid || !admit_enable) begin
+        waited_q <= 1'b0;
+        wait_count_q <= '0;
+      end else if (state_q == ADMIT_COMMIT && kind_q == KIND_WAIT && !short_q) begin
         waited_q <= 1'b0;
         wait_count_q <= '0;
       end else begin
@@ -409,7 +421,7 @@ module plaice_reassembly
   assign decide_bank = bank_q;
   assign admit_valid = state_q == ADMIT_COMMIT && kind_q == KIND_ADMIT;
   assign check_clear_valid = state_q == CHECK_DECIDE;
-  assign release_valid = state_q == RELEASE && start_ready;
+  assign release_valid = state_q == RELEASE && start_ready && !stop;
   assign start_valid = release_valid;
   assign start_size = read_size;
   assign start_header = {1'b0, 2'b00, gap_q, read_rate, length_of_size(read_size), read_sequence, read_terminal};

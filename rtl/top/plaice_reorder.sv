@@ -46,6 +46,7 @@ module plaice_reorder
   output logic         granule_free_valid,
   output logic [4:0]   granule_free_granule,
   output logic         event_released,
+  output logic         out_idle,
 
   // output port
   output logic         out_valid,
@@ -239,6 +240,9 @@ module plaice_reorder
   // bit by bit rather than through the in-flight sum, which sits on the header push path.
   assign start_ready = !active_q && !(stage1_valid_q && stage1_read_q) && !(stage2_valid_q && stage2_read_q)
                        && read_stage_q == 3'd0 && fifo_count_q != FIFO_DEPTH;
+
+  // Between frames, with nothing in the FIFO or the output register
+  assign out_idle = start_ready && fifo_count_q == 3'd0 && !out_valid && !abort_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

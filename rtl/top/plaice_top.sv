@@ -1,7 +1,8 @@
 // Plaice-TDP decoder pool: four engines, frame handling, top SRAMs, register port, TAP,
 // memory BIST and resets. The functional reset of the frame logic and the engines is the
-// synchronized core reset held low by a BIST run, and the ports are blocked for one cycle
-// before it so that the frames dropped by the run are counted exactly.
+// synchronized core reset held low by a BIST run. A run first blocks the ingress and lets
+// the output finish its frame, so that the frames dropped by the run are counted exactly
+// and no frame is cut on the output.
 module plaice_top (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -74,7 +75,9 @@ module plaice_top (
   );
 
   // Frame handling
-  logic         port_block;
+  logic         ingress_block;
+  logic         output_block;
+  logic         out_idle;
   logic         frames_in_valid;
   logic         frames_in_ready;
   logic         frames_out_valid;
@@ -125,10 +128,10 @@ module plaice_top (
   logic         seq_ready;
   logic [5:0]   frames_in_flight;
 
-  assign frames_in_valid = in_valid & ~port_block;
-  assign in_ready = frames_in_ready & ~port_block;
-  assign out_valid = frames_out_valid & ~port_block;
-  assign frames_out_ready = out_ready & ~port_block;
+  assign frames_in_valid = in_valid & ~ingress_block;
+  assign in_ready = frames_in_ready & ~ingress_block;
+  assign out_valid = frames_out_valid & ~output_block;
+  assign frames_out_ready = out_ready & ~output_block;
 
   plaice_frames u_frames (
     .clk                  (core_clk),
@@ -170,6 +173,8 @@ module plaice_top (
     .reorder_rdata        (reorder_rdata),
     .admit_enable         (admit_enable),
     .timeout              (timeout),
+    .stop                 (ingress_block),
+    .out_idle             (out_idle),
     .event_admitted       (event_admitted),
     .event_released       (event_released),
     .event_drop_format    (event_drop_format),
@@ -310,7 +315,9 @@ module plaice_top (
     .rst_n              (core_reset_n),
     .run                (bist_run),
     .frames_in_flight   (frames_in_flight),
-    .port_block         (port_block),
+    .out_idle           (out_idle),
+    .ingress_block      (ingress_block),
+    .output_block       (output_block),
     .func_reset_n       (hold_reset_n),
     .drop_valid         (drop_bist_valid),
     .drop_count         (drop_bist_count),

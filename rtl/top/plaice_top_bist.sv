@@ -1,15 +1,18 @@
 // Memory BIST of the top: March C- on the four queue banks, the sequence table and the
 // reorder buffer in parallel, and the start of the four engines' own runs.
-// A rising run level first blocks the ingress and output ports for a cycle, so that the
-// frames in flight can be counted exactly, then holds the functional logic in reset for
-// the whole run. The fail flags are copied into a result register when every sequencer
-// is done, and done rises with that copy.
+// A rising run level first blocks the ingress and stops releases, and waits until the
+// output has finished the frame that it is sending. Only then are the output blocked, the
+// frames in flight counted and the functional logic held in reset for the whole run. The
+// fail flags are copied into a result register when every sequencer is done, and done
+// rises with that copy.
 module plaice_top_bist (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         run,
   input  logic [5:0]   frames_in_flight,
-  output logic         port_block,
+  input  logic         out_idle,
+  output logic         ingress_block,
+  output logic         output_block,
   output logic         func_reset_n,
   output logic         drop_valid,
   output logic [5:0]   drop_count,
@@ -44,7 +47,7 @@ module plaice_top_bist (
 
   typedef enum logic [1:0] {
     IDLE,
-    BLOCK,
+    DRAIN,
     HOLD,
     RUN
   } bist_state_t;
@@ -94,7 +97,8 @@ module plaice_top_bist (
     if (!rst_n) begin
       state <= IDLE;
       guard <= 2'b00;
-      port_block <= 1'b0;
+      ingress_block <= 1'b0;
+      output_block <= 1'b0;
       func_reset_n <= 1'b0;
       drop_valid <= 1'b0;
       march_start <= 1'b0;
@@ -106,16 +110,20 @@ module plaice_top_bist (
         IDLE: begin
           func_reset_n <= 1'b1;
           if (run_rise) begin
-            state <= BLOCK;
-            port_block <= 1'b1;
+            state <= DRAIN;
+            ingress_block <= 1'b1;
             done <= 1'b0;
           end
         end
-        BLOCK: begin
-          state <= HOLD;
-          func_reset_n <= 1'b0;
-          drop_valid <= 1'b1;
-          guard <= 2'b00;
+        // A held out_ready delays the run, so that no frame is cut on the output
+        DRAIN: begin
+          if (out_idle) begin
+            state <= HOLD;
+            output_block <= 1'b1;
+            func_reset_n <= 1'b0;
+            drop_valid <= 1'b1;
+            guard <= 2'b00;
+          end
         end
         HOLD: begin
           guard <= guard + 2'b01;
@@ -127,7 +135,8 @@ module plaice_top_bist (
         RUN: begin
           if (all_done) begin
             state <= IDLE;
-            port_block <= 1'b0;
+            ingress_block <= 1'b0;
+            output_block <= 1'b0;
             func_reset_n <= 1'b1;
             done <= 1'b1;
           end
@@ -141,9 +150,9 @@ module plaice_top_bist (
 
   assign engine_start = march_start;
 
-  // Frames in flight, counted before the hold
+  // Frames in flight, counted as the hold begins
   always_ff @(posedge clk) begin
-    if (state == BLOCK) begin
+    if (state == DRAIN && out_idle) begin
       drop_count <= frames_in_flight;
     end
   end

@@ -4,6 +4,7 @@
 module plaice_frames (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [63:0]  in_data,
   output logic         in_ready,
@@ -40,6 +41,8 @@ module plaice_frames (
   input  logic [31:0]  reorder_rdata,
   input  logic         admit_enable,
   input  logic [15:0]  timeout,
+  input  logic         stop,
+  output logic         out_idle,
   output logic         event_admitted,
   output logic         event_released,
   output logic         event_drop_format,
@@ -138,5 +141,6 @@ module plaice_frames (
   assign engine_busy = 4'hA;
   assign frames_admitted = frames_in_flight;
   assign seq_ready = rst_n;
+  assign out_idle = !out_valid;
 
 endmodule

@@ -149,6 +149,38 @@ module tb_control_top;
     end
   end
 
+  // From the synchronized start to the hold: no word taken at the ingress, and the output
+  // only finishes the frame under way
+  logic draining = 1'b0;
+  int   drain_words = 0;
+  logic drain_last = 1'b0;
+  int   drain_headers = 0;
+  logic out_in_frame = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (u_top.u_bist.run_rise) begin
+      draining <= 1'b1;
+      drain_words <= 0;
+      drain_headers <= 0;
+    end else if (!u_top.func_reset_n) begin
+      draining <= 1'b0;
+    end
+    if (u_top.u_bist.ingress_block && in_ready) begin
+      $display("FAIL in_ready high after a BIST start at %t", $time);
+      errors++;
+    end
+    if (!u_top.func_reset_n) begin
+      out_in_frame <= 1'b0;
+    end else if (out_valid && out_ready) begin
+      out_in_frame <= !out_last;
+      if (draining) begin
+        drain_words <= drain_words + 1;
+        drain_last <= out_last;
+        drain_headers <= drain_headers + int'(!out_in_frame);
+      end
+    end
+  end
+
   // Faults seen only by the last read of a pass
   task automatic fault_queue_last_read();
     wait (u_top.u_bist.g_queue[2].u_march.element == 3'd5 &&
@@ -205,7 +237,7 @@ module tb_control_top;
     check("run in traffic", 64'(status), 64'h1);
     reg_read(8'h28, rdata);
     // Both frames are admitted, and the second one's words were arriving
-    check("DROP_BIST with two frames admitted and one arriving", 64'(rdata), 64'd3);
+    check("DROP_BIST with two frames admitted and one arriving", 64'(rdata), 64'd2);
     reg_read(8'h10, rdata);
     check("FRAMES_IN", 64'(rdata), 64'd2);
     repeat (600) @(posedge core_clk);
@@ -213,6 +245,42 @@ module tb_control_top;
     reg_read(8'h2C, rdata);
     check("DROP_WORDS after the runs", 64'(rdata), 64'd2);
     check("abort words", 64'(aborts), 64'd4);
+
+    // A run started while the output is stalled in a 216-byte frame: the frame ends once
+    // out_ready returns, and 2:1, decoded and next in order, is not released
+    reg_read(8'h14, rdata);
+    check("FRAMES_OUT before the stalled run", 64'(rdata), 64'd0);
+    send_word({1'b1, 35'b0, 3'd0, 8'd216, 8'd0, 9'd2});
+    repeat (432) send_word(64'h0);
+    send_word({1'b1, 35'b0, 3'd0, 8'd12, 8'd1, 9'd2});
+    repeat (24) send_word(64'h0);
+    do @(posedge core_clk); while (!(out_valid && out_ready && out_data[31] == 1'b0 && !out_in_frame));
+    #1 out_ready = 1'b0;
+    repeat (100) @(posedge core_clk);
+    check("2:1 waiting", 64'(u_top.u_frames.u_frame_table.waiting[1]), 64'd1);
+    tap_run(1'b0);
+    tap_run(1'b1);
+    wait (draining);
+    @(posedge core_clk) #1;
+    in_valid = 1'b1;
+    in_data = 64'h0000_0000_0000_0789;
+    repeat (2000) @(posedge core_clk);
+    check("no hold while the output is stalled", 64'(u_top.hold_reset_n), 64'd1);
+    check("words sent while stalled", 64'(drain_words), 64'd0);
+    #1 out_ready = 1'b1;
+    wait (!u_top.hold_reset_n);
+    check("rest of the stalled frame", 64'(drain_words), 64'd54);
+    check("stalled frame ends with out_last", 64'(drain_last), 64'd1);
+    check("no header after the start", 64'(drain_headers), 64'd0);
+    wait (u_top.u_bist.done);
+    @(posedge core_clk);
+    while (!in_ready) @(posedge core_clk);
+    #1 in_valid = 1'b0;
+    reg_read(8'h28, rdata);
+    check("DROP_BIST after the stalled run", 64'(rdata), 64'd3);
+    reg_read(8'h2C, rdata);
+    check("DROP_WORDS after the stalled run", 64'(rdata), 64'd3);
+    check("abort words after the stalled run", 64'(aborts), 64'd5);
 
     if (errors == 0) begin
       $display("PASS tb_control_top");

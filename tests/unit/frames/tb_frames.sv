@@ -61,6 +61,8 @@ module tb_frames;
   logic         seq_ready;
   logic [5:0]   frames_in_flight;
   logic         scan_en = 1'b0;
+  logic         stop = 1'b0;
+  logic         out_idle;
 
   plaice_frames u_dut (.*);
 
@@ -766,6 +768,76 @@ module tb_frames;
     wait_outputs(33, 8000);
     check_count("gap", count_gap, 1);
     $display("%0d: blocked admission done, %0d errors", cycle, errors);
+
+    // Short frames fill the granules while a slow frame decodes: the blocked descriptor
+    // waits for that decode and nothing goes out early, so 80:1 is not made late
+    reset_block();
+    ready_percent = 100;
+    void'(send_frame(80, 0, 12, 0, 10));
+    wait_outputs(1, 2000);
+    void'(send_frame(80, 2, 12, 0, 10));
+    void'(send_frame(81, 0, 12, 0, 2500));
+    for (int s = 1; s < 24; s++) begin
+      void'(send_frame(81, s, 12, 0, 10));
+    end
+    void'(send_frame(82, 0, 12, 0, 10));
+    void'(send_frame(80, 1, 12, 0, 10));
+    start_cycle = cycle;
+    while (!(in_valid && !in_ready && in_data[63] && in_data[8:0] == 9'd82) && cycle - start_cycle < 4000) begin
+      @(posedge clk);
+    end
+    repeat (600) @(posedge clk);
+    check_count("frames with a decode under way", int'(frames_admitted), 25);
+    if (!in_valid || in_ready || in_data[8:0] != 9'd82) begin
+      fail("descriptor 82:0 not waiting");
+    end
+    check_count("outputs while the slow frame decodes", outputs.size(), 1);
+    wait_outputs(28, 8000);
+    for (int o = 1; o < outputs.size(); o++) begin
+      if (outputs[o].header[28]) begin
+        fail($sformatf("output frame %0d released early", o));
+      end
+    end
+    for (int i = 0; i < 28; i++) begin
+      int index;
+      index = -1;
+      for (int o = 0; o < outputs.size(); o++) begin
+        if (find_frame(outputs[o]) == i) begin
+          index = o;
+        end
+      end
+      check_output(index, i, 1'b0);
+    end
+    check_count("gap", count_gap, 0);
+    check_count("late", count_late, 0);
+    check_idle();
+    $display("%0d: no early release while decoding, %0d errors", cycle, errors);
+
+    // Counterexample 2 of the ordering models: 101 waits behind its own terminal's later
+    // frames, which fill the pool with the reserve, and the timeout is off
+    reset_block();
+    void'(send_frame(30, 100, 12, 0, 10));
+    wait_outputs(1, 2000);
+    for (int s = 103; s < 128; s++) begin
+      void'(send_frame(30, s, 12, 0, 10));
+    end
+    void'(send_frame(30, 102, 216, 0, 1500));
+    void'(send_frame(30, 101, 12, 0, 10));
+    void'(send_frame(31, 0, 12, 0, 10));
+    wait_outputs(28, 12000);
+    check_output(1, 26, 1'b1);
+    for (int i = 2; i < 27; i++) begin
+      check_output(i, i - 1, 1'b0);
+    end
+    check_output(27, 28, 1'b0);
+    if (outputs.size() >= 2 && outputs[1].cycle - drain_end[26] < 64) begin
+      fail("102 went out before its decode had ended");
+    end
+    repeat (50) @(posedge clk);
+    check_count("gap", count_gap, 1);
+    check_count("late", count_late, 1);
+    check_idle();
+    $display("%0d: own-terminal fallback done, %0d errors", cycle, errors);
 
     total_writes = 0;
     for (int e = 0; e < ENTRIES; e++) begin
