@@ -3,15 +3,14 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 LEVELS := plaice_engine plaice_top
-STAGES := synth floorplan pdn place
-NEXT_STAGES := cts route finish
+STAGES := synth floorplan pdn place cts grt route eco finish
 
 # Sources and constraints of each level
 RTL_plaice_engine ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
@@ -25,17 +24,29 @@ OUT_synth := synth.v
 OUT_floorplan := floorplan.odb
 OUT_pdn := pdn.odb
 OUT_place := placed.odb
+OUT_cts := cts.odb
+OUT_grt := grt.odb
+OUT_route := routed.odb
+OUT_eco := eco.odb
+OUT_finish := final.odb
+
+# The platform's SRAM Liberty with the read data's capacitance limit in pF, as sign-off mends it
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(BUILD)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+$(BUILD)/kit/%.lib: $(PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -E 's/(max_capacitance *: *)"6\.4e-14"/\10.064/' $< > $@
 
 FLOW_COMMON := flow/settings/common.tcl
 OPENROAD_COMMON := $(FLOW_COMMON) flow/load.tcl
 VIEWS := $(BUILD)/plaice_engine/views/plaice_engine.lef \
   $(foreach corner,slow typ fast,$(BUILD)/plaice_engine/views/plaice_engine_$(corner).lib)
 
-.PHONY: all engine top ci-flow clean FORCE plaice_engine-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(NEXT_STAGES)))
+.PHONY: all engine top signoff ci-flow clean FORCE plaice_engine-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds))
 
 all: engine top
-engine: plaice_engine-place plaice_engine-views
-top: plaice_top-place
+engine: plaice_engine-gds plaice_engine-views
+top: plaice_top-gds
 
 # Inputs of each stage besides its scripts and settings
 INPUTS_synth = flow/abc_delay.script $(RTL_$(1))
@@ -43,22 +54,44 @@ INPUTS_floorplan = flow/load.tcl flow/floorplan_partition.tcl flow/floorplan_top
   flow/settings/$(1)/pdn.tcl $(SDC_$(1)) $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))
 INPUTS_pdn = flow/load.tcl flow/pdn_partition.tcl flow/pdn_top.tcl $(SDC_$(1)) $(BUILD)/$(1)/floorplan.odb
 INPUTS_place = flow/load.tcl flow/scan_stitch.tcl flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/pdn.odb
+INPUTS_cts = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_clock.tcl flow/block_feed.tcl flow/clock_balance.tcl \
+  $(SDC_$(1)) $(BUILD)/$(1)/placed.odb
+INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_antennas.tcl $(SDC_$(1)) \
+  $(BUILD)/$(1)/cts.odb
+INPUTS_route = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/grt.odb
+INPUTS_eco = flow/load.tcl flow/extract.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
+INPUTS_finish = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/eco.odb
 BUILT_synth =
 BUILT_floorplan = $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))
 BUILT_pdn = $(BUILD)/$(1)/floorplan.odb
 BUILT_place = $(BUILD)/$(1)/pdn.odb
-BUILT_abstract = $(BUILD)/$(1)/placed.odb
 PREVIOUS_floorplan =
 PREVIOUS_pdn = $(BUILD)/$(1)/floorplan.odb
 PREVIOUS_place = $(BUILD)/$(1)/pdn.odb
+BUILT_cts = $(BUILD)/$(1)/placed.odb
+BUILT_grt = $(BUILD)/$(1)/cts.odb
+BUILT_route = $(BUILD)/$(1)/grt.odb
+BUILT_eco = $(BUILD)/$(1)/routed.odb
+BUILT_finish = $(BUILD)/$(1)/eco.odb
+PREVIOUS_cts = $(BUILD)/$(1)/placed.odb
+PREVIOUS_grt = $(BUILD)/$(1)/cts.odb
+PREVIOUS_route = $(BUILD)/$(1)/grt.odb
+PREVIOUS_eco = $(BUILD)/$(1)/routed.odb
+PREVIOUS_finish = $(BUILD)/$(1)/eco.odb
+
+# Settings file of each stage, where it is not named after the stage
+SETTINGS_grt = route
+SETTINGS_eco = route
+SETTINGS_finish = route
 
 # Content stamp of a stage: the sha256 of its scripts, settings, sources and the previous stage's output,
 # rewritten only when that sum changes, so that a stage is redone for a new content and never for a new date.
 # Outputs of earlier stages are built first but are compared by content only.
 define stamp
-$(BUILD)/$(1)/$(2).sha256: FORCE | $(call BUILT_$(2),$(1))
+$(BUILD)/$(1)/$(2).sha256: FORCE | $(call BUILT_$(2),$(1)) $(KIT_LIBS)
 	@mkdir -p $$(@D)
-	@sha256sum flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(1)/$(2).tcl $(call INPUTS_$(2),$(1)) | sha256sum > $$@.new
+	@sha256sum flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(1)/$(or $(SETTINGS_$(2)),$(2)).tcl $(call INPUTS_$(2),$(1)) \
+	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -77,33 +110,54 @@ $(BUILD)/$(1)/$(OUT_$(2)): $(BUILD)/$(1)/$(2).sha256
 $(1)-$(2): $(BUILD)/$(1)/$(OUT_$(2))
 endef
 
-define next_stage
-$(1)-$(2):
-	@echo "$$@: clock tree, routing and finishing are not part of the flow yet"; exit 1
-endef
-
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stamp,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place,$(eval $(call openroad_stage,$(level),$(stage)))))
-$(foreach level,$(LEVELS),$(foreach stage,$(NEXT_STAGES),$(eval $(call next_stage,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,$(level),$(stage)))))
 
-# Abstract of the placed engine: LEF, and Liberty written one corner a session
-INPUTS_abstract = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/placed.odb
+# GDS of the routed level, with the cells', SRAMs' and hardened blocks' own GDS merged in
+GDS_plaice_engine =
+GDS_plaice_top = $(BUILD)/plaice_engine/final.gds
+define gds_stage
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(GDS_$(1))
+	LEVEL=$(1) OUT=$(BUILD)/$(1) BLOCK_GDS="$(GDS_$(1))" $(KLAYOUT) -zz -r flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+$(1)-gds: $(BUILD)/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_stage,$(level))))
+
+# Abstract of the routed engine: LEF, and Liberty written one corner a session
+INPUTS_abstract = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
+BUILT_abstract = $(BUILD)/$(1)/final.odb
 $(eval $(call stamp,plaice_engine,abstract))
 $(VIEWS) &: $(BUILD)/plaice_engine/abstract.sha256
 	mkdir -p $(BUILD)/plaice_engine/views
 	for corner in slow typ fast; do \
 	  LEVEL=plaice_engine OUT=$(BUILD)/plaice_engine SDC=$(SDC_plaice_engine) THREADS=$(THREADS) \
-	    FROM_DB=$(BUILD)/plaice_engine/placed.odb VIEW_CORNER=$$corner SDC_FOR_VIEWS=1 \
+	    FROM_DB=$(BUILD)/plaice_engine/final.odb VIEW_CORNER=$$corner SDC_FOR_VIEWS=1 \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/plaice_engine/views_$$corner.log \
 	    flow/abstract.tcl > $(BUILD)/plaice_engine/views_$$corner.out 2>&1 || exit 1; \
 	done
 plaice_engine-views: $(VIEWS)
 
-# Layout pictures of the placed levels
+# Layout pictures of the placed and routed levels
 runs/%_placed.png: $(BUILD)/%/placed.odb flow/picture.py
 	@mkdir -p runs
-	LEVEL=$* OUT=$(BUILD)/$* PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
+	LEVEL=$* OUT=$(BUILD)/$* DEF=$(BUILD)/$*/placed.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
+runs/%_routed.png: $(BUILD)/%/final.odb flow/picture.py
+	@mkdir -p runs
+	LEVEL=$* OUT=$(BUILD)/$* DEF=$(BUILD)/$*/final.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
+
+# Sign-off of both levels on the routed layouts, then the project's own checks
+SIGNOFF ?= signoff
+signoff: engine top
+	status=0; \
+	$(SIGNOFF) run signoff/plaice_engine.toml --out $(BUILD)/signoff/plaice_engine || status=1; \
+	$(SIGNOFF) run signoff/plaice_top.toml --out $(BUILD)/signoff/plaice_top || status=1; \
+	exit $$status
+-include scripts/checks.mk
+ifneq ($(wildcard scripts/checks.mk),)
+signoff: checks
+endif
 
 # Continuous integration: the engine through global placement
 ci-flow: plaice_engine-pdn
@@ -114,6 +168,30 @@ ci-flow: plaice_engine-pdn
 	@if grep -E '\[(WARNING|ERROR) STA-' $(BUILD)/plaice_engine/floorplan.log $(BUILD)/plaice_engine/ci.log; then \
 	  echo "ci-flow: the constraints name objects that do not exist"; exit 1; fi
 	@grep -E '^ci:' $(BUILD)/plaice_engine/ci.log
+
+# Continuous integration: the testbench and its mutants, the engine's flow checks and placement, early sign-off
+# of both levels, and the floorplan check with its own test. Every step runs, and any failure fails the target.
+CI_STEPS := ci-function ci-flow ci-early-engine ci-early-top ci-floorplan ci-floorplan-test
+.PHONY: ci ci-function ci-early-engine ci-early-top ci-floorplan ci-floorplan-test
+ci:
+	$(MAKE) --keep-going $(CI_STEPS)
+
+ci-function:
+	signoff run signoff/plaice_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/function
+
+ci-early-engine: plaice_engine-place
+	signoff run signoff/plaice_engine.toml --early $(BUILD)/plaice_engine/placed.odb --out $(BUILD)/ci/early_engine
+
+ci-early-top: plaice_top-synth
+	signoff run signoff/plaice_top.toml --early $(BUILD)/plaice_top/synth.v --out $(BUILD)/ci/early_top
+
+ci-floorplan: plaice_engine-place
+	$(OPENROAD) -python -exit scripts/check_floorplan.py plaice_engine $(BUILD)/plaice_engine/placed.odb \
+	  flow/settings/plaice_engine
+
+ci-floorplan-test:
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --expect tests/cases/floorplan_bad.expect plaice_engine \
+	  tests/cases/floorplan_bad.def tests/cases/floorplan_bad.tcl
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -171,3 +171,121 @@ Second review
        Integration). The block is timed so in every mode.
      - sign-off timing (port budgets and port skew); the published arrival
        is open until the clock tree is built
+
+Review of the changed plan
+--------------------------
+
+The plan changed after the first synthesis and bench runs: reorder regions
+of 28 granules of 18 words with a 28-entry frame table, ``WINDOW`` = 12,
+the ordering rules that the Murphi models called for, the descriptor
+marker and abort word, and the port-timing reference. A third reviewer,
+who had no part in the design, got only the requirements and the changed
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 12-byte frames at full ingress rate keep every admission waiting for
+       granules for about 255 cycles, so the 64-cycle rule released a
+       terminal's frame 41 early while its frame 40 was still 30
+       descriptors behind, and 40 was then dropped as late.
+     - medium
+     - The blocked-wait release also needs every admitted frame to have
+       finished decoding; an armed release is dropped on any release.
+     - model (ordering, guard added), unit bench of the frame logic, bench
+       ``order_release``
+   * - C2
+     - A BIST start while the output stalls on the last word of a frame
+       cut it there, and the abort word with ``out_last`` arrived where the
+       last word was due, so the receiver took it as payload.
+     - medium
+     - A BIST start lets the output finish its frame before the hold. A
+       core reset still cuts; the interface page states the case and asks
+       for the receiver to be reset with the core.
+     - unit bench of the control logic; bench ``bist``
+   * - C3
+     - "One entry and three granules in reserve" read two ways for a plain
+       frame when exactly three granules are free.
+     - low
+     - Stated as "at least three granules stay free after it".
+     - unit bench of the frame logic
+   * - C4
+     - ``out_valid`` fell without a transfer on a BIST start or core reset,
+       against the output's hold rule.
+     - low
+     - BIST no longer does it; the core reset is stated as the one
+       exception.
+     - bench ``resets``
+   * - C5
+     - A frame cut on the output by BIST had no defined count.
+     - low
+     - BIST no longer cuts frames; ``DROP_BIST`` counts admitted frames
+       whose descriptor was accepted, each once.
+     - bench ``bist``
+   * - C6
+     - A start edge during a run (after a ``trst_n`` pulse and a new
+       ``BIST_CTRL`` load) had no defined effect.
+     - low
+     - A start edge during a run is ignored.
+     - unit bench of the control logic
+   * - C7
+     - ``trst_n`` released with ``tap_tms`` low near a ``tck`` edge, and a
+       tester holding TRST low during scan, which now clears
+       ``test_mode``.
+     - low
+     - Tester rules on the interface and integration pages.
+     - not testable in simulation; stated for product test
+   * - C8
+     - A data word with bit 63 set after a cut frame looked like a
+       descriptor.
+     - low
+     - Spare bits must be 0.
+     - bench ``resets``
+   * - C9
+     - Figures still at ``WINDOW`` = 16 (half-iteration time, scheduler
+       weight, the short last windows).
+     - low
+     - Updated to 16 x (N + 20) and N + W + 8; short last windows named
+       for W = 12.
+     - bench ``workload`` figures
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - V1
+     - The reorder port's rotating priority added in 3 bits and skipped
+       drain 3 when the turn was 4; engine 3's drain stalled 13,000
+       cycles and ``DECODE_MAX`` read 28,264.
+     - 4-bit position arithmetic.
+     - bench ``workload`` (``decode_cycles``)
+   * - V2
+     - Seven 216-byte frames in flight, not eight: the pool reached 41.8
+       Mbit/s.
+     - 28 granules of 18 words, no header slot.
+     - bench ``workload`` (``pool_kbps``)
+   * - V3
+     - Part-select writes at a variable base elaborate, in Yosys, to
+       selects at a negative base that Verilator reads as zero, so the
+       bench failed on the Yosys netlist and mutants could not start.
+     - Constant slices in a loop over the index.
+     - signoff ``mutants`` baseline
+   * - V4
+     - The first routed engine missed setup by 0.36 ns on the backward
+       recursion.
+     - Pairwise compare, seeded start, copies for the symbol output.
+     - engine flow runs (see the run records)

@@ -76,7 +76,9 @@ Rows end 10 um short of every macro, and the 40 um gaps hold no rows, so no
 cell can sit in a channel. A 20 um band under each macro, below that halo,
 is held to 50% density. The read data of every macro goes straight into a
 capture flop with no logic in front, and the band keeps room for those flops
-and for the wires that reach the pins.
+and for the wires that reach the pins. The bands serve placement only and
+are removed before the rows are filled, because fill kept out of them left
+a lone ``sg13g2_fill_1`` at the west end of two rows, which broke pSD.k.
 
 Ports
 ~~~~~
@@ -99,6 +101,12 @@ The load ports sit in the middle because the queue bank of engine 0 lies
 under that engine's east half and the bank of engine 1 under that engine's
 west half, and both engines share one pin plan. The drain ports lie east of
 them, towards the reassembly at the east end of the spine.
+
+Every switching port meets an ``sg13g2_buf_2`` of its own, inserted at
+placement. In the engine's abstract the obstructions of the routing layers
+stop at the outline, and on Metal4 a band of 1.22 um along the south edge
+keeps 0.5 um clear on either side of every pin, so that the top's router
+can reach the pins from the spine.
 
 Power grid
 ~~~~~~~~~~
@@ -126,13 +134,33 @@ elsewhere.
 Clock
 ~~~~~
 
-``core_clk`` enters at the middle of the south edge, where the top's tree
+``core_clk`` enters at the middle of the south edge, where the top's trunk
 reaches each engine at the middle of its spine edge. Inside the engine the
 decoder gates its clock with 38 ``sg13g2_slgcp_1`` cells: six for the
 recursions and their start and parked metrics, and one for each of the 32
-slots of the two window buffers. The tree is built in the next
-stage of the flow. The kit's fanout limit of 8 binds it, so leaf clusters
-hold at most 8 sinks.
+slots of the two window buffers. The kit's fanout limit of 8 binds the tree
+too, so leaf clusters hold at most 8 sinks, within 60 um. The tree uses
+``sg13g2_buf_8`` and ``sg13g2_buf_16`` with a buffer every 100 um on the
+trunks. The larger buffer keeps the edges on the long branches sharp, which
+took the skew from 0.32 to about 0.22 ns.
+
+The budget for the whole pool is 5.1 ns of insertion delay and 0.7 ns of
+skew over every sink of both levels, and the top needs about 2 ns to cross
+the die, so the engine keeps its own insertion at 2.5 ns or less and its
+skew under 0.3 ns. The routed engine has these figures at the slow corner,
+over its 3,839 register and macro clock pins:
+
+==========================  =========================
+Item                        Value
+==========================  =========================
+insertion delay             1.94 to 2.17 ns
+skew                        0.23 ns
+Liberty view, clock tree    1.64 (min) to 1.87 (max)
+path at ``core_clk``        ns, rising
+==========================  =========================
+
+The Liberty view is written without the input driver and its figures are
+lower, because the derates and the port's slew are left out.
 
 Scan
 ~~~~
@@ -246,6 +274,28 @@ south edge. Note that TopMetal2 is horizontal and TopMetal1 vertical in the
 kit's LEF. pdngen draws a layer only in its preferred direction, so the flow
 swaps the two directions while it runs and restores them afterwards.
 
+Clock
+~~~~~
+
+``core_clk`` enters at the northwest corner. The top's own registers and its
+six SRAMs get a tree built with the engine's settings. The four engine clock
+pins are taken off the clock net before that tree is built, and are fed
+afterwards by a trunk of ``sg13g2_buf_16``, one every 500 um: down the west
+margin 25 um from the die's edge, east in the band 15 um below the north
+engines to the middle of the die, then west and east to the pins of
+``u_engine0`` and ``u_engine1``. A branch from the middle runs down the free
+stretch of the spine between the queue banks to the band above the south
+engines, and serves ``u_engine2`` and ``u_engine3`` alike.
+
+Each engine carries its own tree, whose insertion delay its Liberty view
+gives (1.64 to 1.87 ns at the slow corner). The flow adds buffers next to
+the driver of each engine pin until the four pins see the clock together,
+and then at the root of whichever side is early, until an engine pin plus
+the middle of the engine's own delay matches the mean arrival at the top's
+sinks. ``host_clk`` shifts with the edges of ``core_clk`` on the tester, and
+two chains cross between the two domains, so its tree gets buffers at its
+root until its registers' mean arrival matches that of ``core_clk``.
+
 Scan
 ~~~~
 
@@ -264,7 +314,21 @@ Flow
 
 ``make`` runs one script per stage for each level and keeps a database after
 each stage under ``build/LEVEL/``. Settings are Tcl files under
-``flow/settings/``, one for the kit and one for each stage of each level.
+``flow/settings/``, one for the kit and one for each stage of each level
+(``route.tcl`` serves global routing, detailed routing, the ECO and the
+finish).
+
+The flow reads the views that sign-off reads: the technology LEF, cell LEF,
+Liberty and GDS of the OpenROAD flow platform
+(``$FLOW_HOME/platforms/ihp-sg13g2``), not the copies under
+``$PDK_ROOT/ihp-sg13g2/libs.ref``. The two differ in the TopMetal1 pitch
+(2.28 against 3.28 um), in TopMetal1's spacing table and the names and
+enclosures of the top via rules, and in the Liberty revision (0.1.3 against
+0.1.4). An SRAM's views come from the platform where it ships them (only
+``RM_IHPSG13_1P_512x64_c2_bm_bist``), and from the PDK otherwise. The
+platform's Liberty of that SRAM gives the read data's ``max_capacitance`` as
+``"6.4e-14"`` on a pF scale, so the flow reads a copy under ``build/kit/``
+with the PDK's 0.064 pF, the same mend that sign-off makes.
 
 - ``synth`` (``flow/synth.tcl``, Yosys with ``read_slang``): the SRAMs and,
   at the top, the engine as black boxes, flops named after their nets,
@@ -279,16 +343,62 @@ each stage under ``build/LEVEL/``. Settings are Tcl files under
   stitching (``flow/scan_stitch.tcl``), electrical repair, legalisation,
   setup repair and reports at the slow corner. It writes ``placed.odb`` and
   ``placed.def``.
+- ``cts`` (``flow/cts.tcl``): the clock tree, the SDC read a second time with
+  ``clock_tree_built`` set, setup repair, then hold repair at the slow and
+  the fast corner. At the top the engines' clock pins get their own trunk
+  (``flow/block_clock.tcl``, ``flow/block_feed.tcl``). It writes
+  ``cts.odb``.
+- ``grt`` (``flow/grt.tcl``): at the top, an ``sg13g2_antennanp`` beside
+  every engine input and every gate that an engine output drives
+  (``flow/block_antennas.tcl``), then global routing, repair on its
+  parasitics and antenna repair. It writes ``grt.odb``.
+- ``route`` (``flow/route.tcl``): plain fill cells, detailed routing, and up
+  to two rounds of antenna repair with another routing pass. It writes
+  ``routed.odb``.
+- ``eco`` (``flow/eco.tcl``): the routed level is extracted as sign-off
+  extracts it, and any setup or hold miss is repaired there. Only new and
+  resized cells move, and only their nets are routed again. It writes
+  ``eco.odb``.
+- ``finish`` (``flow/finish.tcl``): ``final.odb``, ``final.def``,
+  ``final.v``, the extracted ``final.spef`` and the timing and clock reports
+  on it.
+- ``gds`` (``flow/gds.py``, KLayout): ``final.gds`` from the DEF with the
+  platform's ``sg13g2.lyt`` and ``sg13g2.map``, each cell filled from its own
+  GDS (the engines' ``final.gds`` at the top).
 - ``views`` (``flow/abstract.tcl``, engine only): the abstract LEF, and a
-  Liberty view for each corner, each written in a session that loads that
-  corner alone and reads the SDC without driving cells.
+  Liberty view for each corner of the routed engine, each written in a
+  session that loads that corner alone, reads the SDC without driving
+  cells and the finish stage's extraction scaled for that corner.
 
-Clock tree synthesis, routing and finishing follow as the stages ``cts``,
-``route`` and ``finish``. A stage is redone when the content of its scripts,
-settings, sources or the previous stage's output changes, and not when only
-their dates do: each stage keeps a stamp with the sha256 sum of its inputs.
-Every OpenROAD command runs with ``THREADS`` threads (4 unless set).
-``make runs/LEVEL_placed.png`` draws the placed level with KLayout.
+Routing layers and their global-routing capacity are set per level:
+
+=============  ================  ===========================================
+Level          Signal layers     Capacity left to global routing
+=============  ================  ===========================================
+engine         Metal2 to Metal5  Metal2 35%, Metal3 50%, Metal4 and 5 85%
+top            Metal2 to         the same, and TopMetal1 85%; TopMetal2
+               TopMetal1         carries only the supply
+=============  ================  ===========================================
+
+Parasitics for the reports of the ``eco`` and ``finish`` stages come from
+OpenRCX with the kit's ``IHP_rcx_patterns.rules``, with the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off does.
+Placement and global routing use the platform's ``setRC.tcl``, which is
+about 0.4 ns more optimistic on the engine's worst paths, so the ECO stage
+is part of every run.
+
+A stage is redone when the content of its scripts, settings, sources or the
+previous stage's output changes, and not when only their dates do: each
+stage keeps a stamp with the sha256 sum of its inputs. Every OpenROAD command
+runs with ``THREADS`` threads, 8 unless set. Placement, the tree and routing
+come out the same only for the same thread count, and the stamps do not
+hold it, so a run at another count must start from a clean build.
+``make runs/LEVEL_placed.png`` and ``make runs/LEVEL_routed.png`` draw a
+level with KLayout.
+
+``make signoff`` builds both levels to GDS, runs ``signoff run`` on
+``signoff/plaice_engine.toml`` and ``signoff/plaice_top.toml`` (into
+``build/signoff/LEVEL``), and then the checks of ``scripts/checks.mk``.
 
 ``make ci-flow`` runs the engine through global placement and scan
 stitching, and fails on an unconstrained endpoint, on a constraint that

@@ -131,3 +131,11 @@ to the plan, so it is the default, and the decode time falls with it. The
 top's own logic was about 26,000 cells against 14,000 planned, most of it
 the frame table and the scheduler's load pipeline. Neither level
 was padded or cut to reach its figure.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``bec65ce``, once the first routed engine, the
+review of the changed plan and the bench on the Yosys netlist had asked
+for their last changes. From then on an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names it.

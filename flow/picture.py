@@ -1,4 +1,4 @@
-# Layout picture of a placed level: klayout -zz -r flow/picture.py, with LEVEL, OUT and PICTURE set
+# Layout picture of a level: klayout -zz -r flow/picture.py, with LEVEL, OUT, DEF and PICTURE set
 import glob
 import os
 
@@ -7,7 +7,8 @@ import klayout.lay as lay
 
 out = os.environ["OUT"]
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
-lefs = [kit + "/sg13g2_stdcell/lef/sg13g2_tech.lef", kit + "/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
+lefs = [platform + "/lef/sg13g2_tech.lef", platform + "/lef/sg13g2_stdcell.lef"]
 lefs += sorted(glob.glob(kit + "/sg13g2_sram/lef/*.lef"))
 lefs += sorted(os.path.abspath(path) for path in glob.glob(os.path.dirname(out) + "/*/views/*.lef"))
 
@@ -18,7 +19,7 @@ options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
 
 view = lay.LayoutView()
-index = view.load_layout(out + "/placed.def", options, True)
+index = view.load_layout(os.environ.get("DEF", out + "/placed.def"), options, True)
 layout = view.cellview(index).layout()
 top = view.cellview(index).cell
 
@@ -27,6 +28,8 @@ cells = layout.layer(db.LayerInfo(1000, 0, "cells"))
 macros = layout.layer(db.LayerInfo(1001, 0, "macros"))
 for inst in top.each_inst():
     box = inst.bbox()
+    if inst.cell.name.startswith(("sg13g2_fill", "sg13g2_decap")):
+        continue
     if not box.empty():
         top.shapes(macros if box.height() > 20000 else cells).insert(box)
 view.add_missing_layers()
@@ -37,8 +40,9 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-styles = {"cells": ("#9e9e9e", 0), "macros": ("#ffe082", 0), "Metal4.PIN": ("#2e7d32", 0),
-          "Metal5": ("#c62828", 0), "TopMetal1": ("#1565c0", 0)}
+styles = {"cells": ("#d6d6d6", 0), "macros": ("#ffe082", 0), "Metal2": ("#b0bec5", 1), "Metal3": ("#90caf9", 1),
+          "Metal4": ("#a5d6a7", 1), "Metal4.PIN": ("#2e7d32", 0), "Metal5": ("#c62828", 0),
+          "TopMetal1": ("#1565c0", 0), "TopMetal2": ("#6a1b9a", 0)}
 for layer in view.each_layer():
     name = (layer.source_name or layer.name or "").split("@")[0].strip()
     style = styles.get(name)

@@ -13,7 +13,8 @@ global_placement {*}$place_args
 source $flow_dir/scan_stitch.tcl
 global_connect
 
-# Electrical repair, legalisation, then setup repair on the legal placement
+# A buffer at every port, then electrical repair, legalisation and setup repair on the legal placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -34,6 +35,7 @@ report_worst_slack -min
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -sort_by_slack -format full -fields {fanout} > $out/place_paths.rpt
 set report_path_count 40
+set report_stage place
 source $flow_dir/report_paths.tcl
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/place_$net.rpt

@@ -30,7 +30,7 @@ foreach path_end $path_ends {
     [expr {[llength $cells] - $buffers - 1}] $buffers [get_full_name $start] [get_full_name [lindex $pins end]]]
 }
 
-set report [open $out/place_worst_paths.txt w]
+set report [open $out/${report_stage}_worst_paths.txt w]
 puts $report [format "%-8s %-8s %-6s %-8s %-50s %s" slack arrival gates buffers start end]
 foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$report_path_count - 1}]] {
   puts $report [format "%-8.2f %-8.2f %-6d %-8d %-50s %s" {*}$row]

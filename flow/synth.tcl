@@ -10,7 +10,8 @@ set lib $cell_lib(slow)
 # Cell and macro views
 read_liberty -lib -overwrite $lib
 foreach master $sram_masters {
-  read_liberty -lib -overwrite $sram_dir/lib/${master}_$sram_suffix(slow).lib
+  set lib_dir [expr {$master in $platform_srams ? "[file dirname $out]/kit" : "$sram_dir/lib"}]
+  read_liberty -lib -overwrite $lib_dir/${master}_$sram_suffix(slow).lib
 }
 
 # RTL

@@ -15,3 +15,10 @@ T3,plaice_top,third,12,place (failed: RSZ-0025),,,,,,,,top_floorplan.rst
 T4,plaice_top,third,12,place,-10.43,-655.10,-25.21,,,494048,82,top_floorplan.rst
 T5,plaice_top,fourth,12,place,-10.10,-636.65,-25.22,,,494458,82,top_floorplan.rst
 T6,plaice_top,fifth,12,place,-9.92,-638.61,-25.29,,,493875,82,scan_stitch.rst
+P5,plaice_engine,third,12,place (platform views),0.16,0.00,-0.65,,,514645,58,engine_layout.rst
+C1,plaice_engine,third,12,cts,0.096,0.00,0.052,,,582485,62,engine_layout.rst
+G1,plaice_engine,third,12,grt,0.034,0.00,0.039,0,,584122,62,engine_layout.rst
+R1,plaice_engine,third,12,route (extracted),-0.360,-4.38,-0.035,0,0,584171,62,engine_layout.rst
+E1,plaice_engine,third,12,eco and finish (extracted),0.047,0.00,0.039,0,0,584962,62,engine_layout.rst
+E2,plaice_engine,third,12,eco with port buffers (extracted),-0.022,-0.02,0.058,0,0,,,engine_layout.rst
+E3,plaice_engine,third,12,second eco pass and finish (extracted),0.063,0.00,0.058,0,0,585969,62,engine_layout.rst

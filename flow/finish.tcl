@@ -1,0 +1,61 @@
+# Final database, DEF and netlist, then timing on extracted parasitics as sign-off extracts them
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage_start [clock seconds]
+
+# Outputs, written before extraction, which drops the router's patches
+global_connect
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# Parasitics: the kit's rules at nominal, with capacitance scaled for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/final.spef
+set file [open $out/final.spef]
+set nominal [read $file]
+close $file
+foreach corner $corners {
+  set file [open $out/final_$corner.spef w]
+  puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $rc_scale($corner) PF"] $nominal]
+  close $file
+  read_spef -corner $corner $out/final_$corner.spef
+}
+unset nominal
+
+# Reports
+set report_stage final
+set report_clock core_clk
+source $flow_dir/report_clock.tcl
+report_slacks final
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -sort_by_slack -format full -fields {fanout} > $out/final_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -sort_by_slack -format full > $out/final_hold_paths.rpt
+set report_path_count 40
+source $flow_dir/report_paths.tcl
+puts "finish: [check_antennas -report_file $out/final_antennas.rpt] antenna violations"
+
+# Hold buffers (named hold* by the resizer) as a share of the standard cell area
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "finish: %d hold buffers, %.0f um2, %.1f%% of %.0f um2 of standard cells" \
+  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+puts [format "finish: stage took %d s" [expr {[clock seconds] - $stage_start}]]

@@ -1,0 +1,27 @@
+# Clock tree
+# Leaves of at most 8 sinks for the kit's fanout limit, and a buffer every 100 um along the trunks. The
+# engines' clock pins are macro sinks, balanced against the registers with the insertion delay that their
+# Liberty views give (max_clock_tree_path).
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# Repair after the tree
+set cts_setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_percent 10
+
+# Trunk to the engines' clock pins: sg13g2_buf_16 every 500 um, down the west margin 25 um from the die's
+# edge, then in the bands 15 um from the engines' edges. A buffer next to its driver adds about 0.09 ns.
+set clock_port core_clk
+set trunk_buffer sg13g2_buf_16
+set trunk_step 500.0
+set trunk_margin 25.0
+set trunk_top 2415.0
+set trunk_inset 15.0
+set trunk_stage_delay 0.09
+
+# The tester shifts host_clk with the edges of core_clk, and chains 0 and 12 cross from one to the other
+set balanced_clocks {host_clk core_clk}
