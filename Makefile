@@ -195,3 +195,25 @@ ci-floorplan-test:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Hand-off views for chip integration, collected from the routed levels
+HANDOFF := $(BUILD)/handoff
+handoff: engine top
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  LEVEL=plaice_top OUT=$(BUILD)/plaice_top SDC=$(SDC_plaice_top) THREADS=$(THREADS) \
+	    FROM_DB=$(BUILD)/plaice_top/final.odb VIEW_CORNER=$$corner SDC_FOR_VIEWS=1 \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/plaice_top/views_$$corner.log \
+	    flow/abstract.tcl > $(BUILD)/plaice_top/views_$$corner.out 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/plaice_top/final.gds $(HANDOFF)/plaice_top.gds
+	cp $(BUILD)/plaice_top/views/plaice_top.lef $(BUILD)/plaice_top/views/plaice_top_*.lib $(HANDOFF)/
+	cp $(BUILD)/plaice_top/final.v $(HANDOFF)/plaice_top.v
+	for corner in slow fast; do cp $(BUILD)/plaice_top/final_$$corner.spef $(HANDOFF)/plaice_top_$$corner.spef; done
+	cp $(SDC_plaice_top) $(HANDOFF)/plaice_top.sdc
+	cp $(BUILD)/plaice_engine/views/plaice_engine.lef $(BUILD)/plaice_engine/views/plaice_engine_*.lib $(HANDOFF)/
+	cp $(BUILD)/plaice_engine/final.gds $(HANDOFF)/plaice_engine.gds
+	cp $(BUILD)/plaice_engine/final.v $(HANDOFF)/plaice_engine.v
+	for corner in slow fast; do cp $(BUILD)/plaice_engine/final_$$corner.spef $(HANDOFF)/plaice_engine_$$corner.spef; done
+	cp $(BUILD)/plaice_top/scan_chains.txt $(HANDOFF)/scan_chains.txt
+.PHONY: handoff

@@ -12,18 +12,20 @@ Hand-off views
 ``make handoff`` builds every level and collects the views under
 ``build/handoff/``:
 
-=========================  ==================================================
-View                       Contents
-=========================  ==================================================
-``plaice_top.gds``         the top with the engines and SRAMs merged
-``plaice_top.lef``         abstract of the top, supply pins on TopMetal2
-``plaice_top_*.lib``       timing views at the slow, typical and fast corner
-``plaice_top.v``           final netlist, with the engine netlist beside it
-``plaice_top_*.spef``      parasitics at each corner, engines included
-``plaice_top.sdc``         the constraints, all four modes in one file
-``plaice_engine.*``        the partition's own LEF, Liberty, netlist and GDS
-``scan_chains.txt``        chain order, lengths and lockup latches
-=========================  ==================================================
+==========================  ===============================================
+View                        Contents
+==========================  ===============================================
+``plaice_top.gds``          the top with the engines and SRAMs merged
+``plaice_top.lef``          abstract of the top
+``plaice_top_*.lib``        timing views at the slow, typical and fast
+                            corner
+``plaice_top.v``            final netlist of the top, engines as instances
+``plaice_top_*.spef``       the top's parasitics at the slow and fast corner
+``plaice_top.sdc``          the constraints, all four modes in one file
+``plaice_engine.*``         the partition's LEF, Liberty, netlist, GDS and
+                            parasitics, for flat timing
+``scan_chains.txt``         chain order, lengths and lockup latches
+==========================  ===============================================
 
 Every view is generated, so none is kept in the repository.
 

@@ -29,11 +29,16 @@ has no race with the design at the sampling edge, with or without delays.
 All three resets are asserted at time zero and nothing is judged until they
 have acted, because gate-level runs start from random states.
 
-Expected data comes only from the model's pool cases in ``tests/cases``
-(``pool_<name>_in.hex`` and ``pool_<name>_out.hex``, see doc/model.rst). A
-frame of a case can be sent under another terminal and sequence, because the
-decoder does not use them and the header only repeats them. The bench writes
-no files of its own.
+Expected data comes only from the model's files in ``tests/cases``: the pool
+cases (``pool_<name>_in.hex`` and ``pool_<name>_out.hex``) and the ten engine
+vectors (``engine_<tag>_load.hex`` and ``_payload.hex``, see doc/model.rst),
+which the bench turns into frames of terminal 91. A frame can be sent under
+another terminal and sequence, because the decoder does not use them and the
+header only repeats them. The ``sizes`` run also sends seven noisy frames made
+in the bench from stored ones: every non-zero LLR moves by a pseudo-random
+step of -3 to 3 (``noisy_word``, a 32-bit xorshift with a fixed seed). Their
+payload words were produced by ``model/plaice_model.py`` from the same
+words and are written into the bench. The bench writes no files of its own.
 
 Scoreboard
 ~~~~~~~~~~
@@ -54,7 +59,9 @@ and cleared by a core reset or a BIST run. For every output frame it checks:
 - exactly ceil(L / 4) payload words follow, equal to the model's words
   (padding included), with ``out_last`` on the last one only;
 - the abort word (``32'h8000_0000`` with ``out_last``) comes first after every
-  core reset and BIST run, and at no other time.
+  core reset and BIST run, and at no other time;
+- a frame on the output when BIST starts is finished, and nothing else goes
+  out before the abort word.
 
 At the end of a test every registered frame must have come out, and the
 counters are read through the register port and compared with the bench's
@@ -67,8 +74,9 @@ These run in every test once the resets have acted:
 
 - ``out_valid``, ``out_data`` and ``out_last`` hold while ``out_ready`` is low;
 - ``in_ready`` and ``out_valid`` are low at every core clock edge during a
-  core reset, and during a BIST run (from ten cycles after the start until
-  the shortest run could end);
+  core reset. After a BIST start, ``in_ready`` is low from eight core cycles
+  after Update-DR, and ``out_valid`` once the frame on the output has ended,
+  until the shortest run could end;
 - ``reg_ack`` is low during a host reset and never rises without a request;
 - ``tap_tdo`` is low outside Shift-IR and Shift-DR.
 
@@ -87,36 +95,47 @@ Plusargs                            Checks                                      
                                     ``FIGURE pool_kbps`` and the power window
 ``+test=sizes``                     the ``sizes`` case: all twelve sizes back to     R1, R4, S3
                                     back, 57 bytes at all seven rates, junk in the
-                                    reserved descriptor bits
+                                    reserved descriptor bits; the engine vectors;
+                                    noisy frames of 16 bytes on every engine and
+                                    of 53, 55 and 57 bytes
 ``+test=order_load``                a 216-byte frame into an idle pool, another      R2, R3
                                     trickled in with random ``in_valid`` gaps; the
                                     ``short_after_long`` case with three 216-byte
                                     fillers, so the 12-byte frame follows the long
-                                    one in bank 0
+                                    one in bank 0; eight 12-byte frames that must
+                                    keep away from a 216-byte frame's bank
 ``+test=order_release``             the ``same_terminal`` case followed by 48        R5, S2
                                     12-byte frames of other terminals; the ``wrap``
                                     case; terminal 50 expecting 5 and holding 6
                                     with the output stalled, so 5 must take the
-                                    reserve
+                                    reserve; the reserve boundary; no early
+                                    release while a frame decodes
 ``+test=order_cases``               the three counterexamples of doc/ordering.rst    ordering models
                                     at full size; the third is swept over twelve
                                     arrival times of the blocking descriptor
 ``+test=errors +seed=3``            illegal length and rate, unmarked words, lost    S1, S2
                                     sequence with ``TIMEOUT`` 4, late by 128,
                                     ahead by 127, duplicate, wrap 255 to 0 with a
-                                    slow 255
-``+test=backpressure +seed=2``      36 frames of six terminals under random,         output stall rules
-                                    stalled, sparse and mostly-high ``out_ready``
+                                    slow 255; release time at ``TIMEOUT`` 3, 9
+                                    and 26; four lost frames at once
+``+test=backpressure +seed=2``      admission with the output stalled; 36 frames     output stall rules
+                                    of six terminals under random, stalled,
+                                    sparse and mostly-high ``out_ready``
 ``+test=resets +seed=4``            each reset alone in mid-traffic and an access    resets, S1
-                                    in the first cycle after each
+                                    in the first cycle after each; a core reset
+                                    in each engine's drain; host resets at twelve
+                                    steps of a read
 ``+test=registers``                 reset values, access types, unmapped             registers
                                     addresses, ``admit_enable``, every counter,
                                     ``clear_counters``, ``STATUS`` fields, an
                                     access during core reset
 ``+test=tap``                       IDCODE, IR capture, BYPASS and unlisted codes,   TAP, BIST
                                     ``SCAN_MODE``, ``trst_n``, BIST on an idle pool
-                                    with an access during the run
-``+test=bist +seed=5``              BIST started through the TAP in mid-traffic      R6, S1
+                                    with an access and a second start edge
+                                    during the run
+``+test=bist +seed=5``              BIST started through the TAP in mid-traffic,     R6, S1
+                                    and again while a frame on the output is
+                                    stalled
 ==================================  ===============================================  =========================
 
 Workload figures
@@ -145,6 +164,12 @@ presenting the cut frame's 232 remaining words. They must not be taken for
 512 cycles after the reset ends, and must then be discarded and counted in
 ``DROP_WORDS``. The abort word comes first, and three new frames decode.
 
+Four passes of four 57-byte frames then take a core reset in the drain of
+each engine in turn, timed from a first pass, and four frames afterwards must
+decode. Last, a host reset is asserted 0 to 11 host cycles into a read of
+``ID``, and a read of ``TIMEOUT`` in the first host cycle after each must
+return the value written before.
+
 A second core reset is released just after a host clock edge, with a
 descriptor already presented: the ``STATUS`` read in the first host cycle is
 served after the reset and shows the sequence table not yet ready, and the
@@ -172,6 +197,54 @@ new frames decode. The bench offers the 14 remaining words only 20 cycles
 after the start, once the run surely holds the core, so they must all be
 discarded into ``DROP_WORDS``.
 
+The run is checked to end, with status done and no fail flag, no sooner than
+10,240 and no later than 12,000 core cycles after it began (plus the
+synchronizers and the polling step). It begins at the start, or once the
+frame on the output has ended if that is later.
+
+A second BIST pass in the ``bist`` run starts while a 57-byte frame is on the
+output with ``out_ready`` low after five payload words, a 12-byte frame is
+decoded and waiting behind it, and a 216-byte frame is still arriving with
+random gaps. ``out_ready`` stays low for 1,500 more cycles. The frame on the
+output must then finish, no other header may come before the abort word, and
+``DROP_BIST`` must read 2. The words of the 216-byte frame not yet taken stay
+on ``in_data``, are not taken until the table has cleared, and are then
+discarded into ``DROP_WORDS``.
+
+In the ``tap`` run, ``run`` is written 0 and then 1 three thousand cycles
+into the run. The edge must be ignored: done comes within the first run's
+limit, the status still reads done afterwards, and two frames sent next come
+out within 3,000 cycles with no further abort word.
+
+Admission and release
+~~~~~~~~~~~~~~~~~~~~~
+
+For the reserve, a 216-byte frame and 19 short frames of terminal 161 hold 22
+granules while the long one decodes. A 216-byte frame of another terminal must
+then be admitted before any granule is freed, since three stay free after it,
+and a following 12-byte frame must not, since only two would.
+
+For the early release of a blocked descriptor, terminal 20 expects 9 and
+holds 13, ``TIMEOUT`` is 0, and a 216-byte frame with 21 short frames of
+terminal 21 fills the ordinary granules. Sequences 12, 11 and 10 take the
+reserve, so 9 waits for granules while 10 is decoded and waiting. Because the
+216-byte frame is still decoding, nothing may go out early: 9 must be admitted
+only after granules are freed, and the whole terminal comes out in order with
+no gap and no late drop.
+
+With the output stalled, two 12-byte frames decoded and one of them on the
+output, a 57-byte descriptor must still be admitted within 500 cycles.
+
+For the timeout, the bench measures the latency from admission to header of
+an in-order 12-byte frame on an idle pool, then sends frames one sequence
+ahead with ``TIMEOUT`` 3, 9 and 26. Each must come out between
+16 x ``TIMEOUT`` - 2 and 16 x ``TIMEOUT`` + 24 cycles later than the in-order
+frame did.
+
+For the packing scheduler, a 216-byte frame goes into an idle pool and eight
+12-byte frames follow. They must all have gone out before its header, since
+the banks of the other three engines always hold less work.
+
 Ordering counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -192,6 +265,13 @@ Where the interface page leaves room, the bench takes these readings:
 - Unused bits of ``CONTROL`` and ``TIMEOUT`` read 0.
 - The reserve case fills exactly the 25 ordinary granules of the reorder
   buffer with short frames before the privileged frame arrives.
+- A frame one sequence ahead goes out no more than 24 cycles after its
+  16 x ``TIMEOUT`` cycles of waiting, one tick of 16 cycles and a few cycles
+  of pipeline.
+- ``in_ready`` falls within eight core cycles of Update-DR writing ``run``,
+  two of them for the synchronizer.
+- A stalled output holds releases but not admissions, since admission
+  depends only on entries, granules and queue room.
 
 Not covered
 -----------
@@ -199,8 +279,9 @@ Not covered
 - A write cut by a host reset: the block may perform or lose it.
 - Fail flags with a real fault: the bench runs BIST only on good memories.
 - Scan shift, and ``test_mode`` with traffic.
-- Sizes other than 57 bytes at every rate; the ``sizes`` case holds the other
-  sizes at one rate each.
+- Sizes at every rate: the ``sizes`` case holds 57 bytes at all seven rates
+  and the others at one rate each, and the engine vectors and noisy frames
+  add 12, 16, 53, 55, 57 and 216 bytes at a few more.
 - A BIST run cut by ``core_rst_n``.
 
 Netlist and target checks

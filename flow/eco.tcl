@@ -39,21 +39,7 @@ report_slacks eco_before
 set eco_margin 0.05
 set worst [tcl::mathfunc::min [worst_slack max slow] {*}[lmap corner $corners {worst_slack min $corner}]]
 
-# Ports that meet logic with no buffer between (the placement stage buffers them on a new run)
-set bare 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] eq "INOUT"} continue
-  foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      incr bare
-      break
-    }
-  }
-}
-puts "eco: $bare ports without a buffer"
-
-if {$worst < 0 || $bare} {
+if {$worst < 0} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -67,10 +53,12 @@ if {$worst < 0 || $bare} {
   }
   remove_fillers
   global_route -start_incremental
-  if {$bare} {
-    buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  # Rebuffering on the routed database can stop with RSZ-0074 where a net's global route
+  # misses a pin; sizing and swaps alone still serve, so the repair is run again without it.
+  if {[catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
+    puts "eco: setup repair stopped ($message), again without rebuffering"
+    repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation -skip_buffering
   }
-  repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation
   repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $max_utilisation
 

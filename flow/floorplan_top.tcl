@@ -57,6 +57,10 @@ set banks [lsort [lmap inst [$block getInsts] {
   $inst getName
 }]]
 set row_end [dict create north 0.0 south 0.0]
+
+# The two rows face away from each other; abutted, the Metal4 supply pins at their common
+# edge short VDD to VSS, so three rows of space are left between them
+set sram_row_gap [expr {3 * $row_height}]
 foreach bank $banks engine $engines {
   set box [[$block findInst $engine] getBBox]
   set width [expr {[[[$block findInst $bank] getMaster] getWidth] / double($dbu)}]
@@ -67,7 +71,7 @@ foreach bank $banks engine $engines {
     place_macro -macro_name $bank -location [list $x $spine_middle] -orientation MX -exact
   } else {
     set row south
-    place_macro -macro_name $bank -location [list $x [expr {$spine_middle - $sram_height}]] -orientation R0 -exact
+    place_macro -macro_name $bank -location [list $x [expr {$spine_middle - $sram_height - $sram_row_gap}]] -orientation R0 -exact
   }
   dict set row_end $row [expr {max([dict get $row_end $row], $x + $width)}]
   puts [format "floorplan: %s under %s at x %.2f, %s row" $bank $engine $x $row]
@@ -81,7 +85,7 @@ foreach {row master} [list north $north_row_end south $south_row_end] {
   if {$row eq "north"} {
     place_macro -macro_name $name -location [list $x $spine_middle] -orientation MX -exact
   } else {
-    place_macro -macro_name $name -location [list $x [expr {$spine_middle - $sram_height}]] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x [expr {$spine_middle - $sram_height - $sram_row_gap}]] -orientation R0 -exact
   }
   puts [format "floorplan: %s at x %.2f, %s row" $name $x $row]
 }

@@ -127,13 +127,29 @@ layout's:
    fail port_buffers: 61 ports meet logic with no buffer or pad between: bist_done, bist_start, dr_data[0], ...
    fail rule/pSD.k: 3 of 'Min. pSD area (um2) = 0.25' at (5.04, 631.26) in plaice_engine, (5.04, 638.82) ...
 
-Placement now buffers every port, and the ECO stage buffered the routed
-engine's ports (E2), which cost 0.08 ns on the recursion loop once the 285
+Placement now buffers every port, and a one-off version of the ECO stage
+buffered the routed engine's ports (E2), which cost 0.08 ns on the recursion loop once the 285
 changed nets were routed again, so a second ECO pass repaired that (E3).
 The pSD markers were lone ``sg13g2_fill_1`` cells at the west end of the rows
 under the even bank: the half-density band under each macro kept the fill
 out, and the 0.48 um between the core's edge and the band took a single fill
 cell. The bands are now removed before the rows are filled.
+
+Sign-off on E3
+--------------
+
+The second run on the final engine (25 minutes) has setup +0.063 ns and hold
++0.058 ns (fast corner), clock latency 1.97 ns and skew 0.267 ns, clock slew
+60 ps, port skew 0.122 ns, 54.8 mW, a static IR drop of 0.069% (0.83 mV,
+against 0.7%), no DRC marker and no router violation. The one failure of
+the layout left is a fanout of 9 that the ECO's setup repair made:
+
+.. code-block:: text
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_decoder.forward_copy[79]_reg/Q 9 (at most 8)
+
+A ``repair_design`` inside the ECO's incremental routing stopped on the
+global routes (RSZ-0074), so the ECO does not mend fanout yet.
 
 Routing
 -------

@@ -22,3 +22,12 @@ R1,plaice_engine,third,12,route (extracted),-0.360,-4.38,-0.035,0,0,584171,62,en
 E1,plaice_engine,third,12,eco and finish (extracted),0.047,0.00,0.039,0,0,584962,62,engine_layout.rst
 E2,plaice_engine,third,12,eco with port buffers (extracted),-0.022,-0.02,0.058,0,0,,,engine_layout.rst
 E3,plaice_engine,third,12,second eco pass and finish (extracted),0.063,0.00,0.058,0,0,585969,62,engine_layout.rst
+T7,plaice_top,fifth,12,place (platform views and port buffers),0.13,0.00,-0.53,,,444256,82,top_layout.rst
+T8,plaice_top,fifth,12,cts,0.303,0.00,0.050,,,506780,83,top_layout.rst
+T9,plaice_top,fifth,12,grt,0.024,0.00,-0.063,0,,512045,83,top_layout.rst
+T10,plaice_top,fifth,12,route (extracted),-0.082,-0.18,-0.539,0,0,,83,top_layout.rst
+T11,plaice_top,fifth,12,eco and finish (extracted),0.272,0.00,-0.076,0,0,514651,83,top_layout.rst
+F1,plaice_engine,frozen (bec65ce),12,place,0.47,0.00,,,,,,engine_frozen_rtl.rst
+F2,plaice_engine,frozen (bec65ce),12,grt,0.15,0.00,,0,,,,engine_frozen_rtl.rst
+F3,plaice_engine,frozen (bec65ce),12,route (extracted),-0.244,-0.64,0.007,0,0,,,engine_frozen_rtl.rst
+F4,plaice_engine,frozen (bec65ce),12,eco and finish (extracted),0.119,0.00,0.052,0,0,,62,engine_frozen_rtl.rst

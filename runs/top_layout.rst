@@ -98,6 +98,65 @@ Sign-off's electrical check failed on the engine:
 
 Placement now runs ``buffer_ports`` at both levels (111 input and 93 output
 buffers at the top). The engine, which was already routed, got its buffers
-in the ECO stage.
+from a one-off version of the ECO stage (run E2 of the engine's record).
+
+Timing and routing
+------------------
+
+==================================  ========  ========  =========  =========  ========
+Stage                               WNS ns    TNS ns    Hold slow  Hold fast  Overflow
+==================================  ========  ========  =========  =========  ========
+T7 placed (ideal clock)             +0.13     0.00      -0.53
+T8 tree, before repair              -1.473    -12.20    -0.734     -0.585
+T8 after setup and hold repair      +0.303    0.00      +0.061     +0.050
+T9 global route, before repair      +0.254    0.00      -0.086     -0.129     0
+T9 after repair and antennas        +0.024    0.00      +0.020     -0.063     0
+T10 routed, extracted               -0.082    -0.18     -0.539     -0.216     0
+T11 after the ECO stage, final      +0.272    0.00      -0.039     -0.076     0
+==================================  ========  ========  =========  =========  ========
+
+The hold repair after the tree took 354 buffers (5,853 um2, 1.2% of the
+top's standard-cell area). Before global routing the flow put 552
+``sg13g2_antennanp`` beside the engines' inputs and the gates that the
+engines' outputs drive, and antenna repair then added 27 diodes and 148
+jumpers. Global routing had no overflow on any layer (Metal2 32%, Metal3
+32%, Metal4 16%, Metal5 17%, TopMetal1 5% of the capacity left to it). An
+incremental global route after the repair ran for over 10 minutes on one
+thread without finishing, so the stage now routes afresh after repair,
+which took under 30 s.
+
+Detailed routing took 2,280 s to no violation, and two antenna rounds left
+one net of the 15 that broke the rule. The ECO stage then found the misses
+above on the extracted top (171 hold endpoints) and repaired them with 141
+new or resized cells, whose 284 nets it routes again.
+
+After the ECO the top has no router violation and no antenna violation,
+579 hold buffers (9,527 um2, 1.9% of its standard cells) and 83%
+utilisation with the engines and SRAMs counted. Hold still misses by up to
+0.08 ns at the fast corner on the SRAMs' write data, after the rerouting of
+the ECO's own nets:
+
+.. code-block:: text
+
+   Startpoint: u_frames.u_scheduler.queue_wdata[9]_reg
+   Endpoint: u_queue3.u_macro (rising edge-triggered flip-flop clocked by core_clk)
+             -0.08   slack (VIOLATED)
+
+A second ECO pass, as on the engine, is the next run. The worst setup path
+now starts in an engine (``u_engine1`` to
+``u_frames.u_reorder.drain_index_q[2]_reg``, 22 gates, +0.27 ns).
+
+On the extracted top the clock came out earlier than the placement estimate
+had it, and more on the trunk than in the tree:
+
+.. code-block:: text
+
+   block pin u_engine0/core_clk at 1.899 ns, its own tree 1.643 to 1.867 ns
+   clock: top sinks insertion 2.857 to 3.414 ns, skew 0.557 ns
+   clock: flat, with the blocks' trees insertion 2.857 to 3.798 ns, skew 0.941 ns
+
+The engines' flops now sit 0.4 ns after the top's mean, so the balance
+should be measured on extracted parasitics (in the ECO stage) rather than
+on the placement estimate.
 
 Not checked here: a shift simulation through the chains of the routed top.

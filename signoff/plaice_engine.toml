@@ -2,10 +2,14 @@
 include = "signoff/plaice_engine.limits.toml"
 design = "designs/plaice_engine.json"
 
+# Build folder, which a run may point elsewhere with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/plaice_engine/synth.v"
-odb = "build/plaice_engine/final.odb"
-gds = "build/plaice_engine/final.gds"
+synth = "$build/plaice_engine/synth.v"
+odb = "$build/plaice_engine/final.odb"
+gds = "$build/plaice_engine/final.gds"
 
 # Modes, one SDC for all
 [[mode]]

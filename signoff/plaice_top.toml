@@ -3,10 +3,14 @@ include = "signoff/plaice_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# Build folder, which a run may point elsewhere with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/plaice_top/synth.v"
-odb = "build/plaice_top/final.odb"
-gds = "build/plaice_top/final.gds"
+synth = "$build/plaice_top/synth.v"
+odb = "$build/plaice_top/final.odb"
+gds = "$build/plaice_top/final.gds"
 
 # Modes, one SDC for all
 [[mode]]
@@ -40,9 +44,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "plaice_engine"
-lef = "build/plaice_engine/views/plaice_engine.lef"
-gds = "build/plaice_engine/final.gds"
-lib = { slow = "build/plaice_engine/views/plaice_engine_slow.lib", typical = "build/plaice_engine/views/plaice_engine_typ.lib", fast = "build/plaice_engine/views/plaice_engine_fast.lib" }
+lef = "$build/plaice_engine/views/plaice_engine.lef"
+gds = "$build/plaice_engine/final.gds"
+lib = { slow = "$build/plaice_engine/views/plaice_engine_slow.lib", typical = "$build/plaice_engine/views/plaice_engine_typ.lib", fast = "$build/plaice_engine/views/plaice_engine_fast.lib" }
 
 # Port budgets where the specification gives none: functional ports while shifting keep their own
 # figures, and clocks, resets and scan pins outside shift get the board's driver and load

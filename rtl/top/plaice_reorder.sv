@@ -242,6 +242,8 @@ module plaice_reorder
                        && read_stage_q == 3'd0 && fifo_count_q != FIFO_DEPTH;
 
   // Between frames, with nothing in the FIFO or the output register
+  logic abort_q;
+
   assign out_idle = start_ready && fifo_count_q == 3'd0 && !out_valid && !abort_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,7 +282,6 @@ module plaice_reorder
   logic        push;
   logic [32:0] push_word;
   logic        pop;
-  logic        abort_q;
 
   assign push = start_valid || read_stage_q[2];
   assign push_word = start_valid ? {1'b0, start_header} : {read_last_q[2], reorder_rdata};

@@ -10,32 +10,50 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, placed](runs/plaice_top_placed.png)
+![plaice_top, routed](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
-`doc/index.rst`); what the ports and registers do is in `doc/interface.rst`.
+`doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
+and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-Figures come from commit `STATUS_COMMIT` unless a row names another run.
-The design is **not signed off**: the levels are placed, not routed, and
-`signoff run` has only judged the function, the constraints and the bench.
+**Not signed off.** The RTL is frozen at `bec65ce`. The engine on the
+frozen RTL is routed and passes every `signoff` check but `electrical`
+(slew and capacitance on three pins) and `record`. The top on the frozen
+RTL was still in routing when these figures were taken, so no top-level
+`signoff run` on it exists; the routed top of the previous RTL is the one
+pictured above and described in `runs/top_layout.rst`. Every miss stands in
+`signoff/pending` with its figure.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock | 115 MHz at 1.08 V, 125 C | placed: engine WNS +0.16 ns, top core_clk +0.01 ns (ideal clocks) | runs/engine_placement.rst, runs/top_floorplan.rst |
-| Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | signoff bench, `bench_decode_cycles` |
-| Pool throughput | 50 Mbit/s | 54.5 Mbit/s | signoff bench, `bench_pool_kbps` |
-| Setup and hold, four modes, slow and fast | met | not yet judged (no routed layout) | |
-| Port delays | per the specification | constrained; judged at sign-off | constraints/ |
-| Partition utilisation | 54% | 53.9% at floorplan, 58% placed | runs/engine_placement.rst |
-| Channels between partitions | 40 um | 40 um | doc/floorplan.rst |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | not yet (no clock tree) | |
-| Hold buffers | under 10% of cell area | not yet | |
-| Scan chains | 24, within 2% | 24 chains of 794 or 795 flops | runs/scan_stitch.rst |
-| Memory BIST | 12,000 cycles | 10,259 cycles (RTL) | tests/unit/control |
-| Static IR drop | 2% at 1.25 x power | not yet | |
-| Cells | about 86,000 | about 150,000 (engine 31,300, top 25,500) | runs/engine_synthesis.rst |
+Figures are from commit `FIGURES_COMMIT`. "Engine sign-off" is `signoff run
+signoff/plaice_engine.toml` on the engine of run F4 (frozen RTL); "bench" is
+the same run's bench; "top T11" is the routed top of the previous RTL.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock, slow corner | 115 MHz (8.695 ns) | engine setup +0.119 ns, hold +0.031 ns, all four modes, slow, typical and fast | engine sign-off | engine met; top open |
+| Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
+| Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
+| Partition utilisation | 54% | 61.9% routed (53.9% at floorplan) | engine sign-off | missed: the floorplan was sized before the tree and repair added 8 points |
+| Channels between partitions | 40 um | 40 um | `make checks` on the placed top | met |
+| Core clock insertion, flat | 5.1 ns | 3.69 to 4.62 ns | top T11 | met on the previous RTL |
+| Core clock skew, flat | 0.7 ns | 0.93 ns (engine alone 0.39 ns) | top T11, engine sign-off | missed |
+| Hold buffers | under 10% of cell area | engine 0.9%, top 1.9% | runs E3, T11 | met on the previous RTL |
+| Scan chains | 24, within 2% | 24 chains of 793 to 795 flops (0.25%) | `make checks` | met |
+| Memory BIST | 12,000 cycles | 10,259 cycles, fault at the last address caught | `make checks` on the placed netlists | met |
+| Static IR drop | engine 0.7%, top 0.9% | engine 0.061% | engine sign-off | engine met; top open |
+| Cells | about 86,000 | engine 37,125 synthesised, top 25,500 | engine sign-off, runs | recorded, not padded or cut |
+| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0 | engine sign-off | engine met; top open |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; lines 99.7%, branches 99.5% | engine sign-off | met at the engine; the top's draw is open |
+
+What is closed: the specification, the reference model and the Murphi
+models of the ordering protocol, the RTL of both levels with the bench on
+RTL and on the Yosys netlist, the engine's layout apart from three
+electrical pins, and the project's own netlist checks. What is open: the
+top's layout on the frozen RTL and its sign-off run, the engine's
+electrical misses, the partition utilisation, the flat clock skew, and the
+top's mutant draw (`signoff/pending`).
 
 ## Using it
 
@@ -45,9 +63,12 @@ KLayout, rumur (for `make model`) and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the engine flow through global placement with its checks, early constraint runs on both levels, the floorplan check |
-| `make engine top` | both levels through placement |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the engine flow through global placement with its checks, early constraint runs on both levels, the floorplan check and its bad-input test |
+| `make engine top` | both levels from RTL to GDS |
+| `make handoff` | the hand-off views under `build/handoff` |
+| `make signoff` | every level from a clean checkout to GDS, the project's own checks, then `signoff run` at both levels |
+| `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed; `runs/` keeps the run
+table, the run records and the layout pictures.
