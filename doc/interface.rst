@@ -352,7 +352,10 @@ flag set, only when no other admitted frame of its terminal holds an
 earlier sequence ((other - sequence) mod 256 of 128 or more), and only in
 one of two cases:
 
-- it has waited at least 16 x ``TIMEOUT`` cycles, and ``TIMEOUT`` is not 0;
+- it has waited 16 x ``TIMEOUT`` cycles, and ``TIMEOUT`` is not 0. The
+  wait is counted in steps of ``TIMEOUT`` cycles from a free-running
+  count, so the frame goes out between 16 x ``TIMEOUT`` and
+  17 x ``TIMEOUT`` + 32 cycles after its drain ended;
 - a descriptor has waited for admission for 64 cycles with
   ``admit_enable`` set, for want of reorder granules (not of queue room,
   which the loads free), it is not a privileged frame that the reserve can

@@ -204,10 +204,12 @@ frame on the output has ended if that is later.
 
 A second BIST pass in the ``bist`` run starts while a 57-byte frame is on the
 output with ``out_ready`` low after five payload words, a 12-byte frame is
-decoded and waiting behind it, and a 216-byte frame is still arriving with
-random gaps. ``out_ready`` stays low for 1,500 more cycles. The frame on the
-output must then finish, no other header may come before the abort word, and
-``DROP_BIST`` must read 2. The words of the 216-byte frame not yet taken stay
+decoded and waiting behind it, a 216-byte frame and 16 short frames of
+terminal 134 are queued or decoding, and another 216-byte frame is still
+arriving with random gaps. ``out_ready`` stays low for 1,500 more cycles. The
+frame on the output must then finish, no other header may come before the
+abort word, and ``DROP_BIST`` must read 19, more than 16 so that every bit of
+the count is used. The words of the 216-byte frame not yet taken stay
 on ``in_data``, are not taken until the table has cleared, and are then
 discarded into ``DROP_WORDS``.
 
@@ -238,8 +240,8 @@ output, a 57-byte descriptor must still be admitted within 500 cycles.
 For the timeout, the bench measures the latency from admission to header of
 an in-order 12-byte frame on an idle pool, then sends frames one sequence
 ahead with ``TIMEOUT`` 3, 9 and 26. Each must come out between
-16 x ``TIMEOUT`` - 2 and 16 x ``TIMEOUT`` + 24 cycles later than the in-order
-frame did.
+16 x ``TIMEOUT`` - 2 and 17 x ``TIMEOUT`` + 32 cycles later than the in-order
+frame did, the window that the interface page gives.
 
 For the packing scheduler, a 216-byte frame goes into an idle pool and eight
 12-byte frames follow. They must all have gone out before its header, since

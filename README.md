@@ -45,15 +45,23 @@ the same run's bench; "top T11" is the routed top of the previous RTL.
 | Static IR drop | engine 0.7%, top 0.9% | engine 0.061% | engine sign-off | engine met; top open |
 | Cells | about 86,000 | engine 37,125 synthesised, top 25,500 | engine sign-off, runs | recorded, not padded or cut |
 | DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0 | engine sign-off | engine met; top open |
-| Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; lines 99.7%, branches 99.5% | engine sign-off | met at the engine; the top's draw is open |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; lines 99.7%, branches 99.5%; top draw 22 of 30 and 15 of 20 on a copy of the bench | engine sign-off; bench copy | met at the engine; open at the top |
+
+The bench has one listed miss of the design: while ``out_ready`` is low,
+the reassembly controller stays in its release state and admits nothing,
+so a 57-byte frame waited 512 cycles with 26 granules free (run
+``backpressure``). Until it is fixed, coverage and mutants at the top cannot
+be scored; on a copy of the bench without that check, 22 of 30 mutants were
+caught (85% needed) and 15 of 20 in control logic.
 
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on the Yosys netlist, the engine's layout apart from three
 electrical pins, and the project's own netlist checks. What is open: the
 top's layout on the frozen RTL and its sign-off run, the engine's
-electrical misses, the partition utilisation, the flat clock skew, and the
-top's mutant draw (`signoff/pending`).
+electrical misses, the partition utilisation, the flat clock skew, the
+admission stall behind a stalled output, and the top's mutant draw
+(`signoff/pending`).
 
 ## Using it
 
