@@ -26,7 +26,8 @@ RTL was still in routing when these figures were taken, so no top-level
 pictured above and described in `runs/top_layout.rst`. Every miss stands in
 `signoff/pending` with its figure.
 
-Figures are from commit `FIGURES_COMMIT`. "Engine sign-off" is `signoff run
+Figures come from the RTL of commit `bec65ce` built with the flow of commit
+`db8ce0c`. "Engine sign-off" is `signoff run
 signoff/plaice_engine.toml` on the engine of run F4 (frozen RTL); "bench" is
 the same run's bench; "top T11" is the routed top of the previous RTL.
 
