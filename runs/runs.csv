@@ -31,3 +31,7 @@ F1,plaice_engine,frozen (bec65ce),12,place,0.47,0.00,,,,,,engine_frozen_rtl.rst
 F2,plaice_engine,frozen (bec65ce),12,grt,0.15,0.00,,0,,,,engine_frozen_rtl.rst
 F3,plaice_engine,frozen (bec65ce),12,route (extracted),-0.244,-0.64,0.007,0,0,,,engine_frozen_rtl.rst
 F4,plaice_engine,frozen (bec65ce),12,eco and finish (extracted),0.119,0.00,0.052,0,0,,62,engine_frozen_rtl.rst
+F5,plaice_top,frozen (bec65ce and the abort_q fix),12,place,0.05,0.00,,,,,,top_layout.rst
+F6,plaice_top,frozen (bec65ce and the abort_q fix),12,grt,-0.055,-0.05,-0.256,0,,,83,top_layout.rst
+F7,plaice_top,frozen (bec65ce and the abort_q fix),12,route (extracted),0.143,0.00,-0.399,0,0,,83,top_layout.rst
+F8,plaice_top,frozen (bec65ce and the abort_q fix),12,eco and finish (extracted),0.244,0.00,-0.082,0,0,,83,top_layout.rst

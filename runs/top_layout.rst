@@ -160,3 +160,29 @@ should be measured on extracted parasitics (in the ECO stage) rather than
 on the placement estimate.
 
 Not checked here: a shift simulation through the chains of the routed top.
+
+Top on the frozen RTL
+---------------------
+
+Runs F5 to F8 took the top of the frozen RTL (with the ``abort_q``
+declaration fix) from synthesis to a finished database on the views of the
+frozen engine (run F4), in a build folder of its own at 8 threads. The
+spine's SRAM rows now stand three rows apart, which removes the Metal4
+VDD-VSS short of run T11 from the floorplan. No sign-off run was made on
+this layout before the work landed.
+
+==========  ==========  =========  =========  ==================
+Stage       Setup WNS   Hold slow  Hold fast  Note
+==========  ==========  =========  =========  ==================
+place       +0.05                             ideal clocks
+grt         -0.055      -0.256     -0.058     after repair
+route       +0.143      -0.399     -0.142     extracted
+eco+finish  +0.244      -0.016     -0.082     extracted
+==========  ==========  =========  =========  ==================
+
+The ECO changed 185 cells and routed 370 nets again; the router reports no
+violation. Hold still misses at both corners by less than 0.1 ns, and the
+top's own clock sinks span 1.89 to 3.26 ns, a skew of 1.37 ns counted over
+the engine clock pins as well, which the trunk deliberately clocks early by
+the engines' own insertion. The flat skew over all registers of both levels
+was not measured on this layout.

@@ -21,9 +21,11 @@ and the hand-off to chip integration in `doc/integration.rst`.
 **Not signed off.** The RTL is frozen at `bec65ce`. The engine on the
 frozen RTL is routed and passes every `signoff` check but `electrical`
 (slew and capacitance on three pins) and `record`. The top on the frozen
-RTL was still in routing when these figures were taken, so no top-level
-`signoff run` on it exists; the routed top of the previous RTL is the one
-pictured above and described in `runs/top_layout.rst`. Every miss stands in
+RTL is routed and finished (run F8, pictured above): setup +0.244 ns, hold
+-0.016 ns at the slow and -0.082 ns at the fast corner, no router
+violation. No top-level `signoff run` on it exists yet; the routed top of
+the previous RTL (T11) and its partial sign-off are described in
+`runs/top_layout.rst`. Every miss stands in
 `signoff/pending` with its figure.
 
 Figures come from the RTL of commit `bec65ce` built with the flow of commit
@@ -33,7 +35,7 @@ the same run's bench; "top T11" is the routed top of the previous RTL.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns) | engine setup +0.119 ns, hold +0.031 ns, all four modes, slow, typical and fast | engine sign-off | engine met; top open |
+| Core clock, slow corner | 115 MHz (8.695 ns) | engine setup +0.119 ns, hold +0.031 ns, all four modes, slow, typical and fast; top (flow, F8) setup +0.244 ns, hold -0.082 ns | engine sign-off; runs F8 | engine met; top hold missed |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
 | Partition utilisation | 54% | 61.9% routed (53.9% at floorplan) | engine sign-off | missed: the floorplan was sized before the tree and repair added 8 points |
@@ -59,7 +61,7 @@ What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on the Yosys netlist, the engine's layout apart from three
 electrical pins, and the project's own netlist checks. What is open: the
-top's layout on the frozen RTL and its sign-off run, the engine's
+top's hold misses and its sign-off run, the engine's
 electrical misses, the partition utilisation, the flat clock skew, the
 admission stall behind a stalled output, and the top's mutant draw
 (`signoff/pending`).
