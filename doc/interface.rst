@@ -376,7 +376,11 @@ After an early release E becomes sequence + 1. A frame of that terminal
 that arrives later with a sequence behind E is late and is dropped at
 admission. A slow frame is never overtaken: while it is admitted, no later
 frame of its terminal can go out early. When the output is stalled by
-``out_ready``, release waits and nothing is lost.
+``out_ready``, release waits and nothing is lost. Admission goes on
+meanwhile. A frame chosen for early release while the output is stalled
+is chosen again once the output moves, because a descriptor admitted in
+between can hold an earlier sequence of its terminal, and the frame then
+waits for it.
 
 Registers
 ---------

@@ -42,6 +42,16 @@ check of a drained frame, early release, release and chain), and each
 operation reads the table, waits for the registered data, decides, and
 writes before the next one starts. No bypass is needed.
 
+A release that finds the output busy would hold the controller, and with
+it every admission, for as long as ``out_ready`` stays low. An in-order
+release therefore steps aside while a descriptor waits. It keeps its
+frame-table entry selected, and only admissions run until the output is
+ready. An admission cannot bring an earlier frame of the terminal ahead of
+it, since such a descriptor is late. An early release is dropped instead,
+because the descriptor admitted meanwhile can be exactly the earlier frame
+that the early release must not overtake (counterexample 4). The frame is
+chosen again later if it still qualifies.
+
 Rules added by the models
 -------------------------
 
@@ -163,9 +173,10 @@ ordering.m, ``TIMEOUT`` off                         1,408,190    40 s    pass
 ordering.m, without rule 2                          1,410,354    54 s    pass
 ordering.m, without rule 1                          87,393       1 s     fails, 1
 ordering.m, without rule 2, ``TIMEOUT`` off         382,519      6 s     fails, 2
-release_pipeline.m                                  2,233,634    45 s    pass
-release_pipeline.m, ``TIMEOUT`` off                 799,596      9 s     pass
+release_pipeline.m                                  3,038,842    78 s    pass
+release_pipeline.m, ``TIMEOUT`` off                 1,058,496    17 s    pass
 release_pipeline.m, without rule 3                  62,935       1 s     fails, 3
+release_pipeline.m, early release held              418,031      5 s     fails, 4
 ==================================================  ===========  ======  ==========
 
 The guard leaves the message model's reachable states as they were, since
@@ -191,8 +202,8 @@ What the models leave out
   needs only a table entry, and the reserve is one entry.
 - Core reset, BIST runs and the register port, so ``admit_enable`` is
   always 1.
-- The output stall appears only as a release that waits in the pipeline
-  model.
+- The output stall appears only in the pipeline model, as a release that
+  waits or steps aside for an admission.
 - Sizes stop at two terminals, two engines, three entries and four frames.
   Every counterexample below needs at most four frames, but a bug that
   needs more frames at once would be missed.
@@ -236,6 +247,15 @@ Counterexample 3: gap flag on an in-order frame
    terminal 60. The scoreboard should check on every run that a header has
    gap 0 exactly when its sequence is one after the last released
    sequence of its terminal (or it is the terminal's first frame).
+
+Counterexample 4: early release held for a stalled output
+   ``TIMEOUT`` = 1. Terminal 40 sends 0, which goes out, and then 2, which
+   waits for 1. Hold ``out_ready`` low before 2's decoding ends, so that its
+   early release, due 16 to 49 cycles later, finds the output busy. Then
+   send 40:1, wait 2,000 cycles and let the output go. Expected: 1 is
+   admitted (it is not late, since E is still 1) and goes out before 2, both
+   with gap 0, and ``DROP_LATE`` stays 0. A design that holds the early
+   release sends 2 with the gap flag and then 1 after it, out of order.
 
 No early release while a frame decodes
    ``TIMEOUT`` = 0. Terminal 80 sends 0, which goes out, and then 2, which

@@ -7,13 +7,15 @@ MODEL_CC := cc -O2 -mcx16
 MODEL_MODELS := ordering release_pipeline
 
 # spec-as-written variants; each must fail with the counterexample in doc/ordering.rst
-MODEL_FAILING := ordering_no_recheck ordering_no_fallback release_pipeline_unchecked_early
+MODEL_FAILING := ordering_no_recheck ordering_no_fallback release_pipeline_unchecked_early release_pipeline_held_early
 ordering_no_recheck_FROM := ordering
 ordering_no_recheck_SET := RECHECK_ON_ADMIT=false
 ordering_no_fallback_FROM := ordering
 ordering_no_fallback_SET := OWN_TERMINAL_FALLBACK=false TIMEOUT_ON=false
 release_pipeline_unchecked_early_FROM := release_pipeline
 release_pipeline_unchecked_early_SET := CHECK_BEFORE_EARLY=false
+release_pipeline_held_early_FROM := release_pipeline
+release_pipeline_held_early_SET := HOLD_EARLY=true
 
 .PHONY: model model-counterexamples model-selftest
 

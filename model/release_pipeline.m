@@ -19,6 +19,9 @@ const
   -- decide one cycle early, to show that the checks catch it
   EARLY_DECIDE: false;
 
+  -- hold an early release for a busy output as well, to show that it must be decided again
+  HOLD_EARLY: false;
+
 type
   terminal_t: 0..TERMINALS - 1;
   entry_t: 0..ENTRIES - 1;
@@ -84,6 +87,7 @@ var
   set_expected_q: boolean;
   short_q: boolean;
   gap_q: boolean;
+  held: boolean;
 
   table: array [entry_t] of entry_r;
   ingress: descriptor_r;
@@ -238,6 +242,7 @@ begin
   undefine set_expected_q;
   undefine short_q;
   undefine gap_q;
+  held := false;
   undefine table;
   for i: entry_t do table[i].state := Free; endfor;
   undefine ingress;
@@ -297,7 +302,7 @@ end;
 
 ruleset ready: boolean; choose_early: boolean do
   rule "clock"
-    (ready | fsm = RELEASE) & (!choose_early | fsm = IDLE)
+    (ready | fsm = RELEASE | held) & (!choose_early | fsm = IDLE)
   ==>
   var next_fsm: fsm_t;
       next_en: boolean;
@@ -333,7 +338,21 @@ ruleset ready: boolean; choose_early: boolean do
         clear_addr := clear_addr + 1;
       endif;
 
+    -- a held release keeps read_entry, so only admissions run until the output is ready
     case IDLE:
+      if held then
+        if ready then
+          held := false;
+          next_fsm := RELEASE;
+        elsif ingress.valid then
+          next_en := true;
+          next_we := false;
+          next_addr := ingress.terminal;
+          key_terminal := ingress.terminal;
+          key_sequence := ingress.seq;
+          next_fsm := ADMIT_WAIT1;
+        endif;
+      else
       for i: entry_t do
         if !found & check_pick(i) then
           pick := i;
@@ -352,6 +371,7 @@ ruleset ready: boolean; choose_early: boolean do
         next_fsm := ADMIT_WAIT1;
       elsif early_want() then
         next_fsm := EARLY;
+      endif;
       endif;
 
     case ADMIT_WAIT1:
@@ -493,6 +513,16 @@ ruleset ready: boolean; choose_early: boolean do
         undefine read_entry;
         undefine gap_q;
         next_fsm := CHAIN_WAIT;
+      elsif ingress.valid then
+        -- the output is busy: an in-order release waits while descriptors are admitted, and an
+        -- early one is dropped, since an admission can bring an earlier frame of its terminal
+        if !gap_q | HOLD_EARLY then
+          held := true;
+        else
+          undefine read_entry;
+          undefine gap_q;
+        endif;
+        next_fsm := IDLE;
       endif;
 
     case CHAIN_WAIT:
@@ -577,7 +607,7 @@ invariant "admitted frame outside the expected window"
   endforall;
 
 invariant "released entry still read"
-  (fsm = RELEASE | fsm = CHECK_ISSUE) -> waiting(read_entry);
+  (fsm = RELEASE | fsm = CHECK_ISSUE | held) -> waiting(read_entry);
 
 -- progress
 

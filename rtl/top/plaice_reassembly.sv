@@ -3,8 +3,10 @@
 // table, waits for the registered data and the frame-table search, decides, and writes
 // before the next one starts, so no bypass is needed. In-order releases come from frames
 // whose drain has ended and from the chain after every release; early releases scan the
-// waiting frames from entry 0 upwards. A BIST start (stop) lets the operation under way
-// run to its end but starts no other and sends no further frame to the output.
+// waiting frames from entry 0 upwards. An in-order release that finds the output busy is
+// held, and descriptors are admitted meanwhile; an early release is dropped and decided
+// again later. A BIST start (stop) lets the operation under way run to its end but starts
+// no other and sends no further frame to the output.
 module plaice_reassembly
   import plaice_frames_pkg::*;
 (
@@ -114,6 +116,7 @@ module plaice_reassembly
   logic        armed_q;
   logic [3:0]  retry_q;
   logic        prefer_admit_q;
+  logic        held_q;
   logic [15:0] tick_count_q;
 
   // lowest set bit of each pick vector, one-hot
@@ -177,6 +180,7 @@ module plaice_reassembly
       armed_q <= 1'b0;
       retry_q <= '0;
       prefer_admit_q <= 1'b1;
+      held_q <= 1'b0;
     end else begin
       seq_en <= 1'b0;
       seq_we <= 1'b0;
@@ -202,7 +206,19 @@ module plaice_reassembly
 
         IDLE: begin
           if (!stop) begin
-            if (|check_pick) begin
+            if (held_q && start_ready) begin
+              held_q <= 1'b0;
+              state_q <= RELEASE;
+            end else if (held_q) begin
+              // A held release keeps read_select, so only admissions may run meanwhile
+              if (desc_valid && retry_q == 4'd0) begin
+                seq_en <= 1'b1;
+                seq_addr <= desc_terminal;
+                key_terminal <= desc_terminal;
+                key_sequence <= desc_sequence;
+                state_q <= ADMIT_WAIT1;
+              end
+            end else if (|check_pick) begin
               read_select <= lowest(check_pick);
               state_q <= CHECK_ISSUE;
             end else if (desc_valid && retry_q == 4'd0 && (prefer_admit_q || !early_want)) begin
@@ -335,8 +351,13 @@ module plaice_reassembly
 
         // Release, then look for the next sequence of the terminal. Every release frees
         // granules, so a blocked descriptor tries admission again before another early release.
+        // An admission cannot put an earlier frame of the terminal ahead of an in-order release,
+        // since such a descriptor is late, but it can ahead of an early one.
         RELEASE: begin
-          if (start_ready && !stop) begin
+          if (!start_ready && !stop && desc_valid && retry_q == 4'd0) begin
+            held_q <= !gap_q;
+            state_q <= IDLE;
+          end else if (start_ready && !stop) begin
             armed_q <= 1'b0;
             seq_en <= 1'b1;
             seq_we <= 1'b1;
