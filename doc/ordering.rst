@@ -250,9 +250,12 @@ Counterexample 3: gap flag on an in-order frame
 
 Counterexample 4: early release held for a stalled output
    ``TIMEOUT`` = 1. Terminal 40 sends 0, which goes out, and then 2, which
-   waits for 1. Hold ``out_ready`` low before 2's decoding ends, so that its
-   early release, due 16 to 49 cycles later, finds the output busy. Then
-   send 40:1, wait 2,000 cycles and let the output go. Expected: 1 is
+   waits for 1. Before 2's decoding ends, hold ``out_ready`` low and let a
+   57-byte frame of terminal 41 fill the output stage. With ``out_ready``
+   low the output still takes one whole frame (its header and four words),
+   so without that frame the early release would find the output free.
+   Once 2's early release is due (16 to 49 cycles after its decoding), send
+   40:1, wait 2,000 cycles and let the output go. Expected: 1 is
    admitted (it is not late, since E is still 1) and goes out before 2, both
    with gap 0, and ``DROP_LATE`` stays 0. A design that holds the early
    release sends 2 with the gap flag and then 1 after it, out of order.
