@@ -289,3 +289,13 @@ Found in verification
        recursion.
      - Pairwise compare, seeded start, copies for the symbol output.
      - engine flow runs (see the run records)
+   * - V5
+     - With ``out_ready`` low the reassembly controller waited in its
+       release state and admitted nothing: a 57-byte frame waited 512
+       cycles with 26 granules free and the queue banks empty.
+     - An in-order release steps aside while a descriptor is admitted. An
+       early release is dropped and chosen again, because the pipeline
+       model, with early releases held as well, sends a frame ahead of an
+       earlier frame of its terminal admitted meanwhile (counterexample 4).
+     - bench ``backpressure``; model ``release_pipeline.m`` and bench
+       ``order_cases`` (counterexample 4)

@@ -32,27 +32,33 @@ whole pitches of the supply straps (24 x 72.5 um = 1,740 um). The die is
 therefore 1,700.00 um wide, and the core 1,690.08 um (3,521 sites of
 0.48 um) with margins of 4.80 um on the west and 5.12 um on the east.
 
-The height follows from the utilisation target of 54%, counted as standard
-cells plus macros over the core. The flow computes it after scan flops have
-replaced the plain ones and ABC's buffers have been removed. For the engine
-RTL of this round, whose ``WINDOW`` default is 12, this gives:
+The height follows from the utilisation target of 54%, which holds on the
+routed partition, counted as standard cells (without fill and decap) plus
+macros over the core. The flow computes it after scan flops have replaced
+the plain ones and ABC's buffers have been removed. The clock tree, hold
+buffers and timing repair still add to the cells after that point: 25% in
+run F4, whose core had been sized without them and came out at 61.9%. The
+core is therefore sized for the cell area times 1.22 (``cell_growth``).
+For the frozen RTL, whose ``WINDOW`` default is 12, this gives:
 
 =====================================  ======================
 Item                                   Value
 =====================================  ======================
-standard cells after scan replacement  461,438 um2
+standard cells after scan replacement  524,460 um2
+allowed for after routing (x 1.22)     639,841 um2
 three macros                           327,066 um2
-core area at 54%                       1,460,192 um2
-core height (229 rows of 3.78 um)      865.62 um
-die                                    1,700.00 x 873.18 um
-utilisation                            53.9%
+core area at 54%                       1,790,567 um2
+core height (281 rows of 3.78 um)      1,062.18 um
+die                                    1,700.00 x 1,069.74 um
+utilisation at the floorplan           47.4%
+utilisation placed (run G1)            50.5%
+utilisation routed (run G4)            54.0%
 =====================================  ======================
 
-At ``WINDOW`` = 16 the same derivation gave a die of 1,700.00 x 929.88 um.
-Both are close to the first estimate of 860 um although the engine has
-about 30,000 cells against the 18,000 that were planned, because its cells
-average about 16 um2, where the estimate had allowed 26 um2. The height is
-recomputed on every run, so it moves with the RTL.
+The first estimate of the height was 860 um, for 18,000 cells. The engine
+has about 37,000, but its cells average about 16 um2 where the estimate had
+allowed 26 um2. The height is recomputed on every run, so it moves with
+the RTL.
 
 Macros
 ~~~~~~
@@ -200,11 +206,11 @@ a 60 um band of logic on each side.
 Item                                     Value
 =======================================  ==========================
 width: 60 + 1,700 + 40 + 1,700 + 40 um   3,540.00 um
-top cells after scan replacement         438,609 um2
+top cells after scan replacement         385,097 um2
 six SRAMs                                725,436 um2
-spine at 55% over 3,440 um               616.14 um (163 rows)
-height: 60.48 + 873.18 + 616.14 +        2,483.46 um
-873.18 + 60.48 um
+spine at 55% over 3,440 um               589.68 um (156 rows)
+height: 60.48 + 1,069.74 + 589.68 +      2,850.12 um
+1,069.74 + 60.48 um
 =======================================  ==========================
 
 The engines' origins lie 1,740 um (24 strap pitches) apart in x, so one
@@ -213,8 +219,8 @@ regular pattern of top straps lies over the straps of all four engines.
 ==========  ===================  ===========
 Engine      Origin (um)          Orientation
 ==========  ===================  ===========
-u_engine0   60.00, 1,549.80      R0
-u_engine1   1,800.00, 1,549.80   R0
+u_engine0   60.00, 1,719.90      R0
+u_engine1   1,800.00, 1,719.90   R0
 u_engine2   60.00, 60.48         MX
 u_engine3   1,800.00, 60.48      MX
 ==========  ===================  ===========
@@ -241,8 +247,8 @@ Ports
 =======================================  =====  ==========================
 Ports                                    Edge   Place
 =======================================  =====  ==========================
-``core_clk``                             west   y = 2,458.6 um
-``core_rst_n``                           west   y = 2,466 to 2,473 um
+``core_clk``                             west   y = 2,821.6 um
+``core_rst_n``                           west   y = 2,827 to 2,834 um
 ``in_*``                                 west   42% to 58% (spine)
 ``out_*``                                east   42% to 58% (spine)
 ``host_*``, ``reg_*``, ``tck``,          south  x = 11 to 425 um

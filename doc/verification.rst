@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench ``plaice_tb`` (``tb/``) drives ``plaice_top`` at its
 ports only and checks everything it sees against this specification and the
-reference model. It was written from doc/interface.rst without reference to
+reference model. It was written from the Interface page without reference to
 the RTL. Every run ends with ``BENCH PASS`` only when all of its checks have
 passed. Each failure prints a line starting with ``BENCH FAIL``, with the time,
 the test and what was expected and seen.
@@ -31,7 +31,7 @@ have acted, because gate-level runs start from random states.
 
 Expected data comes only from the model's files in ``tests/cases``: the pool
 cases (``pool_<name>_in.hex`` and ``pool_<name>_out.hex``) and the ten engine
-vectors (``engine_<tag>_load.hex`` and ``_payload.hex``, see doc/model.rst),
+vectors (``engine_<tag>_load.hex`` and ``_payload.hex``, see Reference model),
 which the bench turns into frames of terminal 91. A frame can be sent under
 another terminal and sequence, because the decoder does not use them and the
 header only repeats them. The ``sizes`` run also sends seven noisy frames made
@@ -110,9 +110,10 @@ Plusargs                            Checks                                      
                                     with the output stalled, so 5 must take the
                                     reserve; the reserve boundary; no early
                                     release while a frame decodes
-``+test=order_cases``               the three counterexamples of doc/ordering.rst    ordering models
-                                    at full size; the third is swept over twelve
-                                    arrival times of the blocking descriptor
+``+test=order_cases``               the four counterexamples of Frame ordering,      ordering models
+                                    Bench cases, at full size; the third is swept
+                                    over twelve arrival times of the blocking
+                                    descriptor
 ``+test=errors +seed=3``            illegal length and rate, unmarked words, lost    S1, S2
                                     sequence with ``TIMEOUT`` 4, late by 128,
                                     ahead by 127, duplicate, wrap 255 to 0 with a
@@ -250,11 +251,15 @@ the banks of the other three engines always hold less work.
 Ordering counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``order_cases`` run follows doc/ordering.rst. For the third case a first
-pass measures the slow frame's time from admission to release, and eleven
-more passes send the blocking descriptor 40 to 96 cycles before the
-estimated end of its drain (the release less the 55 words of the frame). In
-every pass the slow frame must come out with gap 0.
+The ``order_cases`` run follows Frame ordering, Bench cases. For the third
+case a first pass measures the slow frame's time from admission to release,
+and eleven more passes send the blocking descriptor 40 to 96 cycles before
+the estimated end of its drain (the release less the 55 words of the frame).
+In every pass the slow frame must come out with gap 0. For the fourth, a
+57-byte frame of terminal 41 fills the stalled output before frame 40:2's
+early release falls due. Frame 40:1 is sent 200 cycles after that release
+is due, which the bench takes as 40:2's admission plus the in-order latency
+measured on 40:0.
 
 Readings of the specification
 -----------------------------

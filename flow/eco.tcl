@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -21,52 +22,50 @@ if {[llength [$block getBlockages]]} {
 }
 
 # Parasitics as the finish stage extracts them, from a session of their own
-exec env SPEF=$out/eco.spef openroad -exit -no_init -threads $::env(THREADS) -log $out/eco_extract.log \
-  $flow_dir/extract.tcl >@ stdout
-set file [open $out/eco.spef]
-set nominal [read $file]
-close $file
-foreach corner $corners {
-  set file [open $out/eco_$corner.spef w]
-  puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $rc_scale($corner) PF"] $nominal]
+proc read_parasitics {db name} {
+  exec env SPEF=$::out/$name.spef FROM_DB=$db openroad -exit -no_init -threads $::env(THREADS) \
+    -log $::out/${name}_extract.log $::flow_dir/extract.tcl >@ stdout
+  set file [open $::out/$name.spef]
+  set nominal [read $file]
   close $file
-  read_spef -corner $corner $out/eco_$corner.spef
-}
-unset nominal
-report_slacks eco_before
-
-# Repair margin on extracted parasitics
-set eco_margin 0.05
-set worst [tcl::mathfunc::min [worst_slack max slow] {*}[lmap corner $corners {worst_slack min $corner}]]
-
-if {$worst < 0} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+  foreach corner $::corners {
+    set file [open $::out/${name}_$corner.spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $::rc_scale($corner) PF"] $nominal]
+    close $file
+    read_spef -corner $corner $::out/${name}_$corner.spef
   }
-  set pins_before [dict create]
+}
+
+# OpenSTA's fanout count crashes here (signal 11 in CheckFanouts), so the violators' report is counted instead
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Cells and pins before an edit, so that only new and resized cells move and only changed nets lose their wires
+proc snapshot {} {
+  set block [ord::get_db_block]
+  set ::masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  set ::pins_before [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    dict set ::pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
       string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]]
   }
-  remove_fillers
-  global_route -start_incremental
-  # Rebuffering on the routed database can stop with RSZ-0074 where a net's global route
-  # misses a pin; sizing and swaps alone still serve, so the repair is run again without it.
-  if {[catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
-    puts "eco: setup repair stopped ($message), again without rebuffering"
-    repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation -skip_buffering
-  }
-  repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization $max_utilisation
+}
 
-  # Only new and resized cells move
+proc place_and_route_changes {label} {
+  set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::masters_before $name] && [dict get $::masters_before $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -80,7 +79,7 @@ if {$worst < 0} {
       $inst setPlacementStatus PLACED
     }
   }
-  puts "eco: [llength $changed] cells new or resized"
+  puts "eco: $label, [llength $changed] cells new or resized"
 
   # Nets of moved cells, and nets whose pins changed (new, merged or swapped), lose their wires
   set nets {}
@@ -97,7 +96,7 @@ if {$worst < 0} {
     set pins [lsort [lmap iterm [$net getITerms] {
       string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]]
-    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
+    if {![dict exists $::pins_before [$net getName]] || [dict get $::pins_before [$net getName]] ne $pins} {
       lappend nets $net
     }
   }
@@ -107,23 +106,75 @@ if {$worst < 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [llength $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-  filler_placement $fill_cells
+  puts "eco: $label, [llength $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $::out/eco_congestion_$label.rpt
+  filler_placement $::fill_cells
   global_connect
-  set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1]
+  set route_args [list -output_drc $::out/eco_drc_$label.rpt -droute_end_iter $::droute_iterations -verbose 1]
   detailed_route {*}$route_args
 
   # Rerouted nets can break the antenna rules again
-  for {set round 1} {$round <= $antenna_rounds && [check_antennas -report_file $out/eco_antennas.rpt]} {incr round} {
+  for {set pass 1} {$pass <= $::antenna_rounds && [check_antennas -report_file $::out/eco_antennas.rpt]} {incr pass} {
     remove_fillers
-    repair_antennas $antenna_cell -iterations 3 -ratio_margin $antenna_margin
+    repair_antennas $::antenna_cell -iterations 3 -ratio_margin $::antenna_margin
     detailed_placement
-    filler_placement $fill_cells
+    filler_placement $::fill_cells
     global_connect
     detailed_route {*}$route_args
   }
-  check_antennas -report_file $out/eco_antennas.rpt
+  check_antennas -report_file $::out/eco_antennas.rpt
+}
+
+set db $::env(FROM_DB)
+
+# Blocks against the top's own sinks on extracted parasitics, where the placement estimate balanced them
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+  read_parasitics $db eco_clock
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  source $flow_dir/eco_clock.tcl
+  if {$clock_stages > 0} {
+    place_and_route_changes clock
+    set db $out/eco_clock.odb
+    write_db $db
+  } else {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+  }
+}
+
+# Repair margins on extracted parasitics
+set eco_margin 0.05
+set electrical_margin 10
+
+# Each round repairs on fresh parasitics and routes the changed nets again. The rerouted nets of one round
+# can miss hold by a few tens of ps, which the next round finds.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  read_parasitics $db eco_$round
+  report_slacks eco_before_$round
+  set worst [tcl::mathfunc::min [worst_slack max slow] {*}[lmap corner $corners {worst_slack min $corner}]]
+  set electrical [electrical_misses]
+  puts "eco: round $round, worst slack $worst ns, $electrical slew, capacitance and fanout misses"
+  if {$worst >= 0 && $electrical == 0} break
+
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization $max_utilisation
+  # Rebuffering on the routed database can stop with RSZ-0074 where a net's global route
+  # misses a pin; sizing and swaps alone still serve, so the repair is run again without it.
+  if {[catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
+    puts "eco: setup repair stopped ($message), again without rebuffering"
+    repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation -skip_buffering
+  }
+  repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $max_utilisation
+  place_and_route_changes round_$round
+  set db $out/eco_round_$round.odb
+  write_db $db
 }
 write_db $out/eco.odb
 puts [format "eco: stage took %d s" [expr {[clock seconds] - $stage_start}]]

@@ -22,9 +22,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" \
-  $cell_area $macro_area $core_area [expr {100 * $target_utilisation}]]
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilisation}]
+puts [format "floorplan: cells %.0f um2 (%.0f um2 routed), macros %.0f um2, core %.0f um2 at %.0f%%" \
+  $cell_area [expr {$cell_area * $cell_growth}] $macro_area $core_area [expr {100 * $target_utilisation}]]
 
 # Outline and macros
 source $flow_dir/floorplan_$level_kind.tcl

@@ -35,3 +35,7 @@ F5,plaice_top,frozen (bec65ce and the abort_q fix),12,place,0.05,0.00,,,,,,top_l
 F6,plaice_top,frozen (bec65ce and the abort_q fix),12,grt,-0.055,-0.05,-0.256,0,,,83,top_layout.rst
 F7,plaice_top,frozen (bec65ce and the abort_q fix),12,route (extracted),0.143,0.00,-0.399,0,0,,83,top_layout.rst
 F8,plaice_top,frozen (bec65ce and the abort_q fix),12,eco and finish (extracted),0.244,0.00,-0.082,0,0,,83,top_layout.rst
+G1,plaice_engine,frozen (bec65ce),12,place (core sized for growth),0.47,0.00,,,,,50.5,engine_closure.rst
+G2,plaice_engine,frozen (bec65ce),12,grt,0.106,0.00,0.050,0,,,,engine_closure.rst
+G3,plaice_engine,frozen (bec65ce),12,route (extracted),0.329,0.00,0.001,0,0,,,engine_closure.rst
+G4,plaice_engine,frozen (bec65ce),12,eco and finish (extracted),0.328,0.00,0.052,0,0,642800,54.0,engine_closure.rst

@@ -130,9 +130,5 @@ scheme = "static"
 from = ["u_tap.test_mode*"]
 reason = "test_mode is set through the TAP before scan starts and does not change while the core or host clock runs"
 
-# Power: three taps a rail on the north edge and three on the south, on the TopMetal2 straps
-[power]
-sources.VDD = [["TopMetal2", 580.0, 2590.0], ["TopMetal2", 1750.0, 2590.0], ["TopMetal2", 2920.0, 2590.0],
-               ["TopMetal2", 580.0, 10.0], ["TopMetal2", 1750.0, 10.0], ["TopMetal2", 2920.0, 10.0]]
-sources.VSS = [["TopMetal2", 600.0, 2590.0], ["TopMetal2", 1770.0, 2590.0], ["TopMetal2", 2940.0, 2590.0],
-               ["TopMetal2", 600.0, 10.0], ["TopMetal2", 1770.0, 10.0], ["TopMetal2", 2940.0, 10.0]]
+# Power: the supply pins are the flow's taps, three a rail on the north edge and three on the south, on the
+# TopMetal2 straps' ends, so the drop is fed there without listed sources

@@ -2,6 +2,9 @@
 set level_kind partition
 # The macro row sets the width and the utilisation target the height.
 set target_utilisation 0.54
+# The target holds on the routed partition. The tree, hold buffers and timing repair added 25% to the
+# cell area after scan replacement in run F4, so the core is sized for that growth.
+set cell_growth 1.22
 set die_margin_x 4.80
 set die_margin_y 3.78
 set channel 40.0

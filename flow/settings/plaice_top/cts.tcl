@@ -14,12 +14,13 @@ set hold_margin 0.05
 set hold_buffer_percent 10
 
 # Trunk to the engines' clock pins: sg13g2_buf_16 every 500 um, down the west margin 25 um from the die's
-# edge, then in the bands 15 um from the engines' edges. A buffer next to its driver adds about 0.09 ns.
+# edge from 15 um below the north engines' top edge (y 2789.64 on the die of 3,540 x 2,850.12 um), then in
+# the bands 15 um from the engines' edges. A buffer next to its driver adds about 0.09 ns.
 set clock_port core_clk
 set trunk_buffer sg13g2_buf_16
 set trunk_step 500.0
 set trunk_margin 25.0
-set trunk_top 2415.0
+set trunk_top 2774.6
 set trunk_inset 15.0
 set trunk_stage_delay 0.09
 

@@ -2,6 +2,7 @@
 # The spine's height follows from the top's cells and SRAMs at the utilisation target.
 set level_kind top
 set target_utilisation 0.55
+set cell_growth 1.0
 set margin_west 60.0
 set margin_east 40.0
 set margin_north 60.0

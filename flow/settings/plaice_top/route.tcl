@@ -13,3 +13,6 @@ set antenna_rounds 2
 
 # Detailed routing
 set droute_iterations 64
+
+# ECO: the blocks' clock trunk against the top's own tree, measured on extracted parasitics
+set eco_clock_balance 1

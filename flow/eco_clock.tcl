@@ -1,0 +1,63 @@
+# Clock balance of the blocks against the top's own sinks, on extracted parasitics
+# The tree stage balances the trunk on the placement estimate, which put the engines' registers about 0.4 ns
+# after the top's own sinks once the top was extracted (run T11). A row of trunk buffers at the port now moves
+# whichever side is early, so that the two spans share one centre.
+
+set report_stage eco_clock_before
+set report_clock $clock_port
+source $flow_dir/report_clock.tcl
+
+set block_times {}
+dict for {name time} $latency {
+  set inst [$block findInst [file dirname $name]]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] in $block_masters} {
+    lappend block_times $time
+  }
+}
+set block_low [expr {[tcl::mathfunc::min {*}$block_times] + [lindex $inside 0]}]
+set block_high [expr {[tcl::mathfunc::max {*}$block_times] + [lindex $inside 1]}]
+set own_low [tcl::mathfunc::min {*}$own]
+set own_high [tcl::mathfunc::max {*}$own]
+set clock_offset [expr {(($block_low + $block_high) - ($own_low + $own_high)) / 2.0}]
+set clock_stages [expr {int(round(abs($clock_offset) / $trunk_stage_delay))}]
+puts [format "eco: blocks' registers %.3f to %.3f ns, top sinks %.3f to %.3f ns, offset %+.3f ns, %d buffers" \
+  $block_low $block_high $own_low $own_high $clock_offset $clock_stages]
+
+# The trunk leaves the port through its first buffer, the top's own tree through the rest
+set clock_net [$block findNet $clock_port]
+set trunk_first [[$block findInst trunk_${clock_port}_0] findITerm A]
+if {[$trunk_first getNet] ne $clock_net} {
+  error "eco: the clock trunk does not start at $clock_port"
+}
+if {$clock_offset > 0} {
+  set late_loads [lmap iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $trunk_first} continue
+    set iterm
+  }]
+} else {
+  set late_loads [list $trunk_first]
+}
+
+if {$clock_stages > 0} {
+  set chain_master [[ord::get_db] findMaster $trunk_buffer]
+  set port_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
+  set x [expr {max([$port_box xMin], round($trunk_margin * $dbu))}]
+  set y [expr {min([$port_box yMin], round($trunk_top * $dbu))}]
+  foreach iterm $late_loads {
+    $iterm disconnect
+  }
+  set tail $clock_net
+  for {set index 0} {$index < $clock_stages} {incr index} {
+    set buffer [odb::dbInst_create $block $chain_master eco_clock_$index]
+    set output [odb::dbNet_create $block eco_clock_${index}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $tail
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tail $output
+  }
+  foreach iterm $late_loads {
+    $iterm connect $tail
+  }
+}
