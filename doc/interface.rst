@@ -507,7 +507,11 @@ Each reset acts on its own domain only.
    Clears the host side of the register port. ``reg_ack`` is low during the
    reset. A write that the core had already taken is performed; one that it
    had not is lost. The first request after the reset ends is served, once
-   the core side has finished any access already under way.
+   the core side has finished any access already under way. This holds at the
+   stated clocks. With ``core_clk`` slowed to a 60 ns period against the
+   20 ns ``host_clk``, the first read after a host reset was seen to return
+   the data of the read that the reset cut, so the two clocks must keep
+   about their stated ratio.
 
 ``trst_n``
    Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected, which clears

@@ -244,6 +244,12 @@ ahead with ``TIMEOUT`` 3, 9 and 26. Each must come out between
 16 x ``TIMEOUT`` - 2 and 17 x ``TIMEOUT`` + 32 cycles later than the in-order
 frame did, the window that the interface page gives.
 
+For the choice among frames that qualify for early release, the ``errors``
+run fills the frame table: with ``TIMEOUT`` 2, terminal 150 holds its later
+frames behind a 216-byte sequence 5, and sequence 12 of terminals 151 and
+152, whose sequence 11 is lost, sits in the last entries. Both must go out
+with the gap flag before the slow frame.
+
 For the packing scheduler, a 216-byte frame goes into an idle pool and eight
 12-byte frames follow. They must all have gone out before its header, since
 the banks of the other three engines always hold less work.
@@ -290,6 +296,43 @@ Not covered
   and the others at one rate each, and the engine vectors and noisy frames
   add 12, 16, 53, 55, 57 and 216 bytes at a few more.
 - A BIST run cut by ``core_rst_n``.
+- A core clock much slower than the host clock. In a copy of the bench
+  with ``core_clk`` at a 60 ns period, the first read after a host reset
+  returned the data of the read that the reset cut. The interface page now
+  ties the reset rule to the stated clocks.
+
+Mutants
+-------
+
+Sign-off's draw at the top catches 24 of 30 mutants over all modules, where
+26 are needed, and 16 of 20 in control logic (14 needed). The six survivors
+of the first draw were each studied, and only one (the host-side ``settle``
+flag without reset) changes the ports, and only with the core clock slowed to
+a 30 or 40 ns period:
+
+=====================================  ======================================
+Survivor                               Why no test at the ports sees it
+=====================================  ======================================
+drain ``access_valid`` not reset       it loads 0 during reset, since the
+                                       state behind it is reset, and a stale
+                                       value would be overwritten before the
+                                       word is sent
+engine ``frame_length`` not reset      read only at the end of a decode, which
+                                       follows a grant that rewrites it
+clock of one alpha-buffer slot         the slot is written half a cycle early,
+inverted                               and a read in the cycle of the write
+                                       takes the bypass
+BIST clock of the sequence table       with a good memory, March C- compares
+inverted                               still match
+bit 61 of the LLR word inverted        a spare bit, which the decoder never
+                                       reads
+host ``settle`` not reset              seen only with ``core_clk`` slowed to
+                                       30 or 40 ns, outside the stated clocks
+=====================================  ======================================
+
+The survivors of the control draw are a constant in two state machines'
+``PREPARE`` and ``OPEN`` states, the reorder buffer's enable stuck at 1 and
+one scheduler compare, which the bench has not been extended to reach.
 
 Netlist and target checks
 -------------------------
