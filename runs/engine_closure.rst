@@ -50,5 +50,18 @@ Placement read 50.5% utilisation, within the floorplan check's 54 +- 4%,
 and the routed engine 54.0%. Detailed routing ended with no violation, and
 the ECO round routed 26 nets again without one.
 
-``signoff run signoff/plaice_engine.toml`` on G4 is the engine's sign-off
-run; its verdict is in the README.
+``signoff run signoff/plaice_engine.toml --record`` on G4 (signoff 1.6d, 43
+minutes at six jobs) passed, and wrote ``runs/signoff.csv``. The bench it ran
+is that of commit ``8c6b16a``, before the ``errors`` run gained the full-table
+case. The run before it, on the same layout, failed only the pending row of
+the electrical misses that G4 had removed, and the record.
+
+.. code-block:: text
+
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2559 s
+   SIGNOFF PASS plaice_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.32765 hold_slack_ns=0.051639 power_mw=58.832 ir_drop_pct=0.0572
+            clock_latency_ns=1.697 clock_skew_ns=0.318 utilisation_pct=54.05 mutants_percent=86.7
