@@ -294,11 +294,17 @@ stretch of the spine between the queue banks to the band above the south
 engines, and serves ``u_engine2`` and ``u_engine3`` alike.
 
 Each engine carries its own tree, whose insertion delay its Liberty view
-gives (1.64 to 1.87 ns at the slow corner). The flow adds buffers next to
+gives (1.36 to 1.68 ns at the slow corner for run G4). The flow adds buffers next to
 the driver of each engine pin until the four pins see the clock together,
 and then at the root of whichever side is early, until an engine pin plus
 the middle of the engine's own delay matches the mean arrival at the top's
-sinks. ``host_clk`` shifts with the edges of ``core_clk`` on the tester, and
+sinks. That balance rests on the placement estimate, which put the top's
+own sinks about 1 ns later than the routed, extracted top shows (run G7),
+while the trunk's long buffered runs came out closer. The ECO stage
+therefore measures both spans again on extracted parasitics and adds
+buffers at the root of the early side, so that the engines' registers and
+the top's own sinks share one centre (five buffers at the top's tree in run
+G7). ``host_clk`` shifts with the edges of ``core_clk`` on the tester, and
 two chains cross between the two domains, so its tree gets buffers at its
 root until its registers' mean arrival matches that of ``core_clk``.
 

@@ -39,3 +39,7 @@ G1,plaice_engine,frozen (bec65ce),12,place (core sized for growth),0.47,0.00,,,,
 G2,plaice_engine,frozen (bec65ce),12,grt,0.106,0.00,0.050,0,,,,engine_closure.rst
 G3,plaice_engine,frozen (bec65ce),12,route (extracted),0.329,0.00,0.001,0,0,,,engine_closure.rst
 G4,plaice_engine,frozen (bec65ce),12,eco and finish (extracted),0.328,0.00,0.052,0,0,642800,54.0,engine_closure.rst
+G5,plaice_top,frozen with the reassembly fix (b3bdc3c),12,place,0.12,0.00,-0.53,,,,,top_closure.rst
+G6,plaice_top,frozen with the reassembly fix (b3bdc3c),12,grt,-0.079,-0.59,-0.039,0,,,,top_closure.rst
+G7,plaice_top,frozen with the reassembly fix (b3bdc3c),12,route and clock balance (extracted),-0.652,-6.88,-0.239,0,0,,,top_closure.rst
+G8,plaice_top,frozen with the reassembly fix (b3bdc3c),12,eco and finish (extracted),0.066,0.00,0.050,0,0,515602,,top_closure.rst

@@ -16,9 +16,9 @@ TOP_SIM := $(CHECKS)/sim_top
 
 # Parasitics from sign-off runs, when both levels have them
 SPEF_DIRS := $(BUILD)/signoff/plaice_top/parasitics $(BUILD)/signoff/plaice_engine/parasitics
-SPEF_ENV := $(if $(and $(wildcard $(BUILD)/signoff/plaice_top/parasitics/slow.spef),$(wildcard $(BUILD)/signoff/plaice_engine/parasitics/slow.spef)),TOP_SPEF_DIR=$(word 1,$(SPEF_DIRS)) ENGINE_SPEF_DIR=$(word 2,$(SPEF_DIRS)))
+SPEF_ENV := $(if $(and $(wildcard $(BUILD)/signoff/plaice_top/parasitics/slow_1p08V_125C.spef),$(wildcard $(BUILD)/signoff/plaice_engine/parasitics/slow_1p08V_125C.spef)),TOP_SPEF_DIR=$(word 1,$(SPEF_DIRS)) ENGINE_SPEF_DIR=$(word 2,$(SPEF_DIRS)))
 
-FLAT_ENV := TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) $(SPEF_ENV)
+FLAT_ENV := TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) KIT_LIB_DIR=$(BUILD)/kit $(SPEF_ENV)
 FLAT_STA := $(STA) -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
 SIM_ARGS := --top $(TOP_NETLIST) --engine $(ENGINE_NETLIST) --build-dir $(TOP_SIM)
 SCAN_ARGS := --top-chains $(TOP_CHAINS) --engine-chains $(ENGINE_CHAINS)
@@ -95,7 +95,7 @@ checks-bad: checks-netlists
 	  --out $(CHECKS)/bad/bist_slow,core cycles from the synchronized start)
 	@mkdir -p $(CHECKS)/bad
 	$(call fails,bad_flat_timing_parasitics,env MODE=func TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
-	  RESULT=$(CHECKS)/bad/flat_func.txt TOP_SPEF_DIR=tests/cases ENGINE_SPEF_DIR=tests/cases $(FLAT_STA),missing file tests/cases/slow.spef)
+	  KIT_LIB_DIR=$(BUILD)/kit RESULT=$(CHECKS)/bad/flat_func.txt TOP_SPEF_DIR=tests/cases ENGINE_SPEF_DIR=tests/cases $(FLAT_STA),missing file tests/cases/slow_1p08V_125C.spef)
 	$(call fails,bad_targets_long_chain,$(OPENROAD) -python -exit scripts/check_targets.py --engine-db $(ENGINE_DB) \
 	  --top-db $(TOP_DB) --top-chains tests/cases/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) \
 	  --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log,^FAIL +chains )

@@ -30,10 +30,15 @@ set ::env(LEVEL) plaice_top
 source flow/settings/common.tcl
 set corners {slow fast}
 define_corners {*}$corners
+# The flow's mended copies where the platform ships the SRAM's view, as in the flow and sign-off
+if {![info exists ::env(KIT_LIB_DIR)]} {
+  fail "KIT_LIB_DIR is not set"
+}
 foreach corner $corners {
   read_liberty -corner $corner [need_file $cell_lib($corner)]
   foreach master $sram_masters {
-    read_liberty -corner $corner [need_file $sram_dir/lib/${master}_$sram_suffix($corner).lib]
+    set lib_dir [expr {$master in $platform_srams ? $::env(KIT_LIB_DIR) : "$sram_dir/lib"}]
+    read_liberty -corner $corner [need_file $lib_dir/${master}_$sram_suffix($corner).lib]
   }
 }
 
@@ -57,12 +62,23 @@ if {$top_spef_dir ne "" || $engine_spef_dir ne ""} {
     fail "parasitics are given for one level only"
   }
   foreach corner $corners {
-    read_spef -corner $corner [need_file $top_spef_dir/$corner.spef]
+    read_spef -corner $corner [need_file $top_spef_dir/$corner_suffix($corner).spef]
     foreach engine $engines {
-      read_spef -corner $corner -path $engine [need_file $engine_spef_dir/$corner.spef]
+      read_spef -corner $corner -path $engine [need_file $engine_spef_dir/$corner_suffix($corner).spef]
     }
   }
   set extracted 1
+
+  # Every driver must carry parasitics, or the figures are estimates
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "no annotation count in report_parasitic_annotation"
+  }
+  if {$unannotated > 0} {
+    fail "$unannotated drivers have no parasitics"
+  }
 }
 
 # The mode's constraints; after the tree, port budgets follow the propagated clock

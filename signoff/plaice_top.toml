@@ -91,6 +91,13 @@ what = "latch"
 names = ["lockup_*"]
 reason = "lockup latches where a chain passes between clock branches or into an engine"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+         "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+         "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and no writable register has bits above 15"
+
 # Resets
 [[crossing]]
 scheme = "reset"
