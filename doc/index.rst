@@ -139,3 +139,8 @@ The RTL was frozen at commit ``bec65ce``, once the first routed engine, the
 review of the changed plan and the bench on the Yosys netlist had asked
 for their last changes. From then on an RTL change needs a reason from a
 report, a review or a failing test, and its commit message names it.
+
+Two changes followed under that rule. One declared a register before its
+first use. The other (commit ``b3bdc3c``) answered the failing bench run
+``backpressure``: a release that waits for a stalled output now steps aside
+for admissions, as Frame ordering describes.

@@ -416,13 +416,17 @@ one mode a session:
 .. code-block:: sh
 
    MODE=func TOP_NETLIST=build/checks/netlist/plaice_top.v \
-   ENGINE_NETLIST=build/checks/netlist/plaice_engine.v \
+   ENGINE_NETLIST=build/checks/netlist/plaice_engine.v KIT_LIB_DIR=build/kit \
    RESULT=build/checks/flat_timing/func.txt sta -no_init -exit scripts/flat_timing.tcl
 
-When sign-off has extracted both levels (``build/signoff/LEVEL/parasitics/``),
-``make checks`` adds ``TOP_SPEF_DIR`` and ``ENGINE_SPEF_DIR``, each engine's
-SPEF is read with ``-path``, clocks are propagated, and any negative slack
-fails. Without parasitics the clocks stay ideal for the slack, and the result
+The SRAM views are the ones that the flow and sign-off read, the mended
+copies in ``build/kit`` where the platform ships them. When sign-off has
+extracted both levels (``build/signoff/LEVEL/parasitics/``), ``make checks``
+adds ``TOP_SPEF_DIR`` and ``ENGINE_SPEF_DIR``, each engine's SPEF is read
+with ``-path``, clocks are propagated, and any negative slack fails. So does
+any driver left without parasitics. On the netlists of runs G4 and G8 that
+happens to 159,655 drivers, engines 0 to 2 almost whole, so the script fails
+there and gives no flat figure; the cause was not found in this round. Without parasitics the clocks stay ideal for the slack, and the result
 says ``verdict ESTIMATED``, which is never a pass. The insertion delay and
 skew of ``core_clk`` are taken over every flop, latch and SRAM clock pin at
 the slow corner, with propagated clocks.
@@ -459,8 +463,9 @@ Test                                Bad input
 ``bad_scan_broken_link``            flop 300 of engine chain 2 takes its scan
                                     input from 0
                                     (``tests/cases/scan_broken_link.txt``)
-``bad_scan_long_chain``             top chain 7 reported 20 flops too long
-                                    (``tests/cases/scan_chains_top_long.txt``)
+``bad_scan_long_chain``             top chain 7 reported 20 flops too long,
+                                    made from the top's own chain list at
+                                    run time
 ``bad_bist_fault_missed``           the stuck bit with no fail flag expected
 ``bad_bist_slow``                   a limit of 4,000 cycles
 ``bad_flat_timing_parasitics``      parasitics named where there are none

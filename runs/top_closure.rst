@@ -92,3 +92,43 @@ The flat skew here counts each engine's registers as its clock pin's
 arrival plus the minimum and maximum tree delay of its Liberty view. The
 project's flat timing script measures it on the final netlists with both
 levels' parasitics.
+
+Sign-off run
+------------
+
+``signoff run signoff/plaice_top.toml -j 8 --record`` on G8 (signoff 1.6d,
+about 53 minutes) ended:
+
+.. code-block:: text
+
+   FAIL  slack        75 of 78 items passed
+           fail setup/func/slow_1p08V_125C: -0.026255 ns (at least 0), in_valid to u_frames.u_scheduler.queue_en[3]_reg/D; 4 of 9345 endpoints miss
+   OPEN  electrical   25 of 37 items passed
+           fail slew/func/slow_1p08V_125C: 68 pins over; worst _31988_/A 20.55 ns (at most 2.507)
+   FAIL  clocks       40 of 44 items passed
+           fail slew/func/typ_1p20V_25C: 186.68 ps (at most 150), u_tap.dr_shift[2]_reg/CLK; 13 of 4311 pins over
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 24 of 1744 macro inputs differ from the synthesised netlist: u_engine3/scan_in[0], ...
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 6 of 3977 registers' next states differ from the RTL: u_frames.u_frame_table.stamp_q[1][0], ...
+   FAIL  drc          3 of 4 items passed, 3188 s
+           fail rule/TM1.a: 8190 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 um.' at (3240.30, 1612.22) in plaice_top, ...
+   PASS  ir, lvs, gatesim, levels, routing, antenna, crossings, bench, coverage and 14 more
+   SIGNOFF FAIL plaice_top (not signed off): 23 passed; failed: equiv, rtl, drc, slack, clocks; open: mutants, electrical
+
+Its setup miss is 0.09 ns worse than the flow's last extraction had it
+(+0.066 ns), on the ingress port paths whose budget counts from the mean
+clock arrival. The router's own check found no violation, and the
+TopMetal1 slivers show only in the kit's deck. The equiv and rtl items are
+the command's: ``[[inserted]]`` names only top ports, so the engines' scan
+inputs that stitching rewires cannot be declared (a trial with
+``u_engine*/scan_in*`` stopped with "matches no port of the final
+netlist"), and the frame table's ``stamp_q`` flops carry Yosys's split
+names. The pending rows for these were written after the run, which was not
+repeated. The project's own checks on the same netlists: scan shift through
+all 24 chains, BIST with and without a fault at the last address, and the
+four-state reset check pass, as do the targets script's utilisation,
+channel, hold-buffer, chain and BIST items; flat timing fails, because
+159,655 drivers were left without parasitics once the four engines were
+linked, and with it the targets script's clock item. Every bad-input test
+of ``make checks`` was refused as expected.

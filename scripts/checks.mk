@@ -73,7 +73,7 @@ checks-run: checks-netlists
 	$(call passes,scan_top,$(PYTHON) scripts/netlist_sim.py scan --level plaice_top $(SIM_ARGS) $(SCAN_ARGS) \
 	  --seeds 1 2 --out $(CHECKS)/scan_top)
 	$(call passes,bist,$(PYTHON) scripts/netlist_sim.py bist $(SIM_ARGS) --runs clean fault --out $(CHECKS)/bist)
-	@mkdir -p $(CHECKS)/flat_timing
+	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
 	$(call passes,flat_timing_func,env MODE=func $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/func.txt $(FLAT_STA))
 	$(call passes,flat_timing_shift,env MODE=shift $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/shift.txt $(FLAT_STA))
 	$(call passes,flat_timing_capture,env MODE=capture $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/capture.txt $(FLAT_STA))
@@ -82,13 +82,13 @@ checks-run: checks-netlists
 	  --top-db $(TOP_DB) $(SCAN_ARGS) --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log)
 
 # Bad inputs, each of which its check must refuse
-checks-bad: checks-netlists
+checks-bad: checks-netlists $(CHECKS)/bad/scan_chains_top_long.txt
 	$(call fails,bad_xprop_no_reset,$(PYTHON) scripts/rtl_xprop.py --skip-core-reset --out $(CHECKS)/bad/xprop,XPROP FAIL)
 	$(call fails,bad_scan_broken_link,$(PYTHON) scripts/netlist_sim.py scan --level plaice_engine --simulator icarus \
 	  --engine $(ENGINE_NETLIST) --engine-chains $(ENGINE_CHAINS) --break-link $$(cat tests/cases/scan_broken_link.txt) \
 	  --out $(CHECKS)/bad/scan_broken_link,SCAN FAIL: shift chain)
 	$(call fails,bad_scan_long_chain,$(PYTHON) scripts/netlist_sim.py scan --level plaice_top $(SIM_ARGS) \
-	  --top-chains tests/cases/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) --out $(CHECKS)/bad/scan_long_chain,SCAN FAIL: shift chain 7)
+	  --top-chains $(CHECKS)/bad/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) --out $(CHECKS)/bad/scan_long_chain,SCAN FAIL: shift chain 7)
 	$(call fails,bad_bist_fault_missed,$(PYTHON) scripts/netlist_sim.py bist $(SIM_ARGS) --runs fault_unexpected \
 	  --out $(CHECKS)/bad/bist_fault,done with busy 0)
 	$(call fails,bad_bist_slow,$(PYTHON) scripts/netlist_sim.py bist $(SIM_ARGS) --runs short_limit \
@@ -97,8 +97,13 @@ checks-bad: checks-netlists
 	$(call fails,bad_flat_timing_parasitics,env MODE=func TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
 	  KIT_LIB_DIR=$(BUILD)/kit RESULT=$(CHECKS)/bad/flat_func.txt TOP_SPEF_DIR=tests/cases ENGINE_SPEF_DIR=tests/cases $(FLAT_STA),missing file tests/cases/slow_1p08V_125C.spef)
 	$(call fails,bad_targets_long_chain,$(OPENROAD) -python -exit scripts/check_targets.py --engine-db $(ENGINE_DB) \
-	  --top-db $(TOP_DB) --top-chains tests/cases/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) \
+	  --top-db $(TOP_DB) --top-chains $(CHECKS)/bad/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) \
 	  --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log,^FAIL +chains )
+
+# Bad input for the chain checks: the top's own chain list with chain 7 claimed 20 flops longer
+$(CHECKS)/bad/scan_chains_top_long.txt: $(TOP_CHAINS)
+	@mkdir -p $(@D)
+	awk '$$1 == "chain" && $$2 == "7" { sub(/length [0-9]+/, "length " ($$4 + 20)) } { print }' $< > $@
 
 checks-summary:
 	@passed=$$(grep -c '^PASS' $(CHECKS)/results.txt || true); failed=$$(grep -c '^FAIL' $(CHECKS)/results.txt || true); \
