@@ -178,6 +178,15 @@ frame length in bytes. A transfer happens on each rising edge of
 not change, and ``in_valid`` must stay high, while ``in_valid`` is high and
 ``in_ready`` is low.
 
+The port is registered. ``in_valid`` and ``in_data`` go into a two-entry
+skid buffer and ``in_ready`` comes from a flop, so the ingress acts on a
+word one cycle after it reaches the pin. A word first offered in cycle t is
+looked at in cycle t + 1, and ``in_ready`` can rise for it in t + 2. A data
+word taken in cycle t is written to its queue bank in cycle t + 2. The
+ingress decides on each word before the port takes it, as the rules below
+describe, and the skid buffer takes only the words that the ingress has
+granted.
+
 Descriptor word:
 
 =========  ==========  ====================================================
@@ -240,7 +249,8 @@ words as that frame's data, whatever their bit 63. When a descriptor is
 due, a word with bit 63 clear is accepted and discarded, and counted in
 ``DROP_WORDS``. This lets the ingress find the next descriptor after a reset
 or BIST run has cut a frame, since the demodulator is not reset with the
-core.
+core. Each such word is looked at before ``in_ready`` rises for it, so they
+are taken at most one every three cycles.
 
 Admission
 ~~~~~~~~~
@@ -296,8 +306,9 @@ bank is their admission order.
 
 A grant reaches the engine's first LLR buffer write in at most seven
 cycles. A queue bank is a single-port SRAM. In a cycle where the engine's
-load reads the bank, the ingress cannot write it, and ``in_ready`` is low
-for that cycle if the word at the ingress is for that bank.
+load reads the bank, the ingress cannot write it. A data word for that bank
+then waits in the skid buffer, and ``in_ready`` falls once both entries of
+the buffer are full.
 
 Output
 ------
@@ -307,6 +318,12 @@ and ``out_ready`` both high. Once ``out_valid`` is high, ``out_data`` and
 ``out_last`` hold until the transfer. A decoded frame is one header word
 and then ceil(L / 4) payload words, with ``out_last`` on the last payload
 word. Frames never interleave.
+
+The output port is registered too. ``out_valid``, ``out_data`` and
+``out_last`` come from the head of a two-entry skid buffer, and
+``out_ready`` drives only that buffer, so a word reaches the pins one cycle
+after the output logic sends it. The output logic sees ``out_ready`` one
+cycle late, and the second entry holds the word that it sends meanwhile.
 
 Header word:
 
@@ -472,10 +489,12 @@ in flight is dropped and counted in ``DROP_BIST``. The count is the number
 of admitted frames, each counted once, whether its words were still
 arriving, queued, decoding or waiting. A descriptor that was waiting for
 admission was never accepted, so the demodulator offers it again
-afterwards and it is not counted. Every macro runs March C- through its BIST port,
-all 18 in parallel: one pass of 10 x 512 operations on a single-port macro,
-and one pass through port A and then one through port B on a two-port
-macro. The run takes at most 12,000 core cycles from the synchronized
+afterwards and it is not counted. The run also empties both skid buffers.
+A word that the ingress skid buffer held was taken at the pin and counted
+as it was taken, so it is dropped with its frame. Every macro runs
+March C- through its BIST port, all 18 in parallel: one pass of 10 x 512
+operations on a single-port macro, and one pass through port A and then
+one through port B on a two-port macro. The run takes at most 12,000 core cycles from the synchronized
 start, with ``out_ready`` high. Done rises only after the last compare has
 reached the fail flags. A start edge during a run is ignored.
 After the run the core leaves reset, sends the abort word, and clears the

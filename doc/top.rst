@@ -24,6 +24,8 @@ Module                     Job
 ``plaice_tap``             IEEE 1149.1 controller, IDCODE, BIST and scan mode
 ``plaice_top_bist``        March C- on the six top macros, engine starts,
                            done and fail flags, drop count
+``plaice_skid``            two-entry skid buffer at the ingress and output
+                           ports, with registered readies
 =========================  ==================================================
 
 Resets
@@ -34,19 +36,22 @@ Resets
 controllers and the TAP-to-core synchronizers. The functional reset
 ``func_reset_n`` is ``core_reset_n`` held low while a BIST run is active,
 taken from a flop so that it cannot glitch, and it resets
-``plaice_frames`` and the engines' ``rst_n``. ``host_rst_n`` passes its
-own synchronizer on ``host_clk``. In ``test_mode`` each reset comes from
-its pin.
+``plaice_frames``, both skid buffers and the engines' ``rst_n``.
+``host_rst_n`` passes its own synchronizer on ``host_clk``. In
+``test_mode`` each reset comes from its pin.
 
 A BIST run does not start the hold at once. On the synchronized start the
 top BIST controller blocks the ingress port and raises ``stop``, so that
 ``plaice_frames`` begins no further admission or release, and waits for
-``out_idle``. Only then does it block the output port, sample
-``frames_in_flight`` for ``DROP_BIST`` and pull ``func_reset_n`` low. A
-frame that was being sent therefore always ends with its ``out_last``
-word, however long ``out_ready`` is held low. An admission decided in the
-cycle before the start can leave a descriptor allocated but not taken at
-the port, and ``frames_in_flight`` leaves that entry out.
+``out_idle`` and an empty output skid buffer. Only then does it block the
+output port, sample ``frames_in_flight`` for ``DROP_BIST`` and pull
+``func_reset_n`` low. A frame that was being sent therefore always ends
+with its ``out_last`` word, however long ``out_ready`` is held low. An
+admission decided in the cycle before the start can leave a descriptor
+allocated but not taken at the port, and ``frames_in_flight`` leaves that
+entry out. Because ``in_ready`` is a flop, the controller also gives the
+block a cycle ahead (``ingress_block_next``), and ``in_ready`` is low from
+the cycle in which the block begins.
 
 Boundary of ``plaice_frames``
 -----------------------------
@@ -58,7 +63,13 @@ Signal                   Dir   Width  Function
 =======================  ====  =====  ======================================
 ``clk``, ``rst_n``       in    1      core clock, functional reset
 ``scan_en``              in    1      scan shift enable, opens the clock gates
-``in_*``, ``out_*``      -     -      the top's ingress and output ports
+``in_*``, ``out_*``      -     -      the top's ingress and output ports,
+                                      behind their skid buffers
+``in_held``              in    1      a word waits at the pin, on
+                                      ``in_data``, not taken
+``in_taken``             in    1      the pin took a word in the last cycle
+``in_allow``             out   1      the pin may take a word next cycle
+``in_allow_after``       out   1      the same, if it takes one now
 ``ld_start``             out   4      engine grants
 ``ld_size``              out   16     size index for each engine
 ``ld_tag``               out   20     frame-table entry for each engine

@@ -69,7 +69,7 @@ module plaice_frame_table
   logic [3:0]  size_q [ENTRIES];
   logic [2:0]  rate_q [ENTRIES];
   logic [4:0]  granule_q [ENTRIES][3];
-  logic [4:0]  stamp_q [ENTRIES];
+  logic [ENTRIES-1:0][4:0] stamp;
   logic [ENTRIES-1:0] valid_q;
   logic [ENTRIES-1:0] waiting_q;
   logic [ENTRIES-1:0] releasing_q;
@@ -282,19 +282,25 @@ module plaice_frame_table
       for (int e = 0; e < ENTRIES; e++) begin
         if (done_valid && done_entry == 5'(e)) begin
           expired[e] <= 1'b0;
-        end else if (waiting_q[e] && stamp_q[e] == tick_target) begin
+        end else if (waiting_q[e] && stamp[e] == tick_target) begin
           expired[e] <= 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
+  // Stamps are registers of their own, so that synthesis infers no memory for them and
+  // every flop keeps its entry's name
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_stamp
+    logic [4:0] stamp_q;
+
+    always_ff @(posedge clk) begin
       if (done_valid && done_entry == 5'(e)) begin
-        stamp_q[e] <= tick_count_q;
+        stamp_q <= tick_count_q;
       end
     end
+
+    assign stamp[e] = stamp_q;
   end
 
   assign waiting = waiting_q & ~releasing_q;

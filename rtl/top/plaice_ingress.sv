@@ -1,7 +1,9 @@
 // Ingress framing: descriptor search, format check and the hand-shake with admission.
-// A descriptor is looked at while in_ready is low and taken only once admission has
-// decided it, so in_ready is a flop that is raised for that one word. Unmarked words
-// that arrive while a descriptor is due are taken one every two cycles and dropped.
+// The pin words pass a skid buffer, and the port may take only the words that we have
+// granted: one word looked at while held at the pin (a descriptor once admission has
+// decided it, or an unmarked or illegal word), then the 2 x L words after a descriptor.
+// The count of granted words and the events follow the port's transfers a cycle late,
+// from a flop, so that in_valid reaches no deeper logic.
 module plaice_ingress
   import plaice_frames_pkg::*;
 (
@@ -12,6 +14,12 @@ module plaice_ingress
   input  logic        in_marker,
   input  logic [27:0] in_fields,
   output logic        in_ready,
+
+  // port side of the skid buffer
+  input  logic        port_held,
+  input  logic        port_taken,
+  output logic        port_allow,
+  output logic        port_allow_after,
 
   input  logic        seq_ready,
 
@@ -63,6 +71,10 @@ module plaice_ingress
   logic [8:0]  left_q;
   logic [4:0]  length_size;
   logic        legal;
+  logic [8:0]  grant_q;
+  logic        grant_load;
+  logic [8:0]  grant_words;
+  logic        descriptor_q;
 
   assign transfer = in_valid && in_ready;
   assign length_size = size_of_length(in_fields[24:17]);
@@ -72,7 +84,7 @@ module plaice_ingress
     state_next = state_q;
     case (state_q)
       DUE: begin
-        if (in_valid && seq_ready) begin
+        if (port_held && seq_ready) begin
           if (!in_marker) begin
             state_next = TAKE_WORD;
           end else if (!legal) begin
@@ -117,6 +129,41 @@ module plaice_ingress
     endcase
   end
 
+  // Words the port may still take
+  always_comb begin
+    grant_load = 1'b0;
+    grant_words = 9'd1;
+    if (state_q == DUE && (state_next == TAKE_WORD || state_next == TAKE_ILLEGAL)) begin
+      grant_load = 1'b1;
+    end
+    if (state_q == ADMISSION && state_next == TAKE_DESCRIPTOR) begin
+      grant_load = 1'b1;
+      grant_words = words_of_size(desc_size) + 9'd1;
+    end
+  end
+
+  // A transfer in the last cycle is not yet in the count
+  assign port_allow = grant_load || (port_taken ? grant_q > 9'd1 : grant_q != 9'd0);
+  assign port_allow_after = port_taken ? grant_q > 9'd2 : grant_q > 9'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      descriptor_q <= 1'b0;
+    end else begin
+      if (grant_load) begin
+        grant_q <= grant_words;
+      end else if (port_taken) begin
+        grant_q <= grant_q - 9'd1;
+      end
+      if (grant_load) begin
+        descriptor_q <= state_next == TAKE_DESCRIPTOR;
+      end else if (port_taken) begin
+        descriptor_q <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= DUE;
@@ -154,23 +201,15 @@ module plaice_ingress
   assign write_last = left_q == 9'd1;
 
   // An admitted descriptor that the port has not taken yet, kept out of the BIST drop count
-  assign take_pending = state_q == TAKE_DESCRIPTOR && kind_q == KIND_ADMIT;
+  assign take_pending = descriptor_q && !port_taken && kind_q == KIND_ADMIT;
 
-  // events, one per word or descriptor taken
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_admitted <= 1'b0;
-      event_drop_format <= 1'b0;
-      event_drop_late <= 1'b0;
-      event_drop_duplicate <= 1'b0;
-      event_drop_word <= 1'b0;
-    end else begin
-      event_admitted <= transfer && state_q == TAKE_DESCRIPTOR && kind_q == KIND_ADMIT;
-      event_drop_format <= transfer && state_q == TAKE_ILLEGAL;
-      event_drop_late <= transfer && state_q == TAKE_DESCRIPTOR && kind_q == KIND_LATE;
-      event_drop_duplicate <= transfer && state_q == TAKE_DESCRIPTOR && kind_q == KIND_DUPLICATE;
-      event_drop_word <= transfer && state_q == TAKE_WORD;
-    end
-  end
+  // Events, one per word or descriptor taken at the pin. They are decoded from the taken
+  // flop rather than registered again, so a word taken just before a BIST hold still
+  // reaches its counter.
+  assign event_admitted = port_taken && descriptor_q && kind_q == KIND_ADMIT;
+  assign event_drop_format = port_taken && state_q == TAKE_ILLEGAL;
+  assign event_drop_late = port_taken && descriptor_q && kind_q == KIND_LATE;
+  assign event_drop_duplicate = port_taken && descriptor_q && kind_q == KIND_DUPLICATE;
+  assign event_drop_word = port_taken && state_q == TAKE_WORD;
 
 endmodule

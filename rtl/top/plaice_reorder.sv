@@ -276,7 +276,7 @@ module plaice_reorder
   end
 
   // FIFO in front of the output register
-  logic [32:0] fifo_q [4];
+  logic [32:0] fifo_head;
   logic [1:0]  fifo_write_q;
   logic [1:0]  fifo_read_q;
   logic        push;
@@ -289,10 +289,25 @@ module plaice_reorder
 
   // The free slot at the write pointer is loaded in every cycle that the FIFO is not full,
   // so its enable does not wait for the release decision. Only a push moves the pointer on.
-  always_ff @(posedge clk) begin
-    if (fifo_count_q != FIFO_DEPTH) begin
-      fifo_q[fifo_write_q] <= push_word;
+  // Each slot is a register of its own, so that no memory is inferred.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_fifo
+    logic [32:0] fifo_q;
+
+    always_ff @(posedge clk) begin
+      if (fifo_count_q != FIFO_DEPTH && fifo_write_q == 2'(slot)) begin
+        fifo_q <= push_word;
+      end
     end
+  end
+
+  // Slots read by name, so that no second wire competes for the flops' names
+  always_comb begin
+    case (fifo_read_q)
+      2'd0: fifo_head = g_fifo[0].fifo_q;
+      2'd1: fifo_head = g_fifo[1].fifo_q;
+      2'd2: fifo_head = g_fifo[2].fifo_q;
+      default: fifo_head = g_fifo[3].fifo_q;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -321,8 +336,8 @@ module plaice_reorder
         out_last <= 1'b1;
       end else if (pop) begin
         out_valid <= 1'b1;
-        out_data <= fifo_q[fifo_read_q][31:0];
-        out_last <= fifo_q[fifo_read_q][32];
+        out_data <= fifo_head[31:0];
+        out_last <= fifo_head[32];
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end

@@ -61,7 +61,7 @@ module plaice_scheduler
   logic [4:0]  head_q [4];
   logic [4:0]  tail_q [4];
   logic [4:0]  queued_q [4];
-  logic [4:0]  next_q [ENTRIES];
+  logic [ENTRIES-1:0][4:0] next_entry;
   logic [3:0]  running_q;
   logic [8:0]  reads_left_q [4];
 
@@ -202,7 +202,7 @@ module plaice_scheduler
             ld_tag[b*5 +: 5] <= head_q[b];
           end
         end
-        head_q[grant_bank] <= next_q[head_q[grant_bank]];
+        head_q[grant_bank] <= next_entry[head_q[grant_bank]];
         running_q[grant_bank] <= 1'b1;
         reads_left_q[grant_bank] <= words_of_size(grant_size);
       end
@@ -223,10 +223,17 @@ module plaice_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (admit_valid && queued_q[admit_bank] != 5'd0) begin
-      next_q[tail_q[admit_bank]] <= admit_entry;
+  // List links, one register an entry so that no memory is inferred
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_next
+    logic [4:0] next_q;
+
+    always_ff @(posedge clk) begin
+      if (admit_valid && queued_q[admit_bank] != 5'd0 && tail_q[admit_bank] == 5'(e)) begin
+        next_q <= admit_entry;
+      end
     end
+
+    assign next_entry[e] = next_q;
   end
 
   // queue bank ports: the load read wins, the ingress never sends a word that would meet it

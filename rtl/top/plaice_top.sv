@@ -76,6 +76,7 @@ module plaice_top (
 
   // Frame handling
   logic         ingress_block;
+  logic         ingress_block_next;
   logic         output_block;
   logic         out_idle;
   logic         frames_in_valid;
@@ -128,21 +129,75 @@ module plaice_top (
   logic         seq_ready;
   logic [5:0]   frames_in_flight;
 
-  assign frames_in_valid = in_valid & ~ingress_block;
-  assign in_ready = frames_in_ready & ~ingress_block;
-  assign out_valid = frames_out_valid & ~output_block;
-  assign frames_out_ready = out_ready & ~output_block;
+  // Port registers
+  // The ingress grants each word that the pin may take, so a descriptor stays at the pin
+  // until it is admitted.
+  logic         port_in_valid;
+  logic [63:0]  port_in_data;
+  logic         port_in_held;
+  logic         port_in_taken;
+  logic         port_in_allow;
+  logic         port_in_allow_after;
+  logic         port_out_ready;
+  logic         frames_in_held;
+  logic [31:0]  frames_out_data;
+  logic         frames_out_last;
+  logic         frames_out_idle;
+
+  plaice_skid #(
+    .WIDTH (64)
+  ) u_in_skid (
+    .clk         (core_clk),
+    .rst_n       (func_reset_n),
+    .in_valid    (in_valid),
+    .in_data     (in_data),
+    .in_ready    (in_ready),
+    .held        (port_in_held),
+    .taken       (port_in_taken),
+    .allow       (port_in_allow & ~ingress_block_next),
+    .allow_after (port_in_allow_after & ~ingress_block_next),
+    .out_valid   (port_in_valid),
+    .out_data    (port_in_data),
+    .out_ready   (frames_in_ready & ~ingress_block)
+  );
+
+  assign frames_in_valid = port_in_valid & ~ingress_block;
+  assign frames_in_held = port_in_held & ~ingress_block;
+
+  plaice_skid #(
+    .WIDTH (33)
+  ) u_out_skid (
+    .clk         (core_clk),
+    .rst_n       (func_reset_n),
+    .in_valid    (frames_out_valid & ~output_block),
+    .in_data     ({frames_out_last, frames_out_data}),
+    .in_ready    (port_out_ready),
+    .held        (),
+    .taken       (),
+    .allow       (1'b1),
+    .allow_after (1'b1),
+    .out_valid   (out_valid),
+    .out_data    ({out_last, out_data}),
+    .out_ready   (out_ready)
+  );
+
+  assign frames_out_ready = port_out_ready & ~output_block;
+  assign out_idle = frames_out_idle & ~out_valid;
 
   plaice_frames u_frames (
     .clk                  (core_clk),
     .rst_n                (func_reset_n),
     .scan_en              (scan_en),
     .in_valid             (frames_in_valid),
-    .in_data              (in_data),
+    .in_data              (port_in_data),
     .in_ready             (frames_in_ready),
+    .in_held              (frames_in_held),
+    .in_taken             (port_in_taken),
+    .in_allow             (port_in_allow),
+    .in_allow_after       (port_in_allow_after),
     .out_valid            (frames_out_valid),
-    .out_data             (out_data),
-    .out_last             (out_last),
+    .out_data             (frames_out_data),
+    .out_last             (frames_out_last),
     .out_ready            (frames_out_ready),
     .ld_start             (ld_start),
     .ld_size              (ld_size),
@@ -174,7 +229,7 @@ module plaice_top (
     .admit_enable         (admit_enable),
     .timeout              (timeout),
     .stop                 (ingress_block),
-    .out_idle             (out_idle),
+    .out_idle             (frames_out_idle),
     .event_admitted       (event_admitted),
     .event_released       (event_released),
     .event_drop_format    (event_drop_format),
@@ -317,6 +372,7 @@ module plaice_top (
     .frames_in_flight   (frames_in_flight),
     .out_idle           (out_idle),
     .ingress_block      (ingress_block),
+    .ingress_block_next (ingress_block_next),
     .output_block       (output_block),
     .func_reset_n       (hold_reset_n),
     .drop_valid         (drop_bist_valid),

@@ -12,6 +12,7 @@ module plaice_top_bist (
   input  logic [5:0]   frames_in_flight,
   input  logic         out_idle,
   output logic         ingress_block,
+  output logic         ingress_block_next,
   output logic         output_block,
   output logic         func_reset_n,
   output logic         drop_valid,
@@ -92,6 +93,9 @@ module plaice_top_bist (
   // The sequencers clear their done flags on the start edge, so the first cycle after the
   // start pulse still shows the previous run's done and is skipped.
   assign all_done = (&march_done) & (&engine_done) & ~march_start;
+
+  // The port's in_ready is a flop, so it is told of the block a cycle ahead
+  assign ingress_block_next = (state == IDLE && run_rise) || (ingress_block && !(state == RUN && all_done));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
