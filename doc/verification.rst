@@ -97,7 +97,9 @@ Plusargs                            Checks                                      
                                     back, 57 bytes at all seven rates, junk in the
                                     reserved descriptor bits; the engine vectors;
                                     noisy frames of 16 bytes on every engine and
-                                    of 53, 55 and 57 bytes
+                                    of 53, 55 and 57 bytes, these two groups with
+                                    junk in the reserved descriptor bits and in
+                                    bit 63 of every data word
 ``+test=order_load``                a 216-byte frame into an idle pool, another      R2, R3
                                     trickled in with random ``in_valid`` gaps; the
                                     ``short_after_long`` case with three 216-byte
@@ -124,16 +126,20 @@ Plusargs                            Checks                                      
                                     sparse and mostly-high ``out_ready``
 ``+test=resets +seed=4``            each reset alone in mid-traffic and an access    resets, S1
                                     in the first cycle after each; a core reset
-                                    in each engine's drain; host resets at twelve
-                                    steps of a read
+                                    in each engine's drain, two of them shorter
+                                    than a cycle, each with a descriptor and
+                                    register reads waiting; host resets at twelve
+                                    steps of a read, and 4 ns pulses at 24 points
 ``+test=registers``                 reset values, access types, unmapped             registers
                                     addresses, ``admit_enable``, every counter,
                                     ``clear_counters``, ``STATUS`` fields, an
-                                    access during core reset
+                                    access during core reset, ``DECODE_MAX`` of
+                                    a frame on each engine
 ``+test=tap``                       IDCODE, IR capture, BYPASS and unlisted codes,   TAP, BIST
                                     ``SCAN_MODE``, ``trst_n``, BIST on an idle pool
                                     with an access and a second start edge
-                                    during the run
+                                    during the run, a frame on every engine
+                                    after it, busy again after a core reset
 ``+test=bist +seed=5``              BIST started through the TAP in mid-traffic,     R6, S1
                                     and again while a frame on the output is
                                     stalled
@@ -167,9 +173,21 @@ presenting the cut frame's 232 remaining words. They must not be taken for
 
 Four passes of four 57-byte frames then take a core reset in the drain of
 each engine in turn, timed from a first pass, and four frames afterwards must
-decode. Last, a host reset is asserted 0 to 11 host cycles into a read of
-``ID``, and a read of ``TIMEOUT`` in the first host cycle after each must
-return the value written before.
+decode. The resets of the first two passes last three cycles, and those of
+the last two are 1 ns pulses between two rising edges of ``core_clk``. In
+every pass a 12-byte descriptor is offered from the reset on and must be
+taken no sooner than 512 cycles after the release and come out. A read of
+``TIMEOUT``, written to 0x777 before the pass, starts during the reset and
+must return the reset value after it, and a ``STATUS`` read right after it
+must show no admitted frame.
+
+Last, a host reset is asserted 0 to 11 host cycles into a read of ``ID``,
+and a read of ``TIMEOUT`` in the first host cycle after each must return the
+value written before. The sweep is repeated with 4 ns pulses that fall
+between two host edges, at 24 points of the read, each half a host cycle
+apart and 0.2 ns later in its half cycle than the one before, so that the
+host side leaves reset as early as it can while the core clock takes every
+phase. A read that returned the cut read's data would show ``ID`` here.
 
 A second core reset is released just after a host clock edge, with a
 descriptor already presented: the ``STATUS`` read in the first host cycle is
@@ -217,7 +235,10 @@ discarded into ``DROP_WORDS``.
 In the ``tap`` run, ``run`` is written 0 and then 1 three thousand cycles
 into the run. The edge must be ignored: done comes within the first run's
 limit, the status still reads done afterwards, and two frames sent next come
-out within 3,000 cycles with no further abort word.
+out within 3,000 cycles with no further abort word. A 57-byte frame then goes
+to each engine, so that every macro is back in functional use, and every word
+is checked against the model. After a last core reset ``BIST_STATUS`` must
+read busy again.
 
 Admission and release
 ~~~~~~~~~~~~~~~~~~~~~
@@ -254,6 +275,20 @@ For the packing scheduler, a 216-byte frame goes into an idle pool and eight
 12-byte frames follow. They must all have gone out before its header, since
 the banks of the other three engines always hold less work.
 
+Decode time
+~~~~~~~~~~~
+
+The ``registers`` run measures ``DECODE_MAX`` once for each engine, each time
+after a core reset. For engine e, e 12-byte frames go to engines 0 to e - 1
+first, and a 57-byte frame follows 600 cycles after their last word, so it
+goes to engine e. ``STATUS`` must show engine e busy alone 2,000 cycles
+after the frame's last word. ``DECODE_MAX`` must then read at least the 129
+cycles of the frame's load and drain and at most the cycles from any frame's
+admission to its last payload word, and within 64 cycles of what engine 0
+read. A count started by another engine's grant would read some 600 cycles
+too many. In the ``registers`` run every engine read 4,185, with bounds of
+4,338 to 4,340.
+
 Ordering counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -285,6 +320,11 @@ Where the interface page leaves room, the bench takes these readings:
   two of them for the synchronizer.
 - A stalled output holds releases but not admissions, since admission
   depends only on entries, granules and queue room.
+- Bit 63 of a data word may be 1 inside a frame, since the ingress takes
+  2 x L words whatever their bit 63, and the decoder reads bits 59:0 only.
+  Bits 62:60 must be 0, so the bench never drives them otherwise.
+- The four engines are alike, so a frame alone on an idle engine gives the
+  same ``DECODE_MAX`` on each, within 64 cycles.
 
 Not covered
 -----------
@@ -305,34 +345,69 @@ Mutants
 -------
 
 Sign-off's draw at the top catches 24 of 30 mutants over all modules, where
-26 are needed, and 16 of 20 in control logic (14 needed). The six survivors
-of the first draw were each studied, and only one (the host-side ``settle``
-flag without reset) changes the ports, and only with the core clock slowed to
-a 30 or 40 ns period:
+26 are needed, and 17 of 20 in control logic (14 needed). The six survivors
+over all modules were each given a directed test (Directed cases), and none
+of them changes a port at the stated clocks:
 
 =====================================  ======================================
 Survivor                               Why no test at the ports sees it
 =====================================  ======================================
-drain ``access_valid`` not reset       it loads 0 during reset, since the
-                                       state behind it is reset, and a stale
-                                       value would be overwritten before the
-                                       word is sent
+drain ``access_valid`` not reset       the reset synchronizer holds the drain
+                                       in reset for at least two edges, in
+                                       which it loads 0 from the reset issue
+                                       state, even after a 1 ns pulse in the
+                                       drain. A stale 1 would only shift one
+                                       byte into the assembly, which the next
+                                       frame's first three bytes push out
 engine ``frame_length`` not reset      read only at the end of a decode, which
                                        follows a grant that rewrites it
 clock of one alpha-buffer slot         the slot is written half a cycle early,
 inverted                               and a read in the cycle of the write
-                                       takes the bypass
-BIST clock of the sequence table       with a good memory, March C- compares
-inverted                               still match
-bit 61 of the LLR word inverted        a spare bit, which the decoder never
-                                       reads
-host ``settle`` not reset              seen only with ``core_clk`` slowed to
-                                       30 or 40 ns, outside the stated clocks
+                                       takes the bypass. We expect it to
+                                       show only with ``scan_en`` high, which
+                                       sign-off holds at 0
+BIST clock of the sequence table       each BIST operation happens half a
+inverted                               cycle early, and with all-zero and
+                                       all-one words every compare of a good
+                                       memory still matches, in every BIST
+                                       pass of the ``tap`` and ``bist`` runs.
+                                       Only a faulty memory would show it
+bit 61 of the LLR word inverted        written into the LLR buffer and never
+                                       read, since the decoder reads bits
+                                       59:0. The ingress must get bits 62:60
+                                       as 0, so no test drives them
+host ``settle`` not reset              the core drops its acknowledge within
+                                       three core cycles (26 ns) of a cut
+                                       request, and the host side can launch
+                                       the next one no sooner than its third
+                                       edge after the pulse (40 ns)
 =====================================  ======================================
 
-The survivors of the control draw are a constant in two state machines'
-``PREPARE`` and ``OPEN`` states, the reorder buffer's enable stuck at 1 and
-one scheduler compare, which the bench has not been extended to reach.
+The 4 ns host reset pulses of the ``resets`` run do catch the ``settle``
+mutant once ``core_clk`` is slowed to a 20 ns period, and not at 16 ns or
+less (the run repeated with ``+period_ns``). At 30 ns the unmutated block
+also fails one of these reads, as the interface page warns for clocks far
+from their stated ratio.
+
+Of the control draw, the scheduler compare that starts a decode count is
+caught by the per-engine ``DECODE_MAX`` test. The three survivors cannot be
+told apart at the ports:
+
+=====================================  ======================================
+Survivor                               Why no test at the ports sees it
+=====================================  ======================================
+``OPEN`` constant of engine 0's LLR    moves the clearing of the data bit to
+buffer March C-                        ``IDLE``, and the bit is already 0 when
+                                       a run opens, because every run ends on
+                                       reads of zeros and the top ignores a
+                                       start during a run
+``PREPARE`` constant of engine 0's     takes away the clearing of the window
+decoder control                        offset in ``PREPARE``, where it is 0
+                                       already, since a reset and the end of
+                                       every pass clear it
+reorder buffer enable stuck at 1       adds reads of the reorder buffer in
+                                       idle cycles, whose data nothing takes
+=====================================  ======================================
 
 Netlist and target checks
 -------------------------
