@@ -53,13 +53,13 @@ INPUTS_synth = flow/abc_delay.script $(RTL_$(1))
 INPUTS_floorplan = flow/load.tcl flow/floorplan_partition.tcl flow/floorplan_top.tcl flow/settings/$(1)/synth.tcl \
   flow/settings/$(1)/pdn.tcl $(SDC_$(1)) $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))
 INPUTS_pdn = flow/load.tcl flow/pdn_partition.tcl flow/pdn_top.tcl $(SDC_$(1)) $(BUILD)/$(1)/floorplan.odb
-INPUTS_place = flow/load.tcl flow/scan_stitch.tcl flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/pdn.odb
+INPUTS_place = flow/load.tcl flow/scan_stitch.tcl $(if $(filter plaice_top,$(1)),flow/static_tree.tcl) flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/pdn.odb
 INPUTS_cts = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_clock.tcl flow/block_feed.tcl flow/clock_balance.tcl \
   $(SDC_$(1)) $(BUILD)/$(1)/placed.odb
 INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_antennas.tcl $(SDC_$(1)) \
   $(BUILD)/$(1)/cts.odb
 INPUTS_route = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/grt.odb
-INPUTS_eco = flow/load.tcl flow/extract.tcl flow/eco_clock.tcl flow/report_clock.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
+INPUTS_eco = flow/load.tcl flow/extract.tcl flow/eco_clock.tcl $(if $(filter plaice_top,$(1)),flow/sram_pins.tcl) flow/report_clock.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
 INPUTS_finish = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/eco.odb
 BUILT_synth =
 BUILT_floorplan = $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))
@@ -114,11 +114,15 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stamp,$(level)
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,$(level),$(stage)))))
 
-# GDS of the routed level, with the cells', SRAMs' and hardened blocks' own GDS merged in
+# GDS of the routed level, with the cells', SRAMs' and hardened blocks' own GDS merged in, redone like the
+# stages when the content of the database, the script or a block's GDS changes
 GDS_plaice_engine =
 GDS_plaice_top = $(BUILD)/plaice_engine/final.gds
 define gds_stage
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(GDS_$(1))
+$(BUILD)/$(1)/gds.sha256: FORCE | $(BUILD)/$(1)/final.odb $(GDS_$(1))
+	@sha256sum flow/gds.py $(BUILD)/$(1)/final.odb $(GDS_$(1)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha256
 	LEVEL=$(1) OUT=$(BUILD)/$(1) BLOCK_GDS="$(GDS_$(1))" $(KLAYOUT) -zz -r flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 $(1)-gds: $(BUILD)/$(1)/final.gds
@@ -196,24 +200,5 @@ ci-floorplan-test:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-# Hand-off views for chip integration, collected from the routed levels
-HANDOFF := $(BUILD)/handoff
-handoff: engine top
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  LEVEL=plaice_top OUT=$(BUILD)/plaice_top SDC=$(SDC_plaice_top) THREADS=$(THREADS) \
-	    FROM_DB=$(BUILD)/plaice_top/final.odb VIEW_CORNER=$$corner SDC_FOR_VIEWS=1 \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/plaice_top/views_$$corner.log \
-	    flow/abstract.tcl > $(BUILD)/plaice_top/views_$$corner.out 2>&1 || exit 1; \
-	done
-	cp $(BUILD)/plaice_top/final.gds $(HANDOFF)/plaice_top.gds
-	cp $(BUILD)/plaice_top/views/plaice_top.lef $(BUILD)/plaice_top/views/plaice_top_*.lib $(HANDOFF)/
-	cp $(BUILD)/plaice_top/final.v $(HANDOFF)/plaice_top.v
-	for corner in slow fast; do cp $(BUILD)/plaice_top/final_$$corner.spef $(HANDOFF)/plaice_top_$$corner.spef; done
-	cp $(SDC_plaice_top) $(HANDOFF)/plaice_top.sdc
-	cp $(BUILD)/plaice_engine/views/plaice_engine.lef $(BUILD)/plaice_engine/views/plaice_engine_*.lib $(HANDOFF)/
-	cp $(BUILD)/plaice_engine/final.gds $(HANDOFF)/plaice_engine.gds
-	cp $(BUILD)/plaice_engine/final.v $(HANDOFF)/plaice_engine.v
-	for corner in slow fast; do cp $(BUILD)/plaice_engine/final_$$corner.spef $(HANDOFF)/plaice_engine_$$corner.spef; done
-	cp $(BUILD)/plaice_top/scan_chains.txt $(HANDOFF)/scan_chains.txt
-.PHONY: handoff
+# Hand-off views for chip integration, collected from the final databases
+-include scripts/handoff.mk

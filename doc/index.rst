@@ -29,6 +29,7 @@ IEEE 1149.1 TAP runs memory BIST and selects scan mode.
    floorplan
    verification
    integration
+   test
    design_review
 
 Sizes and budgets

@@ -75,5 +75,8 @@ orphans = [cell.name for cell in final.each_cell() if cell.name != level and cel
 if empty or orphans:
     print(f"gds: empty cells {empty[:10]}, orphan cells {orphans[:10]}")
     raise SystemExit(1)
-final.write(out + "/final.gds")
+# Without timestamps, so that the same database always gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+final.write(out + "/final.gds", save)
 print(f"gds: {out}/final.gds with {final.cells()} cells")

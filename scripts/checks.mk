@@ -12,16 +12,24 @@ ENGINE_CHAINS := $(BUILD)/plaice_engine/scan_chains.txt
 TOP_CHAINS := $(BUILD)/plaice_top/scan_chains.txt
 ENGINE_NETLIST := $(CHECKS)/netlist/plaice_engine.v
 TOP_NETLIST := $(CHECKS)/netlist/plaice_top.v
-TOP_SIM := $(CHECKS)/sim_top
 
 # Parasitics from sign-off runs, when both levels have them
 SPEF_DIRS := $(BUILD)/signoff/plaice_top/parasitics $(BUILD)/signoff/plaice_engine/parasitics
 SPEF_ENV := $(if $(and $(wildcard $(BUILD)/signoff/plaice_top/parasitics/slow_1p08V_125C.spef),$(wildcard $(BUILD)/signoff/plaice_engine/parasitics/slow_1p08V_125C.spef)),TOP_SPEF_DIR=$(word 1,$(SPEF_DIRS)) ENGINE_SPEF_DIR=$(word 2,$(SPEF_DIRS)))
 
-FLAT_ENV := TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) KIT_LIB_DIR=$(BUILD)/kit $(SPEF_ENV)
+# Parasitics go with the netlists of the same sign-off runs
+SIGNOFF_NETLISTS := TOP_NETLIST=$(BUILD)/signoff/plaice_top/layout/final.v \
+  ENGINE_NETLIST=$(BUILD)/signoff/plaice_engine/layout/final.v
+FLAT_NETLISTS := $(if $(SPEF_ENV),$(SIGNOFF_NETLISTS),TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST))
+FLAT_ENV := $(FLAT_NETLISTS) KIT_LIB_DIR=$(BUILD)/kit $(SPEF_ENV)
 FLAT_STA := $(STA) -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
-SIM_ARGS := --top $(TOP_NETLIST) --engine $(ENGINE_NETLIST) --build-dir $(TOP_SIM)
 SCAN_ARGS := --top-chains $(TOP_CHAINS) --engine-chains $(ENGINE_CHAINS)
+
+# Scan and BIST simulations driven by the product-test descriptions of the hand-off
+TEST_CHAINS := $(BUILD)/handoff/scan_chains.txt
+TEST_BIST := $(BUILD)/handoff/bist.txt
+TEST_SIM := $(PYTHON) scripts/product_test_sim.py
+TEST_TOP_ARGS := --top $(TOP_NETLIST) --engine $(ENGINE_NETLIST) --build-dir $(CHECKS)/sim_test
 
 # $(call passes,NAME,COMMAND): the command must succeed. $(call fails,NAME,COMMAND[,PATTERN]): a bad input, so
 # the command must fail, and print PATTERN if one is given. Either way the result goes to results.txt and the
@@ -66,13 +74,17 @@ checks-netlists:
 	  fi; \
 	done
 
-checks-run: checks-netlists
+checks-run: checks-netlists $(TEST_CHAINS) $(TEST_BIST)
 	$(call passes,xprop,$(PYTHON) scripts/rtl_xprop.py --out $(CHECKS)/xprop)
-	$(call passes,scan_engine,$(PYTHON) scripts/netlist_sim.py scan --level plaice_engine --simulator icarus \
-	  --engine $(ENGINE_NETLIST) --engine-chains $(ENGINE_CHAINS) --out $(CHECKS)/scan_engine)
-	$(call passes,scan_top,$(PYTHON) scripts/netlist_sim.py scan --level plaice_top $(SIM_ARGS) $(SCAN_ARGS) \
-	  --seeds 1 2 --out $(CHECKS)/scan_top)
-	$(call passes,bist,$(PYTHON) scripts/netlist_sim.py bist $(SIM_ARGS) --runs clean fault --out $(CHECKS)/bist)
+	$(call passes,scan_description_order,$(PYTHON) scripts/scan_description.py --top tests/cases/chain_order_top.v \
+	  --engine tests/cases/chain_order_engine.v --out $(CHECKS)/scan_description/order.txt \
+	  --expect tests/cases/chain_order.expect)
+	$(call passes,scan_engine,$(TEST_SIM) scan --level plaice_engine --engine $(ENGINE_NETLIST) --chains $(TEST_CHAINS) \
+	  --bist $(TEST_BIST) --build-dir $(CHECKS)/sim_engine --out $(CHECKS)/scan_engine)
+	$(call passes,scan_top,$(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(TEST_BIST) --seeds 1 2 \
+	  --out $(CHECKS)/scan_top)
+	$(call passes,bist,$(TEST_SIM) bist $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(TEST_BIST) --faults all \
+	  --out $(CHECKS)/bist)
 	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
 	$(call passes,flat_timing_func,env MODE=func $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/func.txt $(FLAT_STA))
 	$(call passes,flat_timing_shift,env MODE=shift $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/shift.txt $(FLAT_STA))
@@ -82,20 +94,34 @@ checks-run: checks-netlists
 	  --top-db $(TOP_DB) $(SCAN_ARGS) --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log)
 
 # Bad inputs, each of which its check must refuse
-checks-bad: checks-netlists $(CHECKS)/bad/scan_chains_top_long.txt
+checks-bad: checks-netlists $(CHECKS)/bad/scan_chains_top_long.txt $(CHECKS)/bad/scan_chains_short.txt \
+    $(CHECKS)/bad/scan_chains_order.txt $(CHECKS)/bad/bist_swapped.txt $(CHECKS)/bad/bist_slow.txt \
+    $(CHECKS)/bad/chain_order_cut.v
 	$(call fails,bad_xprop_no_reset,$(PYTHON) scripts/rtl_xprop.py --skip-core-reset --out $(CHECKS)/bad/xprop,XPROP FAIL)
 	$(call fails,bad_scan_broken_link,$(PYTHON) scripts/netlist_sim.py scan --level plaice_engine --simulator icarus \
 	  --engine $(ENGINE_NETLIST) --engine-chains $(ENGINE_CHAINS) --break-link $$(cat tests/cases/scan_broken_link.txt) \
 	  --out $(CHECKS)/bad/scan_broken_link,SCAN FAIL: shift chain)
-	$(call fails,bad_scan_long_chain,$(PYTHON) scripts/netlist_sim.py scan --level plaice_top $(SIM_ARGS) \
-	  --top-chains $(CHECKS)/bad/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) --out $(CHECKS)/bad/scan_long_chain,SCAN FAIL: shift chain 7)
-	$(call fails,bad_bist_fault_missed,$(PYTHON) scripts/netlist_sim.py bist $(SIM_ARGS) --runs fault_unexpected \
-	  --out $(CHECKS)/bad/bist_fault,done with busy 0)
-	$(call fails,bad_bist_slow,$(PYTHON) scripts/netlist_sim.py bist $(SIM_ARGS) --runs short_limit \
-	  --out $(CHECKS)/bad/bist_slow,core cycles from the synchronized start)
+	$(call fails,bad_scan_description_cut,$(PYTHON) scripts/scan_description.py --top $(CHECKS)/bad/chain_order_cut.v \
+	  --engine tests/cases/chain_order_engine.v --out $(CHECKS)/bad/chain_order_cut.txt,a chain or clock is cut)
+	$(call fails,bad_scan_short,$(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(CHECKS)/bad/scan_chains_short.txt \
+	  --bist $(TEST_BIST) --out $(CHECKS)/bad/scan_short,SCAN FAIL: shift chain 7)
+	$(call fails,bad_scan_order,$(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(CHECKS)/bad/scan_chains_order.txt \
+	  --bist $(TEST_BIST) --out $(CHECKS)/bad/scan_order,SCAN FAIL: chain 7 position)
+	$(call fails,bad_bist_swapped,$(TEST_SIM) bist $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) \
+	  --bist $(CHECKS)/bad/bist_swapped.txt --faults u_engine3/u_odd --out $(CHECKS)/bad/bist_swapped,TAP FAIL: vector line)
+	$(call fails,bad_bist_slow,$(TEST_SIM) bist $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(CHECKS)/bad/bist_slow.txt \
+	  --faults none --out $(CHECKS)/bad/bist_slow,done never rose after the synchronized start)
 	@mkdir -p $(CHECKS)/bad
 	$(call fails,bad_flat_timing_parasitics,env MODE=func TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) \
 	  KIT_LIB_DIR=$(BUILD)/kit RESULT=$(CHECKS)/bad/flat_func.txt TOP_SPEF_DIR=tests/cases ENGINE_SPEF_DIR=tests/cases $(FLAT_STA),missing file tests/cases/slow_1p08V_125C.spef)
+	@mkdir -p $(CHECKS)/bad/engine_spef
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  awk '$$1 == "*D_NET" && !dropped { skip = 1; dropped = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	    $(word 2,$(SPEF_DIRS))/$$corner.spef > $(CHECKS)/bad/engine_spef/$$corner.spef || rm -f $(CHECKS)/bad/engine_spef/$$corner.spef; \
+	done
+	$(call fails,bad_flat_timing_engine_net,env MODE=func $(SIGNOFF_NETLISTS) KIT_LIB_DIR=$(BUILD)/kit \
+	  RESULT=$(CHECKS)/bad/flat_engine_net.txt TOP_SPEF_DIR=$(word 1,$(SPEF_DIRS)) ENGINE_SPEF_DIR=$(CHECKS)/bad/engine_spef \
+	  $(FLAT_STA),FAIL: 4 drivers at slow have no parasitics)
 	$(call fails,bad_targets_long_chain,$(OPENROAD) -python -exit scripts/check_targets.py --engine-db $(ENGINE_DB) \
 	  --top-db $(TOP_DB) --top-chains $(CHECKS)/bad/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) \
 	  --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log,^FAIL +chains )
@@ -104,6 +130,36 @@ checks-bad: checks-netlists $(CHECKS)/bad/scan_chains_top_long.txt
 $(CHECKS)/bad/scan_chains_top_long.txt: $(TOP_CHAINS)
 	@mkdir -p $(@D)
 	awk '$$1 == "chain" && $$2 == "7" { sub(/length [0-9]+/, "length " ($$4 + 20)) } { print }' $< > $@
+
+# Bad netlist for the chain tracer: the small test netlist with the top segment's second scan input tied low
+$(CHECKS)/bad/chain_order_cut.v: tests/cases/chain_order_top.v
+	@mkdir -p $(@D)
+	sed "s/\.SCD(top_first_n)/.SCD(1'b0)/" $< > $@
+
+# Bad descriptions for the scan and BIST simulations: chain 7 one flop short (its last flop listed as unchained),
+# chain 7 with each pair of neighbouring flops swapped, the fail bits of u_engine3/u_even and u_engine3/u_odd
+# swapped, and the run's wait cut to a third
+$(CHECKS)/bad/scan_chains_short.txt: $(TEST_CHAINS)
+	@mkdir -p $(@D)
+	awk '$$1 == "chain" { inside = ($$2 == 7); if (inside) sub(/length [0-9]+/, "length " ($$8 - 1)) } \
+	  inside && $$1 == "flop" { if (held != "") print held; held = $$0; next } \
+	  inside && held != "" && $$1 != "end" { print held; held = "" } \
+	  $$1 == "end" && inside { split(held, flop, " "); moved = flop[3] " " flop[4] " " flop[5] " " flop[6]; held = ""; inside = 0 } \
+	  { print } END { print "unchained " moved " listed on no chain by mistake" }' $< > $@
+$(CHECKS)/bad/scan_chains_order.txt: $(TEST_CHAINS)
+	@mkdir -p $(@D)
+	awk '$$1 == "chain" { inside = ($$2 == 7) } \
+	  inside && $$1 == "flop" && held == "" { held = $$0; next } \
+	  inside && $$1 == "flop" { first = held; sub(/^flop [0-9]+ /, "", first); second = $$0; sub(/^flop [0-9]+ /, "", second); \
+	    split(held, position, " "); print "flop " position[2] " " second; print "flop " $$2 " " first; held = ""; next } \
+	  $$1 == "end" && held != "" { print held; held = "" } { print }' $< > $@
+$(CHECKS)/bad/bist_swapped.txt: $(TEST_BIST)
+	@mkdir -p $(@D)
+	awk '$$1 == "status" && $$4 == "u_engine3/u_even" { $$4 = "u_engine3/u_odd"; print; next } \
+	  $$1 == "status" && $$4 == "u_engine3/u_odd" { $$4 = "u_engine3/u_even" } { print }' $< > $@
+$(CHECKS)/bad/bist_slow.txt: $(TEST_BIST)
+	@mkdir -p $(@D)
+	awk '$$1 == "run_limit" { $$2 = int($$2 / 3) } $$1 == "step" && $$2 == "wait" { $$4 = int($$4 / 3) } { print }' $< > $@
 
 checks-summary:
 	@passed=$$(grep -c '^PASS' $(CHECKS)/results.txt || true); failed=$$(grep -c '^FAIL' $(CHECKS)/results.txt || true); \

@@ -25,20 +25,24 @@ set top_spef_dir [expr {[info exists ::env(TOP_SPEF_DIR)] ? $::env(TOP_SPEF_DIR)
 set engine_spef_dir [expr {[info exists ::env(ENGINE_SPEF_DIR)] ? $::env(ENGINE_SPEF_DIR) : ""}]
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 
-# Kit views at the slow and fast corners
+# Kit views at the slow and fast corners, bound to a scene each once the parasitics are read
 set ::env(LEVEL) plaice_top
 source flow/settings/common.tcl
 set corners {slow fast}
-define_corners {*}$corners
 # The flow's mended copies where the platform ships the SRAM's view, as in the flow and sign-off
 if {![info exists ::env(KIT_LIB_DIR)]} {
   fail "KIT_LIB_DIR is not set"
 }
 foreach corner $corners {
-  read_liberty -corner $corner [need_file $cell_lib($corner)]
+  set libraries($corner) {}
+  set files [list $cell_lib($corner)]
   foreach master $sram_masters {
     set lib_dir [expr {$master in $platform_srams ? $::env(KIT_LIB_DIR) : "$sram_dir/lib"}]
-    read_liberty -corner $corner [need_file $lib_dir/${master}_$sram_suffix($corner).lib]
+    lappend files $lib_dir/${master}_$sram_suffix($corner).lib
+  }
+  foreach path $files {
+    read_liberty [need_file $path]
+    lappend libraries($corner) [file rootname [file tail $path]]
   }
 }
 
@@ -61,23 +65,87 @@ if {$top_spef_dir ne "" || $engine_spef_dir ne ""} {
   if {$top_spef_dir eq "" || $engine_spef_dir eq ""} {
     fail "parasitics are given for one level only"
   }
+  # Every file of a corner goes into one named set. With -corner alone, each read_spef starts a new set for the
+  # corner and drops what was read before, so that only the last engine kept its parasitics.
   foreach corner $corners {
-    read_spef -corner $corner [need_file $top_spef_dir/$corner_suffix($corner).spef]
+    read_spef -name $corner [need_file $top_spef_dir/$corner_suffix($corner).spef]
     foreach engine $engines {
-      read_spef -corner $corner -path $engine [need_file $engine_spef_dir/$corner_suffix($corner).spef]
+      read_spef -name $corner -path $engine [need_file $engine_spef_dir/$corner_suffix($corner).spef]
     }
   }
   set extracted 1
+}
 
-  # Every driver must carry parasitics, or the figures are estimates
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "no annotation count in report_parasitic_annotation"
+# One scene a corner
+foreach corner $corners {
+  if {$extracted} {
+    define_scene $corner -liberty $libraries($corner) -spef $corner
+  } else {
+    define_scene $corner -liberty $libraries($corner)
   }
-  if {$unannotated > 0} {
-    fail "$unannotated drivers have no parasitics"
+}
+if {[llength [get_scenes *]] != [llength $corners]} {
+  fail "scenes [get_scenes *] do not match the corners $corners"
+}
+
+# Every driver with a load must carry parasitics, or the figures are estimates
+proc load_count {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return -1
+  }
+  set count 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[[$connected next] is_load]} {
+      incr count
+    }
+  }
+  $connected finish
+  return $count
+}
+if {$extracted} {
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_parasitic_annotation -name $corner -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+      fail "no annotation count in report_parasitic_annotation at $corner"
+    }
+    if {$partial > 0} {
+      fail "$partial drivers at $corner have parasitics to only some of their loads"
+    }
+
+    # A driver that reaches no load has no wire to extract (clock-tree dummy loads, spare ports)
+    set names {}
+    set listed 0
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^Found (\d+) unannotated} $line]} {
+        set listed 1
+        continue
+      }
+      if {[regexp {^Found } $line]} {
+        set listed 0
+        continue
+      }
+      if {$listed && [string trim $line] ne ""} {
+        lappend names [string trim $line]
+      }
+    }
+    if {[llength $names] != $unannotated} {
+      fail "$unannotated unannotated drivers at $corner, but [llength $names] listed"
+    }
+    set loaded {}
+    foreach name $names {
+      if {[load_count $name] != 0} {
+        lappend loaded $name
+      }
+    }
+    if {[llength $loaded] > 0} {
+      fail "[llength $loaded] drivers at $corner have no parasitics, first [lrange $loaded 0 4]"
+    }
+    set unloaded($corner) $unannotated
   }
 }
 
@@ -99,6 +167,11 @@ proc record {line} {
 record "mode $mode"
 record "parasitics [expr {$extracted ? {extracted} : {none, estimated}}]"
 record "clocks [expr {$extracted ? {propagated} : {ideal}}]"
+if {$extracted} {
+  foreach corner $corners {
+    record "drivers without load $corner $unloaded($corner)"
+  }
+}
 
 # Setup and hold at each corner
 set negative 0
@@ -149,6 +222,7 @@ if {$latest_pin eq ""} {
   fail "no clock arrival at the sinks of core_clk"
 }
 record [format "clock core_clk sinks %d insertion %.3f skew %.3f corner slow" [llength $sinks] $latest [expr {$latest - $earliest}]]
+record [format "clock core_clk insertion min %.3f max %.3f corner slow" $earliest $latest]
 record "clock latest $latest_pin"
 record "clock earliest $earliest_pin"
 

@@ -2,9 +2,42 @@
 // scan_en, scan_in, scan_out and errors in the including module
 
 bit stream [CHAINS][4096];
+logic [31:0] inversions = '0;
+int cells_checked = 0;
+int cell_mismatches = 0;
+
+`ifdef SCAN_CELLS
+`include "scan_cells.svh"
+
+// Chain << 24 | inversion << 16 | position of each flop of scan_cells.svh, all ones for a flop on no chain
+logic [31:0] cell_code [SCAN_CELL_COUNT];
+
+// One flop after a flush whose last shift cycle was LAST: the flop at a position holds the bit that entered
+// that many cycles before the last one, inverted where the chain description says so
+function automatic void check_cell(int index, logic value, int last);
+  int chain;
+  int position;
+  bit inversion;
+  if (cell_code[index] === 32'hFFFFFFFF) begin
+    return;
+  end
+  chain = int'(cell_code[index][31:24]);
+  inversion = cell_code[index][16];
+  position = int'(cell_code[index][15:0]);
+  cells_checked++;
+  if (value !== (stream[chain][last - position] ^ inversion)) begin
+    if (cell_mismatches < 10) begin
+      $display("SCAN FAIL: chain %0d position %0d holds %b, expected %b", chain, position, value,
+        stream[chain][last - position] ^ inversion);
+    end
+    cell_mismatches++;
+  end
+endfunction
+`endif
 
 task automatic read_lengths;
   string lengths_file;
+  string cells_file;
   longest = 0;
   if (!$value$plusargs("lengths=%s", lengths_file)) begin
     $display("SCAN FAIL: no +lengths file");
@@ -12,6 +45,15 @@ task automatic read_lengths;
     return;
   end
   $readmemh(lengths_file, length);
+  void'($value$plusargs("out_inversion=%h", inversions));
+`ifdef SCAN_CELLS
+  if (!$value$plusargs("cells=%s", cells_file)) begin
+    $display("SCAN FAIL: no +cells file");
+    errors++;
+    return;
+  end
+  $readmemh(cells_file, cell_code);
+`endif
   for (int chain = 0; chain < CHAINS; chain++) begin
     if (length[chain] <= 0 || 2 * length[chain] > 4096) begin
       $display("SCAN FAIL: chain %0d has no usable length (%0d)", chain, length[chain]);
@@ -37,10 +79,10 @@ task automatic flush(input string phase, inout int seed);
     end
     #(CORE_HALF - 0.5);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (cycle >= length[chain] && scan_out[chain] !== stream[chain][cycle - length[chain]]) begin
+      if (cycle >= length[chain] && scan_out[chain] !== (stream[chain][cycle - length[chain]] ^ inversions[chain])) begin
         if (mismatches[chain] < 3) begin
           $display("SCAN FAIL: %s chain %0d cycle %0d: scan_out %b, expected %b", phase, chain, cycle,
-            scan_out[chain], stream[chain][cycle - length[chain]]);
+            scan_out[chain], stream[chain][cycle - length[chain]] ^ inversions[chain]);
         end
         mismatches[chain]++;
       end
@@ -73,6 +115,16 @@ task automatic scan_test;
     return;
   end
   @(negedge core_clk);
+`ifdef SCAN_CELLS
+  check_cells(2 * longest - 1);
+  if (cell_mismatches > 0) begin
+    $display("SCAN FAIL: %0d of %0d cells hold another bit than the chain description places there",
+      cell_mismatches, cells_checked);
+    errors++;
+  end else begin
+    $display("scan: %0d cells hold their bits in the described order", cells_checked);
+  end
+`endif
   scan_en = 1'b0;
   scan_in = '0;
   @(negedge core_clk);

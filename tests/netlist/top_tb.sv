@@ -1,6 +1,7 @@
 // Netlist bench of plaice_top: scan flush and capture (+test=scan) or memory BIST (+test=bist), both
 // entered through the TAP. The including script defines RUN_SYNC and DONE (Q pins of the BIST run
-// synchronizer and done flop) and FAULT_WORD, the last word of one macro's array.
+// synchronizer and done flop) and FAULT_WORD, the last word of one macro's array, or FAULT_WORD_0 to
+// FAULT_WORD_17, one for each macro, of which +fault_macro picks one.
 `timescale 1ns/10ps
 
 module top_tb;
@@ -64,11 +65,15 @@ module top_tb;
   // Scan: resets held high from the start, SCAN_MODE set and read back
   task automatic scan_mode_test;
     logic [31:0] captured;
+    logic [31:0] scan_mode_code = 32'b0110;
+    int ir_length = 4;
+    void'($value$plusargs("ir_scan_mode=%b", scan_mode_code));
+    void'($value$plusargs("ir_length=%d", ir_length));
     scan_run = 1'b1;
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
     tap_reset();
-    tap_scan(1, 4, 32'b0110, captured);
+    tap_scan(1, ir_length, scan_mode_code, captured);
     tap_scan(0, 1, 32'b1, captured);
     tap_scan(0, 1, 32'b1, captured);
     if (captured[0] !== 1'b1) begin
@@ -83,12 +88,42 @@ module top_tb;
   int limit = 12000;
   logic [17:0] expect_fail = '0;
   int fault_bit = -1;
+  int fault_macro = -1;
+  int run_min = 0;
 
+`ifdef FAULT_WORD_17
+  always @(negedge core_clk) begin
+    if (fault_bit >= 0) begin
+      case (fault_macro)
+        0: `FAULT_WORD_0[fault_bit] = 1'b1;
+        1: `FAULT_WORD_1[fault_bit] = 1'b1;
+        2: `FAULT_WORD_2[fault_bit] = 1'b1;
+        3: `FAULT_WORD_3[fault_bit] = 1'b1;
+        4: `FAULT_WORD_4[fault_bit] = 1'b1;
+        5: `FAULT_WORD_5[fault_bit] = 1'b1;
+        6: `FAULT_WORD_6[fault_bit] = 1'b1;
+        7: `FAULT_WORD_7[fault_bit] = 1'b1;
+        8: `FAULT_WORD_8[fault_bit] = 1'b1;
+        9: `FAULT_WORD_9[fault_bit] = 1'b1;
+        10: `FAULT_WORD_10[fault_bit] = 1'b1;
+        11: `FAULT_WORD_11[fault_bit] = 1'b1;
+        12: `FAULT_WORD_12[fault_bit] = 1'b1;
+        13: `FAULT_WORD_13[fault_bit] = 1'b1;
+        14: `FAULT_WORD_14[fault_bit] = 1'b1;
+        15: `FAULT_WORD_15[fault_bit] = 1'b1;
+        16: `FAULT_WORD_16[fault_bit] = 1'b1;
+        17: `FAULT_WORD_17[fault_bit] = 1'b1;
+        default: ;
+      endcase
+    end
+  end
+`else
   always @(negedge core_clk) begin
     if (fault_bit >= 0) begin
       `FAULT_WORD[fault_bit] = 1'b1;
     end
   end
+`endif
 
   // Core cycles from the synchronized start to done
   int cycles = 0;
@@ -117,9 +152,15 @@ module top_tb;
     void'($value$plusargs("limit=%d", limit));
     void'($value$plusargs("expect_fail=%h", expect_fail));
     void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_macro=%d", fault_macro));
+    void'($value$plusargs("run_min=%d", run_min));
     repeat (5) @(negedge core_clk);
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
+    if (has_vectors()) begin
+      bist_vectors_play();
+      return;
+    end
     tap_reset();
     tap_scan(1, 4, 32'b0101, status);
     tap_scan(0, 20, 32'd0, status);
@@ -161,6 +202,30 @@ module top_tb;
     end
     $display("bist: cycles %0d limit %0d fail %h expected %h fault bit %0d polls %0d", run_cycles, limit,
       status[19:2], expect_fail, fault_bit, polls);
+  endtask
+
+  // BIST as a tester runs it, from +vectors: the run's TCK sequence, with TDO compared where it is expected
+  function automatic bit has_vectors;
+    string file;
+    return $value$plusargs("vectors=%s", file);
+  endfunction
+
+  task automatic bist_vectors_play;
+    string file;
+    int fail_low = 2;
+    void'($value$plusargs("vectors=%s", file));
+    tap_play(file, 2 * CORE_HALF, errors);
+    if (run_cycles < 0) begin
+      $display("BIST FAIL: done never rose after the synchronized start");
+      errors++;
+    end else if (run_cycles > limit || run_cycles < run_min) begin
+      $display("BIST FAIL: %0d core cycles from the synchronized start, outside %0d to %0d", run_cycles, run_min,
+        limit);
+      errors++;
+    end
+    void'($value$plusargs("fail_low=%d", fail_low));
+    $display("bist: cycles %0d limit %0d fail %h minimum %0d fault macro %0d bit %0d", run_cycles, limit,
+      tap_last_read >> fail_low, run_min, fault_macro, fault_bit);
   endtask
 
   initial begin

@@ -1,0 +1,230 @@
+Production test
+===============
+
+Plaice-TDP is tested in production through two paths. Every flop of the
+core and host domains sits on one of 24 scan chains, which carry the logic
+test, and the 18 SRAM macros are covered by memory BIST, which the TAP
+starts and reads. The SRAMs are disabled in scan mode, so neither test
+depends on the other. The TAP itself is not on a chain. It is checked by
+the BIST session, which passes through its instruction and data registers.
+
+Both tests are described by two files that ``make handoff`` writes into
+``build/handoff`` from the final layout and the RTL:
+
+===================  ================================  ==============================
+File                 Generator                         Read from
+===================  ================================  ==============================
+``scan_chains.txt``  ``scripts/scan_description.py``   final netlists of both levels
+``bist.txt``         ``scripts/bist_description.py``   RTL of the TAP and the BIST
+===================  ================================  ==============================
+
+The chain description is traced through the SCD, D and Q pins of the
+netlists, not taken from the flow's own chain report. Each file explains
+its own line format in its header. ``make checks`` runs the scan shift and
+BIST simulations of the final netlists from these two files, so a
+description that disagrees with the netlist fails there (see Checks
+below).
+
+Scan test
+---------
+
+Chains
+~~~~~~
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the current
+layout (run G8) the 24 chains hold 19,807 flops, 825 or 826 each, and 743
+lockup latches. Each chain begins with a segment of the top's own flops
+(164 or 165) and continues through one engine chain of 661 flops, so
+``scan_in[6e + j]`` reaches engine ``e``'s ``scan_in[j]`` after the top
+segment. The next layout run turns this around: each chain will start with
+its engine segment and end with its top segment, entered through a lockup
+latch. The description is traced from the netlist, so it always gives the
+order that the layout has, and a tester program must be built from the
+description of the layout being tested.
+
+No chain holds an inversion today, so every cell holds the bit that entered
+at ``scan_in`` and ``scan_out`` repeats ``scan_in`` after ``length``
+cycles. The description gives the inversion of each cell all the same, and
+the simulations apply it.
+
+After a shift edge, the flop at position ``p`` of a chain of length ``L``
+holds the bit that ``scan_in`` carried ``p`` edges earlier (position 0
+holds the bit of the latest edge), and that bit reaches ``scan_out``
+``L - p - 1`` edges later. A lockup latch is listed with the
+position of the flop that follows it. It is transparent while its clock is
+low, which hands the bit over half a cycle later without adding a shift
+cycle, so it has no position of its own.
+
+The 61 flops of the TAP are on no chain and are listed as ``unchained``.
+They hold ``test_mode`` and the selected instruction, which must not change
+while the chains shift. Sixty of them are clocked on the rising edge of
+``tck`` and ``tdo`` on its falling edge.
+
+Example: chain 0
+~~~~~~~~~~~~~~~~
+
+These lines are taken from the description of run G8 (columns: kind,
+position, instance, cell, clock, edge or phase, inversion):
+
+.. code-block:: text
+
+   chain 0 in scan_in[0] out scan_out[0] length 826 lockups 15 out_inversion 0
+   segment u_engine0 in scan_in[0] out scan_out[0] from 165 length 661 inversion_in 0 inversion_out 0
+   flop 0 u_host_reset_sync.stage1_reg sg13g2_sdfrbpq_1 host_clk rise 0
+   flop 1 u_host_reset_sync.stage2_reg sg13g2_sdfrbpq_1 host_clk rise 0
+   ...
+   lockup 44 lockup_0_0 sg13g2_dllrq_1 host_clk low 0
+   ...
+   flop 164 u_frames.u_scheduler.queue_wdata[56]_reg sg13g2_sdfrbpq_2 core_clk rise 0
+   lockup 165 lockup_0_1 sg13g2_dllrq_1 core_clk low 0
+   flop 165 u_engine0/u_decoder.u_alpha_buffer.g_slot[4].value[53]_reg sg13g2_sdfrbpq_1 core_clk rise 0
+   ...
+   flop 825 u_engine0/u_decoder.forward_copy[8]_reg sg13g2_sdfrbpq_1 core_clk rise 0
+   end
+
+Chain 0 starts with the 44 flops of the host domain on ``host_clk``, then
+passes through ``lockup_0_0`` into the core domain, and through
+``lockup_0_1`` into engine 0's chain 0. After 826 shift cycles the bit
+applied first sits in ``u_engine0/u_decoder.forward_copy[8]_reg`` and
+appears at ``scan_out[0]``. A capture that flips
+``u_host_reset_sync.stage2_reg`` shows on ``scan_out[0]`` after 824 shift
+cycles.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+#. Hold ``core_rst_n``, ``host_rst_n`` and ``trst_n`` high for the whole
+   test. Test-Logic-Reset clears ``test_mode``, so ``trst_n`` must not be
+   pulsed after the next step.
+#. Set scan mode through the TAP: reset the TAP (``trst_n`` low, then high
+   with ``tap_tms`` high), shift ``SCAN_MODE`` (0110) into the instruction
+   register and 1 into its 1-bit data register. ``test_mode`` is set at
+   Update-DR, and a second DR scan reads it back as 1. ``tck`` may then
+   stop.
+#. Shift with ``scan_en`` high at 25 MHz (40 ns). The tester drives
+   ``host_clk`` with the same edges as ``core_clk``, because the host-domain
+   flops and ``lockup_0_0`` hand bits to the core domain. ``scan_in`` may
+   change from 0 to 16 ns after a rising edge, and ``scan_out`` is stable
+   from 24 ns after a rising edge to the next one. As on the Interface
+   page, these times count from the mean clock arrival at the block's port
+   registers.
+#. Capture launch-on-capture at 115 MHz: ``scan_en`` goes low and settles
+   during a dead cycle, then ``core_clk`` gives two pulses 8.695 ns apart
+   (launch and capture), then ``scan_en`` goes high again for the next
+   shift. ``scan_en`` is static during the two pulses. The capture
+   constraints time ``host_clk`` at 20 ns and bound the crossings between
+   the two clocks by one core period without checking their hold, so a
+   pattern should pulse one clock domain at a time, or mask the flops that
+   capture across the two.
+
+Memory BIST
+-----------
+
+TAP registers
+~~~~~~~~~~~~~
+
+The instruction register is 4 bits long. Codes are written most
+significant bit first, and TDI shifts in bit 0 first, as do all data
+registers.
+
+===============  ======  ========  ==========================================
+Instruction      Code    DR bits   Use in test
+===============  ======  ========  ==========================================
+``IDCODE``       0001    32        0x17DC0001, selected by Test-Logic-Reset
+``BIST_CTRL``    0100    1         ``run``: a 0 to 1 step starts a run
+``BIST_STATUS``  0101    20        status word below, capture only
+``SCAN_MODE``    0110    1         ``test_mode``
+``BYPASS``       1111    1         every other code too
+===============  ======  ========  ==========================================
+
+BIST_STATUS
+~~~~~~~~~~~
+
+=========  =========  ================================
+Bit        Name       Macro
+=========  =========  ================================
+0          done       run finished, flags valid
+1          busy       no result yet
+2 to 5     fail       ``u_queue0`` to ``u_queue3``
+6          fail       ``u_sequence``
+7          fail       ``u_reorder``
+8 + 3e     fail       ``u_engine<e>/u_llr``
+9 + 3e     fail       ``u_engine<e>/u_even``
+10 + 3e    fail       ``u_engine<e>/u_odd``
+=========  =========  ================================
+
+A passing run reads 0x00001: done 1, busy 0 and no fail bit. While a run is
+under way, and before the first run after a core reset, the word reads
+0x00002. A failing run reads done 1 with a 1 in the bit of every failing
+macro, for example 0x80001 for a fault in ``u_engine3/u_odd``.
+
+BIST session
+~~~~~~~~~~~~
+
+The core must be out of reset with ``core_clk`` at 115 MHz, and
+``out_ready`` high, because a run waits for the output to finish the frame
+it is sending. ``tck`` runs at up to 20 MHz.
+
+====  ===========================  ============================================
+Step  TAP action                   Meaning
+====  ===========================  ============================================
+1     ``trst_n`` low, then high    Test-Logic-Reset, then Run-Test/Idle
+      with TMS 1, TMS 0
+2     IR scan 0100                 select ``BIST_CTRL``
+3     DR scan 1 bit: 0             ``run`` 0, so that the next write is a step
+4     DR scan 1 bit: 1             ``run`` 1 at Update-DR: the run starts
+5     IR scan 0101                 select ``BIST_STATUS``
+6     DR scan 20 bits, expect      busy
+      0x00002
+7     Run-Test/Idle for at least   the run takes at most 12,000 core cycles,
+      12,000 core cycles           104.3 us, or 2,087 cycles of a 20 MHz
+                                   ``tck``
+8     DR scan 20 bits, expect      pass, or the failing macros' bits
+      0x00001
+====  ===========================  ============================================
+
+An IR scan goes from Run-Test/Idle with TMS 1, 1, 0, 0 (Select-DR, Select-IR,
+Capture-IR, Shift-IR), shifts the four bits with TMS 1 on the last, and
+returns with TMS 1, 0 (Update-IR, Run-Test/Idle). A DR scan is the same
+without the second 1. The TDO bit of each shift cycle is valid before the
+rising edge of ``tck``.
+
+A run is one pass of March C- (10 operations a word, 5,120 on a 512-word
+macro) on every single-port macro and one pass through each port of the
+two-port macros, all 18 in parallel, so the two-port macros set the run
+time at 10,240 operations. The BIST simulation of the final netlists of
+run G8 (``make checks``) measured 10,259 core cycles from the synchronized
+start to done.
+
+Checks
+------
+
+``make checks`` runs the simulations of the final netlists from these
+files, and each of them is also run on a wrong description, which it must
+refuse:
+
+==============================  ================================================
+Check                           What it takes from the descriptions
+==============================  ================================================
+``scan_description_order``      the tracer on a small netlist in the next
+                                layout's order (engine segment first, lockup,
+                                an inverter in the top segment), against
+                                ``tests/netlist/chain_order.expect``
+``scan_engine``                 engine chain lengths and every engine flop's
+                                position, checked on its Q after a flush
+``scan_top``                    ``SCAN_MODE``, chain lengths, ``scan_out``
+                                inversion, and every flop's position and
+                                inversion, checked on its Q after a flush
+``bist``                        the session's TCK sequence with TDO compared
+                                at every status bit, in a clean run and in one
+                                run with a stuck bit in each of the 18 macros,
+                                and the run time between 10,240 and 12,000
+                                cycles
+``bad_scan_description_cut``    refused: a scan input of the small netlist
+                                tied low
+``bad_scan_short``              refused: chain 7 described one flop short
+``bad_scan_order``              refused: neighbouring flops of chain 7 swapped
+``bad_bist_swapped``            refused: the fail bits of ``u_engine3/u_even``
+                                and ``u_engine3/u_odd`` swapped
+``bad_bist_slow``               refused: the wait cut to 4,000 cycles
+==============================  ================================================
