@@ -95,3 +95,21 @@ foreach iterm [$clock_net getITerms] {
 foreach iterm $block_pins {
   $iterm disconnect
 }
+
+# Cells other than registers on the clock ports listed in cts_port_loads leave them too, and go back on the
+# port after the tree. The inverter of the TAP's falling-edge flop sits beside tap_tdo at the south edge, and
+# as a sink it stretched the tck tree from there to the TAP, 1.4 mm away, with leaf buffers far from their flops.
+set port_loads {}
+if {[info exists cts_port_loads]} {
+  foreach port $cts_port_loads {
+    set net [$block findNet $port]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} continue
+      lappend port_loads [list $port $iterm]
+    }
+  }
+  foreach entry $port_loads {
+    [lindex $entry 1] disconnect
+  }
+  puts "cts: [llength $port_loads] cells off the ports $cts_port_loads while the tree is built"
+}

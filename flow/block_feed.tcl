@@ -1,5 +1,56 @@
 # Trunk to the hardened blocks' clock pins and the balance against the top's tree, after the tree is built
 
+# Cells held off the clock ports go back on them
+foreach entry $port_loads {
+  lassign $entry port iterm
+  $iterm connect [[$block findBTerm $port] getNet]
+}
+
+# A tree of close sinks can leave its root driving every leaf buffer (16 on tck), over the kit's fanout
+# limit, which holds on clocks too. Such a net gets one more level: a copy of its driver for each group of
+# up to clock_fanout loads, taken in order across the die, placed at the group's centre.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getBTerms] ne {}} continue
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }]
+  if {[llength $loads] <= $clock_fanout || [llength $drivers] != 1} continue
+  set master [[lindex $drivers 0] getMaster]
+  if {![string match *_buf_* [$master getName]]} {
+    error "cts: [$net getName] has [llength $loads] loads behind [$master getName]"
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($clock_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set name [format "%s_split_%d" [[lindex $drivers 0] getName] [expr {$first / $size}]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: [$net getName] drove [llength $loads] loads, now $groups buffers"
+}
+
+# The trunk and the tree are balanced and repaired on the clock wire figures of a layer that matches
+# their extracted delays. The tree itself is built on the platform's figures.
+if {[info exists clock_wire_layer]} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
 # Trunk: down the west margin to the band beside the north engines, east to the middle of the die, then west
 # and east to the two north pins. A branch from the middle runs down the free stretch of the spine to the
 # band beside the south engines and serves their pins alike.

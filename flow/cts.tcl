@@ -30,6 +30,11 @@ if {$block_masters ne {}} {
 if {[info exists balanced_clocks]} {
   source $flow_dir/clock_balance.tcl
 }
+if {[info exists port_reference_on_wires]} {
+  read_sdc $::env(SDC)
+  set_dont_use $dont_use
+  estimate_parasitics -placement
+}
 set report_stage cts_tree
 set report_clock core_clk
 source $flow_dir/report_clock.tcl

@@ -34,6 +34,13 @@ proc read_parasitics {db name} {
     close $file
     read_spef -corner $corner $::out/${name}_$corner.spef
   }
+  if {[info exists ::port_reference_on_wires]} {
+    read_sdc $::env(SDC)
+    set_dont_use $::dont_use
+    foreach corner $::corners {
+      read_spef -corner $corner $::out/${name}_$corner.spef
+    }
+  }
 }
 
 # OpenSTA's fanout count crashes here (signal 11 in CheckFanouts), so the violators' report is counted instead
@@ -175,6 +182,43 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   place_and_route_changes round_$round
   set db $out/eco_round_$round.odb
   write_db $db
+}
+# SRAM input pins get buffers of their own after the last hold repair. Then slew, capacitance and fanout are
+# repaired once more after hold, and every round starts from fresh parasitics, so that the stage ends on a check.
+if {[info exists sram_pin_buffer]} {
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  source $flow_dir/sram_pins.tcl
+  place_and_route_changes pins
+  set db $out/eco_pins.odb
+  write_db $db
+}
+if {[info exists eco_final_rounds]} {
+  for {set round 1} {$round <= $eco_final_rounds + 1} {incr round} {
+    read_parasitics $db eco_final_$round
+    report_slacks eco_final_before_$round
+    set setup [worst_slack max slow]
+    set hold [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack min $corner}]]
+    set electrical [electrical_misses]
+    puts "eco: final round $round, setup $setup ns, hold $hold ns, $electrical slew, capacitance and fanout misses"
+    if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $round > $eco_final_rounds} break
+
+    snapshot
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization $max_utilisation
+    if {$setup < 0 && [catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
+      puts "eco: setup repair stopped ($message), again without rebuffering"
+      repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation -skip_buffering
+    }
+    repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
+      -max_utilization $max_utilisation
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization $max_utilisation
+    place_and_route_changes final_$round
+    set db $out/eco_final_$round.odb
+    write_db $db
+  }
 }
 write_db $out/eco.odb
 puts [format "eco: stage took %d s" [expr {[clock seconds] - $stage_start}]]

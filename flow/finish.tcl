@@ -27,6 +27,14 @@ foreach corner $corners {
 }
 unset nominal
 
+# Port budgets on the extracted tree, as sign-off reads them. The SDC was read before any parasitics, when its
+# mean clock arrival took reference registers on a tree without wires (0.09 ns early on run G8). The SPEF is
+# read once more after it, since a load set after an arrival query is timed wrongly until then.
+read_sdc $::env(SDC)
+foreach corner $corners {
+  read_spef -corner $corner $out/final_$corner.spef
+}
+
 # Reports
 set report_stage final
 set report_clock core_clk

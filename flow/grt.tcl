@@ -22,6 +22,11 @@ puts [format "grt: first routing took %d s" [expr {[clock seconds] - $stage_star
 
 # Repair on the routed estimate: electrical, setup, then hold at both corners
 estimate_parasitics -global_routing
+if {[info exists port_reference_on_wires]} {
+  read_sdc $::env(SDC)
+  set_dont_use $dont_use
+  estimate_parasitics -global_routing
+}
 report_slacks grt_before_repair
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilisation

@@ -9,8 +9,11 @@ if {$timing_driven} {
 }
 global_placement {*}$place_args
 
-# Scan chains by location, then supplies of the new cells
+# Scan chains by location, buffer trees of static nets, then supplies of the new cells
 source $flow_dir/scan_stitch.tcl
+if {[info exists static_registers]} {
+  source $flow_dir/static_tree.tcl
+}
 global_connect
 
 # A buffer at every port, then electrical repair, legalisation and setup repair on the legal placement

@@ -43,6 +43,21 @@ proc lockup {name data clock location} {
   return $latch_out
 }
 
+# Whether a net is the given one or follows it through buffers alone, as timing-driven placement leaves them
+proc behind_buffers {net source} {
+  while {$net ne $source} {
+    set drivers [lmap iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    if {[llength $drivers] != 1 || ![string match *_buf_* [[[lindex $drivers 0] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[lindex $drivers 0] findITerm A] getNet]
+  }
+  return 1
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -118,12 +133,12 @@ if {[dict size $block_chain] && [dict size $block_chain] != $scan_chains} {
   error "scan: [dict size $block_chain] block chains for $scan_chains chains"
 }
 
-# Chains take equal shares of the flops in vertical stripes from west to east. A chain that ends in a block
-# takes the stripe that matches the west-to-east order of its block's scan input.
+# Chains take equal shares of the flops in vertical stripes from west to east. A chain that starts in a block
+# takes the stripe that matches the west-to-east order of its block's scan output.
 set order [lsort -integer -index 1 [lmap index [lsearch -all [lrepeat $scan_chains x] x] {
   if {[dict exists $block_chain $index]} {
     lassign [dict get $block_chain $index] inst inner
-    set pin [$inst findITerm [format $scan_in_port $inner]]
+    set pin [$inst findITerm [format $scan_out_port $inner]]
     list $index [lindex [$pin getAvgXY] 1]
   } else {
     list $index $index
@@ -143,7 +158,8 @@ foreach unit $units {
 }
 
 # Inside a stripe, bands of rows in alternate directions, grouped by clock branch. Branches of the clocks in
-# scan_first_clocks lead their chain, so that the chain leaves them only once, into the core domain.
+# scan_first_clocks lead their chain's top segment, so that the chain leaves them only once, into the core
+# domain, and the scan output is driven from the core domain.
 set band [expr {round($scan_band * $dbu)}]
 set lockups 0
 set lengths {}
@@ -177,6 +193,23 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   set previous_branch {}
   set length 0
   set elements [list [format $scan_in_port $index]]
+
+  # A chain through a block begins with the block's chain, whose scan input keeps the port that the RTL gives
+  # it. The block's scan output reaches the top segment through a lockup latch on the block's clock.
+  if {[dict exists $block_chain $index]} {
+    lassign [dict get $block_chain $index] inst inner
+    set pin [$inst findITerm [format $scan_in_port $inner]]
+    if {![behind_buffers [$pin getNet] $previous]} {
+      error "scan: [$inst getName]/[format $scan_in_port $inner] is not on port [format $scan_in_port $index]"
+    }
+    set pin [$inst findITerm [format $scan_out_port $inner]]
+    set location [list [lindex [$pin getAvgXY] 1] [lindex [$pin getAvgXY] 2]]
+    set name [format "lockup_%d_%d" $index $lockups]
+    set previous [lockup $name [net_of $inst [format $scan_out_port $inner]] \
+      [[$inst findITerm $scan_block_clock] getNet] $location]
+    incr lockups
+    lappend elements "[$inst getName]/[format $scan_in_port $inner]" "[$inst getName]/[format $scan_out_port $inner]" $name
+  }
   foreach entry $keyed {
     foreach flop [lindex $entry 3] {
       set branch [[$flop findITerm CLK] getNet]
@@ -193,20 +226,6 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       set previous_branch $branch
       incr length
     }
-  }
-
-  # Into the block's chain through a lockup latch, and out of it to the port
-  if {[dict exists $block_chain $index]} {
-    lassign [dict get $block_chain $index] inst inner
-    set pin [$inst findITerm [format $scan_in_port $inner]]
-    $pin disconnect
-    set location [list [lindex [$pin getAvgXY] 1] [lindex [$pin getAvgXY] 2]]
-    set name [format "lockup_%d_%d" $index $lockups]
-    set previous [lockup $name $previous $previous_branch $location]
-    incr lockups
-    $pin connect $previous
-    set previous [net_of $inst [format $scan_out_port $inner]]
-    lappend elements $name "[$inst getName]/[format $scan_in_port $inner]" "[$inst getName]/[format $scan_out_port $inner]"
   }
 
   # A net that already drives a port reaches the scan output through a buffer of its own

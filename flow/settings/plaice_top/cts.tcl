@@ -5,8 +5,14 @@
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+set clock_fanout 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+
+# Port budgets count from the mean clock arrival at the port registers. The SDC is read again once the tree's
+# wires are estimated or extracted (tree, global route and ECO stages), because read before them it took
+# reference registers 0.09 ns early on run G8, where sign-off read its own after extraction.
+set port_reference_on_wires 1
 
 # Repair after the tree
 set cts_setup_margin 0.05
@@ -23,6 +29,15 @@ set trunk_margin 25.0
 set trunk_top 2774.6
 set trunk_inset 15.0
 set trunk_stage_delay 0.09
+
+# The platform's clock wire figures put the routed top's sinks of run G8 at 4.556 ns on average and the
+# engines' pins at 2.48 ns, where its extraction gave 3.603 and 2.13 ns. Metal4's figures give 3.684 and
+# 2.15 ns, so the trunk is balanced against the tree on them, to about 0.06 ns. The tree is still built on
+# the platform's figures: built on Metal4's, it spread the top's sinks over 0.91 ns against 0.66 ns.
+set clock_wire_layer Metal4
+
+# The tck inverter of the falling-edge tap_tdo flop hangs on the port, off the tree
+set cts_port_loads {tck}
 
 # The tester shifts host_clk with the edges of core_clk, and chains 0 and 12 cross from one to the other
 set balanced_clocks {host_clk core_clk}

@@ -1,7 +1,9 @@
-# Routing layers: signals up to TopMetal1 over the spine, TopMetal2 carries only the supply
+# Routing layers: signals and clocks on Metal2 to Metal5. The router's TopMetal1 wires of run G8 left
+# 8,190 slivers under the 1.64 um width rule where they met their vias, so TopMetal1 and TopMetal2 carry
+# only the supply.
 set min_routing_layer Metal2
-set max_routing_layer TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Repair on global routing
 set grt_setup_margin 0.03
@@ -16,3 +18,7 @@ set droute_iterations 64
 
 # ECO: the blocks' clock trunk against the top's own tree, measured on extracted parasitics
 set eco_clock_balance 1
+
+# ECO end: a buffer beside each SRAM input pin, then rounds that repair on fresh parasitics until a check passes
+set sram_pin_buffer sg13g2_buf_2
+set eco_final_rounds 3
