@@ -65,3 +65,25 @@ the electrical misses that G4 had removed, and the record.
    SIGNOFF PASS plaice_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
    figures: setup_slack_ns=0.32765 hold_slack_ns=0.051639 power_mw=58.832 ir_drop_pct=0.0572
             clock_latency_ns=1.697 clock_skew_ns=0.318 utilisation_pct=54.05 mutants_percent=86.7
+
+Sign-off repeated
+-----------------
+
+The flow changes for the top's run G9 touched scripts that the engine's
+stages also run, so its place, tree, global-route, ECO and finish stages ran
+again at 8 threads. Every change is gated by a setting of the top, and each
+database came out byte for byte as in G4 (sha256 of ``placed.odb``,
+``cts.odb``, ``grt.odb``, ``routed.odb``, ``eco.odb`` and ``final.odb``
+compared), as did the LEF and the three Liberty views. The GDS changed,
+because it is now written without timestamps, and the bench gained the
+directed tests of commit ``970fa76``, so the sign-off was run again on
+commit ``22a3987`` (``signoff run signoff/plaice_engine.toml -j 4
+--record``, 52 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3098 s
+   SIGNOFF PASS plaice_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures in ``runs/signoff.csv`` moved only where the bench did: power
+58.829 mW, and the workload's window by about 44 ns.
