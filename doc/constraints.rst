@@ -309,7 +309,7 @@ macros                        R0, MX, MY or R180; in the engine one row
 chains                        6 in the engine, 24 at the top (through the
                               engines), lengths within 2%, traced through
                               the buffers that placement repair adds
-routing layers                engine up to Metal5, top up to TopMetal1
+routing layers                engine up to Metal5, top at most TopMetal1
 ============================  ==============================================
 
 A check that cannot run, such as a missing database or chains that are not

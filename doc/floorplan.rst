@@ -249,8 +249,8 @@ Ports                                    Edge   Place
 =======================================  =====  ==========================
 ``core_clk``                             west   y = 2,821.6 um
 ``core_rst_n``                           west   y = 2,827 to 2,834 um
-``in_*``                                 west   42% to 58% (spine)
-``out_*``                                east   42% to 58% (spine)
+``in_*``                                 west   y = 1,398 to 1,452 um (spine)
+``out_*``                                east   y = 1,410 to 1,439 um (spine)
 ``host_*``, ``reg_*``, ``tck``,          south  x = 11 to 425 um
 ``trst_n``, ``tap_*``
 ``scan_*``                               south  x = 1,761 to 1,798 um
@@ -298,28 +298,44 @@ gives (1.36 to 1.68 ns at the slow corner for run G4). The flow adds buffers nex
 the driver of each engine pin until the four pins see the clock together,
 and then at the root of whichever side is early, until an engine pin plus
 the middle of the engine's own delay matches the mean arrival at the top's
-sinks. That balance rests on the placement estimate, which put the top's
-own sinks about 1 ns later than the routed, extracted top shows (run G7),
-while the trunk's long buffered runs came out closer. The ECO stage
-therefore measures both spans again on extracted parasitics and adds
-buffers at the root of the early side, so that the engines' registers and
-the top's own sinks share one centre (five buffers at the top's tree in run
-G7). ``host_clk`` shifts with the edges of ``core_clk`` on the tester, and
-two chains cross between the two domains, so its tree gets buffers at its
-root until its registers' mean arrival matches that of ``core_clk``.
+sinks. That balance is made on Metal4's wire figures, because the
+platform's clock wire figures put the top's own sinks about 1 ns later than
+the routed, extracted top showed (run G8), while Metal4's came within
+0.08 ns. The ECO stage still measures both spans on extracted parasitics
+and adds buffers at the root of the early side where they differ by half
+a buffer's delay or more. ``host_clk`` shifts with the edges of ``core_clk`` on
+the tester, and two chains cross between the two domains, so its tree gets
+buffers at its root until its registers' mean arrival matches that of
+``core_clk``.
+
+``tck`` and ``host_clk`` get their trees from the same call as ``core_clk``.
+The clock inverter of the falling-edge ``tap_tdo`` flop sits beside its pin
+at the south edge, 1.4 mm from the TAP, so it is taken off the ``tck`` port
+while the tree is built and hung on the port afterwards, and the tree spans
+only the TAP's flops. A clock net that the tree builder leaves with more
+than 8 loads gets one more level of buffers.
 
 Scan
 ~~~~
 
-Each of the 24 chains runs a top segment of 178 or 179 flops, a lockup
-latch, and then one engine chain: chain 6e + j continues into chain j of
-engine e. The segments take the top's flops in vertical stripes, ordered so
-that a segment lies on the side of its engine. With 616 or 615 flops in each
-engine chain, every chain holds 794 or 795 flops. The TAP's 61 flops hold
+Each of the 24 chains begins with one engine chain and then runs a top
+segment: ``scan_in[6e + j]`` drives ``scan_in[j]`` of engine e, as the RTL
+connects them, and the engine's ``scan_out[j]`` reaches the segment through
+a lockup latch on the engine's clock. The segments take the top's flops in
+vertical stripes, ordered so that a segment starts on the side of its
+engine. With 661 flops in each engine chain and segments of 172 or 173
+flops (run G9), every chain holds 833 or 834 flops. The TAP's 61 flops hold
 ``test_mode`` and stay off the chains, with their scan enable tied low. The
-63 flops of the register port's host side lead chains 0 and 12, so each of
-these chains crosses once from ``host_clk`` to ``core_clk``, through a
-lockup latch.
+flops of the register port's host side lead the top segments of chains 0
+and 12, so each of these chains passes once from ``host_clk`` to
+``core_clk`` through a lockup latch, and every scan output is driven from
+the core domain.
+
+``test_mode`` reaches every engine and every reset bypass from one TAP
+flop, and case analysis holds it constant in every mode, so no repair
+buffers it. The place stage builds its tree: a buffer beside the flop and
+beside each engine pin, groups of at most 8 loads within 400 um, and
+repeaters at most 600 um apart (66 buffers in run G9).
 
 Flow
 ----

@@ -141,7 +141,13 @@ review of the changed plan and the bench on the Yosys netlist had asked
 for their last changes. From then on an RTL change needs a reason from a
 report, a review or a failing test, and its commit message names it.
 
-Two changes followed under that rule. One declared a register before its
-first use. The other (commit ``b3bdc3c``) answered the failing bench run
+Three changes followed under that rule. One declared a register before its
+first use. Commit ``b3bdc3c`` answered the failing bench run
 ``backpressure``: a release that waits for a stalled output now steps aside
-for admissions, as Frame ordering describes.
+for admissions, as Frame ordering describes. Commit ``2fd7519`` answered
+the top's sign-off on run G8, which missed setup by 0.026 ns on the ingress
+port paths and could not pair the frame table's ``stamp_q`` flops with the
+RTL: every ``in_`` and ``out_`` signal now meets a port register with a
+skid buffer on each valid/ready pair, and the frame table, the scheduler's
+``next_q`` and the reorder FIFO are coded per entry so that their flops
+keep the RTL's names.

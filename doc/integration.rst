@@ -1,80 +1,217 @@
 Integration
 ===========
 
-This page is for the chip team that places Plaice-TDP. The block is
-delivered as the top level ``plaice_top`` with the four engine copies
-inside it, so the chip sees one hard macro with the ports of the
-interface page.
+Plaice-TDP is delivered as one hard macro, the top level ``plaice_top``
+with its four engines and 18 SRAMs inside. The chip places it, feeds its
+supply taps, and clocks the registers around it as this page describes.
+What the ports do is on the Interface page. The layout figures here are
+read from the routed database of run G8 of the top, which holds the engine
+of run G4.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-``make handoff`` builds every level and collects the views under
-``build/handoff/``:
+The block is 3,540.00 um wide and 2,850.12 um high, with its origin at the
+southwest corner. Signals are routed on Metal2 to Metal5 inside it, and
+TopMetal1 and TopMetal2 carry only the supply. The ingress and the output face each
+other across the block at the height of the spine, and the register port,
+TAP and scan pins lie on the south edge:
 
-==========================  ===============================================
-View                        Contents
-==========================  ===============================================
-``plaice_top.gds``          the top with the engines and SRAMs merged
-``plaice_top.lef``          abstract of the top
-``plaice_top_*.lib``        timing views at the slow, typical and fast
-                            corner
-``plaice_top.v``            final netlist of the top, engines as instances
-``plaice_top_*.spef``       the top's parasitics at the slow and fast corner
-``plaice_top.sdc``          the constraints, all four modes in one file
-``plaice_engine.*``         the partition's LEF, Liberty, netlist, GDS and
-                            parasitics, for flat timing
-``scan_chains.txt``         chain order, lengths and lockup latches
-==========================  ===============================================
+======================================================  =====  ======  ================  ==========================
+Ports                                                   Pins   Edge    Layer             Place along the edge
+======================================================  =====  ======  ================  ==========================
+``core_clk``                                            1      west    Metal3            y = 2,821.56 um
+``core_rst_n``                                          1      west    Metal3            y = 2,830.80 um
+``in_*``                                                66     west    Metal3            y = 1,397.76 to 1,452.36 um
+``out_*``                                               35     east    Metal3            y = 1,410.36 to 1,438.92 um
+``host_*``, ``reg_*``, ``tck``, ``trst_n``, ``tap_*``   82     south   Metal2, Metal4    x = 11.52 to 424.32 um
+``scan_*``                                              49     south   Metal2, Metal4    x = 1,761.60 to 1,798.08 um
+``VDD``, ``VSS``                                        6, 6   north,  TopMetal2         see Supplies
+                                                               south
+======================================================  =====  ======  ================  ==========================
 
-Every view is generated, so none is kept in the repository.
-
-Clock and port timing
----------------------
-
-``core_clk`` enters at the northwest corner of the block. The port delays
-of the interface page count from the mean clock arrival at the block's
-port registers, not from the pin. The timing views carry that arrival as
-the clock pin's latency, and the chip clock tree must clock the registers
-on the other side of each port at the same time. A register clocked
-straight from the chip's clock pad would see the outputs late by the
-block's insertion delay, about 4 to 5 ns at the slow corner.
-
-``host_clk`` and ``tck`` are asynchronous to ``core_clk``. In scan shift,
-the tester drives ``host_clk`` with the same edges as ``core_clk`` at
-25 MHz.
+The places are pin centres. The hand-off LEF gives every pin's shape and
+its order within the group.
 
 Supplies
 --------
 
-VDD and VSS enter on TopMetal2 straps, at three taps a rail on the north
-edge and three on the south edge. The IR-drop budget of the block is 2% at
-1.25 times full-load power, of which the top uses 0.9% and each engine
-0.7%. The chip grid must deliver the taps' current with its own drop kept
-outside that budget.
+``VDD`` and ``VSS`` enter only on TopMetal2, at six taps a net, three on
+the north edge and three on the south edge. A tap is the end of one of the
+block's north-to-south straps, a pin shape 4.0 um wide and 10 um long at the
+die edge. The taps of a net lie at the same x on both edges:
 
-Production test
----------------
+=======  ====================================
+Net      Tap centres, x
+=======  ====================================
+``VDD``  411.05, 1,788.55 and 3,166.05 um
+``VSS``  374.80, 1,752.30 and 3,129.80 um
+=======  ====================================
 
-Scan: set ``test_mode`` through the TAP (instruction ``SCAN_MODE``), hold
-``core_rst_n``, ``host_rst_n`` and ``trst_n`` high, and shift the 24 chains
-with ``scan_en`` high at 25 MHz. Capture is launch-on-capture at 115 MHz
-with ``scan_en`` held low. The SRAMs are disabled in ``test_mode`` and are
-covered by memory BIST instead. ``scan_chains.txt`` gives every chain's
-cells in shift order.
+The chip's grid must reach all six taps of each net, because sign-off fed
+the block at exactly these pin shapes.
 
-Memory BIST: load ``BIST_CTRL`` with 1 (after 0), wait about 12,000 core
-cycles, and capture ``BIST_STATUS`` until done reads 1. The fail flags then
-name the failing macros. ``tap_tms`` must be high, or ``tck`` stopped,
-while ``trst_n`` rises.
+At the sustained workload (the bench test ``workload``, mode func, typical
+corner) the block takes 273 mW, in the sign-off of run G8, where each engine
+counts with the 58.83 mW of its own sign-off. That is about 230 mA on each
+net at 1.20 V, shared by its six taps.
+
+The specification allows 2% of static IR drop at 1.25 times the workload's
+power, which is 1.6% at the workload's power. The top's grid is given 0.9%
+and an engine's 0.7%, since their drops add, so the block takes the whole
+budget and none of it is left to the chip. The chip must hold the taps at
+the nominal supply, and any drop in its own grid up to the taps counts
+against the chip's own budget. Sign-off of run G8 measured 0.89% on ``VDD``
+and 0.87% on ``VSS`` at the top, with ideal supplies at the taps.
+
+Clocks
+------
+
+``core_clk`` enters at the northwest corner, and ``host_clk`` and ``tck``
+at the south edge beside the register port. The three clocks are
+asynchronous to each other in operation. In scan shift the tester drives
+``host_clk`` with the same edges as ``core_clk``, at 25 MHz.
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin, and the constraints use the register
+nearest that mean as the reference pin of each budget. The arrivals below
+are measured after the clock pin's rising edge on the final netlist with
+the finish stage's parasitics of run G8, which are extracted as sign-off
+extracts them. They agree with the means in the clock check of that run's
+sign-off.
+
+========  ========  ========  ========  ========  ========  ========
+Clock     ``core_clk``        ``host_clk``        ``tck``
+--------  ------------------  ------------------  ------------------
+Mode      slow      fast      slow      fast      slow      fast
+========  ========  ========  ========  ========  ========  ========
+func      3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
+shift     3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
+capture   3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
+bist      3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
+========  ========  ========  ========  ========  ========  ========
+
+The modes agree because none of their constants acts on a clock tree.
+``make port-arrival`` measures them again for the layout in ``build``. Its
+script, ``scripts/port_arrival.tcl``, reads the constraints in each mode,
+one OpenROAD session a corner, and writes ``build/checks/port_arrival.txt``
+with one line a corner, mode and clock, naming the reference register. It
+fails on a missing file and on a clock that no port budget uses or that
+has no arrival. The block's Liberty views carry its insertion delay as
+minimum and maximum clock-tree paths on each clock pin.
+
+Port budgets
+------------
+
+The outside logic may use this much of each period at the ports, counted
+from the reference edge:
+
+==========================================  ============  =========  =========
+Ports                                       Clock         Input      Output
+==========================================  ============  =========  =========
+``in_*``                                    ``core_clk``  3.9 ns     3.9 ns
+``out_*``                                   ``core_clk``  4.3 ns     4.3 ns
+``reg_*``                                   ``host_clk``  9 ns       9 ns
+``tap_tms``, ``tap_tdi``, ``tap_tdo``       ``tck``       20 ns      20 ns
+``scan_in``, ``scan_out``                   ``core_clk``  16 ns      16 ns
+==========================================  ============  =========  =========
+
+An input must reach its pin within the input delay after the reference
+edge, and an output leaves its pin with the output delay to spare before
+the next one. The scan pins are timed in shift only, at the shift period
+of 40 ns, and the other ports keep their budgets in every mode. Every
+budget has a minimum of 0, so the block meets hold with an outside path
+that takes no time at all. ``tap_tdo`` is launched on the falling edge of
+``tck`` and sampled on the next rising edge. The budgets assume that every
+input is driven by the equivalent of an ``sg13g2_buf_4`` and that every
+output sees 10 fF. ``scan_en`` is static in
+every signed-off mode and the resets are asynchronous, so none of them has
+a budget.
+
+The chip must clock the register on the other side of each port at the
+reference edge. For ``core_clk`` that is 3.438 ns after the edge at the
+block's clock pin at the slow corner and 1.614 ns at the fast corner (run
+G8), so the chip's tree should treat the block's clock pin as a sink with
+that much latency and balance the neighbouring registers against it. A
+neighbour clocked straight from the net that feeds the pin is early by the
+block's insertion delay. Outputs then reach it late by as much, and inputs
+that it launches can change inside the block's hold window. ``host_clk``
+and ``tck`` are balanced the same way with their own figures.
+
+Resets and test mode
+--------------------
+
+Each reset is asserted asynchronously and acts on its own domain only.
+``core_rst_n`` and ``host_rst_n`` are released through synchronizers inside
+the block, so the chip may release them at any time.
+
+``core_rst_n`` clears the core. Frames in flight are lost, counters,
+``CONTROL`` and ``TIMEOUT`` return to their reset values, and a BIST run
+stops. The output sends the abort word first after the reset, and a
+register access waits unacknowledged until the core is running again. The
+receiver on the output port should be reset with the core, because a
+reset can cut a frame that is going out.
+
+``host_rst_n`` clears only the host side of the register port, and
+decoding goes on. A write that the core had already taken is performed,
+and one that it had not is lost. The first access after it is served
+correctly only while the two clocks keep about their stated ratio, as the
+Interface page explains under Resets.
+
+``trst_n`` puts the TAP in Test-Logic-Reset, which clears ``test_mode`` and
+the BIST start, while a run that has started goes on to its end.
+``tap_tms`` must be high, or ``tck`` stopped, while ``trst_n`` rises.
+
+Test mode has no pin. It is a register of the TAP, set by shifting the
+instruction ``SCAN_MODE`` (0110) and then a 1 into its one-bit data
+register, and it takes effect at Update-DR. Only Test-Logic-Reset clears
+it, so the chip must assert ``trst_n`` at power-up, or give five ``tck``
+edges with ``tap_tms`` high, and hold ``scan_en`` low in operation. In test
+mode each domain's reset comes straight from its pin and every SRAM is
+disabled. The scan protocol, the chains and memory BIST are described on
+the :doc:`test` page.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views from the final databases of both levels
+into ``build/handoff``, and checks that each one is present and loads. It
+runs no layout stage, so ``make engine top`` comes first.
+
+===========================================  ==================================================
+View                                         Contents
+===========================================  ==================================================
+``plaice_top.gds``                           the block, with the engines' and SRAMs' layouts
+                                             merged in
+``plaice_top.v``, ``plaice_engine.v``        final netlists of both levels
+``plaice_top.lef``, ``plaice_engine.lef``    abstracts
+``LEVEL_CORNER.lib``                         Liberty at the slow, typ and fast corners
+                                             (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C)
+``LEVEL_CORNER.spef``                        parasitics at the slow and fast extraction corners
+``LEVEL_MODE.sdc``                           constraints in func, shift, capture and bist, as
+                                             the timer read them
+``scan_chains.txt``                          the scan description: every chain's cells in
+                                             shift order, with the lockup latches
+``bist.txt``                                 the BIST description: the TAP sequence and the
+                                             status bits
+===========================================  ==================================================
+
+``LEVEL`` stands for ``plaice_top`` and ``plaice_engine``, so every timing
+view comes for both levels. Every view is generated, so none is kept in the
+repository. The SRAM macros' own views are those of the kit and are not
+copied.
+
+Sign-off state
+--------------
+
+The block is not signed off yet. The Status section of the README lists
+what is open, with its current figures, and the views above change with
+every layout run.
 
 Use notes
 ---------
 
-The extrinsic values in the engines are 5 bits wide and hold systematic
-and extrinsic information together. At rate 1/3 the sum can saturate, and
-the reference model showed frame errors at a channel scale of 4 that
-disappeared at 2, while rate 6/7 wanted 4. The demodulator should scale
-its LLRs by the code rate. The receiver on the output port should be reset
-with the core, because a core reset can cut a frame on the output (see the
-core reset on the interface page).
+The extrinsic values in the engines are 5 bits wide and hold systematic and
+extrinsic information together, so the sum can saturate at low code rates.
+The demodulator should scale its LLRs by the code rate, as the results on
+the Reference model page show.

@@ -360,7 +360,8 @@ def check_chains(report, block, settings, targets, block_chains):
 def check_layers(report, block, settings, targets):
     wanted = targets["top_layer"]
     stated = settings.get("max_routing_layer") or (settings.get("signal_layers", "").split() or [""])[-1]
-    report.item("layers/setting", stated == wanted, f"signal routing ends on {stated or 'nothing'}, the floorplan's {wanted}")
+    within = stated in LAYER_ORDER and LAYER_ORDER.index(stated) <= LAYER_ORDER.index(wanted)
+    report.item("layers/setting", within, f"signal routing ends on {stated or 'nothing'}, at most the floorplan's {wanted}")
     limit = LAYER_ORDER.index(wanted)
     high = []
     for bterm in block.getBTerms():

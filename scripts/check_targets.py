@@ -157,11 +157,18 @@ def chains(report, top_report, engine_report):
     totals = []
     for index in sorted(top):
         length, elements = top[index]
-        link = re.match(r"u_engine\d+/scan_in\[(\d+)\]$", elements[-3]) if len(elements) >= 3 else None
-        if not link or int(link.group(1)) not in engine:
+        links = [re.match(r"(u_engine\d+)/scan_in\[(\d+)\]$", element) for element in elements]
+        links = [(position, link) for position, link in enumerate(links) if link]
+        link = None
+        if len(links) == 1:
+            position, found = links[0]
+            after = elements[position + 1] if position + 1 < len(elements) else ""
+            if after == f"{found.group(1)}/scan_out[{found.group(2)}]":
+                link = found
+        if not link or int(link.group(2)) not in engine:
             report.check("chains", False, f"top chain {index} does not continue into an engine chain")
             return
-        totals.append(length + engine[int(link.group(1))][0])
+        totals.append(length + engine[int(link.group(2))][0])
     longest, shortest = max(totals), min(totals)
     spread = (longest - shortest) / longest
     report.check("chains", len(totals) == CHAIN_COUNT and spread <= CHAIN_SPREAD,

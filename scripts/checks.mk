@@ -166,3 +166,33 @@ checks-summary:
 	  estimated=$$(grep -c '^ESTIMATED' $(CHECKS)/results.txt || true); \
 	  if [ "$$estimated" -gt 0 ]; then echo "checks: $$estimated estimated without parasitics, neither passed nor failed"; fi; \
 	  echo "checks: $$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+# Mean clock arrival at the port registers of the top, the reference of every port budget, one session a
+# corner. The inputs are named by absolute path, so that no layout stage or view is rebuilt for it.
+ARRIVAL_BUILD := $(abspath $(BUILD))
+ARRIVAL_INPUTS := scripts/port_arrival.tcl $(SDC_plaice_top) $(ARRIVAL_BUILD)/plaice_top/final.v \
+  $(foreach corner,slow fast,$(ARRIVAL_BUILD)/plaice_top/final_$(corner).spef \
+  $(ARRIVAL_BUILD)/plaice_engine/views/plaice_engine_$(corner).lib)
+ARRIVAL_RUN = BUILD=$(BUILD) SDC=$(SDC_plaice_top) $(OPENROAD) -exit -no_init -threads 2 scripts/port_arrival.tcl
+
+.PHONY: port-arrival port-arrival-test
+port-arrival: $(CHECKS)/port_arrival.txt
+$(CHECKS)/port_arrival.txt: $(ARRIVAL_INPUTS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $@
+	for corner in slow fast; do \
+	  CORNER=$$corner RESULT=$(CHECKS)/port_arrival_$$corner.txt $(ARRIVAL_RUN) \
+	    > $(CHECKS)/logs/port_arrival_$$corner.log 2>&1 || { tail -3 $(CHECKS)/logs/port_arrival_$$corner.log; exit 1; }; \
+	done
+	cat $(CHECKS)/port_arrival_slow.txt $(CHECKS)/port_arrival_fast.txt > $@
+
+# Bad input: the slow corner without its parasitics, which the script must refuse
+port-arrival-test:
+	@mkdir -p $(CHECKS)/bad $(CHECKS)/logs
+	@if CORNER=slow SPEF=$(CHECKS)/bad/no_such.spef RESULT=$(CHECKS)/bad/port_arrival.txt $(ARRIVAL_RUN) \
+	    > $(CHECKS)/logs/port_arrival_bad.log 2>&1; then \
+	  echo "port-arrival-test: FAIL, a missing SPEF passed"; exit 1; \
+	elif ! grep -q 'port_arrival: FAIL: missing file $(CHECKS)/bad/no_such.spef' $(CHECKS)/logs/port_arrival_bad.log; then \
+	  echo "port-arrival-test: FAIL, the script failed for another reason"; tail -3 $(CHECKS)/logs/port_arrival_bad.log; exit 1; \
+	fi
+	@echo "port-arrival-test: PASS, a missing SPEF is refused"

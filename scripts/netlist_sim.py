@@ -90,8 +90,12 @@ def chain_lengths(level, top_report, engine_report):
         length, elements = top[index]
         if len(elements) < 4 or elements[-1] != f"scan_out[{index}]":
             raise CheckError(f"{top_report}: chain {index} does not end at scan_out[{index}]")
-        link = BLOCK_LINK.match(elements[-3])
-        if not link or elements[-2] != f"{link.group(1)}/scan_out[{link.group(2)}]":
+        links = [(position, BLOCK_LINK.match(element)) for position, element in enumerate(elements)]
+        links = [(position, link) for position, link in links if link]
+        if len(links) != 1:
+            raise CheckError(f"{top_report}: chain {index} does not pass through exactly one engine chain")
+        position, link = links[0]
+        if position + 1 >= len(elements) or elements[position + 1] != f"{link.group(1)}/scan_out[{link.group(2)}]":
             raise CheckError(f"{top_report}: chain {index} does not pass through an engine chain")
         inner = int(link.group(2))
         if inner not in engine:
