@@ -74,8 +74,9 @@ First review
      - medium
      - In ``test_mode`` each reset comes from its pin through a mux after
        the synchronizer; shift and capture hold the reset pins high.
-     - open: scan shift simulation through every chain on the final
-       netlist
+     - scan shift simulation with random patterns through all 24 chains
+       on the final netlists (``make checks``), reading the chain
+       description; passes on run G8's netlists
    * - R8
      - A fail on the last compare reached the sticky flag after done, so a
        capture between them read a pass.
@@ -83,8 +84,9 @@ First review
      - Done rises only after the last compare has reached the flags; done
        crosses to ``tck`` through two flops; flags are captured only with
        synchronized done.
-     - open: BIST simulation with a fault at the last address, on the final
-       netlist
+     - BIST simulation on the final netlists, clean and with a stuck bit
+       at the last address of each macro in turn (``make checks``); passes
+       on run G8's netlists
    * - R9
      - The engine outline could not hold its macro row with halos.
      - high
@@ -112,7 +114,9 @@ First review
      - medium
      - Hold is repaired at the slow and the fast corner, about two delay
        cells a pin, counted in the hold-buffer share.
-     - open: sign-off hold at both corners and the hold-buffer share
+     - sign-off hold at the slow and fast corners in every mode and the
+       targets script's hold-buffer share (run G8: hold +0.050 ns, hold
+       buffers 2.6% of the top's cell area)
 
 Second review
 -------------
@@ -169,8 +173,9 @@ Second review
        of the block, which the hand-off publishes for each corner; the chip
        clock tree balances the neighbouring registers to it (see
        Integration). The block is timed so in every mode.
-     - sign-off timing (port budgets and port skew); the published arrival
-       is open until the clock tree is built
+     - sign-off timing (port budgets and port skew) in every run since G5;
+       the mean arrivals are published in Integration, measured by
+       ``make port-arrival``
 
 Review of the changed plan
 --------------------------

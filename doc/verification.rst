@@ -409,6 +409,19 @@ reorder buffer enable stuck at 1       adds reads of the reorder buffer in
                                        idle cycles, whose data nothing takes
 =====================================  ======================================
 
+The port registers of commit ``2fd7519`` changed the text that the draw is
+taken from, so the draw on that RTL is a different one: 24 of 30 over all
+modules and 16 of 20 in control logic. Five of its six survivors over all
+modules are those above. The sixth, ``ingress_block`` stuck at 0 where it
+masks the input skid's held word (``frames_in_held``), matters only while
+BIST or a core reset holds the ingress, when the frame logic is held in
+reset as well; it has had no directed test yet. In control logic a new
+survivor, the output skid's ``ready_if_push`` stuck at 0, lowers
+``in_ready`` of that skid for one cycle after each word, so the output
+sends at most one word every two cycles. The bench measures throughput at
+the pool level only, which this does not reach, and no run checks the
+output's word rate yet.
+
 Netlist and target checks
 -------------------------
 

@@ -43,3 +43,9 @@ G5,plaice_top,frozen with the reassembly fix (b3bdc3c),12,place,0.12,0.00,-0.53,
 G6,plaice_top,frozen with the reassembly fix (b3bdc3c),12,grt,-0.079,-0.59,-0.039,0,,,,top_closure.rst
 G7,plaice_top,frozen with the reassembly fix (b3bdc3c),12,route and clock balance (extracted),-0.652,-6.88,-0.239,0,0,,,top_closure.rst
 G8,plaice_top,frozen with the reassembly fix (b3bdc3c),12,eco and finish (extracted),0.066,0.00,0.050,0,0,515602,,top_closure.rst
+G9,plaice_top,port registers (2fd7519),12,synth,,,,,,,,top_ports.rst
+G9,plaice_top,port registers (2fd7519),12,place (engine-first chains),1.21,0.00,-0.54,,,,,top_equivalence.rst
+G9,plaice_top,port registers (2fd7519),12,cts,0.955,0.00,0.049,,,524942,,top_clocks.rst
+G9,plaice_top,port registers (2fd7519),12,grt (Metal5 ceiling),0.398,0.00,-0.096,0,,,,top_drc.rst
+G9,plaice_top,port registers (2fd7519),12,route and clock balance (extracted),0.143,0.00,-0.026,0,0,,,top_agreement.rst
+G9,plaice_top,port registers (2fd7519),12,eco with SRAM pin buffers (extracted),0.183,0.00,0.050,0,0,,,top_electrical.rst

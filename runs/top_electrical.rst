@@ -1,0 +1,71 @@
+Slew on the test_mode net and the SRAM pins
+===========================================
+
+Sign-off of run G8 left 68 slew misses at the slow corner in every mode:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 68 pins over; worst _31988_/A 20.55 ns (at most 2.507)
+
+   u_tap.test_mode_reg/Q                   2.51   20.04  -17.54 (VIOLATED)
+   u_queue3.u_macro/A_BIST_MEN             0.60    3.63   -3.04 (VIOLATED)
+   u_queue0.u_macro/A_DIN[49]              0.60    1.52   -0.93 (VIOLATED)
+
+Cause
+-----
+
+``test_mode`` runs from one TAP flop to every engine and to every reset
+bypass across the die. The flow's constraints hold it constant by case
+analysis, as sign-off's modes do, so no ``repair_design`` ever saw a slew
+on it. The SRAM pins are reached through the BIST multiplexers and the
+hold delay cells, and the last ECO round's hold repair added delay cells
+after its own ``repair_design``, with no check after it.
+
+Fix
+---
+
+- ``test_mode`` gets a tree of its own in the place stage
+  (``flow/static_tree.tcl``): a buffer beside the TAP flop and beside each
+  engine pin, the loads split at the median of the longer side until a
+  group holds at most 8 within 400 um, and repeaters at most 600 um apart.
+  On G9 that is 24 loads behind 66 ``sg13g2_buf_4``.
+- After the ECO's last hold repair, every switching input pin of the top's
+  SRAMs gets an ``sg13g2_buf_2`` beside it (``flow/sram_pins.tcl``), behind
+  the multiplexers and delay cells. A trial on G8's ECO database gave 751
+  pins a buffer and rerouted 1,199 nets.
+- The ECO then runs rounds that start from fresh parasitics and repair
+  slew, capacitance and fanout once more after hold, until a check passes.
+
+Results
+-------
+
+Run G9's ECO, counting slew, capacitance and fanout misses on its
+extraction at the slow and fast corners:
+
+.. code-block:: text
+
+   eco: round 1, worst slack -0.026 ns, 66 slew, capacitance and fanout misses
+   eco: round 2, worst slack 0.049 ns, 48 slew, capacitance and fanout misses
+   eco: round 3, worst slack 0.042 ns, 39 slew, capacitance and fanout misses
+   eco: 751 SRAM input pins given a buffer of their own
+   eco: final round 1, setup 0.183 ns, hold -0.001 ns, 5 slew, capacitance and fanout misses
+   eco: final round 2, setup 0.183 ns, hold 0.050 ns, 5 slew, capacitance and fanout misses
+
+The 39 misses before the pin buffers were nearly all ``A_DIN`` pins of the
+queue banks (34), and the ``test_mode`` net had none. The five left are
+capacitance, 0.01 to 0.04 pF over the 0.30 pF limit, on long nets that
+repair had already buffered:
+
+.. code-block:: text
+
+   hold11885/X                             0.30    0.34   -0.04 (VIOLATED)
+   wire12488/X                             0.30    0.33   -0.03 (VIOLATED)
+   fanout11680/X                           0.30    0.31   -0.01 (VIOLATED)
+   u_bist.g_queue[3].u_march.expect_return_reg/Q    0.30    0.31   -0.01 (VIOLATED)
+   wire12485/X                             0.30    0.31   -0.01 (VIOLATED)
+
+``repair_design`` works on its own estimate of the routed nets, which puts
+these under the limit with the 10% margin that the ECO gives it, while the
+extraction does not; the final rounds changed one cell for them. The next
+run needs a larger capacitance margin in the final rounds, or a repair that
+reads the extracted loads. G8 ended with 68 slew misses at sign-off.

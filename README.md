@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed](runs/plaice_top_routed.png)
+![plaice_top, routed (run G8)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -20,61 +20,68 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 **Not signed off.** The engine signs off: `signoff run
 signoff/plaice_engine.toml` gives SIGNOFF PASS on its routed layout (run
-G4). The top is routed and finished (run G8, pictured above), and its
-`signoff run` ended SIGNOFF FAIL: 23 checks passed (LVS, IR drop, gate-level
-simulation, hold, levels and the rest), and it failed on 8,190 TopMetal1
-width markers in DRC, a 0.026 ns setup miss on the ingress port paths, clock
-slew in the TAP's tree, and two checks that the command cannot apply to
-this design, with slew and the mutant draw open. Each of these stands in
-`signoff/pending` with its figure and cause; the rows for the failed checks
-were written after that run, which was not repeated.
+G4, repeated at commit `22a3987` on the same databases and a GDS written
+without timestamps). The top's last completed sign-off is that of run G8,
+which ended SIGNOFF FAIL on DRC (8,190 TopMetal1 width markers), setup
+(-0.026 ns on the ingress port paths), clock slew on the TAP's tree, the
+engines' rewired scan inputs and the frame table's flop names (equiv and
+rtl), with slew and the mutant draw open.
 
-The RTL was frozen at `bec65ce`; one change followed, for a failing bench
-run (`b3bdc3c`, a release that waits for a stalled output now lets
-admissions through). Engine figures come from run G4, built with the flow
-of commit `8c6b16a`; top figures from run G8, built with the same flow
-and the RTL of `b3bdc3c`; the bench and mutant figures from the bench of
-commit `5503f26`.
-"Engine sign-off" and "top sign-off" are `signoff run` (signoff 1.6d) on
-those layouts; "checks" is `make checks` on both final netlists with the
-sign-off runs' parasitics.
+Run G9 answers each of those at its cause: port
+registers with skid buffers (RTL commit `2fd7519`), chains that begin in
+their engine, per-entry frame table flops, a designed `test_mode` tree, a
+`tck` tree without the `tap_tdo` inverter, the clock trunk balanced on
+wire figures that match extraction, a buffer at each SRAM input pin after
+hold repair, and the top's signals kept off TopMetal1 (flow commit
+`22a3987`; records in `runs/`). Its flow ends with setup +0.183 ns and
+hold +0.050 ns on extraction, no routing or antenna violation, and five
+capacitance misses of 0.01 to 0.04 pF. **The sign-off of G9 had not been
+run at this commit**, so its DRC, clock-slew, equivalence and IR verdicts
+are unknown here; `signoff/pending` lists every open item with G8's
+sign-off figure and G9's flow figure.
+
+Figures: engine from its sign-off at `3c657a2` (layout of run G4); top
+from the sign-off of G8 (RTL `b3bdc3c`, flow `8c6b16a`) where marked
+"G8 sign-off", and from the flow of G9 (RTL `2fd7519`, flow `22a3987`)
+where marked "G9 flow"; bench figures from commit `970fa76`; the checks
+("checks") are `make checks` on G8's final netlists with the sign-off
+runs' parasitics, and flat timing from `scripts/flat_timing.tcl` on the
+same.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup -0.026 ns (4 ingress endpoints), hold met | engine and top sign-off | engine met; top missed by 0.026 ns |
+| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup -0.026 ns on G8 (4 ingress endpoints), +0.183 ns and hold +0.050 ns on G9 | engine sign-off; G8 sign-off; G9 flow | engine met; top not signed off |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
 | Partition utilisation | 54% | 54.0% routed (50.5% placed) | engine sign-off, run G1 | met |
-| Channels between partitions | 40 um | 40 um | floorplan of G5 | met |
-| Core clock insertion, flat | 5.1 ns | 3.36 to 3.92 ns | run G8, engines by their Liberty tree delays | met (estimate: the flat script could not annotate the engines) |
-| Core clock skew, flat | 0.7 ns | 0.566 ns | run G8, engines by their Liberty tree delays | met (estimate, as above) |
+| Channels between partitions | 40 um | 40 um | floorplan of G9 | met |
+| Core clock insertion, flat | 5.1 ns | 3.357 to 3.923 ns over 19,822 sinks, engines' flops included | flat timing on G8 | met |
+| Core clock skew, flat | 0.7 ns | 0.567 ns (G8); 0.530 ns in G9's flow with the engines' Liberty tree delays | flat timing on G8; G9 flow | met on G8 |
 | Hold buffers | under 10% of cell area | engine 0.6%, top 2.6% | runs G4, G8 | met |
-| Scan chains | 24, within 2% | 24 chains of 825 or 826 flops (0.12%), shift simulation passes on the final netlists | checks | met |
-| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of one macro is caught | checks, final netlists | met |
-| Static IR drop | engine 0.7%, top 0.9% | engine 0.057%, top 0.89% (VDD) and 0.87% (VSS), fed at its 6 taps a rail; 273 mW | engine and top sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | engine clean; top 68 slew misses (test_mode net, SRAM enables and write data) | sign-off | engine met; top open |
-| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 8,190 (TM1.a), 0, 0, 0 | sign-off | engine met; top DRC open |
-| Mutants, coverage | 85% and 70%; 90% | engine draw 86.7% and 75%; top draw 80% (24 of 30) and 80% (16 of 20); top lines and branches over 90% | sign-off | engine met; top all-modules draw open |
-| Cells | about 86,000 | 157,710 logic cells over all levels (engine 37,125 synthesised, top 20,493) | sign-off | recorded, not padded or cut |
+| Scan chains | 24, within 2% | G8: 24 chains of 825 or 826 flops, shift simulation passes; G9: 24 chains of 833 or 834 flops (0.12%), engine first | checks; G9 placement | met on G8 |
+| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, G8's final netlists | met |
+| Static IR drop | engine 0.7%, top 0.9% | engine 0.057%, top 0.89% (VDD) and 0.87% (VSS) on G8, fed at its 6 taps a rail; 273 mW | engine sign-off, G8 sign-off | met on G8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | engine clean; top 68 slew misses on G8, 5 capacitance misses (0.01 to 0.04 pF) in G9's flow | sign-off; G9 flow | engine met; top open |
+| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 8,190 (TM1.a), 0, 0, 0 on G8; G9 routes no signal on TopMetal1 | sign-off | engine met; top open |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 86.7% and 75%; top draw 80% (24 of 30) and 80% (16 of 20) on G9's RTL; top lines 99.4% and branches 96.9% | sign-off | engine met; top all-modules draw open |
+| Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um, G9) | engine sign-off; G9 floorplan | met |
+| Cells | about 86,000 | 157,710 logic cells over all levels on G8 (engine 37,125 synthesised, top 20,493); the top has 21,468 after synthesis on G9 | G8 sign-off; G9 synthesis | recorded, not padded or cut |
 
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on both netlists, the engine's layout and sign-off, the top's
-layout through GDS, and the project's scan, BIST and reset checks on the
-final netlists. What is open at the top: 8,190 TopMetal1 width markers
-where the router's TopMetal1 wires meet their vias, slew on the
-`test_mode` net and on the spine SRAMs' enable and write-data pins, a
-0.026 ns setup miss on the ingress port paths, clock slew on the TAP's
-`tck` tree, the all-modules mutant draw (24 of 30; five survivors change no
-port, and one shows only with the core clock slowed below the stated
-ratio), and three items where the command cannot serve the design: the engines'
-scan inputs, which scan stitching rewires and `[[inserted]]` cannot name,
-and the frame table's timestamp flops, whose netlist names Yosys splits
-(`signoff/pending`, rows marked `tool:`). The project's flat timing script
-fails too: with the four engines linked it leaves 159,655 drivers without
-parasitics, so the flat insertion and skew above are the top flow's
-figures with the engines' Liberty tree delays, and flat setup and hold
-across the levels are unchecked.
+layout through GDS (G9), the hand-off views and their check (`make
+handoff`, on G8), the product-test descriptions with the scan and BIST
+simulations that read them, flat timing with every driver annotated, and
+the project's scan, BIST and reset checks on G8's final netlists. What is
+open at the top: its sign-off on G9 (DRC, slack, clocks, electrical,
+equiv, rtl and IR all wait on it), five capacitance misses at the end of
+G9's ECO, the all-modules mutant draw (24 of 30; each survivor's reason is
+on the verification page, and one new survivor has no directed test yet),
+flat setup on G8 (-0.115 ns on the ingress port path that G9 registers),
+and the hand-off LEF of the top, whose obstructions cover its west and
+east pins and reach 0.5 um past the outline. One `make signoff` from a
+clean checkout has not been run.
 
 ## Using it
 
