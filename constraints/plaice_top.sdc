@@ -124,20 +124,16 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 if {$mode eq "flow"} {
-  # Scan pins shift at 40 ns on the tester, so they get four core periods (34.8 ns), a little tighter.
-  # Into host_clk flops the same figure replaces the one-period crossing bound, and hold stays on the common edge.
+  # Scan pins shift at 40 ns on the tester, so they get four core periods (34.8 ns), a little tighter
   set_multicycle_path 4 -setup -from $scan_inputs -to [get_clocks core_clk]
   set_multicycle_path 3 -hold -from $scan_inputs -to [get_clocks core_clk]
-  set_max_delay [expr {4 * $core_period}] -from $scan_inputs -to [get_clocks host_clk]
   set_multicycle_path 4 -setup -to [get_ports scan_out*]
   set_multicycle_path 3 -hold -to [get_ports scan_out*]
 } elseif {$mode ne "shift"} {
-  # scan_in drives only the SCD pins of the chains' first flops. scan_en is held 0 here and drives every SCE pin
-  # through buffers alone, so each mux selects D and scan_in never reaches a Q. The cell still checks SCD, so cut it.
+  # scan_in drives only the engines' scan inputs, where each chain begins. scan_en is held 0 here and selects
+  # the functional input of every scan mux inside the engines, so scan_in never reaches a Q. The engine's
+  # view still checks the pin, so cut it.
   set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
-  # The same holds for the host_clk flops that begin a chain. That crossing keeps a bound of one shift period,
-  # as in shift, and its hold check goes with the other core-to-host paths below.
-  set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks host_clk]
   # scan_out is sampled only in shift cycles. Its paths hold no cell that the mode switches, so shift times
   # exactly these arcs at 40 ns.
   set_false_path -to [get_ports scan_out*]

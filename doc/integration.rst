@@ -5,13 +5,13 @@ Plaice-TDP is delivered as one hard macro, the top level ``plaice_top``
 with its four engines and 18 SRAMs inside. The chip places it, feeds its
 supply taps, and clocks the registers around it as this page describes.
 What the ports do is on the Interface page. The layout figures here are
-read from the routed database of run G8 of the top, which holds the engine
+read from the routed database of run G9 of the top, which holds the engine
 of run G4.
 
 Outline and pins
 ----------------
 
-The block is 3,540.00 um wide and 2,850.12 um high, with its origin at the
+The block is 3,540.00 um wide and 2,861.46 um high, with its origin at the
 southwest corner. Signals are routed on Metal2 to Metal5 inside it, and
 TopMetal1 and TopMetal2 carry only the supply. The ingress and the output face each
 other across the block at the height of the spine, and the register port,
@@ -20,10 +20,10 @@ TAP and scan pins lie on the south edge:
 ======================================================  =====  ======  ================  ==========================
 Ports                                                   Pins   Edge    Layer             Place along the edge
 ======================================================  =====  ======  ================  ==========================
-``core_clk``                                            1      west    Metal3            y = 2,821.56 um
-``core_rst_n``                                          1      west    Metal3            y = 2,830.80 um
-``in_*``                                                66     west    Metal3            y = 1,397.76 to 1,452.36 um
-``out_*``                                               35     east    Metal3            y = 1,410.36 to 1,438.92 um
+``core_clk``                                            1      west    Metal3            y = 2,832.90 um
+``core_rst_n``                                          1      west    Metal3            y = 2,841.72 um
+``in_*``                                                66     west    Metal3            y = 1,403.64 to 1,458.24 um
+``out_*``                                               35     east    Metal3            y = 1,416.24 to 1,444.80 um
 ``host_*``, ``reg_*``, ``tck``, ``trst_n``, ``tap_*``   82     south   Metal2, Metal4    x = 11.52 to 424.32 um
 ``scan_*``                                              49     south   Metal2, Metal4    x = 1,761.60 to 1,798.08 um
 ``VDD``, ``VSS``                                        6, 6   north,  TopMetal2         see Supplies
@@ -52,7 +52,7 @@ The chip's grid must reach all six taps of each net, because sign-off fed
 the block at exactly these pin shapes.
 
 At the sustained workload (the bench test ``workload``, mode func, typical
-corner) the block takes 273 mW, in the sign-off of run G8, where each engine
+corner) the block takes 275.3 mW, in the sign-off of run G9, where each engine
 counts with the 58.83 mW of its own sign-off. That is about 230 mA on each
 net at 1.20 V, shared by its six taps.
 
@@ -61,8 +61,8 @@ power, which is 1.6% at the workload's power. The top's grid is given 0.9%
 and an engine's 0.7%, since their drops add, so the block takes the whole
 budget and none of it is left to the chip. The chip must hold the taps at
 the nominal supply, and any drop in its own grid up to the taps counts
-against the chip's own budget. Sign-off of run G8 measured 0.89% on ``VDD``
-and 0.87% on ``VSS`` at the top, with ideal supplies at the taps.
+against the chip's own budget. Sign-off of run G9 measured 0.871% on ``VDD``
+and 0.832% on ``VSS`` at the top, with ideal supplies at the taps.
 
 Clocks
 ------
@@ -76,19 +76,19 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin, and the constraints use the register
 nearest that mean as the reference pin of each budget. The arrivals below
 are measured after the clock pin's rising edge on the final netlist with
-the finish stage's parasitics of run G8, which are extracted as sign-off
+the finish stage's parasitics of run G9, which are extracted as sign-off
 extracts them. They agree with the means in the clock check of that run's
-sign-off.
+sign-off to 1 ps.
 
 ========  ========  ========  ========  ========  ========  ========
 Clock     ``core_clk``        ``host_clk``        ``tck``
 --------  ------------------  ------------------  ------------------
 Mode      slow      fast      slow      fast      slow      fast
 ========  ========  ========  ========  ========  ========  ========
-func      3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
-shift     3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
-capture   3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
-bist      3.438 ns  1.614 ns  4.081 ns  1.817 ns  1.315 ns  0.584 ns
+func      3.437 ns  1.580 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+shift     3.437 ns  1.580 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+capture   3.437 ns  1.580 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+bist      3.437 ns  1.580 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
 ========  ========  ========  ========  ========  ========  ========
 
 The modes agree because none of their constants acts on a clock tree.
@@ -129,9 +129,9 @@ every signed-off mode and the resets are asynchronous, so none of them has
 a budget.
 
 The chip must clock the register on the other side of each port at the
-reference edge. For ``core_clk`` that is 3.438 ns after the edge at the
-block's clock pin at the slow corner and 1.614 ns at the fast corner (run
-G8), so the chip's tree should treat the block's clock pin as a sink with
+reference edge. For ``core_clk`` that is 3.437 ns after the edge at the
+block's clock pin at the slow corner and 1.580 ns at the fast corner (run
+G9), so the chip's tree should treat the block's clock pin as a sink with
 that much latency and balance the neighbouring registers against it. A
 neighbour clocked straight from the net that feeds the pin is early by the
 block's insertion delay. Outputs then reach it late by as much, and inputs

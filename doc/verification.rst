@@ -411,12 +411,13 @@ reorder buffer enable stuck at 1       adds reads of the reorder buffer in
 
 The port registers of commit ``2fd7519`` changed the text that the draw is
 taken from, so the draw on that RTL is a different one: 24 of 30 over all
-modules and 16 of 20 in control logic. Five of its six survivors over all
+modules and 15 of 20 in control logic (sign-off of run G9). Five of its six survivors over all
 modules are those above. The sixth, ``ingress_block`` stuck at 0 where it
 masks the input skid's held word (``frames_in_held``), matters only while
 BIST or a core reset holds the ingress, when the frame logic is held in
-reset as well; it has had no directed test yet. In control logic a new
-survivor, the output skid's ``ready_if_push`` stuck at 0, lowers
+reset as well; it has had no directed test yet. In control logic the scheduler compare that ``DECODE_MAX`` caught in
+the earlier draw survives here in another of the scheduler's per-entry
+copies (``g_next[12]``), and a new survivor, the output skid's ``ready_if_push`` stuck at 0, lowers
 ``in_ready`` of that skid for one cycle after each word, so the output
 sends at most one word every two cycles. The bench measures throughput at
 the pool level only, which this does not reach, and no run checks the

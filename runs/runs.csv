@@ -49,3 +49,4 @@ G9,plaice_top,port registers (2fd7519),12,cts,0.955,0.00,0.049,,,524942,,top_clo
 G9,plaice_top,port registers (2fd7519),12,grt (Metal5 ceiling),0.398,0.00,-0.096,0,,,,top_drc.rst
 G9,plaice_top,port registers (2fd7519),12,route and clock balance (extracted),0.143,0.00,-0.026,0,0,,,top_agreement.rst
 G9,plaice_top,port registers (2fd7519),12,eco with SRAM pin buffers (extracted),0.183,0.00,0.050,0,0,,,top_electrical.rst
+G9,plaice_top,port registers (2fd7519),12,finish and sign-off (extracted),0.182,0.00,0.050,0,8190,543740,,top_drc.rst

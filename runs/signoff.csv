@@ -19,18 +19,18 @@ plaice_engine,wire_length_um,2.04428e+06
 plaice_top,bench_decode_cycles,14913
 plaice_top,bench_pool_kbps,54489
 plaice_top,bench_window_cycles,43764
-plaice_top,bench_window_end_ns,531104
-plaice_top,bench_window_start_ns,150532
-plaice_top,cell_area_um2,519445
-plaice_top,core_area_um2,1.00599e+07
-plaice_top,die_area_um2,1.00894e+07
-plaice_top,excepted_endpoints,2764
+plaice_top,bench_window_end_ns,531147
+plaice_top,bench_window_start_ns,150576
+plaice_top,cell_area_um2,543736
+plaice_top,core_area_um2,1.01001e+07
+plaice_top,die_area_um2,1.01296e+07
+plaice_top,excepted_endpoints,2772
 plaice_top,exceptions,25
-plaice_top,hold_slack_ns,0.050045
+plaice_top,hold_slack_ns,0.049805
 plaice_top,max_delays_ns,48.695
 plaice_top,period_ns,8.695
-plaice_top,power_mw,273.006
-plaice_top,setup_slack_ns,-0.026255
-plaice_top,synth_cells,20493
-plaice_top,timed_endpoints,39544
-plaice_top,wire_length_um,2.49999e+06
+plaice_top,power_mw,275.275
+plaice_top,setup_slack_ns,0.182311
+plaice_top,synth_cells,21455
+plaice_top,timed_endpoints,41340
+plaice_top,wire_length_um,2.57374e+06

@@ -79,7 +79,15 @@ Flat skew, flow, extracted             0.566 ns               0.530 ns
                                        660 um                 to 216, y 691 to 741
 =====================================  =====================  =====================
 
-In a trial on G8's placement, the ``tck`` flops' clock slew at the slow
-corner read 37 ps on the estimate. The clock-pin slew at the typical corner
-is measured only by sign-off, which had not been run on G9 when this record
-was written.
+Sign-off of G9 passed every clock item; its only failure in the clocks
+check was the pending row for the old miss:
+
+.. code-block:: text
+
+   slew/func/typ_1p20V_25C 105.65 ps (at most 150), u_bist.u_seq_march.element[0]_reg/CLK; 0 of 4452 pins over
+   port_skew/func/slow_1p08V_125C/tck 0.61172 ns (at most 1.5), u_tap.tdo_reg/CLK at 0.3077, mean 0.9194
+
+The worst clock-pin slew is now 105.65 ps (186.68 ps on G8), and the
+TAP's flops are no longer among the worst. Flat, with both levels'
+parasitics (``scripts/flat_timing.tcl``), the core clock reaches its
+20,029 sinks at 3.383 to 3.923 ns, a skew of 0.539 ns (0.567 ns on G8).

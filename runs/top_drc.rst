@@ -14,13 +14,12 @@ The markers are edge pairs of TopMetal1 signal shapes, for example
    edge-pair: (3240.48,1611.11;3240.04,1611.11)|(3240.48,1612.69;3240.55,1612.69)
    edge-pair: (3240.55,1596.43;3240.48,1596.43)|(3240.04,1598.01;3240.48,1598.01)
 
-that is, pieces 1.58 um tall and notches of 0.07 um where a TopMetal1 wire
-meets the pad of its via, repeating every 15 um along the wires over the
-spine. The router's own check passes them, since its rules for the via
-pads differ from the deck's.
+that is, pieces of TopMetal1 1.58 um tall with notches of 0.07 um. The
+G8 record read them as the router's TopMetal1 signal wires meeting their
+vias, and the fix below was made on that reading.
 
-Fix
----
+Fix tried in G9
+---------------
 
 The requirements let the top route up to TopMetal1, so that layer is a
 ceiling, not a duty. The top's signals and clocks now route on Metal2 to
@@ -29,12 +28,28 @@ TopMetal2 carry only the supply. G8 had put 1% of its signal wire on
 TopMetal1. Global routing of G8's tree stage with the new ceiling had no
 overflow and 1.7% more wire (3,107,930 um against 3,055,399 um), and
 setup on the estimate went from +0.284 to +0.116 ns before repair. Run G9
-routed globally with no overflow on any layer.
+routed with no overflow, no detailed-routing violation and no antenna
+violation.
 
-Results
--------
+Result and the real cause
+-------------------------
 
-Run G9 routed with no TopMetal1 signal wire: detailed routing ended with
-0 violations (``route_drc.rpt`` empty) after 2,734 s, and 0 antenna
-violations after one repair pass. The deck's verdict on G9 waits for its
-sign-off run, which had not been made when this record was written.
+Sign-off's DRC of G9 found the same 8,190 markers, moved north by the
+7.5 um that the taller die shifted the spine:
+
+.. code-block:: text
+
+   edge-pair: (3240.55,1618.99;3240.48,1618.99)|(3240.04,1620.57;3240.48,1620.57)
+
+All of them lie over the two SRAM rows of the spine (x = 500 to 1,250 and
+2,200 to 3,350 um, y = 1,232 to 1,619 um), on the 15 um pitch of the
+Metal5 straps that cross the SRAMs' supply pins. They are the power grid's:
+``add_pdn_connect -grid sram -layers {Metal5 TopMetal2}`` joins each 2 um
+Metal5 strap to the TopMetal2 strap above it with a via stack, whose
+TopMetal1 pad is narrower than the rule. The engines join their Metal5
+straps to TopMetal1 straps instead and have no such marker. The next run of
+the top needs TopMetal1 under the TopMetal2 straps where they cross the
+SRAMs (short stripes in the SRAM grid, joined Metal5 to TopMetal1 to
+TopMetal2), or Metal5 straps wide enough for a legal pad, checked with the
+deck on the power grid stage before the whole flow. The Metal5 ceiling for
+signals stays: it costs little, and nothing needs TopMetal1 for signals.

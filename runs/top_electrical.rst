@@ -69,3 +69,11 @@ these under the limit with the 10% margin that the ECO gives it, while the
 extraction does not; the final rounds changed one cell for them. The next
 run needs a larger capacitance margin in the final rounds, or a repair that
 reads the extracted loads. G8 ended with 68 slew misses at sign-off.
+
+Sign-off of G9 agrees: slew and fanout pass in every mode and corner, and
+capacitance fails at four pins at the slow corner and one at typical:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst hold11885/X 337.4 fF (at most 300), wire12496/X 323.4 fF (at most 300)
+   fail capacitance/func/typ_1p20V_25C: 1 pins over; worst hold11885/X 302 fF (at most 300)

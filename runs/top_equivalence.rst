@@ -51,5 +51,18 @@ Run G9's placement stitched the 24 chains engine first:
    chain 0 length 173: scan_in[0] u_engine0/scan_in[0] u_engine0/scan_out[0] lockup_0_0 u_regs_host.reg_rdata\[4\]_reg ...
 
 With the engines' 661-flop chains, every chain holds 833 or 834 flops
-(0.12%). The equiv and rtl checks on G9 wait for its sign-off run, which had
-not been made when this record was written.
+(0.12%). Sign-off of G9 passed every item of equiv and rtl, the engines'
+scan inputs and the frame table's flops included; both checks failed only
+on the pending rows of the old misses, under which nothing failed any
+more. The scan shift simulation through all 24 chains passes on G9's final
+netlists with two seeds.
+
+The new chain order had two consequences that the same sign-off run
+caught. The crossings check found 24 crossings with no entry, from the
+``scan_in`` ports (asynchronous outside shift) to the engines' ``scan_in``
+pins, in the func, capture and bist modes; and the exceptions check found
+that ``set_max_delay 40.0 -from scan_in* -to host_clk`` matched no path,
+since no chain begins at a host_clk flop any more. The configuration now
+lists the first as a static crossing (outside shift ``scan_en`` is 0 and the
+engines' scan multiplexers never take ``scan_in``), and the SDC no longer
+carries the second.

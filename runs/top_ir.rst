@@ -12,5 +12,14 @@ The grid itself (straps, bars and taps) is unchanged.
 Results
 -------
 
-The drop on G9 is measured only by sign-off, which had not been run when
-this record was written.
+Sign-off of G9 measured, with the supply at the same twelve pin shapes:
+
+.. code-block:: text
+
+   drop/VDD 0.87117 % (at most 0.9), 10.5 mV at clkbuf_5_0_1_core_clk_regs (11.28, 1126.95)
+   drop/VSS 0.83208 % (at most 0.9), 9.99 mV at clkbuf_5_31_1_core_clk_regs (3284.4, 1440.57)
+
+at 275.3 mW of workload power (273.0 mW on G8), against 0.89% and 0.87%
+on G8. The worst points are clock buffers at the west margin and in the
+spine's east end. The grid was not changed, and the check still passes with
+0.03 points to spare.

@@ -37,14 +37,16 @@ and the draw were not changed.
 Results
 -------
 
-The draw on the RTL of run G9 (``signoff run ... --only mutants``, commit
-``e6f9637``) is a different one, since the port registers and the per-entry
+The draw on the RTL of run G9 is a different one, since the port registers and the per-entry
 coding changed the text that it is drawn from:
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 1043 s
+   OPEN  mutants      1 of 2 items passed, 1692 s
            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+(the sign-off of run G9; a run of ``--only mutants`` on commit ``e6f9637``
+drew the same mutants and gave the same verdicts)
 
 Over all modules the survivors are the drain's ``access_valid`` and the
 engine's ``frame_length`` without reset, the host-side ``settle`` without
@@ -52,7 +54,8 @@ reset, the inverted clocks at an alpha-buffer slot and at the sequence
 table's BIST clock (as before), and one new one: ``ingress_block`` stuck at
 0 in ``frames_in_held``, which only matters while BIST or a reset holds the
 ingress, when the frame logic is held in reset too. It has had no directed
-test yet. In control logic 16 of 20 are caught (14 needed); a new survivor
+test yet. In control logic 15 of 20 are caught (14 needed); the scheduler
+compare survives in the per-entry copy ``g_next[12]``, and a new survivor
 there, ``ready_if_push`` of the output skid stuck at 0, halves the output's
 word rate after each push, which no check of the bench measures. Both stay
 listed.

@@ -61,4 +61,8 @@ Worst port path at global route    ``in_valid``, under +0.1 ns      ``out_ready`
 Top cells after synthesis          20,493                           21,468
 =================================  ===============================  ==================================
 
-Sign-off of G9 had not been run when this record was written.
+Sign-off of G9 passed setup and hold in all four modes at the slow and
+fast corners: setup +0.182 ns, hold +0.050 ns, and the port registers'
+clock within 0.253 ns of the mean arrival at the slow corner (limit 0.5 ns).
+Flat timing across both levels passes too (setup +0.154 ns in func,
+capture and bist, hold +0.050 ns), where G8 read -0.115 ns.

@@ -137,5 +137,13 @@ scheme = "static"
 from = ["u_tap.test_mode*"]
 reason = "test_mode is set through the TAP before scan starts and does not change while the core or host clock runs"
 
+# Scan inputs into the engines outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func", "capture", "bist"]
+reason = "each chain begins at an engine's scan_in; outside shift scan_en is 0, so the engine's scan multiplexers take the functional inputs and never capture scan_in, which the tester holds still"
+
 # Power: the supply pins are the flow's taps, three a rail on the north edge and three on the south, on the
 # TopMetal2 straps' ends, so the drop is fed there without listed sources
