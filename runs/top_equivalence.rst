@@ -65,4 +65,14 @@ that ``set_max_delay 40.0 -from scan_in* -to host_clk`` matched no path,
 since no chain begins at a host_clk flop any more. The configuration now
 lists the first as a static crossing (outside shift ``scan_en`` is 0 and the
 engines' scan multiplexers never take ``scan_in``), and the SDC no longer
-carries the second.
+carries the second. ``signoff run ... --only crossings,exceptions`` on the
+same layout with the mended files passed both:
+
+.. code-block:: text
+
+   PASS  crossings    14 of 14 items passed, 44 s
+   PASS  exceptions   3 of 3 items passed, 391 s
+   figures: exceptions=24 excepted_endpoints=2772 max_delays_ns=8.695
+
+The SDC change reaches every stage of the top, so the next build of the
+top starts again from its floorplan.

@@ -37,8 +37,9 @@ still fails at the top:
   logic (met).
 - Crossings and exceptions, from the new chain order: 24 unlisted
   crossings from `scan_in` into the engines and one `set_max_delay` that
-  matches no path. The configuration and SDC were mended after the run;
-  see the equivalence record for the check that followed.
+  matched no path. The configuration and SDC were mended after the run,
+  and `signoff run --only crossings,exceptions` on the same layout then
+  passed both; the whole run was not repeated.
 
 The project's own checks pass on G9's final netlists (`make checks`): scan
 shift through all 24 chains of 833 or 834 flops, BIST on every macro with
@@ -81,8 +82,8 @@ hand-off views with their check (`make handoff`, run on G8's layout). What
 is open at the top: the TopMetal1 pads of the power grid over the SRAMs,
 four capacitance misses, the all-modules mutant draw (each survivor's
 reason is on the verification page; one has no directed test yet), the
-crossings and exceptions of the new chain order (mended after the run),
-and the hand-off LEF of the top, whose obstructions cover its west and
+the whole sign-off run after the crossings and exceptions fix, and the
+hand-off LEF of the top, whose obstructions cover its west and
 east pins and reach 0.5 um past the outline.
 
 ## Using it
