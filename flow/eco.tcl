@@ -194,6 +194,12 @@ if {[info exists sram_pin_buffer]} {
   set db $out/eco_pins.odb
   write_db $db
 }
+# repair_design judges capacitance on its own estimate, which read up to a fifth under the extraction on long
+# nets of the top, so the final rounds may ask for a wider capacitance margin.
+set final_cap_margin $electrical_margin
+if {[info exists eco_final_cap_margin]} {
+  set final_cap_margin $eco_final_cap_margin
+}
 if {[info exists eco_final_rounds]} {
   for {set round 1} {$round <= $eco_final_rounds + 1} {incr round} {
     read_parasitics $db eco_final_$round
@@ -207,14 +213,14 @@ if {[info exists eco_final_rounds]} {
     snapshot
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization $max_utilisation
+    repair_design -slew_margin $electrical_margin -cap_margin $final_cap_margin -max_utilization $max_utilisation
     if {$setup < 0 && [catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
       puts "eco: setup repair stopped ($message), again without rebuffering"
       repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation -skip_buffering
     }
     repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
       -max_utilization $max_utilisation
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization $max_utilisation
+    repair_design -slew_margin $electrical_margin -cap_margin $final_cap_margin -max_utilization $max_utilisation
     place_and_route_changes final_$round
     set db $out/eco_final_$round.odb
     write_db $db

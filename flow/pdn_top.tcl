@@ -52,7 +52,9 @@ define_pdn_grid -name sram -macro -cells $macro_masters -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_sram_width -spacing $m5_sram_spacing \
   -pitch $m5_sram_pitch -offset $m5_sram_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal2}
+# The stack's TopVia1 array is kept narrower than its TopVia2 array, so that the TopMetal1 pads nest. With
+# the strap's full four columns the lower pad stood 0.07 um past the upper one (8,190 TM1.a slivers on G9).
+add_pdn_connect -grid sram -layers {Metal5 TopMetal2} -max_columns $m5_sram_via_columns
 
 # Supply pins are the taps below, not the whole straps
 pdngen -dont_add_pins

@@ -12,6 +12,7 @@ set m5_sram_width 2.0
 set m5_sram_spacing 2.0
 set m5_sram_pitch 15.0
 set m5_sram_offset 3.0
+set m5_sram_via_columns 3
 
 # Supply taps, as fractions along each edge's straps of one net
 set tap_fractions {0.1 0.5 0.9}

@@ -22,3 +22,6 @@ set eco_clock_balance 1
 # ECO end: a buffer beside each SRAM input pin, then rounds that repair on fresh parasitics until a check passes
 set sram_pin_buffer sg13g2_buf_2
 set eco_final_rounds 3
+# Capacitance margin of the final rounds. The 10% of the earlier rounds left four pins up to 37 fF over
+# 300 fF on run G9, whose estimate it put under the limit.
+set eco_final_cap_margin 30
