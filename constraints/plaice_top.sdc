@@ -113,8 +113,8 @@ set_output_delay {*}$outside -max 4.3 [get_ports {out_valid out_data* out_last}]
 set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_data* out_last}]
 
 # core_clk: scan
-# The tester drives and samples the scan pins on core_clk edges. A chain that holds host_clk flops begins with
-# them, so some scan inputs are captured by host_clk (chains 0 and 12 in the current placement).
+# The tester drives and samples the scan pins on core_clk edges. Every chain begins in an engine, so scan_in
+# reaches only core_clk flops.
 set scan_inputs [get_ports scan_in*]
 if {$mode eq "flow"} {
   set scan_inputs [get_ports {scan_en scan_in*}]
@@ -127,6 +127,9 @@ if {$mode eq "flow"} {
   # Scan pins shift at 40 ns on the tester, so they get four core periods (34.8 ns), a little tighter
   set_multicycle_path 4 -setup -from $scan_inputs -to [get_clocks core_clk]
   set_multicycle_path 3 -hold -from $scan_inputs -to [get_clocks core_clk]
+  # scan_en also reaches the SCE pins of the host_clk flops, which shift on core_clk's edges. It gets the same
+  # four core periods there in place of the one-period crossing bound, and hold stays on the common edge.
+  set_max_delay [expr {4 * $core_period}] -from [get_ports scan_en] -to [get_clocks host_clk]
   set_multicycle_path 4 -setup -to [get_ports scan_out*]
   set_multicycle_path 3 -hold -to [get_ports scan_out*]
 } elseif {$mode ne "shift"} {
