@@ -31,7 +31,11 @@ Ports                                                   Pins   Edge    Layer    
 ======================================================  =====  ======  ================  ==========================
 
 The places are pin centres. The hand-off LEF gives every pin's shape and
-its order within the group.
+its order within the group. Its obstructions cover the whole outline on
+every layer except for a window of 0.5 um on either side of each pin at
+the edge. The ``core_clk`` pin is the one shape outside the outline: it
+straddles the west edge and reaches 0.5 um past it, as the LEF and the GDS
+both show, so the chip must keep that strip free beside the pin.
 
 Supplies
 --------
@@ -155,7 +159,7 @@ reset can cut a frame that is going out.
 ``host_rst_n`` clears only the host side of the register port, and
 decoding goes on. A write that the core had already taken is performed,
 and one that it had not is lost. The first access after it is served
-correctly only while the two clocks keep about their stated ratio, as the
+correctly as long as ``core_clk`` is not slower than ``host_clk``, as the
 Interface page explains under Resets.
 
 ``trst_n`` puts the TAP in Test-Logic-Reset, which clears ``test_mode`` and

@@ -317,7 +317,11 @@ A transfer happens on each rising edge of ``core_clk`` with ``out_valid``
 and ``out_ready`` both high. Once ``out_valid`` is high, ``out_data`` and
 ``out_last`` hold until the transfer. A decoded frame is one header word
 and then ceil(L / 4) payload words, with ``out_last`` on the last payload
-word. Frames never interleave.
+word. Frames never interleave. With ``out_ready`` held high and no engine
+draining into the reorder buffer, the first payload word follows the header
+within six cycles and the payload leaves at four words in every seven
+cycles or faster, so a 216-byte frame takes at most 99 cycles from its
+header to its last word.
 
 The output port is registered too. ``out_valid``, ``out_data`` and
 ``out_last`` come from the head of a two-entry skid buffer, and
@@ -527,10 +531,11 @@ Each reset acts on its own domain only.
    reset. A write that the core had already taken is performed; one that it
    had not is lost. The first request after the reset ends is served, once
    the core side has finished any access already under way. This holds at the
-   stated clocks. With ``core_clk`` slowed to a 60 ns period against the
-   20 ns ``host_clk``, the first read after a host reset was seen to return
-   the data of the read that the reset cut, so the two clocks must keep
-   about their stated ratio.
+   stated clocks and with ``core_clk`` slowed to half its rate (a 17.39 ns
+   period against the 20 ns ``host_clk``). With ``core_clk`` at 23 ns or
+   slower, a host reset pulse that ends just before a ``host_clk`` edge can
+   let the first read return the data of the read that the reset cut, so
+   ``core_clk`` must not be slower than ``host_clk``.
 
 ``trst_n``
    Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected, which clears

@@ -100,8 +100,9 @@ Plusargs                            Checks                                      
                                     of 53, 55 and 57 bytes, these two groups with
                                     junk in the reserved descriptor bits and in
                                     bit 63 of every data word
-``+test=order_load``                a 216-byte frame into an idle pool, another      R2, R3
-                                    trickled in with random ``in_valid`` gaps; the
+``+test=order_load``                a 216-byte frame into an idle pool, another      R2, R3, output word rate
+                                    trickled in with random ``in_valid`` gaps, both
+                                    sent at four payload words in seven cycles; the
                                     ``short_after_long`` case with three 216-byte
                                     fillers, so the 12-byte frame follows the long
                                     one in bank 0; eight 12-byte frames that must
@@ -130,6 +131,11 @@ Plusargs                            Checks                                      
                                     than a cycle, each with a descriptor and
                                     register reads waiting; host resets at twelve
                                     steps of a read, and 4 ns pulses at 24 points
+``+test=host_resets``               with ``+period_ns=17.39``, half the core clock   host reset
+                                    rate: the host reset sweeps of ``resets``, then
+                                    1.5 ns pulses 2 to 7 host cycles into a read,
+                                    each at 17 points 0.5 ns apart in the second
+                                    half of its host cycle
 ``+test=registers``                 reset values, access types, unmapped             registers
                                     addresses, ``admit_enable``, every counter,
                                     ``clear_counters``, ``STATUS`` fields, an
@@ -142,7 +148,9 @@ Plusargs                            Checks                                      
                                     after it, busy again after a core reset
 ``+test=bist +seed=5``              BIST started through the TAP in mid-traffic,     R6, S1
                                     and again while a frame on the output is
-                                    stalled
+                                    stalled; an unmarked word first offered while
+                                    a run waits for a stalled frame, and a 12-byte
+                                    frame behind it
 ==================================  ===============================================  =========================
 
 Workload figures
@@ -344,10 +352,16 @@ Not covered
 Mutants
 -------
 
-Sign-off's draw at the top catches 24 of 30 mutants over all modules, where
-26 are needed, and 17 of 20 in control logic (14 needed). The six survivors
-over all modules were each given a directed test (Directed cases), and none
-of them changes a port at the stated clocks:
+Sign-off draws its mutants from the RTL's text, so the port registers of
+commit ``2fd7519`` brought a new draw. On that RTL with the present bench,
+``signoff run --only mutants`` catches 25 of 30 mutants over all modules,
+where 26 are needed, and 16 of 20 in control logic (14 needed). Two tests
+were added for this draw: the output word rate in ``order_load`` catches
+the output skid's ``ready_if_push`` stuck at 0, which sends one word every
+two cycles instead of four in seven, and the late host reset pulses of
+``host_resets`` at half the core clock rate catch the host ``settle`` flag
+without its reset. Five survivors over all modules remain, each with a
+directed attempt, and none of them changes a port:
 
 =====================================  ======================================
 Survivor                               Why no test at the ports sees it
@@ -361,6 +375,18 @@ drain ``access_valid`` not reset       the reset synchronizer holds the drain
                                        frame's first three bytes push out
 engine ``frame_length`` not reset      read only at the end of a decode, which
                                        follows a grant that rewrites it
+                                       (stale values 12, 57, 216 and 255 were
+                                       seen after resets, never at a decode's
+                                       end)
+``ingress_block`` stuck at 0 where it  matters only while a BIST run waits
+masks the input skid's held word       for the output to finish a frame. The
+(``frames_in_held``)                   ingress parser then moves to its
+                                       take-word state while ``in_ready``
+                                       stays low, and the run's reset of the
+                                       frame logic clears it. The ``bist``
+                                       run offers a word and a frame in that
+                                       window, and both are refused as they
+                                       must be
 clock of one alpha-buffer slot         the slot is written half a cycle early,
 inverted                               and a read in the cycle of the write
                                        takes the bypass. We expect it to
@@ -369,29 +395,21 @@ inverted                               and a read in the cycle of the write
 BIST clock of the sequence table       each BIST operation happens half a
 inverted                               cycle early, and with all-zero and
                                        all-one words every compare of a good
-                                       memory still matches, in every BIST
-                                       pass of the ``tap`` and ``bist`` runs.
-                                       Only a faulty memory would show it
-bit 61 of the LLR word inverted        written into the LLR buffer and never
-                                       read, since the decoder reads bits
-                                       59:0. The ingress must get bits 62:60
-                                       as 0, so no test drives them
-host ``settle`` not reset              the core drops its acknowledge within
-                                       three core cycles (26 ns) of a cut
-                                       request, and the host side can launch
-                                       the next one no sooner than its third
-                                       edge after the pulse (40 ns)
+                                       memory still matches. A faulty memory
+                                       fails in both cases, so the status
+                                       bits read the same
 =====================================  ======================================
 
-The 4 ns host reset pulses of the ``resets`` run do catch the ``settle``
-mutant once ``core_clk`` is slowed to a 20 ns period, and not at 16 ns or
-less (the run repeated with ``+period_ns``). At 30 ns the unmutated block
-also fails one of these reads, as the interface page warns for clocks far
-from their stated ratio.
+The last two were judged by reading the RTL and the memory model, and
+their replays with every run passed. The ``settle`` mutant shows only when
+``core_clk`` is slower than about 16 ns, so ``host_resets`` runs the core at
+17.39 ns. The unmutated block passes that sweep up to a 22 ns core period
+and fails at 23 ns, which the Interface page states as a limit.
 
-Of the control draw, the scheduler compare that starts a decode count is
-caught by the per-engine ``DECODE_MAX`` test. The three survivors cannot be
-told apart at the ports:
+Of the control draw, four survive: the scheduler compare of one per-entry
+copy (``g_next[12]``), which needs entry 12 reused across two banks with a
+queued successor and has no directed test, and three that cannot be told
+apart at the ports:
 
 =====================================  ======================================
 Survivor                               Why no test at the ports sees it
@@ -408,20 +426,6 @@ decoder control                        offset in ``PREPARE``, where it is 0
 reorder buffer enable stuck at 1       adds reads of the reorder buffer in
                                        idle cycles, whose data nothing takes
 =====================================  ======================================
-
-The port registers of commit ``2fd7519`` changed the text that the draw is
-taken from, so the draw on that RTL is a different one: 24 of 30 over all
-modules and 15 of 20 in control logic (sign-off of run G9). Five of its six survivors over all
-modules are those above. The sixth, ``ingress_block`` stuck at 0 where it
-masks the input skid's held word (``frames_in_held``), matters only while
-BIST or a core reset holds the ingress, when the frame logic is held in
-reset as well; it has had no directed test yet. In control logic the scheduler compare that ``DECODE_MAX`` caught in
-the earlier draw survives here in another of the scheduler's per-entry
-copies (``g_next[12]``), and a new survivor, the output skid's ``ready_if_push`` stuck at 0, lowers
-``in_ready`` of that skid for one cycle after each word, so the output
-sends at most one word every two cycles. The bench measures throughput at
-the pool level only, which this does not reach, and no run checks the
-output's word rate yet.
 
 Netlist and target checks
 -------------------------
