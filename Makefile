@@ -175,10 +175,11 @@ ci-flow: plaice_engine-pdn
 
 # Continuous integration: the testbench and its mutants, the engine's flow checks and placement, early sign-off
 # of both levels, and the floorplan check with its own test. Every step runs, and any failure fails the target.
+# The function checks run beside the engine's flow and the top's synthesis, three jobs at a time.
 CI_STEPS := ci-function ci-flow ci-early-engine ci-early-top ci-floorplan ci-floorplan-test
 .PHONY: ci ci-function ci-early-engine ci-early-top ci-floorplan ci-floorplan-test
 ci:
-	$(MAKE) --keep-going $(CI_STEPS)
+	$(MAKE) --keep-going --jobs=3 --output-sync=target $(CI_STEPS)
 
 ci-function:
 	signoff run signoff/plaice_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/function
