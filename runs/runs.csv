@@ -50,3 +50,10 @@ G9,plaice_top,port registers (2fd7519),12,grt (Metal5 ceiling),0.398,0.00,-0.096
 G9,plaice_top,port registers (2fd7519),12,route and clock balance (extracted),0.143,0.00,-0.026,0,0,,,top_agreement.rst
 G9,plaice_top,port registers (2fd7519),12,eco with SRAM pin buffers (extracted),0.183,0.00,0.050,0,0,,,top_electrical.rst
 G9,plaice_top,port registers (2fd7519),12,finish and sign-off (extracted),0.182,0.00,0.050,0,8190,543740,,top_drc.rst
+G10,plaice_top,port registers (2fd7519),12,place (flow SDC without the scan_en bound; stopped),-9.87,-618.63,-0.54,,,,,top_g10.rst
+G10,plaice_top,port registers (2fd7519),12,place,1.21,0.00,-0.54,,,,,top_g10.rst
+G10,plaice_top,port registers (2fd7519),12,cts,0.955,0.00,0.049,,,,,top_g10.rst
+G10,plaice_top,port registers (2fd7519),12,grt,0.398,0.00,-0.096,0,,,,top_g10.rst
+G10,plaice_top,port registers (2fd7519),12,route and clock balance (extracted),0.143,0.00,-0.026,0,0,,,top_g10.rst
+G10,plaice_top,port registers (2fd7519),12,eco with 30% capacitance margin (extracted),0.200,0.00,0.053,0,0,,,top_electrical.rst
+G10,plaice_top,port registers (2fd7519),12,finish and sign-off (extracted),0.200,0.00,0.053,0,0,543928,,top_g10.rst

@@ -53,3 +53,23 @@ SRAMs (short stripes in the SRAM grid, joined Metal5 to TopMetal1 to
 TopMetal2), or Metal5 straps wide enough for a legal pad, checked with the
 deck on the power grid stage before the whole flow. The Metal5 ceiling for
 signals stays: it costs little, and nothing needs TopMetal1 for signals.
+
+Fix in G10
+----------
+
+The via stacks of the SRAM grid now take three TopVia1 columns, so the
+TopMetal1 pad of the lower via (2.94 x 1.26 um) lies inside that of the
+upper one (3.86 x 1.90 um), where four columns left ears 0.07 um wide
+(record of run G10). Sign-off of G10 ran the deck's 862 rules on the
+whole GDS with no marker:
+
+.. code-block:: text
+
+   deck pass ran 862 KLayout rules; markers in .../signoff/plaice_top/drc
+   gds/wires pass 0 shapes of the database are missing from the GDS
+
+The check still failed, on the pending row of G9's markers, which found
+nothing left to cover; the row has been removed. IR drop, which the
+narrower stacks could have raised, read 0.871% on VDD and 0.832% on VSS,
+as on G9. The deck's own density rules were not run by sign-off ("density
+was not checked").

@@ -77,3 +77,42 @@ capacitance fails at four pins at the slow corner and one at typical:
 
    fail capacitance/func/slow_1p08V_125C: 4 pins over; worst hold11885/X 337.4 fF (at most 300), wire12496/X 323.4 fF (at most 300)
    fail capacitance/func/typ_1p20V_25C: 1 pins over; worst hold11885/X 302 fF (at most 300)
+
+Run G10: a wider capacitance margin in the final rounds
+-------------------------------------------------------
+
+G10 repeated G9 with a capacitance margin of 30% in the final rounds
+(``eco_final_cap_margin``). The ECO's own check on extracted parasitics
+still found five misses after each round:
+
+.. code-block:: text
+
+   eco: final round 1, setup 0.183 ns, hold -0.001 ns, 5 slew, capacitance and fanout misses
+   eco: final round 2, setup 0.210 ns, hold 0.050 ns, 5 slew, capacitance and fanout misses
+
+Round 1 changed 23 cells, and the misses moved rather than went away. Read
+on the database after round 1 with round 2's parasitics:
+
+.. code-block:: text
+
+   max_cap12502/X                            8     13     -5 (VIOLATED)    (fanout)
+   wire12501/X                             0.30    0.36   -0.06 (VIOLATED)
+   hold11885/X                             0.30    0.34   -0.04 (VIOLATED)
+   wire12490/X                             0.30    0.32   -0.02 (VIOLATED)
+   u_bist.g_queue[3].u_march.expect_return_reg/Q    0.30    0.31   -0.01 (VIOLATED)
+
+The margin was the wrong lever. For ``hold11885/X`` the placement estimate
+gives 0.127 pF of wire and the extraction 0.333 pF. The driver sits at
+(608, 1215) and one load at (909, 1642), on the two sides of the spine's
+north SRAM row. Over an SRAM the top has only Metal5, which runs east to
+west, so a net that crosses the row north to south is routed round the
+macros, while the Steiner estimate crosses straight over them. The net is
+2.6 times longer than repair_design believes, and no margin short of that
+brings it into the repair. ``set_max_capacitance`` on single pins did not
+change the limit that OpenSTA reports, so a per-pin limit cannot steer the
+repair either.
+
+The next fix has to work from the extracted loads: in the final rounds,
+take every driver over the limit in the extraction and split its net with
+a buffer on the routed path (``insert_buffer -net ... -location``), or let
+repair_design use the global router's parasitics, which follow the detour.

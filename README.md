@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed (run G9)](runs/plaice_top_routed.png)
+![plaice_top, routed (run G10)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -20,71 +20,71 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 **Not signed off.** The engine signs off: `signoff run
 signoff/plaice_engine.toml` gives SIGNOFF PASS on its routed layout (run
-G4, repeated at commit `22a3987` on the same databases and a GDS written
-without timestamps). The top's latest sign-off, on run G9 (pictured
-above), ended SIGNOFF FAIL with 21 checks passed. Its timing, clock,
-equivalence and IR checks passed every item and failed only on pending
-rows of G8's misses that no longer applied (rows since removed). What
-still fails at the top:
+G4), repeated at commit `1ebf62f` with the present bench. The top's
+sign-off on run G10 (pictured above) ends SIGNOFF FAIL, with 27 checks passed. Two checks
+failed only on the project's own records, which held G9's figures: DRC
+passed every item and failed on the stale pending row of G9's 8,190
+TM1.a markers (row since removed), and the record check found the
+exceptions and max-delay figures of the mended SDC against G9's (the
+record now holds G10's figures). Two checks stand in `signoff/pending`:
 
-- DRC: 8,190 TM1.a markers, the same as on G8. They lie over the spine's
-  SRAM rows, where the power grid's via stacks from the SRAMs' Metal5
-  straps to TopMetal2 leave TopMetal1 pads under 1.64 um; the top's grid
-  needs TopMetal1 there (record `runs/top_drc.rst`).
-- Capacitance: 4 pins at the slow corner, up to 37 fF over 300 fF, on long
-  nets that repair's estimate keeps under the limit.
-- Mutants: 24 of 30 over all modules (26 needed); 15 of 20 in control
-  logic (met).
-- Crossings and exceptions, from the new chain order: 24 unlisted
-  crossings from `scan_in` into the engines and one `set_max_delay` that
-  matched no path. The configuration and SDC were mended after the run,
-  and `signoff run --only crossings,exceptions` on the same layout then
-  passed both; the whole run was not repeated.
+- Mutants: 25 of 30 over all modules, where 26 are needed (16 of 20 in
+  control logic, met). Each of the five survivors had a directed test, and
+  none of them changes a port (verification page, Mutants). This is the
+  third attempt on this draw, after the tests of runs G8 and G9.
+- Capacitance: 3 pins at the slow corner, worst 337.4 fF against 300 fF,
+  and 1 at typical. The nets cross the spine's SRAM rows, where the top
+  routes only on Metal5, so they are routed round the macros and are 2.6
+  times longer than repair's estimate. A wider margin in the ECO (G10)
+  did not reach them (record `runs/top_electrical.rst`).
 
-The project's own checks pass on G9's final netlists (`make checks`): scan
-shift through all 24 chains of 833 or 834 flops, BIST on every macro with
-a fault at its last address, the four-state reset check, flat timing in
-all four modes at both corners, and the targets script. One `make signoff`
-from a clean checkout has not been run.
+DRC is clean: the power grid's via stacks over the SRAMs now nest their
+TopMetal1 pads (record `runs/top_drc.rst`). The project's own checks pass on G10's final netlists
+(`make checks`): scan shift through all 24 chains of 833 or 834 flops,
+BIST on every macro with a fault at its last address, the four-state reset
+check, flat timing in all four modes at both corners, and the targets
+script. `make handoff` builds every view from G10's databases and its
+check passes.
 
-Figures come from the sign-off of run G9 (commit `efcaeac`: RTL
-`2fd7519`, flow `22a3987`), the engine's sign-off at `3c657a2` (layout of
-run G4), the bench of commit `970fa76`, and `make checks` on G9's final
-netlists with the sign-off runs' parasitics.
+One `make signoff` from a clean checkout has not been run. G10 was built
+incrementally: its synthesis and the engine's databases are those of G9
+and G4, which earlier reruns reproduced byte for byte at 8 threads, and
+the top was rebuilt from its floorplan. Release 1.0 has not been made.
+
+Figures come from the sign-off of run G10 (commit `1ebf62f`: RTL
+`2fd7519`, flow `b4c5e53`, bench `9b34e4d`), the engine's sign-off at
+`1ebf62f` (layout of run G4), and `make checks` on G10's final netlists
+with that sign-off's parasitics.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.182 ns, hold +0.050 ns | engine and top sign-off | met |
+| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.200 ns, hold +0.053 ns | engine and top sign-off | met |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
-| Partition utilisation | 54% | 54.0% routed (50.5% placed) | engine sign-off, run G1 | met |
-| Channels between partitions | 40 um | 40 um | floorplan of G9 | met |
-| Core clock insertion, flat | 5.1 ns | 3.383 to 3.923 ns over 20,029 sinks, engines' flops included | flat timing, G9 | met |
-| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, G9 | met |
-| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.050 ns | flat timing, G9 | met |
-| Hold buffers | under 10% of cell area | engine 0.6%, top 2.0% | runs G4, G9 | met |
-| Scan chains | 24, within 2% | 24 chains of 833 or 834 flops (0.12%), each engine first; shift simulation passes | checks, G9 | met |
-| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, G9 | met |
+| Partition utilisation | 54% | 54.0% routed (50.5% placed) | targets script, engine of run G4 | met |
+| Channels between partitions | 40 um | 40 um | targets script, G10 | met |
+| Core clock insertion, flat | 5.1 ns | 3.384 to 3.923 ns over 20,029 sinks, engines' flops included | flat timing, G10 | met |
+| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, G10 | met |
+| Flat setup and hold | all modes, slow and fast | setup +0.172 ns (func, capture, bist), hold +0.053 ns | flat timing, G10 | met |
+| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, G10 | met |
+| Scan chains | 24, within 2% | 24 chains of 833 or 834 flops (0.12%), each engine first; shift simulation passes | checks, G10 | met |
+| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, G10 | met |
 | Static IR drop | engine 0.7%, top 0.9% | engine 0.057%; top 0.871% (VDD) and 0.832% (VSS), fed at its 6 taps a rail; 275.3 mW | engine and top sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | engine clean; top slew and fanout clean, capacitance over at 4 pins (worst 337.4 fF against 300 fF) | sign-off | engine met; top open |
-| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 8,190 (TM1.a, power grid over the SRAMs), 0, 0, 0 | sign-off | engine met; top DRC open |
-| Mutants, coverage | 85% and 70%; 90% | engine draw 86.7% and 75%; top draw 80% (24 of 30) and 75% (15 of 20); top lines 99.4% and branches 96.9% | sign-off | engine met; top all-modules draw open |
+| Slew, capacitance, fanout | Liberty and SDC limits | engine clean; top slew and fanout clean, capacitance over at 3 pins (worst 337.4 fF against 300 fF) | sign-off | engine met; top open |
+| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 0, 0, 0, 0 | sign-off | met |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 86.7% and 75%; top draw 83.3% (25 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.3% | sign-off | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um) | sign-off goals | met |
 | Cells | about 86,000 | 158,611 logic cells over all levels (engine 37,125 synthesised, top 21,455) | sign-off | recorded, not padded or cut |
 
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on both netlists, the engine's layout and sign-off, the top's
-layout through GDS with timing, clocks, IR, LVS, equivalence and
+layout through GDS with timing, clocks, IR, DRC, LVS, equivalence and
 gate-level simulation passing at sign-off, the product-test descriptions
 with the scan and BIST simulations that read them, flat timing, and the
-hand-off views with their check (`make handoff`, run on G8's layout). What
-is open at the top: the TopMetal1 pads of the power grid over the SRAMs,
-four capacitance misses, the all-modules mutant draw (each survivor's
-reason is on the verification page; one has no directed test yet), the
-the whole sign-off run after the crossings and exceptions fix, and the
-hand-off LEF of the top, whose obstructions cover its west and
-east pins and reach 0.5 um past the outline.
+hand-off views with their check. What is open: the all-modules mutant draw
+at the top (one mutant short), three capacitance pins at the top, one
+`make signoff` from a clean checkout, and release 1.0.
 
 ## Using it
 
