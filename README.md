@@ -21,17 +21,18 @@ and the hand-off to chip integration in `doc/integration.rst`.
 **Not signed off.** The engine signs off: `signoff run
 signoff/plaice_engine.toml` gives SIGNOFF PASS on its routed layout (run
 G4), repeated at commit `1ebf62f` with the present bench. The top's
-sign-off on run G10 (pictured above) ends SIGNOFF FAIL, with 27 checks passed. Two checks
-failed only on the project's own records, which held G9's figures: DRC
+sign-off on run G10 (pictured above) ends SIGNOFF FAIL, with 27 checks
+passed. Two checks failed only on the project's own records, which held G9's figures: DRC
 passed every item and failed on the stale pending row of G9's 8,190
 TM1.a markers (row since removed), and the record check found the
 exceptions and max-delay figures of the mended SDC against G9's (the
 record now holds G10's figures). Two checks stand in `signoff/pending`:
 
 - Mutants: 25 of 30 over all modules, where 26 are needed (16 of 20 in
-  control logic, met). Each of the five survivors had a directed test, and
-  none of them changes a port (verification page, Mutants). This is the
-  third attempt on this draw, after the tests of runs G8 and G9.
+  control logic, met). Three of the five survivors had directed tests and
+  the other two were judged from the RTL and the memory model; none of
+  them changes a port (verification page, Mutants). Tests were added for
+  this draw twice, at commits `970fa76` and `9b34e4d`.
 - Capacitance: 3 pins at the slow corner, worst 337.4 fF against 300 fF,
   and 1 at typical. The nets cross the spine's SRAM rows, where the top
   routes only on Metal5, so they are routed round the macros and are 2.6
@@ -49,7 +50,9 @@ check passes.
 One `make signoff` from a clean checkout has not been run. G10 was built
 incrementally: its synthesis and the engine's databases are those of G9
 and G4, which earlier reruns reproduced byte for byte at 8 threads, and
-the top was rebuilt from its floorplan. Release 1.0 has not been made.
+the top was rebuilt from its floorplan. Release 1.0 has not been made,
+since it needs that clean run (about six hours: the engine's flow and
+sign-off, then the top's four-hour flow and its sign-off).
 
 Figures come from the sign-off of run G10 (commit `1ebf62f`: RTL
 `2fd7519`, flow `b4c5e53`, bench `9b34e4d`), the engine's sign-off at
