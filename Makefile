@@ -3,7 +3,11 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-THREADS ?= 8
+# Threads of each level's OpenROAD sessions. A stage repeats exactly only at the same count, so each level
+# keeps its own: the engine that of run G4, the top twelve from run G11, since the top's routing and ECO
+# dominate the build and run alone.
+THREADS_plaice_engine ?= 8
+THREADS_plaice_top ?= 12
 BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -59,7 +63,7 @@ INPUTS_cts = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/bloc
 INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_antennas.tcl $(SDC_$(1)) \
   $(BUILD)/$(1)/cts.odb
 INPUTS_route = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/grt.odb
-INPUTS_eco = flow/load.tcl flow/extract.tcl flow/eco_clock.tcl $(if $(filter plaice_top,$(1)),flow/sram_pins.tcl) flow/report_clock.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
+INPUTS_eco = $(wildcard flow/settings/$(1)/eco.tcl) flow/load.tcl flow/extract.tcl flow/eco_clock.tcl $(if $(filter plaice_top,$(1)),flow/sram_pins.tcl) flow/report_clock.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
 INPUTS_finish = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/eco.odb
 BUILT_synth =
 BUILT_floorplan = $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))
@@ -104,8 +108,8 @@ endef
 
 define openroad_stage
 $(BUILD)/$(1)/$(OUT_$(2)): $(BUILD)/$(1)/$(2).sha256
-	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC_$(1)) THREADS=$(THREADS) $(if $(call PREVIOUS_$(2),$(1)),FROM_DB=$(call PREVIOUS_$(2),$(1))) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl \
+	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC_$(1)) THREADS=$(THREADS_$(1)) $(if $(call PREVIOUS_$(2),$(1)),FROM_DB=$(call PREVIOUS_$(2),$(1))) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS_$(1)) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl \
 	  > $(BUILD)/$(1)/$(2).out 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).out; exit 1; }
 $(1)-$(2): $(BUILD)/$(1)/$(OUT_$(2))
 endef
@@ -136,9 +140,9 @@ $(eval $(call stamp,plaice_engine,abstract))
 $(VIEWS) &: $(BUILD)/plaice_engine/abstract.sha256
 	mkdir -p $(BUILD)/plaice_engine/views
 	for corner in slow typ fast; do \
-	  LEVEL=plaice_engine OUT=$(BUILD)/plaice_engine SDC=$(SDC_plaice_engine) THREADS=$(THREADS) \
+	  LEVEL=plaice_engine OUT=$(BUILD)/plaice_engine SDC=$(SDC_plaice_engine) THREADS=$(THREADS_plaice_engine) \
 	    FROM_DB=$(BUILD)/plaice_engine/final.odb VIEW_CORNER=$$corner SDC_FOR_VIEWS=1 \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/plaice_engine/views_$$corner.log \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_engine) -log $(BUILD)/plaice_engine/views_$$corner.log \
 	    flow/abstract.tcl > $(BUILD)/plaice_engine/views_$$corner.out 2>&1 || exit 1; \
 	done
 plaice_engine-views: $(VIEWS)
@@ -151,23 +155,39 @@ runs/%_routed.png: $(BUILD)/%/final.odb flow/picture.py
 	@mkdir -p runs
 	LEVEL=$* OUT=$(BUILD)/$* DEF=$(BUILD)/$*/final.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
 
-# Sign-off of both levels on the routed layouts, then the project's own checks
+# Sign-off of both levels on the routed layouts, then the project's own checks. The engine's sign-off runs
+# beside the top's flow, two jobs at a time. The checks read the sign-off runs' parasitics, so they run in
+# a make of their own once both runs have ended. A failed verdict stops neither the top nor the checks: the
+# target reads each verdict from the last line of its log at the end, and fails on any but SIGNOFF PASS.
 SIGNOFF ?= signoff
-signoff: engine top
-	status=0; \
-	$(SIGNOFF) run signoff/plaice_engine.toml --out $(BUILD)/signoff/plaice_engine || status=1; \
-	$(SIGNOFF) run signoff/plaice_top.toml --out $(BUILD)/signoff/plaice_top || status=1; \
-	exit $$status
+SIGNOFF_JOBS_plaice_engine ?= 3
+SIGNOFF_JOBS_plaice_top ?= 12
+.PHONY: signoff-plaice_engine signoff-plaice_top
+signoff:
+	rm -f $(BUILD)/signoff/checks.status
+	$(MAKE) --no-print-directory --jobs=2 signoff-plaice_top
+	$(MAKE) --no-print-directory checks || echo 1 > $(BUILD)/signoff/checks.status
+	@status=0; for level in $(LEVELS); do \
+	  verdict=$$(tail -1 $(BUILD)/signoff/$$level.log); echo "$$level: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; if [ -f $(BUILD)/signoff/checks.status ]; then echo "checks: failed"; status=1; fi; exit $$status
+
+define signoff_level
+signoff-$(1): $(2)
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --out $(BUILD)/signoff/$(1) \
+	  > $(BUILD)/signoff/$(1).log 2>&1 || true
+	@tail -3 $(BUILD)/signoff/$(1).log
+endef
+$(eval $(call signoff_level,plaice_engine,engine))
+$(eval $(call signoff_level,plaice_top,top signoff-plaice_engine))
 -include scripts/checks.mk
-ifneq ($(wildcard scripts/checks.mk),)
-signoff: checks
-endif
 
 # Continuous integration: the engine through global placement
 ci-flow: plaice_engine-pdn
-	LEVEL=plaice_engine OUT=$(BUILD)/plaice_engine SDC=$(SDC_plaice_engine) THREADS=$(THREADS) \
+	LEVEL=plaice_engine OUT=$(BUILD)/plaice_engine SDC=$(SDC_plaice_engine) THREADS=$(THREADS_plaice_engine) \
 	  FROM_DB=$(BUILD)/plaice_engine/pdn.odb \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/plaice_engine/ci.log flow/ci_checks.tcl \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_engine) -log $(BUILD)/plaice_engine/ci.log flow/ci_checks.tcl \
 	  > $(BUILD)/plaice_engine/ci.out 2>&1 || { tail -30 $(BUILD)/plaice_engine/ci.out; exit 1; }
 	@if grep -E '\[(WARNING|ERROR) STA-' $(BUILD)/plaice_engine/floorplan.log $(BUILD)/plaice_engine/ci.log; then \
 	  echo "ci-flow: the constraints name objects that do not exist"; exit 1; fi

@@ -2,6 +2,9 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
+if {[file exists $flow_dir/settings/$::env(LEVEL)/eco.tcl]} {
+  source $flow_dir/settings/$::env(LEVEL)/eco.tcl
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
@@ -49,6 +52,51 @@ proc electrical_misses {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
   return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Drivers over their capacitance limit once the wire capacitance is raised by a margin, read on the extracted
+# parasitics of the slow corner. The margin's file is read in place of the real one and then replaced by it.
+proc capacitance_misses {name margin} {
+  set file [open $::out/${name}_slow.spef]
+  set text [read $file]
+  close $file
+  regexp {\*C_UNIT (\S+) PF} $text unit scale
+  set file [open $::out/${name}_margin.spef w]
+  puts -nonewline $file [string map [list $unit "*C_UNIT [expr {$scale * (1 + $margin / 100.0)}] PF"] $text]
+  close $file
+  read_spef -corner slow $::out/${name}_margin.spef
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  read_spef -corner slow $::out/${name}_slow.spef
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# repair_design judges a net by its estimate, which on a net routed round the spine's SRAM rows read under half
+# of the extracted wire, so it leaves such a driver over its limit. The driver then gets a strong buffer beside
+# it, which takes the whole net and has four times the limit.
+proc buffer_capacitance_misses {pins label} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach pin $pins {
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $driver] != 1} {
+      puts "eco: capacitance miss at $pin, which no longer exists"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set location [lmap value [$inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+    incr count
+    insert_buffer -buffer_cell $::capacitance_buffer -net [get_nets -of_objects $driver] -location $location \
+      -buffer_name cap_buffer_${label}_${count}_ -net_name cap_net_${label}_${count}_
+  }
+  puts "eco: $label, $count drivers over their capacitance limit given a buffer"
 }
 
 # Cells and pins before an edit, so that only new and resized cells move and only changed nets lose their wires
@@ -159,6 +207,9 @@ set electrical_margin 10
 # Each round repairs on fresh parasitics and routes the changed nets again. The rerouted nets of one round
 # can miss hold by a few tens of ps, which the next round finds.
 set eco_rounds 3
+if {[info exists eco_repair_rounds]} {
+  set eco_rounds $eco_repair_rounds
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_parasitics $db eco_$round
   report_slacks eco_before_$round
@@ -179,13 +230,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $max_utilisation
+  if {$round == $eco_rounds && [info exists sram_pin_buffer]} {
+    source $flow_dir/sram_pins.tcl
+    set sram_pins_placed 1
+  }
   place_and_route_changes round_$round
   set db $out/eco_round_$round.odb
   write_db $db
 }
-# SRAM input pins get buffers of their own after the last hold repair. Then slew, capacitance and fanout are
-# repaired once more after hold, and every round starts from fresh parasitics, so that the stage ends on a check.
-if {[info exists sram_pin_buffer]} {
+# SRAM input pins get buffers of their own after the last hold repair, in the last round's edit or, where the
+# rounds ended early, in an edit of their own. Then slew, capacitance and fanout are repaired once more after
+# hold, and every round starts from fresh parasitics, so that the stage ends on a check.
+if {[info exists sram_pin_buffer] && ![info exists sram_pins_placed]} {
   snapshot
   remove_fillers
   global_route -start_incremental
@@ -208,11 +264,17 @@ if {[info exists eco_final_rounds]} {
     set hold [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack min $corner}]]
     set electrical [electrical_misses]
     puts "eco: final round $round, setup $setup ns, hold $hold ns, $electrical slew, capacitance and fanout misses"
-    if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $round > $eco_final_rounds} break
+    set cap_pins {}
+    if {[info exists capacitance_buffer]} {
+      set cap_pins [capacitance_misses eco_final_$round $electrical_margin]
+      puts "eco: final round $round, [llength $cap_pins] drivers within $electrical_margin% of their capacitance limit"
+    }
+    if {($setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $cap_pins] == 0) || $round > $eco_final_rounds} break
 
     snapshot
     remove_fillers
     global_route -start_incremental
+    buffer_capacitance_misses $cap_pins final_$round
     repair_design -slew_margin $electrical_margin -cap_margin $final_cap_margin -max_utilization $max_utilisation
     if {$setup < 0 && [catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
       puts "eco: setup repair stopped ($message), again without rebuffering"

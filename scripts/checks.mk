@@ -49,6 +49,27 @@ define fails
   else echo "PASS $(1) (bad input refused)"; fi | tee -a $(CHECKS)/results.txt
 endef
 
+# The netlist simulations and the four modes of flat timing run side by side, each into a part of its own,
+# which checks-run then reports in this order
+PARALLEL_CHECKS := scan_engine scan_top bist flat_timing_func flat_timing_shift flat_timing_capture flat_timing_bist
+CHECK_scan_engine = $(TEST_SIM) scan --level plaice_engine --engine $(ENGINE_NETLIST) --chains $(TEST_CHAINS) \
+  --bist $(TEST_BIST) --build-dir $(CHECKS)/sim_engine --out $(CHECKS)/scan_engine
+CHECK_scan_top = $(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(TEST_BIST) --seeds 1 2 \
+  --out $(CHECKS)/scan_top
+CHECK_bist = $(TEST_SIM) bist $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(TEST_BIST) --faults all --out $(CHECKS)/bist
+CHECK_flat_timing_func = env MODE=func $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/func.txt $(FLAT_STA)
+CHECK_flat_timing_shift = env MODE=shift $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/shift.txt $(FLAT_STA)
+CHECK_flat_timing_capture = env MODE=capture $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/capture.txt $(FLAT_STA)
+CHECK_flat_timing_bist = env MODE=bist $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/bist.txt $(FLAT_STA)
+
+# The top's scan and BIST runs share one simulator build, so BIST waits for scan
+$(CHECKS)/parts/bist.txt: $(CHECKS)/parts/scan_top.txt
+$(CHECKS)/parts/%.txt:
+	@mkdir -p $(CHECKS)/logs $(@D)
+	@if ! $(CHECK_$*) > $(CHECKS)/logs/$*.log 2>&1; then echo "FAIL $*"; \
+	  elif grep -qE 'verdict ESTIMATED|, [1-9][0-9]* estimated' $(CHECKS)/logs/$*.log; then echo "ESTIMATED $*"; \
+	  else echo "PASS $*"; fi > $@
+
 .PHONY: checks checks-selftest checks-netlists checks-run checks-bad checks-clean-results checks-summary
 
 # One after the other, since every step appends to results.txt
@@ -79,17 +100,13 @@ checks-run: checks-netlists $(TEST_CHAINS) $(TEST_BIST)
 	$(call passes,scan_description_order,$(PYTHON) scripts/scan_description.py --top tests/cases/chain_order_top.v \
 	  --engine tests/cases/chain_order_engine.v --out $(CHECKS)/scan_description/order.txt \
 	  --expect tests/cases/chain_order.expect)
-	$(call passes,scan_engine,$(TEST_SIM) scan --level plaice_engine --engine $(ENGINE_NETLIST) --chains $(TEST_CHAINS) \
-	  --bist $(TEST_BIST) --build-dir $(CHECKS)/sim_engine --out $(CHECKS)/scan_engine)
-	$(call passes,scan_top,$(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(TEST_BIST) --seeds 1 2 \
-	  --out $(CHECKS)/scan_top)
-	$(call passes,bist,$(TEST_SIM) bist $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(TEST_BIST) --faults all \
-	  --out $(CHECKS)/bist)
-	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
-	$(call passes,flat_timing_func,env MODE=func $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/func.txt $(FLAT_STA))
-	$(call passes,flat_timing_shift,env MODE=shift $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/shift.txt $(FLAT_STA))
-	$(call passes,flat_timing_capture,env MODE=capture $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/capture.txt $(FLAT_STA))
-	$(call passes,flat_timing_bist,env MODE=bist $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/bist.txt $(FLAT_STA))
+	@rm -rf $(CHECKS)/parts $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/parts $(CHECKS)/flat_timing
+	@$(MAKE) --no-print-directory -j$(words $(PARALLEL_CHECKS)) -f $(firstword $(MAKEFILE_LIST)) \
+	  $(PARALLEL_CHECKS:%=$(CHECKS)/parts/%.txt)
+	@for name in $(PARALLEL_CHECKS); do \
+	  tee -a $(CHECKS)/results.txt < $(CHECKS)/parts/$$name.txt; \
+	  grep -E '^(scan|bist|xprop|flat_timing|targets)[: ]|^(PASS|FAIL|ESTIMATED) ' $(CHECKS)/logs/$$name.log | sed 's/^/  /' || true; \
+	done
 	$(call passes,targets,$(OPENROAD) -python -exit scripts/check_targets.py --engine-db $(ENGINE_DB) \
 	  --top-db $(TOP_DB) $(SCAN_ARGS) --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log)
 
