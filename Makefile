@@ -3,9 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-# Threads of each level's OpenROAD sessions. A stage repeats exactly only at the same count, so each level
-# keeps its own: the engine that of run G4, the top twelve from run G11, since the top's routing and ECO
-# dominate the build and run alone.
+# Threads of each level's OpenROAD sessions, pinned for each level: the engine that of run G4, the top twelve
+# from run G11, since the top's routing and ECO dominate the build and run alone
 THREADS_plaice_engine ?= 8
 THREADS_plaice_top ?= 12
 BUILD ?= build
@@ -181,6 +180,29 @@ signoff-$(1): $(2)
 endef
 $(eval $(call signoff_level,plaice_engine,engine))
 $(eval $(call signoff_level,plaice_top,top signoff-plaice_engine))
+
+# Release: make signoff's runs and, on the same build, each level's run with the release bars, into
+# build/signoff/release/LEVEL. The engine's release run follows its sign-off during the top's flow, and the
+# top's runs beside the top's sign-off, each with 7 cores.
+.PHONY: release release-plaice_engine release-plaice_top
+release:
+	rm -f $(BUILD)/signoff/checks.status
+	$(MAKE) --no-print-directory --jobs=3 SIGNOFF_JOBS_plaice_top=7 signoff-plaice_top release-plaice_top
+	$(MAKE) --no-print-directory checks || echo 1 > $(BUILD)/signoff/checks.status
+	@status=0; for log in $(LEVELS:%=$(BUILD)/signoff/%.log) $(LEVELS:%=$(BUILD)/signoff/release/%.log); do \
+	  verdict=$$(tail -1 $$log); echo "$$log: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; if [ -f $(BUILD)/signoff/checks.status ]; then echo "checks: failed"; status=1; fi; exit $$status
+
+define release_level
+release-$(1): $(2)
+	@mkdir -p $(BUILD)/signoff/release
+	$(SIGNOFF) run signoff/$(1).toml --release -j $(SIGNOFF_JOBS_$(1)) --out $(BUILD)/signoff/release/$(1) \
+	  > $(BUILD)/signoff/release/$(1).log 2>&1 || true
+	@tail -3 $(BUILD)/signoff/release/$(1).log
+endef
+$(eval $(call release_level,plaice_engine,signoff-plaice_engine))
+$(eval $(call release_level,plaice_top,top release-plaice_engine))
 -include scripts/checks.mk
 
 # Continuous integration: the engine through global placement

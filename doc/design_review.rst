@@ -76,7 +76,7 @@ First review
        the synchronizer; shift and capture hold the reset pins high.
      - scan shift simulation with random patterns through all 24 chains
        on the final netlists (``make checks``), reading the chain
-       description; passes on runs G8, G9 and G10
+       description; passes on runs G8 to G11
    * - R8
      - A fail on the last compare reached the sticky flag after done, so a
        capture between them read a pass.
@@ -86,7 +86,7 @@ First review
        synchronized done.
      - BIST simulation on the final netlists, clean and with a stuck bit
        at the last address of each macro in turn (``make checks``); passes
-       on runs G8, G9 and G10
+       on runs G8 to G11
    * - R9
      - The engine outline could not hold its macro row with halos.
      - high
@@ -115,7 +115,7 @@ First review
      - Hold is repaired at the slow and the fast corner, about two delay
        cells a pin, counted in the hold-buffer share.
      - sign-off hold at the slow and fast corners in every mode and the
-       targets script's hold-buffer share (run G10: hold +0.053 ns, hold
+       targets script's hold-buffer share (run G11: hold +0.054 ns, hold
        buffers 1.96% of the top's cell area)
 
 Second review

@@ -384,9 +384,16 @@ with the PDK's 0.064 pF, the same mend that sign-off makes.
   to two rounds of antenna repair with another routing pass. It writes
   ``routed.odb``.
 - ``eco`` (``flow/eco.tcl``): the routed level is extracted as sign-off
-  extracts it, and any setup or hold miss is repaired there. Only new and
-  resized cells move, and only their nets are routed again. It writes
-  ``eco.odb``.
+  extracts it, and any setup, hold, slew or capacitance miss is repaired
+  there. Only new and resized cells move, and only their nets are routed
+  again. At the top, the engines' clock trunk is balanced against the top's
+  own sinks first, and the last repair round also puts a buffer beside
+  every SRAM input pin. Final rounds then repair on fresh parasitics until
+  a round finds nothing. In these rounds a driver within 10% of its
+  capacitance limit on the extracted wires gets an ``sg13g2_buf_4`` beside
+  it, because ``repair_design`` judges a net on its own estimate, which on
+  nets routed round the spine's SRAM rows read under half of the extracted
+  wire. It writes ``eco.odb``.
 - ``finish`` (``flow/finish.tcl``): ``final.odb``, ``final.def``,
   ``final.v``, the extracted ``final.spef`` and the timing and clock reports
   on it.
@@ -404,9 +411,13 @@ Routing layers and their global-routing capacity are set per level:
 Level          Signal layers     Capacity left to global routing
 =============  ================  ===========================================
 engine         Metal2 to Metal5  Metal2 35%, Metal3 50%, Metal4 and 5 85%
-top            Metal2 to         the same, and TopMetal1 85%; TopMetal2
-               TopMetal1         carries only the supply
+top            Metal2 to Metal5  the same; TopMetal1 and TopMetal2 carry
+                                 only the supply
 =============  ================  ===========================================
+
+The top's signals stay below TopMetal1 since run G9: the router's TopMetal1
+wires of run G8 met their vias in slivers under the layer's 1.64 um width
+rule.
 
 Parasitics for the reports of the ``eco`` and ``finish`` stages come from
 OpenRCX with the kit's ``IHP_rcx_patterns.rules``, with the capacitance
@@ -417,16 +428,25 @@ is part of every run.
 
 A stage is redone when the content of its scripts, settings, sources or the
 previous stage's output changes, and not when only their dates do: each
-stage keeps a stamp with the sha256 sum of its inputs. Every OpenROAD command
-runs with ``THREADS`` threads, 8 unless set. Placement, the tree and routing
-come out the same only for the same thread count, and the stamps do not
-hold it, so a run at another count must start from a clean build.
+stage keeps a stamp with the sha256 sum of its inputs. OpenROAD runs with
+``THREADS_plaice_engine`` threads at the engine (8, as in run G4) and
+``THREADS_plaice_top`` at the top (12 from run G11, since the top's routing
+and ECO take most of a build and run alone). The stamps do not hold the
+count. For the top, placement, the tree and detailed routing came out byte
+for byte the same at 8 and at 12 threads (run G11), but no such comparison
+was made for the ECO stage or for the engine, so a run at another count
+should start from a clean build.
 ``make runs/LEVEL_placed.png`` and ``make runs/LEVEL_routed.png`` draw a
 level with KLayout.
 
-``make signoff`` builds both levels to GDS, runs ``signoff run`` on
+``make signoff`` builds both levels to GDS and runs ``signoff run`` on
 ``signoff/plaice_engine.toml`` and ``signoff/plaice_top.toml`` (into
-``build/signoff/LEVEL``), and then the checks of ``scripts/checks.mk``.
+``build/signoff/LEVEL``, with the verdict at the end of
+``build/signoff/LEVEL.log``). The engine's sign-off runs beside the top's
+flow, with 3 cores, and the top's with 12 once both have ended. The checks
+of ``scripts/checks.mk`` come last, in a make of their own, so that flat
+timing reads the parasitics of both sign-off runs. The target fails unless
+both verdicts are SIGNOFF PASS and every check passes.
 
 ``make ci-flow`` runs the engine through global placement and scan
 stitching, and fails on an unconstrained endpoint, on a constraint that

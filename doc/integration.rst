@@ -5,7 +5,7 @@ Plaice-TDP is delivered as one hard macro, the top level ``plaice_top``
 with its four engines and 18 SRAMs inside. The chip places it, feeds its
 supply taps, and clocks the registers around it as this page describes.
 What the ports do is on the Interface page. The layout figures here are
-read from the routed database of run G10 of the top, which holds the engine
+read from the routed database of run G11 of the top, which holds the engine
 of run G4.
 
 Outline and pins
@@ -56,7 +56,7 @@ The chip's grid must reach all six taps of each net, because sign-off fed
 the block at exactly these pin shapes.
 
 At the sustained workload (the bench test ``workload``, mode func, typical
-corner) the block takes 275.3 mW, in the sign-off of run G10, where each engine
+corner) the block takes 275.3 mW, in the sign-off of run G11, where each engine
 counts with the 58.83 mW of its own sign-off. That is about 230 mA on each
 net at 1.20 V, shared by its six taps.
 
@@ -65,7 +65,7 @@ power, which is 1.6% at the workload's power. The top's grid is given 0.9%
 and an engine's 0.7%, since their drops add, so the block takes the whole
 budget and none of it is left to the chip. The chip must hold the taps at
 the nominal supply, and any drop in its own grid up to the taps counts
-against the chip's own budget. Sign-off of run G10 measured 0.871% on ``VDD``
+against the chip's own budget. Sign-off of run G11 measured 0.871% on ``VDD``
 and 0.832% on ``VSS`` at the top, with ideal supplies at the taps.
 
 Clocks
@@ -80,7 +80,7 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin, and the constraints use the register
 nearest that mean as the reference pin of each budget. The arrivals below
 are measured after the clock pin's rising edge on the final netlist with
-the finish stage's parasitics of run G10, which are extracted as sign-off
+the finish stage's parasitics of run G11, which are extracted as sign-off
 extracts them. They agree with the means in the clock check of that run's
 sign-off to 1 ps.
 
@@ -89,10 +89,10 @@ Clock     ``core_clk``        ``host_clk``        ``tck``
 --------  ------------------  ------------------  ------------------
 Mode      slow      fast      slow      fast      slow      fast
 ========  ========  ========  ========  ========  ========  ========
-func      3.439 ns  1.581 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-shift     3.439 ns  1.581 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-capture   3.439 ns  1.581 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-bist      3.439 ns  1.581 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+func      3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+shift     3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+capture   3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+bist      3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
 ========  ========  ========  ========  ========  ========  ========
 
 The modes agree because none of their constants acts on a clock tree.
@@ -133,9 +133,9 @@ every signed-off mode and the resets are asynchronous, so none of them has
 a budget.
 
 The chip must clock the register on the other side of each port at the
-reference edge. For ``core_clk`` that is 3.439 ns after the edge at the
-block's clock pin at the slow corner and 1.581 ns at the fast corner (run
-G10), so the chip's tree should treat the block's clock pin as a sink with
+reference edge. For ``core_clk`` that is 3.442 ns after the edge at the
+block's clock pin at the slow corner and 1.582 ns at the fast corner (run
+G11), so the chip's tree should treat the block's clock pin as a sink with
 that much latency and balance the neighbouring registers against it. A
 neighbour clocked straight from the net that feeds the pin is early by the
 block's insertion delay. Outputs then reach it late by as much, and inputs
@@ -209,13 +209,12 @@ Sign-off state
 --------------
 
 The block is not signed off yet. The engine signs off. At the top, run
-G10 passes timing in all four modes, clocks, IR, DRC, LVS, equivalence and
-gate-level simulation, and two items are open: three cell outputs over the
-0.30 pF capacitance limit at the slow corner (worst 337.4 fF, on nets that
-cross the spine's SRAM rows), and the mutant draw of the top, one mutant
-short of its bar. Neither changes the ports' timing or function as
-described here. The Status section of the README keeps the current
-figures, and the views above change with every layout run.
+G11 passes timing in all four modes, clocks, slew, capacitance and fanout,
+IR, DRC, LVS, equivalence and gate-level simulation, and one item is open:
+the mutant draw of the top, one mutant short of its bar. It does not change
+the ports' timing or function as described here. The Status section of the
+README keeps the current figures, and the views above change with every
+layout run.
 
 Use notes
 ---------

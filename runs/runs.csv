@@ -57,3 +57,8 @@ G10,plaice_top,port registers (2fd7519),12,grt,0.398,0.00,-0.096,0,,,,top_g10.rs
 G10,plaice_top,port registers (2fd7519),12,route and clock balance (extracted),0.143,0.00,-0.026,0,0,,,top_g10.rst
 G10,plaice_top,port registers (2fd7519),12,eco with 30% capacitance margin (extracted),0.200,0.00,0.053,0,0,,,top_electrical.rst
 G10,plaice_top,port registers (2fd7519),12,finish and sign-off (extracted),0.200,0.00,0.053,0,0,543928,,top_g10.rst
+G11,plaice_top,port registers (2fd7519),12,place (12 threads; equal to G10's),1.21,0.00,-0.54,,,,,top_g11.rst
+G11,plaice_top,port registers (2fd7519),12,cts (12 threads; equal to G10's),0.955,0.00,0.049,,,,,top_g11.rst
+G11,plaice_top,port registers (2fd7519),12,route (G10's; equal at 12 threads in a trial),0.143,0.00,-0.026,0,0,,,top_g11.rst
+G11,plaice_top,port registers (2fd7519),12,eco with buffers from extracted capacitance (extracted),0.182,0.00,0.054,0,0,,,top_electrical.rst
+G11,plaice_top,port registers (2fd7519),12,finish and sign-off (extracted),0.182,0.00,0.054,0,0,544059,,top_g11.rst

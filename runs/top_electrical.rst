@@ -116,3 +116,40 @@ The next fix has to work from the extracted loads: in the final rounds,
 take every driver over the limit in the extraction and split its net with
 a buffer on the routed path (``insert_buffer -net ... -location``), or let
 repair_design use the global router's parasitics, which follow the detour.
+
+Run G11: buffers from the extracted loads
+-----------------------------------------
+
+G11 takes the fix named above (record of run G11). At the start of each
+final round, the slow corner's extraction is read once more with its wire
+capacitance raised by 10%, and every driver then over its limit gets an
+``sg13g2_buf_4`` beside it, which takes the whole net and has a limit of
+1.2 pF. On G10's final database this found 11 drivers, among them the
+three misses:
+
+.. code-block:: text
+
+   margin pins: hold11885/X wire12515/X {u_bist.g_queue[3].u_march.expect_return_reg/Q} hold11895/X
+   hold11875/X _23838_/Y place9694/X {u_reorder.rdata[3]_reg/Q} {u_reorder.rdata[1]_reg/Q} place9608/X
+   {u_queue2.rdata[35]_reg/Q}
+
+In G11 the final rounds buffered 7, 3 and 2 drivers, and the fourth round
+found none within 10% of its limit. The drivers of rounds 2 and 3 were
+``wire`` buffers that ``repair_design`` had added in the round before, on
+its estimate (``wire12499/X`` at 0.39 pF after round 1). Sign-off of G11
+passes slew, capacitance and fanout at every corner in every mode, and
+fails the check only on the pending row of G10's misses, which has since
+been removed:
+
+.. code-block:: text
+
+   FAIL  electrical   37 of 38 items passed, 179 s
+           fail pending/*: nothing fails under the pending row plaice_top:electrical: remove the row
+           note: antenna diodes count as capacitance, and not as fanout
+
+Two weaknesses stay in the ECO. ``repair_design`` in the final rounds, with
+its 30% capacitance margin, still adds ``sg13g2_buf_1`` wire buffers by its
+estimate, which the next round must buffer again; and the flow's own check
+counts antenna diodes in the fanout, which sign-off leaves out, so it
+reported one miss after the last round (eight loads and a diode) and
+``repair_design`` had split that net once for nothing.

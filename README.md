@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed (run G10)](runs/plaice_top_routed.png)
+![plaice_top, routed (run G11)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -21,59 +21,57 @@ and the hand-off to chip integration in `doc/integration.rst`.
 **Not signed off.** The engine signs off: `signoff run
 signoff/plaice_engine.toml` gives SIGNOFF PASS on its routed layout (run
 G4), repeated at commit `1ebf62f` with the present bench. The top's
-sign-off on run G10 (pictured above) ends SIGNOFF FAIL, with 27 checks
-passed. Two checks failed only on the project's own records, which held G9's figures: DRC
-passed every item and failed on the stale pending row of G9's 8,190
-TM1.a markers (row since removed), and the record check found the
-exceptions and max-delay figures of the mended SDC against G9's (the
-record now holds G10's figures). Two checks stand in `signoff/pending`:
+sign-off on run G11 (pictured above) passes 28 checks, among them timing
+in all four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
+equivalence and gate-level simulation. Its verdict is SIGNOFF FAIL for one
+reason of the project's own records: the electrical check passed every
+item and failed on the pending row of G10's capacitance misses, which has
+since been removed. One check stands in `signoff/pending`:
 
 - Mutants: 25 of 30 over all modules, where 26 are needed (16 of 20 in
-  control logic, met). Three of the five survivors had directed tests and
-  the other two were judged from the RTL and the memory model; none of
-  them changes a port (verification page, Mutants). Tests were added for
-  this draw twice, at commits `970fa76` and `9b34e4d`.
-- Capacitance: 3 pins at the slow corner, worst 337.4 fF against 300 fF,
-  and 1 at typical. The nets cross the spine's SRAM rows, where the top
-  routes only on Metal5, so they are routed round the macros and are 2.6
-  times longer than repair's estimate. A wider margin in the ECO (G10)
-  did not reach them (record `runs/top_electrical.rst`).
+  control logic, met). Each of the five survivors had a directed test or
+  was traced through the RTL and the memory model, and none of them
+  changes a port (verification page, Mutants). Tests were added for this
+  draw twice, at commits `970fa76` and `9b34e4d`.
 
-DRC is clean: the power grid's via stacks over the SRAMs now nest their
-TopMetal1 pads (record `runs/top_drc.rst`). The project's own checks pass on G10's final netlists
-(`make checks`): scan shift through all 24 chains of 833 or 834 flops,
+On the same layout, with that row gone, the verdict would be SIGNOFF OPEN
+(`signoff run --only electrical` on G11 passes). The project's own checks
+pass on G11's final netlists with the sign-off's parasitics (`make
+checks`, 20 passed): scan shift through all 24 chains of 833 or 834 flops,
 BIST on every macro with a fault at its last address, the four-state reset
 check, flat timing in all four modes at both corners, and the targets
-script. `make handoff` builds every view from G10's databases and its
+script. `make handoff` builds every view from G11's databases and its
 check passes.
 
-One `make signoff` from a clean checkout has not been run. G10 was built
-incrementally: its synthesis and the engine's databases are those of G9
-and G4, which earlier reruns reproduced byte for byte at 8 threads, and
-the top was rebuilt from its floorplan. Release 1.0 has not been made,
-since it needs that clean run (about six hours: the engine's flow and
-sign-off, then the top's four-hour flow and its sign-off).
+One `make signoff` from a clean checkout has not been run, and release
+1.0 has not been made. G11 was built incrementally: synthesis and the
+engine are those of G9 and G4, the top's floorplan, placement and tree
+were run again at 12 threads and came out byte-identical to G10's at 8,
+G10's routing was repeated at 12 threads in a scratch folder with the same
+result, and the ECO stage ran anew (record `runs/top_g11.rst`). A clean
+build at the same thread counts should therefore give G11's layout; the
+whole chain, with both sign-offs and the checks, needs about five hours.
 
-Figures come from the sign-off of run G10 (commit `1ebf62f`: RTL
-`2fd7519`, flow `b4c5e53`, bench `9b34e4d`), the engine's sign-off at
-`1ebf62f` (layout of run G4), and `make checks` on G10's final netlists
-with that sign-off's parasitics.
+Figures come from the sign-off of run G11 (flow at commit `a422458`: RTL
+`2fd7519`, bench `9b34e4d`), the engine's sign-off at `1ebf62f` (layout of
+run G4), and `make checks` on G11's final netlists with that sign-off's
+parasitics.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.200 ns, hold +0.053 ns | engine and top sign-off | met |
+| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.182 ns, hold +0.054 ns | engine and top sign-off | met |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
 | Partition utilisation | 54% | 54.0% routed (50.5% placed) | targets script, engine of run G4 | met |
-| Channels between partitions | 40 um | 40 um | targets script, G10 | met |
-| Core clock insertion, flat | 5.1 ns | 3.384 to 3.923 ns over 20,029 sinks, engines' flops included | flat timing, G10 | met |
-| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, G10 | met |
-| Flat setup and hold | all modes, slow and fast | setup +0.172 ns (func, capture, bist), hold +0.053 ns | flat timing, G10 | met |
-| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, G10 | met |
-| Scan chains | 24, within 2% | 24 chains of 833 or 834 flops (0.12%), each engine first; shift simulation passes | checks, G10 | met |
-| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, G10 | met |
+| Channels between partitions | 40 um | 40 um | targets script, G11 | met |
+| Core clock insertion, flat | 5.1 ns | 3.384 to 3.923 ns over 20,029 sinks, engines' flops included | flat timing, G11 | met |
+| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, G11 | met |
+| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, G11 | met |
+| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, G11 | met |
+| Scan chains | 24, within 2% | 24 chains of 833 or 834 flops (0.12%), each engine first; shift simulation passes | checks, G11 | met |
+| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, G11 | met |
 | Static IR drop | engine 0.7%, top 0.9% | engine 0.057%; top 0.871% (VDD) and 0.832% (VSS), fed at its 6 taps a rail; 275.3 mW | engine and top sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | engine clean; top slew and fanout clean, capacitance over at 3 pins (worst 337.4 fF against 300 fF) | sign-off | engine met; top open |
+| Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner (the top's 3 capacitance pins of G10 buffered in G11) | sign-off | met |
 | DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 0, 0, 0, 0 | sign-off | met |
 | Mutants, coverage | 85% and 70%; 90% | engine draw 86.7% and 75%; top draw 83.3% (25 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.3% | sign-off | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um) | sign-off goals | met |
@@ -82,12 +80,12 @@ with that sign-off's parasitics.
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on both netlists, the engine's layout and sign-off, the top's
-layout through GDS with timing, clocks, IR, DRC, LVS, equivalence and
-gate-level simulation passing at sign-off, the product-test descriptions
-with the scan and BIST simulations that read them, flat timing, and the
-hand-off views with their check. What is open: the all-modules mutant draw
-at the top (one mutant short), three capacitance pins at the top, one
-`make signoff` from a clean checkout, and release 1.0.
+layout through GDS with timing, clocks, slew, capacitance and fanout, IR,
+DRC, LVS, equivalence and gate-level simulation passing at sign-off, the
+product-test descriptions with the scan and BIST simulations that read
+them, flat timing, and the hand-off views with their check. What is open:
+the all-modules mutant draw at the top (one mutant short), one `make
+signoff` from a clean checkout, and release 1.0.
 
 ## Using it
 
@@ -100,7 +98,8 @@ KLayout, rumur (for `make model`) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the engine flow through global placement with its checks, early constraint runs on both levels, the floorplan check and its bad-input test |
 | `make engine top` | both levels from RTL to GDS |
 | `make handoff` | the hand-off views under `build/handoff` |
-| `make signoff` | every level from a clean checkout to GDS, the project's own checks, then `signoff run` at both levels |
+| `make signoff` | every level to GDS, `signoff run` at both levels (the engine's beside the top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
+| `make release` | `make signoff` with a run at the release bars of each level on the same build, into `build/signoff/release` |
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
 
