@@ -3,9 +3,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-# Threads of each level's OpenROAD sessions, pinned for each level: the engine that of run G4, the top twelve
-# from run G11, since the top's routing and ECO dominate the build and run alone
-THREADS_plaice_engine ?= 8
+# Threads of each level's OpenROAD sessions. Both levels' databases came out byte for byte the same at 8
+# and 12 threads (runs G4 and G11), and twelve route a third faster.
+THREADS_plaice_engine ?= 12
 THREADS_plaice_top ?= 12
 BUILD ?= build
 YOSYS ?= yosys
@@ -182,17 +182,18 @@ $(eval $(call signoff_level,plaice_engine,engine))
 $(eval $(call signoff_level,plaice_top,top signoff-plaice_engine))
 
 # Release: make signoff's runs and, on the same build, each level's run with the release bars, into
-# build/signoff/release/LEVEL. The engine's release run follows its sign-off during the top's flow, and the
-# top's runs beside the top's sign-off, each with 7 cores.
+# build/signoff/release/LEVEL, then the hand-off views beside the checks. The engine's release run follows
+# its sign-off during the top's flow, and the top's runs beside the top's sign-off, each with 7 cores.
 .PHONY: release release-plaice_engine release-plaice_top
 release:
 	rm -f $(BUILD)/signoff/checks.status
 	$(MAKE) --no-print-directory --jobs=3 SIGNOFF_JOBS_plaice_top=7 signoff-plaice_top release-plaice_top
-	$(MAKE) --no-print-directory checks || echo 1 > $(BUILD)/signoff/checks.status
+	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks || echo 1 > $(BUILD)/signoff/checks.status
 	@status=0; for log in $(LEVELS:%=$(BUILD)/signoff/%.log) $(LEVELS:%=$(BUILD)/signoff/release/%.log); do \
 	  verdict=$$(tail -1 $$log); echo "$$log: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	done; if [ -f $(BUILD)/signoff/checks.status ]; then echo "checks: failed"; status=1; fi; exit $$status
+	done; if [ -f $(BUILD)/signoff/checks.status ]; then echo "checks or hand-off views: failed"; status=1; fi; \
+	exit $$status
 
 define release_level
 release-$(1): $(2)
@@ -217,11 +218,12 @@ ci-flow: plaice_engine-pdn
 
 # Continuous integration: the testbench and its mutants, the engine's flow checks and placement, early sign-off
 # of both levels, and the floorplan check with its own test. Every step runs, and any failure fails the target.
-# The function checks run beside the engine's flow and the top's synthesis, three jobs at a time.
+# The function checks run beside the engine's flow and the top's synthesis, three jobs at a time, so the
+# engine's flow takes 8 threads there.
 CI_STEPS := ci-function ci-flow ci-early-engine ci-early-top ci-floorplan ci-floorplan-test
 .PHONY: ci ci-function ci-early-engine ci-early-top ci-floorplan ci-floorplan-test
 ci:
-	$(MAKE) --keep-going --jobs=3 --output-sync=target $(CI_STEPS)
+	$(MAKE) --keep-going --jobs=3 --output-sync=target THREADS_plaice_engine=8 $(CI_STEPS)
 
 ci-function:
 	signoff run signoff/plaice_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/function

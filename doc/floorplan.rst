@@ -429,13 +429,15 @@ is part of every run.
 A stage is redone when the content of its scripts, settings, sources or the
 previous stage's output changes, and not when only their dates do: each
 stage keeps a stamp with the sha256 sum of its inputs. OpenROAD runs with
-``THREADS_plaice_engine`` threads at the engine (8, as in run G4) and
-``THREADS_plaice_top`` at the top (12 from run G11, since the top's routing
-and ECO take most of a build and run alone). The stamps do not hold the
-count. For the top, placement, the tree and detailed routing came out byte
-for byte the same at 8 and at 12 threads (run G11), but no such comparison
-was made for the ECO stage or for the engine, so a run at another count
-should start from a clean build.
+12 threads at both levels (``THREADS_plaice_engine`` and
+``THREADS_plaice_top``), and with 8 for the engine in ``make ci``, where
+other jobs run beside it. The stamps do not hold the count. So far that
+has not mattered: the engine's whole flow from synthesis to its views, and
+the top's floorplan, placement, tree and routing, came out byte for byte
+the same at 8 and at 12 threads (runs G4 and G11; only the date line of a
+SPEF differs). The engine's routing took 30 minutes at 12 threads against
+43 at 8. The top's ECO stage was run at 12 threads only.
+
 ``make runs/LEVEL_placed.png`` and ``make runs/LEVEL_routed.png`` draw a
 level with KLayout.
 

@@ -36,6 +36,13 @@ Changes
    3,628 s against 3,886 s, beside the ECO run. G11 therefore took G10's
    routed database, and a clean build at these counts gives the same.
 
+The engine's flow was also run whole at 12 threads in a scratch build,
+from synthesis to its views (52 minutes, routing 1,774 s against 2,579 s
+at 8 threads). Every database, the GDS, the LEF and the three Liberty views
+equal those of run G4; the finish stage's SPEF differs only in its date
+line. The engine therefore runs at 12 threads as well from here on,
+and ``make ci`` keeps 8 for it.
+
 Trial on G10's final database
 -----------------------------
 

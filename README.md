@@ -34,8 +34,9 @@ since been removed. One check stands in `signoff/pending`:
   changes a port (verification page, Mutants). Tests were added for this
   draw twice, at commits `970fa76` and `9b34e4d`.
 
-On the same layout, with that row gone, the verdict would be SIGNOFF OPEN
-(`signoff run --only electrical` on G11 passes). The project's own checks
+With that row gone, a whole run on the same layout is expected to end
+SIGNOFF OPEN, since `signoff run --only electrical` on G11 then passed all
+37 items; that whole run has not been made. The project's own checks
 pass on G11's final netlists with the sign-off's parasitics (`make
 checks`, 20 passed): scan shift through all 24 chains of 833 or 834 flops,
 BIST on every macro with a fault at its last address, the four-state reset
@@ -50,7 +51,9 @@ were run again at 12 threads and came out byte-identical to G10's at 8,
 G10's routing was repeated at 12 threads in a scratch folder with the same
 result, and the ECO stage ran anew (record `runs/top_g11.rst`). A clean
 build at the same thread counts should therefore give G11's layout; the
-whole chain, with both sign-offs and the checks, needs about five hours.
+whole chain, with both sign-offs and the checks, is estimated at about five
+hours from the stage times of G10 and G11 (the engine's flow, also byte for
+byte the same at 12 threads, took 52 minutes in a scratch build).
 
 Figures come from the sign-off of run G11 (flow at commit `a422458`: RTL
 `2fd7519`, bench `9b34e4d`), the engine's sign-off at `1ebf62f` (layout of
@@ -99,7 +102,7 @@ KLayout, rumur (for `make model`) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make engine top` | both levels from RTL to GDS |
 | `make handoff` | the hand-off views under `build/handoff` |
 | `make signoff` | every level to GDS, `signoff run` at both levels (the engine's beside the top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
-| `make release` | `make signoff` with a run at the release bars of each level on the same build, into `build/signoff/release` |
+| `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), and the hand-off views |
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
 
