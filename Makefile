@@ -182,12 +182,14 @@ $(eval $(call signoff_level,plaice_engine,engine))
 $(eval $(call signoff_level,plaice_top,top signoff-plaice_engine))
 
 # Release: make signoff's runs and, on the same build, each level's run with the release bars, into
-# build/signoff/release/LEVEL, then the hand-off views beside the checks. The engine's release run follows
+# build/signoff/release/LEVEL, then the hand-off views beside the checks, which share the chain and BIST
+# descriptions, so those are written first. The engine's release run follows
 # its sign-off during the top's flow, and the top's runs beside the top's sign-off, each with 7 cores.
 .PHONY: release release-plaice_engine release-plaice_top
 release:
 	rm -f $(BUILD)/signoff/checks.status
 	$(MAKE) --no-print-directory --jobs=3 SIGNOFF_JOBS_plaice_top=7 signoff-plaice_top release-plaice_top
+	$(MAKE) --no-print-directory $(BUILD)/handoff/scan_chains.txt $(BUILD)/handoff/bist.txt
 	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks || echo 1 > $(BUILD)/signoff/checks.status
 	@status=0; for log in $(LEVELS:%=$(BUILD)/signoff/%.log) $(LEVELS:%=$(BUILD)/signoff/release/%.log); do \
 	  verdict=$$(tail -1 $$log); echo "$$log: $$verdict"; \

@@ -34,7 +34,8 @@ Changes
    route stage was run from G10's ``grt.odb`` at 12 threads in a scratch
    folder. Its ``routed.odb`` equals G10's (sha256 ``6a9b1375...``), in
    3,628 s against 3,886 s, beside the ECO run. G11 therefore took G10's
-   routed database, and a clean build at these counts gives the same.
+   routed database, and a clean build at these counts is expected to give
+   the same.
 
 The engine's flow was also run whole at 12 threads in a scratch build,
 from synthesis to its views (52 minutes, routing 1,774 s against 2,579 s
