@@ -32,14 +32,13 @@ Chains
 ~~~~~~
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In the current
-layout (run G8) the 24 chains hold 19,807 flops, 825 or 826 each, and 743
-lockup latches. Each chain begins with a segment of the top's own flops
-(164 or 165) and continues through one engine chain of 661 flops, so
-``scan_in[6e + j]`` reaches engine ``e``'s ``scan_in[j]`` after the top
-segment. The next layout run turns this around: each chain will start with
-its engine segment and end with its top segment, entered through a lockup
-latch. The description is traced from the netlist, so it always gives the
-order that the layout has, and a tester program must be built from the
+layout (run G11) the 24 chains hold 20,014 flops, 833 or 834 each, and 677
+lockup latches. Chain ``6e + j`` begins with engine ``e``'s chain ``j``
+(661 flops, with lockup latches of its own between clock branches) and
+continues through a lockup latch into a segment of the top's own flops
+(172 or 173), so ``scan_in[6e + j]`` drives the engine's ``scan_in[j]``
+directly. The description is traced from the netlist, so it always gives
+the order that the layout has, and a tester program must be built from the
 description of the layout being tested.
 
 No chain holds an inversion today, so every cell holds the bit that entered
@@ -63,32 +62,34 @@ while the chains shift. Sixty of them are clocked on the rising edge of
 Example: chain 0
 ~~~~~~~~~~~~~~~~
 
-These lines are taken from the description of run G8 (columns: kind,
+These lines are taken from the description of run G11 (columns: kind,
 position, instance, cell, clock, edge or phase, inversion):
 
 .. code-block:: text
 
-   chain 0 in scan_in[0] out scan_out[0] length 826 lockups 15 out_inversion 0
-   segment u_engine0 in scan_in[0] out scan_out[0] from 165 length 661 inversion_in 0 inversion_out 0
-   flop 0 u_host_reset_sync.stage1_reg sg13g2_sdfrbpq_1 host_clk rise 0
-   flop 1 u_host_reset_sync.stage2_reg sg13g2_sdfrbpq_1 host_clk rise 0
+   chain 0 in scan_in[0] out scan_out[0] length 834 lockups 15 out_inversion 0
+   segment u_engine0 in scan_in[0] out scan_out[0] from 0 length 661 inversion_in 0 inversion_out 0
+   flop 0 u_engine0/u_decoder.u_alpha_buffer.g_slot[4].value[53]_reg sg13g2_sdfrbpq_1 core_clk rise 0
    ...
-   lockup 44 lockup_0_0 sg13g2_dllrq_1 host_clk low 0
+   lockup 40 u_engine0/lockup_0_0 sg13g2_dllrq_1 core_clk low 0
    ...
-   flop 164 u_frames.u_scheduler.queue_wdata[56]_reg sg13g2_sdfrbpq_2 core_clk rise 0
-   lockup 165 lockup_0_1 sg13g2_dllrq_1 core_clk low 0
-   flop 165 u_engine0/u_decoder.u_alpha_buffer.g_slot[4].value[53]_reg sg13g2_sdfrbpq_1 core_clk rise 0
+   flop 660 u_engine0/u_decoder.forward_copy[8]_reg sg13g2_sdfrbpq_1 core_clk rise 0
+   lockup 661 lockup_0_0 sg13g2_dllrq_1 core_clk low 0
+   flop 661 u_regs_host.reg_rdata[4]_reg sg13g2_sdfrbpq_1 host_clk rise 0
    ...
-   flop 825 u_engine0/u_decoder.forward_copy[8]_reg sg13g2_sdfrbpq_1 core_clk rise 0
+   lockup 705 lockup_0_1 sg13g2_dllrq_1 host_clk low 0
+   ...
+   flop 833 u_regs.count[238]_reg sg13g2_sdfrbpq_2 core_clk rise 0
    end
 
-Chain 0 starts with the 44 flops of the host domain on ``host_clk``, then
-passes through ``lockup_0_0`` into the core domain, and through
-``lockup_0_1`` into engine 0's chain 0. After 826 shift cycles the bit
-applied first sits in ``u_engine0/u_decoder.forward_copy[8]_reg`` and
+Chain 0 starts with engine 0's chain 0, which passes 13 lockup latches of
+the engine's own between branches of its clock tree. It leaves the engine
+through ``lockup_0_0`` into 44 flops of the host domain on ``host_clk``,
+and through ``lockup_0_1`` into the core domain of the top. After 834
+shift cycles the bit applied first sits in ``u_regs.count[238]_reg`` and
 appears at ``scan_out[0]``. A capture that flips
-``u_host_reset_sync.stage2_reg`` shows on ``scan_out[0]`` after 824 shift
-cycles.
+``u_engine0/u_decoder.forward_copy[8]_reg`` (position 660) shows on
+``scan_out[0]`` after 173 shift cycles.
 
 Scan protocol
 ~~~~~~~~~~~~~
@@ -193,7 +194,7 @@ A run is one pass of March C- (10 operations a word, 5,120 on a 512-word
 macro) on every single-port macro and one pass through each port of the
 two-port macros, all 18 in parallel, so the two-port macros set the run
 time at 10,240 operations. The BIST simulation of the final netlists of
-run G8 (``make checks``) measured 10,259 core cycles from the synchronized
+run G11 (``make checks``) measured 10,259 core cycles from the synchronized
 start to done.
 
 Checks
