@@ -76,7 +76,7 @@ First review
        the synchronizer; shift and capture hold the reset pins high.
      - scan shift simulation with random patterns through all 24 chains
        on the final netlists (``make checks``), reading the chain
-       description; passes on runs G8 to G11
+       description; passes on runs G8 to G11 and release 1.0
    * - R8
      - A fail on the last compare reached the sticky flag after done, so a
        capture between them read a pass.
@@ -86,7 +86,7 @@ First review
        synchronized done.
      - BIST simulation on the final netlists, clean and with a stuck bit
        at the last address of each macro in turn (``make checks``); passes
-       on runs G8 to G11
+       on runs G8 to G11 and release 1.0
    * - R9
      - The engine outline could not hold its macro row with halos.
      - high

@@ -208,13 +208,16 @@ copied.
 Sign-off state
 --------------
 
-The block is not signed off yet. The engine signs off. At the top, run
-G11 passes timing in all four modes, clocks, slew, capacitance and fanout,
-IR, DRC, LVS, equivalence and gate-level simulation, and one item is open:
-the mutant draw of the top, one mutant short of its bar. It does not change
-the ports' timing or function as described here. The Status section of the
-README keeps the current figures, and the views above change with every
-layout run.
+The block is not signed off. Release 1.0 was built from a clean checkout,
+and in that build the engine signs off and the top passes timing in all
+four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
+equivalence and gate-level simulation. One item is open: the mutant draw
+of the top, one mutant short of its bar. It does not change the ports'
+timing or function as described here. The release build repeats the
+layouts of runs G4 and G11 byte for byte, so the figures on this page,
+taken from G11, are also the release's. The Status section of the README
+keeps the current figures, and the views above change with every layout
+run.
 
 Use notes
 ---------

@@ -62,3 +62,5 @@ G11,plaice_top,port registers (2fd7519),12,cts (12 threads; equal to G10's),0.95
 G11,plaice_top,port registers (2fd7519),12,route (G10's; equal at 12 threads in a trial),0.143,0.00,-0.026,0,0,,,top_g11.rst
 G11,plaice_top,port registers (2fd7519),12,eco with buffers from extracted capacitance (extracted),0.182,0.00,0.054,0,0,,,top_electrical.rst
 G11,plaice_top,port registers (2fd7519),12,finish and sign-off (extracted),0.182,0.00,0.054,0,0,544059,,top_g11.rst
+R1,plaice_engine,port registers (2fd7519),12,clean build for release 1.0 (equal to G4; SIGNOFF PASS),0.328,0.00,0.052,0,0,643219,54.0,release_1_0.rst
+R1,plaice_top,port registers (2fd7519),12,clean build for release 1.0 (equal to G11; SIGNOFF OPEN on mutants),0.182,0.00,0.054,0,0,544059,,release_1_0.rst

@@ -18,15 +18,13 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** The engine signs off: `signoff run
-signoff/plaice_engine.toml` gives SIGNOFF PASS on its routed layout (run
-G4), repeated at commit `1ebf62f` with the present bench. The top's
-sign-off on run G11 (pictured above) passes 28 checks, among them timing
-in all four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
-equivalence and gate-level simulation. Its verdict is SIGNOFF FAIL for one
-reason of the project's own records: the electrical check passed every
-item and failed on the pending row of G10's capacitance misses, which has
-since been removed. One check stands in `signoff/pending`:
+**Not signed off.** Release 1.0 (tag `v1.0`) was built by `make release`
+from a fresh clone of commit `22f0995` with `build/` empty (record
+`runs/release_1_0.rst`). The engine gives SIGNOFF PASS, at the release
+bars too. The top gives SIGNOFF OPEN: 29 checks pass, among them timing in
+all four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
+equivalence and gate-level simulation, and one item stands open in
+`signoff/pending`:
 
 - Mutants: 25 of 30 over all modules, where 26 are needed (16 of 20 in
   control logic, met). Each of the five survivors had a directed test or
@@ -34,45 +32,33 @@ since been removed. One check stands in `signoff/pending`:
   changes a port (verification page, Mutants). Tests were added for this
   draw twice, at commits `970fa76` and `9b34e4d`.
 
-With that row gone, a whole run on the same layout is expected to end
-SIGNOFF OPEN, since `signoff run --only electrical` on G11 then passed all
-37 items; that whole run has not been made. The project's own checks
-pass on G11's final netlists with the sign-off's parasitics (`make
-checks`, 20 passed): scan shift through all 24 chains of 833 or 834 flops,
-BIST on every macro with a fault at its last address, the four-state reset
-check, flat timing in all four modes at both corners, and the targets
-script. `make handoff` builds every view from G11's databases and its
-check passes.
+The top's run at the release bars fails on that item alone, since nothing
+may stand open there, so `make release` ends with an error. In the same
+build the project's own checks pass (`make checks`, 20 passed): scan shift
+through all 24 chains of 833 or 834 flops, BIST on every macro with a
+fault at its last address, the four-state reset check, flat timing in all
+four modes at both corners, and the targets script. Every hand-off view was
+built and its check passed.
 
-One `make signoff` from a clean checkout has not been run, and release
-1.0 has not been made. G11 was built incrementally: synthesis and the
-engine are those of G9 and G4, the top's floorplan, placement and tree
-were run again at 12 threads and came out byte-identical to G10's at 8,
-G10's routing was repeated at 12 threads in a scratch folder with the same
-result, and the ECO stage ran anew (record `runs/top_g11.rst`). A clean
-build at the same thread counts should therefore give G11's layout; the
-whole chain, with both sign-offs and the checks, is estimated at about five
-hours from the stage times of G10 and G11 (the engine's flow, also byte for
-byte the same at 12 threads, took 52 minutes in a scratch build).
-
-Figures come from the sign-off of run G11 (flow at commit `a422458`: RTL
-`2fd7519`, bench `9b34e4d`), the engine's sign-off at `1ebf62f` (layout of
-run G4), and `make checks` on G11's final netlists with that sign-off's
-parasitics.
+The clean build repeats runs G4 (engine) and G11 (top, pictured above)
+byte for byte, from the synthesised netlists to the GDS, so the figures
+below are those of both runs and of the release build alike. They come
+from the release build's sign-off of both levels and its `make checks`, at
+commit `22f0995` (RTL `2fd7519`, bench `9b34e4d`, top flow `a422458`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.182 ns, hold +0.054 ns | engine and top sign-off | met |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
-| Partition utilisation | 54% | 54.0% routed (50.5% placed) | targets script, engine of run G4 | met |
-| Channels between partitions | 40 um | 40 um | targets script, G11 | met |
-| Core clock insertion, flat | 5.1 ns | 3.384 to 3.923 ns over 20,029 sinks, engines' flops included | flat timing, G11 | met |
-| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, G11 | met |
-| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, G11 | met |
-| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, G11 | met |
-| Scan chains | 24, within 2% | 24 chains of 833 or 834 flops (0.12%), each engine first; shift simulation passes | checks, G11 | met |
-| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, G11 | met |
+| Partition utilisation | 54% | 54.0% routed (50.5% placed) | targets script, release 1.0 | met |
+| Channels between partitions | 40 um | 40 um | targets script, release 1.0 | met |
+| Core clock insertion, flat | 5.1 ns | 3.384 to 3.923 ns over 20,029 sinks, engines' flops included | flat timing, release 1.0 | met |
+| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, release 1.0 | met |
+| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, release 1.0 | met |
+| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, release 1.0 | met |
+| Scan chains | 24, within 2% | 24 chains of 833 or 834 flops (0.12%), each engine first; shift simulation passes | checks, release 1.0 | met |
+| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.0 | met |
 | Static IR drop | engine 0.7%, top 0.9% | engine 0.057%; top 0.871% (VDD) and 0.832% (VSS), fed at its 6 taps a rail; 275.3 mW | engine and top sign-off | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner (the top's 3 capacitance pins of G10 buffered in G11) | sign-off | met |
 | DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 0, 0, 0, 0 | sign-off | met |
@@ -86,9 +72,9 @@ RTL and on both netlists, the engine's layout and sign-off, the top's
 layout through GDS with timing, clocks, slew, capacitance and fanout, IR,
 DRC, LVS, equivalence and gate-level simulation passing at sign-off, the
 product-test descriptions with the scan and BIST simulations that read
-them, flat timing, and the hand-off views with their check. What is open:
-the all-modules mutant draw at the top (one mutant short), one `make
-signoff` from a clean checkout, and release 1.0.
+them, flat timing, the hand-off views with their check, and one clean
+build of every result (release 1.0). What is open: the all-modules mutant
+draw at the top, one mutant short, so the block is not signed off.
 
 ## Using it
 
