@@ -389,9 +389,12 @@ masks the input skid's held word       for the output to finish a frame. The
                                        must be
 clock of one alpha-buffer slot         the slot is written half a cycle early,
 inverted                               and a read in the cycle of the write
-                                       takes the bypass. We expect it to
-                                       show only with ``scan_en`` high, which
-                                       sign-off holds at 0
+                                       takes the bypass. It also differs when
+                                       a reset falls between the two edges of
+                                       a write cycle, and whether a later read
+                                       takes that value was not settled. With
+                                       ``scan_en`` high, which sign-off holds
+                                       at 0, it shifts on the wrong edge
 BIST clock of the sequence table       each BIST operation happens half a
 inverted                               cycle early, and with all-zero and
                                        all-one words every compare of a good
@@ -426,6 +429,63 @@ decoder control                        offset in ``PREPARE``, where it is 0
 reorder buffer enable stuck at 1       adds reads of the reorder buffer in
                                        idle cycles, whose data nothing takes
 =====================================  ======================================
+
+Model checks of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As a third attempt we asked the model checker, rather than the bench, for
+an input sequence that shows each survivor of the all-modules draw.
+``make -f tests/formal/formal.mk survivors`` builds a miter of the RTL
+against a copy in which one file carries the survivor's change (a ``sed``
+script in ``tests/formal``), starts both copies from zeros as the draw
+does, leaves every input free, resets included, and runs SymbiYosys with
+ABC's PDR for at most 90 minutes. Where a check cuts out an instance (the
+engines, the SRAM macros, the register port's and TAP's clock domains),
+what it drives becomes an input shared by both copies and its input pins
+are compared like outputs, so a difference that reaches it counts as
+seen. ``scan_en`` and ``test_mode`` are held at 0. The frame table's gated
+flops become flops with an enable (``tests/formal/ungate.py``), which
+holds because every gate's enable comes from flops on the same edge. The
+alpha-buffer slot needs its falling edge, so that check keeps the clock as
+data and takes the gates' latches from their model.
+
+=====================================  ======================================
+Survivor                               Model check and result
+=====================================  ======================================
+drain ``access_valid`` not reset       miter of the drain: proved, no input
+                                       sequence shows it
+engine ``frame_length`` not reset      two properties, each proved: the
+                                       decoder raises ``done`` only after a
+                                       ``start`` since the last reset, and the
+                                       load unit raises ``complete`` only
+                                       after a ``start`` since the last reset.
+                                       In the engine a decode starts only from
+                                       ``loaded``, which only the load's
+                                       ``complete`` sets, and the load starts
+                                       on the grant that writes
+                                       ``frame_length``, so the value is
+                                       always written before it is read
+``ingress_block`` stuck at 0 in        miter of the top with the engines,
+``frames_in_held``                     register block and March C- sequencers
+                                       cut out: undecided, PDR timed out at
+                                       90 minutes
+clock of one alpha-buffer slot         miter of the decoder with the clock as
+inverted                               data: undecided, PDR timed out at 90
+                                       minutes
+BIST clock of the sequence table       not checked. The macro is cut out, so
+inverted                               its clock pin differs by construction,
+                                       and only a memory model with a fault
+                                       could tell the two apart
+=====================================  ======================================
+
+Each kind of check fails on a bad input: ``dr_valid`` reset to 1 in the drain
+(``tests/cases/formal_drain_dr_valid.sed``) and the property that the load
+never completes (``tests/cases/formal_load_never.sv``) both give a
+counterexample. The runs are recorded in ``runs/top_mutants.rst``. So two
+of the five survivors are shown to change no output under any inputs, and
+the draw can reach 26 only through one of the other three, for which the
+reasons in the first table stand unproved. No design or draw change was
+made for any of them.
 
 Netlist and target checks
 -------------------------

@@ -59,3 +59,68 @@ compare survives in the per-entry copy ``g_next[12]``, and a new survivor
 there, ``ready_if_push`` of the output skid stuck at 0, halves the output's
 word rate after each push, which no check of the bench measures. Both stay
 listed.
+
+Second attempt
+--------------
+
+Commit ``9b34e4d`` added the output word-rate check and the late host
+resets at half the core rate (verification page, Mutants). On RTL
+``2fd7519`` this gave 25 of 30 over all modules and 16 of 20 in control,
+the figures that the release 1.0 build repeated:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 2614 s
+
+The five survivors left are the drain's ``access_valid`` and the engine's
+``frame_length`` without reset, ``ingress_block`` stuck at 0 in
+``frames_in_held``, and the inverted clocks at an alpha-buffer slot and at
+the sequence table's BIST clock.
+
+Model checks (third attempt)
+----------------------------
+
+The third attempt searched for an input sequence that shows each survivor
+with SymbiYosys and ABC's PDR instead of the bench
+(``make -f tests/formal/formal.mk -j8 survivors`` on the commit that adds
+this record). Each miter holds the RTL and a copy with the survivor's
+change, both from zeros, every input free; cut instances share their
+outputs and have their input pins compared. The checks ran side by side,
+each on one thread:
+
+.. code-block:: text
+
+   drain_access_valid   miter, plaice_drain             DONE (PASS, rc=0)      2 s
+   decoder_done         property, plaice_decoder        DONE (PASS, rc=0)     19 s
+   load_complete        property, plaice_load           DONE (PASS, rc=0)      4 s
+   top_frames_in_held   miter, plaice_top (cut)         DONE (TIMEOUT, rc=8)  90 min
+   alpha_slot_clock     miter, plaice_decoder, 2 steps  DONE (TIMEOUT, rc=8)  90 min
+   drain_dr_valid       bad input, miter                DONE (FAIL, rc=2)      1 s
+   load_never           bad input, property             DONE (FAIL, rc=2)      1 s
+
+So ``access_valid`` and ``frame_length`` (through the two properties and
+the engine's control, as the verification page sets out) change no output
+under any inputs. The top-level miter of ``ingress_block`` reached frame 56
+of PDR and the decoder-level miter of the alpha-slot clock frame 5 before
+the limit; ABC's PDR with localization abstraction (``pdr -t``) on the same
+two models was undecided at 48 minutes too. A first top-level model with
+the register block and sequencers kept timed out at 90 minutes as well, and
+``&scorr`` merged only 299 of its 7,310 latches, since the ingress's state
+feeds most of the frame logic. These two survivors stay with the reasons
+that the verification page gives, unproved. The BIST clock of the sequence table was
+not modelled: with the macro cut out its clock pin differs by
+construction.
+
+Two faults of the checks themselves were found while they were built. The
+first miter used Yosys's ``miter -ignore_gold_x`` followed by ``setundef
+-zero``, which turned the mask of unknown gold bits into a mask of gold
+bits at 0, so every difference where the design's output was 0 went unseen;
+a forced trace with a known difference at step 4 showed it, and the option
+was dropped. The first top-level miter also cut out the frame table, whose
+allocation pins follow the ingress's descriptor fields even without an
+allocation, so it would have reported a difference that no port shows; the
+frame table is now kept and its gated flops take enables instead. An
+engine-level miter of ``frame_length`` with the clock as data reached frame
+5 of PDR in 15 minutes and was stopped; the two properties replaced it. An
+engine-level miter of the alpha-slot clock timed out at 90 minutes (``DONE
+(TIMEOUT, rc=8)``), and the decoder-level one above replaced it.

@@ -27,10 +27,17 @@ equivalence and gate-level simulation, and one item stands open in
 `signoff/pending`:
 
 - Mutants: 25 of 30 over all modules, where 26 are needed (16 of 20 in
-  control logic, met). Each of the five survivors had a directed test or
-  was traced through the RTL and the memory model, and none of them
-  changes a port (verification page, Mutants). Tests were added for this
-  draw twice, at commits `970fa76` and `9b34e4d`.
+  control logic, met). Three attempts have missed the 26th: directed
+  tests at commits `970fa76` and `9b34e4d`, traces through the RTL and the
+  memory model, and model checks of four of the five survivors
+  (`make -f tests/formal/formal.mk survivors`). The model checks prove
+  that two of them, `access_valid` and `frame_length` without reset,
+  change no output under any inputs. For `ingress_block` in
+  `frames_in_held` and the inverted alpha-slot clock the checks were
+  undecided at their 90-minute limit, and the inverted BIST clock of the
+  sequence table, traced through the memory model but not model-checked,
+  changes no compare of a good memory (verification page, Mutants). The
+  design and the draw were not changed.
 
 The top's run at the release bars fails on that item alone, since nothing
 may stand open there, so `make release` ends with an error. In the same
@@ -80,7 +87,8 @@ draw at the top, one mutant short, so the block is not signed off.
 
 Tools: the installed `signoff` command (the project's sign-off, required),
 Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout, rumur (for `make model`) and the IHP SG13G2 kit under `$PDK_ROOT`.
+KLayout, rumur (for `make model`), SymbiYosys with ABC (for the model
+checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
@@ -91,6 +99,7 @@ KLayout, rumur (for `make model`) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), and the hand-off views |
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
+| `make -f tests/formal/formal.mk survivors` | model checks of the top's mutant survivors and their bad inputs (SymbiYosys, up to 90 minutes each) |
 
 `build/` holds every result and is never committed; `runs/` keeps the run
 table, the run records and the layout pictures.
