@@ -464,7 +464,9 @@ engine ``frame_length`` not reset      two properties, each proved: the
                                        ``complete`` sets, and the load starts
                                        on the grant that writes
                                        ``frame_length``, so the value is
-                                       always written before it is read
+                                       always written before it is read. The
+                                       miter of the whole engine was
+                                       undecided at 90 minutes
 ``ingress_block`` stuck at 0 in        miter of the top with the engines,
 ``frames_in_held``                     register block and March C- sequencers
                                        cut out: undecided, PDR timed out at

@@ -82,8 +82,8 @@ Model checks (third attempt)
 
 The third attempt searched for an input sequence that shows each survivor
 with SymbiYosys and ABC's PDR instead of the bench
-(``make -f tests/formal/formal.mk -j8 survivors`` on the commit that adds
-this record). Each miter holds the RTL and a copy with the survivor's
+(``make -f tests/formal/formal.mk -j8 survivors`` on commit ``b572613``,
+and the engine miter of ``frame_length`` on the commit after it). Each miter holds the RTL and a copy with the survivor's
 change, both from zeros, every input free; cut instances share their
 outputs and have their input pins compared. The checks ran side by side,
 each on one thread:
@@ -91,6 +91,7 @@ each on one thread:
 .. code-block:: text
 
    drain_access_valid   miter, plaice_drain             DONE (PASS, rc=0)      2 s
+   engine_frame_length  miter, plaice_engine            DONE (TIMEOUT, rc=8)  90 min
    decoder_done         property, plaice_decoder        DONE (PASS, rc=0)     19 s
    load_complete        property, plaice_load           DONE (PASS, rc=0)      4 s
    top_frames_in_held   miter, plaice_top (cut)         DONE (TIMEOUT, rc=8)  90 min
@@ -100,9 +101,10 @@ each on one thread:
 
 So ``access_valid`` and ``frame_length`` (through the two properties and
 the engine's control, as the verification page sets out) change no output
-under any inputs. The top-level miter of ``ingress_block`` reached frame 56
-of PDR and the decoder-level miter of the alpha-slot clock frame 5 before
-the limit; ABC's PDR with localization abstraction (``pdr -t``) on the same
+under any inputs; the miter of the whole engine for ``frame_length``
+reached only frame 4 of PDR and stays listed as undecided. The top-level miter of ``ingress_block`` reached frame 60
+of PDR and the decoder-level miter of the alpha-slot clock frame 6 before
+the limit (frames 56 and 5 in a first run of the same models); ABC's PDR with localization abstraction (``pdr -t``) on the same
 two models was undecided at 48 minutes too. A first top-level model with
 the register block and sequencers kept timed out at 90 minutes as well, and
 ``&scorr`` merged only 299 of its 7,310 latches, since the ingress's state
@@ -121,6 +123,8 @@ allocation pins follow the ingress's descriptor fields even without an
 allocation, so it would have reported a difference that no port shows; the
 frame table is now kept and its gated flops take enables instead. An
 engine-level miter of ``frame_length`` with the clock as data reached frame
-5 of PDR in 15 minutes and was stopped; the two properties replaced it. An
+5 of PDR in 15 minutes and was stopped; the two properties settle that
+survivor, and the miter stays listed with the gated flops taking enables
+(``engine_frame_length`` above). An
 engine-level miter of the alpha-slot clock timed out at 90 minutes (``DONE
 (TIMEOUT, rc=8)``), and the decoder-level one above replaced it.

@@ -10,7 +10,7 @@ ENGINE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*
 TOP_RTL := $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
 GATE_MODEL := tests/models/sg13g2_slgcp_1.v
 
-MITERS := drain_access_valid top_frames_in_held alpha_slot_clock
+MITERS := drain_access_valid engine_frame_length top_frames_in_held alpha_slot_clock
 PROPERTIES := decoder_done load_complete
 BAD_MITERS := drain_dr_valid
 BAD_PROPERTIES := load_never
@@ -20,6 +20,15 @@ drain_access_valid_TOP := plaice_drain
 drain_access_valid_RTL := rtl/engine/plaice_drain.sv
 drain_access_valid_FILE := rtl/engine/plaice_drain.sv
 drain_access_valid_SED := tests/formal/drain_access_valid.sed
+
+# engine frame_length without reset, in the engine, with the gated flops taking enables. The
+# two properties below settle it where this miter is undecided.
+engine_frame_length_TOP := plaice_engine
+engine_frame_length_RTL := $(ENGINE_RTL)
+engine_frame_length_FILE := rtl/engine/plaice_engine.sv
+engine_frame_length_SED := tests/formal/engine_frame_length.sed
+engine_frame_length_TIE := scan_en test_mode
+engine_frame_length_UNGATE := 1
 
 # ingress_block stuck at 0 in frames_in_held, at the top. The engines, the register port's and
 # TAP's clock domains, the register block and the March C- sequencers are cut out, and the frame
@@ -47,8 +56,8 @@ drain_dr_valid_RTL := rtl/engine/plaice_drain.sv
 drain_dr_valid_FILE := rtl/engine/plaice_drain.sv
 drain_dr_valid_SED := tests/cases/formal_drain_dr_valid.sed
 
-# engine frame_length without reset: it is read only at the decoder's done, which these two
-# properties place after a grant since the last reset (the verification page, Mutants)
+# frame_length is read only at the decoder's done, which these two properties place after a
+# grant since the last reset (the verification page, Mutants)
 decoder_done_HARNESS := tests/formal/decoder_done.sv
 load_complete_HARNESS := tests/formal/load_complete.sv
 load_never_HARNESS := tests/cases/formal_load_never.sv
