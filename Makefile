@@ -45,11 +45,14 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/load.tcl
 VIEWS := $(BUILD)/plaice_engine/views/plaice_engine.lef \
   $(foreach corner,slow typ fast,$(BUILD)/plaice_engine/views/plaice_engine_$(corner).lib)
 
-.PHONY: all engine top signoff ci-flow clean FORCE plaice_engine-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds))
+.PHONY: all engine top signoff ci-flow clean FORCE plaice_engine-views engine-base-link plaice_top-eco_regs \
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds))
 
 all: engine top
-engine: plaice_engine-gds plaice_engine-views
-top: plaice_top-gds
+engine:
+	$(MAKE) --no-print-directory engine-base-link
+top: engine
+	$(MAKE) --no-print-directory plaice_top-gds
 
 # Inputs of each stage besides its scripts and settings
 INPUTS_synth = flow/abc_delay.script $(RTL_$(1))
@@ -115,7 +118,61 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stamp,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,$(level),$(stage)))))
+$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,plaice_engine,$(stage))))
+
+# Release 1.0, the frozen layout of both levels, rebuilt from its tag in a checkout of its own. Its engine is the
+# engine of every later release, and its top is where the top's functional ECOs start. The layout is used only
+# if its files have the digests of the release 1.0 build.
+BASE_TAG := v1.0
+BASE_SRC := $(BUILD)/base/src
+BASE_BUILD := $(BASE_SRC)/build
+BASE_DIGESTS := runs/release_1_0.sha256
+.PHONY: base-engine base-top base-check base-check-test
+$(BASE_SRC)/Makefile:
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git archive $(BASE_TAG) | tar -x -C $(BASE_SRC)
+base-engine: $(BASE_SRC)/Makefile
+	$(MAKE) --no-print-directory -C $(BASE_SRC) engine
+base-top: base-engine
+	$(MAKE) --no-print-directory -C $(BASE_SRC) top
+
+# The digests of the release 1.0 build, checked before anything reads the base, and a file changed by one byte
+# must fail the same check
+base-check: base-top
+	cd $(BASE_BUILD) && sha256sum --check --strict $(abspath $(BASE_DIGESTS))
+base-check-test: base-top
+	rm -rf $(BUILD)/base/check_test
+	mkdir -p $(BUILD)/base/check_test/plaice_top
+	cp $(BASE_BUILD)/plaice_top/synth.v $(BUILD)/base/check_test/plaice_top/
+	echo >> $(BUILD)/base/check_test/plaice_top/synth.v
+	grep ' plaice_top/synth.v$$' $(BASE_DIGESTS) > $(BUILD)/base/check_test/digests.sha256
+	if (cd $(BUILD)/base/check_test && sha256sum --check --strict digests.sha256); then \
+	  echo "base-check-test: a changed synth.v passed the digest check"; exit 1; fi
+	@echo "base-check-test: a changed synth.v is refused"
+
+# The engine is release 1.0's, taken as it stands. Its stages' stamps there equal those of this checkout while
+# the engine's sources and scripts are unchanged, so make finds it up to date through the link.
+engine-base-link: base-check
+	@if [ -e $(BUILD)/plaice_engine ] && [ ! -L $(BUILD)/plaice_engine ]; then \
+	  echo "engine: $(BUILD)/plaice_engine is a folder of its own; release 1.0's engine is linked there"; exit 1; fi
+	ln -sfn base/src/build/plaice_engine $(BUILD)/plaice_engine
+
+# The top's functional ECO of release 1.1 on release 1.0's routed top, redone when the content of its script,
+# settings, constraints, the new synthesis or the base changes
+INPUTS_eco_regs = flow/eco_regs.tcl $(FLOW_COMMON) flow/load.tcl flow/extract.tcl flow/settings/plaice_top/route.tcl \
+  $(SDC_plaice_top) $(BUILD)/plaice_top/synth.v $(BASE_BUILD)/plaice_top/final.odb
+$(BUILD)/plaice_top/eco_regs.sha256: FORCE | base-check $(BUILD)/plaice_top/synth.v $(KIT_LIBS)
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_eco_regs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/plaice_top/final.odb: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base-link
+	LEVEL=plaice_top OUT=$(BUILD)/plaice_top SDC=$(SDC_plaice_top) THREADS=$(THREADS_plaice_top) \
+	  FROM_DB=$(BASE_BUILD)/plaice_top/final.odb SYNTH=$(BUILD)/plaice_top/synth.v \
+	  BASE_CHAINS=$(BASE_BUILD)/plaice_top/scan_chains.txt \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_top) -log $(BUILD)/plaice_top/eco_regs.log flow/eco_regs.tcl \
+	  > $(BUILD)/plaice_top/eco_regs.out 2>&1 || { tail -20 $(BUILD)/plaice_top/eco_regs.out; exit 1; }
+plaice_top-eco_regs: $(BUILD)/plaice_top/final.odb
 
 # GDS of the routed level, with the cells', SRAMs' and hardened blocks' own GDS merged in, redone like the
 # stages when the content of the database, the script or a block's GDS changes

@@ -261,6 +261,77 @@ specification.
        for W = 12.
      - bench ``workload`` figures
 
+Review of the release 1.1 change
+--------------------------------
+
+The register port's change for release 1.1, made as a functional ECO on
+the release 1.0 layout, was reviewed before it was made. The reviewer
+looked for failures at limits, on errors and at mode changes, read the
+plan of the change, the Interface page, the register port's RTL and its
+constraints, and ran nothing. The reviewer also noted that the register
+port is idle in scan shift, so board bring-up with a slow core clock is
+the change's one reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A core reset during an access repeats the served request. With
+       ``core_clk`` at 17.39 ns against a 20 ns ``host_clk``, a 1 ns
+       ``core_rst_n`` pulse just after the host edge that first samples
+       the acknowledge leaves the core seeing the request level out of
+       reset, so it performs the read again, and the host's next read
+       completes on that old acknowledge with the wrong register. By
+       reading, core periods between half and one host period fail.
+     - high
+     - A reset of either side disarms the core side of the handshake,
+       which arms again only on a request seen low. The host starts or
+       repeats a request only while the core side is armed, and withdraws
+       one that a core reset left unanswered.
+     - bench ``host_resets``: ``core_rst_n`` pulses 0 to 10 ns after
+       every host edge of an access, at seven clock pairs
+   * - E2
+     - A longer wait after a host reset only moves the limit. The failing
+       core period follows the length of the host side's fixed wait (about
+       10 ns of core period per host cycle), so a 12-cycle wait passes a
+       100 ns core and fails at 125 ns.
+     - high
+     - A host reset also clears the core side of the handshake, through a
+       reset synchronizer on ``core_clk``, and the host starts no request
+       until the core side answers that it is armed. No count of
+       ``host_clk`` cycles is left.
+     - bench ``host_resets`` with ``core_clk`` at 1,000 ns against
+       ``host_clk`` at 20 ns
+   * - E3
+     - The frozen check fails on the cells that a functional ECO replaces,
+       since frozen placement means that no start cell is moved or
+       removed. Dropping placement from the kept list would lose the check
+       that nothing else moved.
+     - medium
+     - Placement is kept, and the replaced cells and the removed fill are
+       listed as exceptions with their reason. The list equals the
+       record's ``cells_removed``.
+     - sign-off ``frozen`` on the ECO's layout (ECO record of release
+       1.1)
+   * - E4
+     - Nothing shows that the rebuilt start database is the signed one. A
+       rebuild at another thread count or with another tool version gives
+       a different top, and the frozen check then passes against a layout
+       that was never signed.
+     - medium
+     - ``make base-check`` compares the rebuilt release 1.0 files (the
+       synthesised netlists, final databases, GDS, final netlist and
+       engine views) with the digests of the release 1.0 clean build, and
+       the ECO stage waits for it.
+     - ``make base-check-test``: a ``synth.v`` changed by one byte is
+       refused
+
 Found in verification
 ---------------------
 

@@ -511,7 +511,8 @@ next run ends.
 Resets
 ------
 
-Each reset acts on its own domain only.
+Each reset acts on its own domain only, except that ``host_rst_n`` also
+clears the core side of the register port's handshake.
 
 ``core_rst_n``
    Clears all core logic: frames in flight are lost, counters are cleared,
@@ -524,18 +525,25 @@ Each reset acts on its own domain only.
    it from a complete frame unless exactly one payload word was left, when
    the abort word (``out_last`` high) arrives where the last word was due.
    The receiver should therefore be reset with the core. A register access
-   waits, unacknowledged, until the core is out of reset.
+   under way when the reset asserts completes after it. If the host side
+   had already taken the core's acknowledge, the access completes with it,
+   so a read returns the value from before the reset and a write may be
+   cleared by the reset. Otherwise the access waits, unacknowledged, until
+   the core is out of reset and is then performed, so a read returns a
+   value from after the reset and a write is in effect. An access never
+   completes on the acknowledge of an earlier one.
 
 ``host_rst_n``
-   Clears the host side of the register port. ``reg_ack`` is low during the
-   reset. A write that the core had already taken is performed; one that it
-   had not is lost. The first request after the reset ends is served, once
-   the core side has finished any access already under way. This holds at the
-   stated clocks and with ``core_clk`` slowed to half its rate (a 17.39 ns
-   period against the 20 ns ``host_clk``). With ``core_clk`` at 23 ns or
-   slower, a host reset pulse that ends just before a ``host_clk`` edge can
-   let the first read return the data of the read that the reset cut, so
-   ``core_clk`` must not be slower than ``host_clk``.
+   Clears the host side of the register port and, through a synchronizer
+   on ``core_clk``, the core side of its handshake. Configuration and
+   counters are kept. ``reg_ack`` is low during the reset. A write that the
+   core had already taken when the reset asserted is performed; one that
+   it had not is lost. After the reset the port starts no request until
+   the core side has answered that it is idle, which takes about two
+   ``core_clk`` and two ``host_clk`` cycles, or longer while the core is in
+   reset. No fixed count of ``host_clk`` cycles is involved,
+   so the first request is served once and returns its own data at any
+   ratio of the two clocks.
 
 ``trst_n``
    Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected, which clears

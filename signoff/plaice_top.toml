@@ -103,7 +103,7 @@ reason = "registers are word-aligned, so address bits 1:0 are ignored, and no wr
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func", "bist"]
-reason = "each pin asserts at once and is released through its own two-flop reset synchronizer"
+reason = "each pin asserts at once and is released through a two-flop reset synchronizer on each clock that it resets (host_rst_n on host_clk, and on core_clk for the core side of the register handshake)"
 
 [[crossing]]
 scheme = "other"
@@ -113,8 +113,8 @@ reason = "IEEE 1149.1 TRST: it is released with TMS high, which keeps the contro
 # Register handshake, host_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs_host.req_level*", "u_regs.ack_level*"]
-reason = "request and acknowledge levels of the four-phase register handshake"
+from = ["u_regs_host.req_level*", "u_regs.ack_level*", "u_regs.ready*"]
+reason = "request and acknowledge levels of the four-phase register handshake, and the core side's armed level"
 
 [[crossing]]
 scheme = "qualified"
