@@ -1,16 +1,23 @@
 // Core side of the register port: configuration, status and counters.
-// An access is performed when the synchronized request is high, the acknowledge is low and
-// the functional logic runs. The request fields and the read data cross the clock domains
-// as held data, stable while the request and acknowledge levels pass the synchronizers.
+// An access is performed when the synchronized request is high, the acknowledge is low,
+// the port is armed and the functional logic runs. The request fields and the read data
+// cross the clock domains as held data, stable while the request and acknowledge levels
+// pass the synchronizers.
+// A reset of either side disarms the port, and it arms again only on a request seen low,
+// so a request that was served before a core reset is never performed again. The request
+// synchronizer is cleared by the host's reset alone, because after a core reset it must
+// show the level that the host really drives.
 module plaice_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        func_active,
   input  logic        req_level,
   input  logic        held_we,
   input  logic [5:0]  held_word,
   input  logic [15:0] held_wdata,
   output logic        ack_level,
+  output logic        ready,
   output logic [31:0] rdata,
   output logic        admit_enable,
   output logic [15:0] timeout,
@@ -42,7 +49,9 @@ module plaice_regs (
   localparam int COUNTERS = 8;
   localparam int DROP_BIST = 6;
 
+  logic        handshake_rst_n;
   logic        req_sync;
+  logic        req_seen;
   logic        access;
   logic        write_control;
   logic        write_timeout;
@@ -57,23 +66,34 @@ module plaice_regs (
 
   plaice_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (port_rst_n),
     .d     (req_level),
     .q     (req_sync)
   );
 
-  assign access = req_sync & ~ack_level & func_active;
+  assign handshake_rst_n = rst_n & port_rst_n;
+  assign req_seen = req_sync & ready;
+  assign access = req_seen & ~ack_level & func_active;
   assign write_control = access & held_we & (held_word == WORD_CONTROL);
   assign write_timeout = access & held_we & (held_word == WORD_TIMEOUT);
   assign clear_counters = write_control & held_wdata[1];
 
+  // Armed after a request seen low
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      ready <= 1'b0;
+    end else if (!req_sync) begin
+      ready <= 1'b1;
+    end
+  end
+
   // Acknowledge level
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       ack_level <= 1'b0;
     end else if (access) begin
       ack_level <= 1'b1;
-    end else if (!req_sync) begin
+    end else if (!req_seen) begin
       ack_level <= 1'b0;
     end
   end

@@ -1,7 +1,8 @@
 // Host side of the register port: holds a request and hands it to the core by a level.
-// After a host reset we wait until the acknowledge synchronizer holds a real sample and
-// the core has dropped any acknowledge left from before, so that an old acknowledge is
-// never taken for the new request.
+// A request starts only while the core side says it is ready, which it does only after it
+// has seen the request low since its own last reset or ours. If the core is reset while a
+// request is up, we lower the request and raise it again, with the same held fields, once
+// the core is ready, so that neither side can act on a request or acknowledge from before.
 module plaice_regs_host (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,13 +17,17 @@ module plaice_regs_host (
   output logic [5:0]  held_word,
   output logic [15:0] held_wdata,
   input  logic        ack_level,
+  input  logic        core_ready,
   input  logic [31:0] core_rdata
 );
 
-  logic       ack_sync;
-  logic [1:0] settle;
-  logic       launch;
-  logic       finish;
+  logic ack_sync;
+  logic ready_sync;
+  logic retry;
+  logic launch;
+  logic relaunch;
+  logic finish;
+  logic withdraw;
 
   plaice_sync u_ack_sync (
     .clk   (clk),
@@ -31,28 +36,35 @@ module plaice_regs_host (
     .q     (ack_sync)
   );
 
-  // Synchronizer filled with real samples
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle <= 2'b00;
-    end else begin
-      settle <= {settle[0], 1'b1};
-    end
-  end
+  plaice_sync u_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_ready),
+    .q     (ready_sync)
+  );
 
-  assign launch = reg_req & ~req_level & ~reg_ack & ~ack_sync & settle[1];
+  assign launch = reg_req & ~req_level & ~reg_ack & ~retry & ~ack_sync & ready_sync;
+  assign relaunch = retry & ~ack_sync & ready_sync;
   assign finish = req_level & ack_sync;
+  assign withdraw = req_level & ~ack_sync & ~ready_sync;
 
   // Handshake levels
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_level <= 1'b0;
+      retry <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      if (launch) begin
+      if (launch || relaunch) begin
         req_level <= 1'b1;
-      end else if (finish) begin
+      end else if (finish || withdraw) begin
         req_level <= 1'b0;
+      end
+
+      if (withdraw) begin
+        retry <= 1'b1;
+      end else if (relaunch) begin
+        retry <= 1'b0;
       end
 
       if (finish) begin

@@ -38,6 +38,7 @@ module plaice_top (
   logic test_mode;
   logic core_reset_n;
   logic host_reset_n;
+  logic port_reset_n;
   logic hold_reset_n;
   logic func_reset_n;
 
@@ -53,6 +54,14 @@ module plaice_top (
     .rst_pin_n (host_rst_n),
     .test_mode (test_mode),
     .rst_n     (host_reset_n)
+  );
+
+  // Host reset seen on core_clk, for the core side of the register handshake
+  plaice_reset_sync u_port_reset_sync (
+    .clk       (core_clk),
+    .rst_pin_n (host_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (port_reset_n)
   );
 
   assign func_reset_n = test_mode ? core_rst_n : hold_reset_n;
@@ -499,6 +508,7 @@ module plaice_top (
   logic [5:0]  held_word;
   logic [15:0] held_wdata;
   logic        ack_level;
+  logic        port_ready;
   logic [31:0] core_rdata;
 
   plaice_regs_host u_regs_host (
@@ -515,18 +525,21 @@ module plaice_top (
     .held_word  (held_word),
     .held_wdata (held_wdata),
     .ack_level  (ack_level),
+    .core_ready (port_ready),
     .core_rdata (core_rdata)
   );
 
   plaice_regs u_regs (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .port_rst_n           (port_reset_n),
     .func_active          (hold_reset_n),
     .req_level            (req_level),
     .held_we              (held_we),
     .held_word            (held_word),
     .held_wdata           (held_wdata),
     .ack_level            (ack_level),
+    .ready                (port_ready),
     .rdata                (core_rdata),
     .admit_enable         (admit_enable),
     .timeout              (timeout),
