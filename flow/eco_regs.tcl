@@ -557,7 +557,7 @@ proc electrical_misses {} {
     sta::redirect_string_begin
     report_check_types -$kind -violators
     set text [sta::redirect_string_end]
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)} $text] {
+    foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)} $text] {
       lappend misses [list $pin $kind]
     }
   }
@@ -579,6 +579,7 @@ proc patch_pins {} {
 
 read_parasitics $eco_db eco_regs
 report_slacks eco_regs
+set worst [tcl::mathfunc::min [worst_slack max slow] {*}[lmap corner $corners {worst_slack min $corner}]]
 set misses [electrical_misses]
 set patch_pins [patch_pins]
 set new_misses [lmap miss $misses {if {[lindex $miss 0] ni $patch_pins} continue; set miss}]
@@ -591,8 +592,15 @@ set patch_ends [get_pins [lmap name {u_regs_host.req_level_reg u_regs_host.retry
 report_checks -path_delay max -corner slow -to $patch_ends -group_path_count 6 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -to $patch_ends -group_path_count 6 -endpoint_path_count 1 -format end
 
-set figures [dict create cells_added [llength $added] cells_removed [expr {[llength $removed] + [llength $removed_fill]}] \
-  cells_resized 0 nets_rerouted [llength $rerouted]]
+# The base closed with margins in every mode, so a miss here is one that the edit made
+if {$worst < 0 || [llength $new_misses]} {
+  error "eco_regs: the edit leaves worst slack $worst ns and [llength $new_misses] misses on its nets"
+}
+
+# Figures, fill counted on its own as well
+set added_fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_fill_*]]
+set figures [dict create cells_added [expr {[llength $added] + $added_fill}] \
+  cells_removed [expr {[llength $removed] + [llength $removed_fill]}] cells_resized 0]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -602,10 +610,21 @@ foreach inst [$block getInsts] {
   }
 }
 dict set figures cells_moved $moved
+dict set figures nets_rerouted [llength $rerouted]
+dict set figures logic_added [llength $added]
+dict set figures logic_removed [llength $removed]
+dict set figures fill_added $added_fill
+dict set figures fill_removed [llength $removed_fill]
 set file [open $out/eco_figures.txt w]
 dict for {name value} $figures {
   puts $file "$name $value"
 }
 close $file
 puts "eco_regs: $figures"
+
+# Final views as the finish stage writes them, and a picture of the changed regions
+exec env FROM_DB=$eco_db openroad -exit -no_init -threads $::env(THREADS) -log $out/finish.log \
+  $flow_dir/finish.tcl >@ stdout
+exec env DEF=$out/final.def PICTURE=$out/eco_region.png MARK=$out/eco_change.txt \
+  klayout -zz -r $flow_dir/picture.py >@ stdout
 puts [format "eco_regs: stage took %d s" [expr {[clock seconds] - $stage_start}]]
