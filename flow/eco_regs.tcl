@@ -74,9 +74,10 @@ proc loads {net_name} {
   return $count
 }
 
+# Verilog keeps cells and nets in one name space, so a new name must be free in both
 proc add_net {name} {
-  if {[$::block findNet $name] ne "NULL"} {
-    error "eco_regs: net $name already exists"
+  if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+    error "eco_regs: name $name already exists"
   }
   set net [odb::dbNet_create $::block $name]
   touch $net
@@ -85,8 +86,8 @@ proc add_net {name} {
 
 # A new cell starts beside its target and is legalised later. Its pins are given as PIN NET pairs.
 proc add_cell {name master_name x y connections} {
-  if {[$::block findInst $name] ne "NULL"} {
-    error "eco_regs: instance $name already exists"
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+    error "eco_regs: name $name already exists"
   }
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} {
@@ -276,11 +277,11 @@ set y $core_y
 add_net u_regs.handshake_rst_n
 add_net u_regs.ready
 add_net u_regs.req_seen
-add_net eco_ready_next
+add_net eco_ready_next_out
 add_cell eco_handshake_reset sg13g2_and2_1 $x $y [list A $core_reset B port_reset_n X u_regs.handshake_rst_n]
 rewire u_regs.ack_level_reg RESET_B $core_reset u_regs.handshake_rst_n
-add_cell eco_ready_next sg13g2_nand2b_1 $x $y [list A_N u_regs.ready B $req_sync Y eco_ready_next]
-add_cell u_regs.ready_reg $flop_master $x $y [list D eco_ready_next CLK $core_leaf RESET_B u_regs.handshake_rst_n \
+add_cell eco_ready_next sg13g2_nand2b_1 $x $y [list A_N u_regs.ready B $req_sync Y eco_ready_next_out]
+add_cell u_regs.ready_reg $flop_master $x $y [list D eco_ready_next_out CLK $core_leaf RESET_B u_regs.handshake_rst_n \
   Q u_regs.ready SCD $req_sync SCE $core_scan_enable]
 rewire $ready_scan_after SCD $req_sync u_regs.ready
 add_cell eco_req_seen sg13g2_and2_1 $x $y [list A $req_sync B u_regs.ready X u_regs.req_seen]
@@ -302,7 +303,7 @@ set settle_last_scan [net_on $settle_last_reg SCD]
 add_net u_regs_host.u_ready_sync.stage1
 add_net u_regs_host.ready_sync
 add_net u_regs_host.retry
-add_net eco_launch_ok
+add_net eco_launch_ok_out
 set settle_loads [lmap iterm [[existing_net $settle_last] getITerms] {
   if {![$iterm isInputSignal]} continue
   list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
@@ -318,40 +319,41 @@ rewire u_host_reset_sync.stage1_reg SCD $settle_first u_regs_host.u_ready_sync.s
 # Functional loads of settle[1] take the launch qualifier, the chain's next flop takes ready_sync
 set x [expr {$host_x + 12}]
 set y $host_y
-add_cell eco_launch_ok sg13g2_nor2b_1 $x $y {A u_regs_host.retry B_N u_regs_host.ready_sync Y eco_launch_ok}
+add_cell eco_launch_ok sg13g2_nor2b_1 $x $y {A u_regs_host.retry B_N u_regs_host.ready_sync Y eco_launch_ok_out}
 foreach load $settle_loads {
   lassign $load name pin_name
   if {$pin_name eq "SCD"} {
     rewire $name $pin_name $settle_last u_regs_host.ready_sync
   } else {
-    rewire $name $pin_name $settle_last eco_launch_ok
+    rewire $name $pin_name $settle_last eco_launch_ok_out
   }
 }
 
 # Retry, next to req_level on the chain. Its scan enable is that of the host reset synchronizer, since
 # req_level's has no room for a ninth load.
-add_net eco_ready_go
-add_net eco_withdraw
-add_net eco_retry_hold
-add_net eco_retry_next
-add_net eco_request_open
-add_net eco_request_any
-add_net eco_req_level_next
+add_net eco_ready_go_out
+add_net eco_withdraw_out
+add_net eco_retry_hold_out
+add_net eco_retry_next_out
+add_net eco_request_open_out
+add_net eco_request_any_out
+add_net eco_req_level_next_out
 set retry_scan_enable [net_on u_host_reset_sync.stage2_reg SCE]
-add_cell eco_ready_go sg13g2_nor2b_1 $x $y [list A $ack_sync B_N u_regs_host.ready_sync Y eco_ready_go]
-add_cell eco_withdraw sg13g2_nor2_1 $x $y [list A $ack_sync B u_regs_host.ready_sync Y eco_withdraw]
-add_cell eco_retry_hold sg13g2_nor2b_1 $x $y {A eco_ready_go B_N u_regs_host.retry Y eco_retry_hold}
-add_cell eco_retry_next sg13g2_a21o_1 $x $y [list A1 $req_level A2 eco_withdraw B1 eco_retry_hold X eco_retry_next]
-add_cell u_regs_host.retry_reg $flop_master $x $y [list D eco_retry_next CLK $host_leaf RESET_B $host_reset \
+add_cell eco_ready_go sg13g2_nor2b_1 $x $y [list A $ack_sync B_N u_regs_host.ready_sync Y eco_ready_go_out]
+add_cell eco_withdraw sg13g2_nor2_1 $x $y [list A $ack_sync B u_regs_host.ready_sync Y eco_withdraw_out]
+add_cell eco_retry_hold sg13g2_nor2b_1 $x $y {A eco_ready_go_out B_N u_regs_host.retry Y eco_retry_hold_out}
+add_cell eco_retry_next sg13g2_a21o_1 $x $y [list A1 $req_level A2 eco_withdraw_out B1 eco_retry_hold_out \
+  X eco_retry_next_out]
+add_cell u_regs_host.retry_reg $flop_master $x $y [list D eco_retry_next_out CLK $host_leaf RESET_B $host_reset \
   Q u_regs_host.retry SCD $req_level SCE $retry_scan_enable]
 rewire $retry_scan_after SCD $req_level u_regs_host.retry
 
 # req_level's next state
-add_cell eco_request_open sg13g2_nor2b_1 $x $y [list A $reg_ack B_N $reg_req Y eco_request_open]
-add_cell eco_request_any sg13g2_or3_1 $x $y [list A $req_level B u_regs_host.retry C eco_request_open \
-  X eco_request_any]
-add_cell eco_req_level_next sg13g2_and2_1 $x $y {A eco_ready_go B eco_request_any X eco_req_level_next}
-rewire u_regs_host.req_level_reg D $req_level_next eco_req_level_next
+add_cell eco_request_open sg13g2_nor2b_1 $x $y [list A $reg_ack B_N $reg_req Y eco_request_open_out]
+add_cell eco_request_any sg13g2_or3_1 $x $y [list A $req_level B u_regs_host.retry C eco_request_open_out \
+  X eco_request_any_out]
+add_cell eco_req_level_next sg13g2_and2_1 $x $y {A eco_ready_go_out B eco_request_any_out X eco_req_level_next_out}
+rewire u_regs_host.req_level_reg D $req_level_next eco_req_level_next_out
 
 # Dead logic, swept until every remaining gate has a load. Nets that lost their last pin go too.
 set sweep $touched
