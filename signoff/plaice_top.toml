@@ -3,14 +3,24 @@ include = "signoff/plaice_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# Build folder, which a run may point elsewhere with -D build=PATH
+# Build folder, which a run may point elsewhere with -D build=PATH, and the start of the register port's
+# ECO, the release 1.0 top, which a run points at with -D eco_start=PATH
 [vars]
 build = "build"
+eco_start = "build/release/plaice_top/final.odb"
 
 [files]
 synth = "$build/plaice_top/synth.v"
 odb = "$build/plaice_top/final.odb"
 gds = "$build/plaice_top/final.gds"
+
+# The register port's ECO keeps the release layout: only its own cells and the fill beside them may differ
+[frozen]
+start = "$eco_start"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+except = ["u_regs_host.settle[0]_reg", "u_regs_host.settle[1]_reg", "u_regs_host.settle[0]_reg_2807", "_33338_",
+          "_33339_"]
+reason = "the settle flops and their tie cell are replaced by the ready synchronizer, and _33338_ and _33339_ were req_level's next-state gates, which the new cone replaces"
 
 # Modes, one SDC for all
 [[mode]]
