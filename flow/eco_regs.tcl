@@ -18,6 +18,14 @@ set start_places [dict create]
 foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
+proc wire_signature {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count]]}
+}
+set start_wires [dict create]
+foreach net [$block getNets] {
+  dict set start_wires [$net getName] [wire_signature $net]
+}
 set fanout_limit $clock_fanout
 
 # Checked names and recorded edits
@@ -158,7 +166,6 @@ set host_reset [net_on $settle_last_reg RESET_B]
 set host_scan_enable [net_on $settle_last_reg SCE]
 set settle_first [net_on $settle_first_reg Q]
 set settle_last [net_on $settle_last_reg Q]
-set settle_tie [net_on $settle_first_reg D]
 set req_level [net_on u_regs_host.req_level_reg Q]
 set req_level_next [net_on u_regs_host.req_level_reg D]
 set ack_sync [net_on u_regs_host.u_ack_sync.q_reg Q]
@@ -167,7 +174,6 @@ set ack_level [net_on u_regs.ack_level_reg Q]
 set req_sync [net_on u_regs.u_req_sync.q_reg Q]
 set core_reset [net_on u_regs.ack_level_reg RESET_B]
 set req_sync_first_reset [net_on u_regs.u_req_sync.stage1_reg RESET_B]
-set core_leaf [net_on u_regs.ack_level_reg CLK]
 set host_pin_reset [net_on u_host_reset_sync.stage1_reg RESET_B]
 
 # reg_req and host_rst_n as their port buffers give them
@@ -599,10 +605,10 @@ if {$worst < 0 || [llength $new_misses]} {
   error "eco_regs: the edit leaves worst slack $worst ns and [llength $new_misses] misses on its nets"
 }
 
-# Figures, fill counted on its own as well
+# Figures as sign-off counts them, which leaves fill out, and fill on its own. A net counts as rerouted when
+# its wire differs from the start in length or shapes, since the router also moves some neighbours' wires.
 set added_fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_fill_*]]
-set figures [dict create cells_added [expr {[llength $added] + $added_fill}] \
-  cells_removed [expr {[llength $removed] + [llength $removed_fill]}] cells_resized 0]
+set figures [dict create cells_added [llength $added] cells_removed [llength $removed] cells_resized 0]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -612,9 +618,15 @@ foreach inst [$block getInsts] {
   }
 }
 dict set figures cells_moved $moved
-dict set figures nets_rerouted [llength $rerouted]
-dict set figures logic_added [llength $added]
-dict set figures logic_removed [llength $removed]
+set changed_wires 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_signature $net]} {
+    incr changed_wires
+  }
+}
+dict set figures nets_rerouted $changed_wires
+dict set figures nets_patched [llength $rerouted]
 dict set figures fill_added $added_fill
 dict set figures fill_removed [llength $removed_fill]
 set file [open $out/eco_figures.txt w]
