@@ -3,18 +3,20 @@ include = "signoff/plaice_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# Build folder, which a run may point elsewhere with -D build=PATH, and the start of the register port's
-# ECO, the release 1.0 top, which a run points at with -D eco_start=PATH
+# Build folder, which a run may point elsewhere with -D build=PATH, and the start of the top's functional ECO,
+# the release 1.0 top that make rebuilds from its tag (with -D eco_start=PATH beside a moved build)
 [vars]
 build = "build"
-eco_start = "build/release/plaice_top/final.odb"
+eco_start = "build/base/src/build/plaice_top/final.odb"
 
 [files]
 synth = "$build/plaice_top/synth.v"
 odb = "$build/plaice_top/final.odb"
 gds = "$build/plaice_top/final.gds"
 
-# The register port's ECO keeps the release layout: only its own cells and the fill beside them may differ
+# The register port's ECO keeps the release 1.0 layout: only its own cells and the fill beside them may differ.
+# The tree is not kept, since the ECO adds six sinks: u_port_reset_sync.stage1_reg, stage2_reg and u_regs.ready_reg
+# on core_clk, u_regs_host.u_ready_sync.stage1_reg, q_reg and u_regs_host.retry_reg on host_clk.
 [frozen]
 start = "$eco_start"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
