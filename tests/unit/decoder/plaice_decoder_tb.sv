@@ -115,11 +115,37 @@ module plaice_decoder_tb #(
     end
   end
 
+  // A decode cut by a reset 1 ns into the low half of the cycle that writes the last alpha slot for the
+  // third time in the given pass. The slot is not reset, so it keeps whatever that cycle left in it.
+  task automatic cut_decode(input logic [3:0] cut_size, input logic [3:0] cut_pass);
+    int writes;
+    size = cut_size;
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    writes = 0;
+    while (writes < 3) begin
+      @(negedge clk);
+      if (dut.u_control.pass == cut_pass && dut.forward_active_5 && dut.slot_5 == 4'(WINDOW - 1))
+        writes++;
+    end
+    #1;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    $display("CUT pass %0d: after the reset the last alpha slot holds %h", cut_pass,
+             dut.u_alpha_buffer.g_slot[WINDOW - 1].value);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    cycles = 0;
+    reads = 0;
+  endtask
+
   initial begin
     string llr_name;
     string dump_name;
     int size_arg;
     int seed;
+    int cut_pass;
     if (!$value$plusargs("llr=%s", llr_name)) $fatal(1, "no +llr");
     if (!$value$plusargs("dump=%s", dump_name)) $fatal(1, "no +dump");
     if (!$value$plusargs("size=%d", size_arg)) $fatal(1, "no +size");
@@ -135,6 +161,8 @@ module plaice_decoder_tb #(
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+    if ($value$plusargs("cut_pass=%d", cut_pass))
+      cut_decode(4'(size_arg), 4'(cut_pass));
     size = 4'(size_arg);
     start = 1'b1;
     @(negedge clk);

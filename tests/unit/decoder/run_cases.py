@@ -20,10 +20,11 @@ SOURCES = [os.path.join(ROOT, 'rtl', 'engine', name + '.sv') for name in DECODER
 ]
 
 
-def build(window, work):
+def build(window, work, replace):
+    sources = [replace.get(os.path.basename(path), path) for path in SOURCES]
     command = ['verilator', '--binary', '--timing', '--assert', '-Wno-fatal', '-Wno-lint', '-Wno-style',
                '-j', '2', f'-GWINDOW={window}', '--top-module', 'plaice_decoder_tb',
-               '-Mdir', work, '-o', 'tb'] + SOURCES
+               '-Mdir', work, '-o', 'tb'] + sources
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(work, 'tb')
 
@@ -48,13 +49,16 @@ def payload(decisions, length):
     return [int.from_bytes(data[k:k + 4], 'big') for k in range(0, len(data), 4)]
 
 
-def run_case(binary, work, tag):
+def run_case(binary, work, tag, extra):
     size = int(re.search(r'_s(\d\d)_', tag).group(1))
     couples = COUPLES[size]
     base = os.path.join(ROOT, 'tests', 'cases', tag)
     dump = os.path.join(work, os.path.basename(tag) + '.out')
     result = subprocess.run([binary, f'+llr={base}_load.hex', f'+dump={dump}', f'+size={size}',
-                             f'+couples={couples}'], capture_output=True, text=True)
+                             f'+couples={couples}'] + extra, capture_output=True, text=True)
+    for line in result.stdout.splitlines():
+        if line.startswith('CUT'):
+            print(f'{os.path.basename(tag)}: {line}')
     passes = []
     info = {}
     for line in open(dump):
@@ -95,14 +99,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--window', type=int, default=12)
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'decoder', 'cases'))
+    parser.add_argument('--cut-pass', type=int, help='reset a first decode in this pass, then decode again')
+    parser.add_argument('--replace', action='append', default=[], metavar='PATH',
+                        help='use this file in place of the RTL file of the same name')
     parser.add_argument('cases', nargs='*')
     args = parser.parse_args()
     work = os.path.join(args.work, f'w{args.window}')
     os.makedirs(work, exist_ok=True)
-    binary = build(args.window, work)
+    binary = build(args.window, work, {os.path.basename(path): os.path.abspath(path) for path in args.replace})
+    extra = [] if args.cut_pass is None else [f'+cut_pass={args.cut_pass}']
     tags = args.cases or sorted({re.sub(r'_(load|payload|trace)\.hex$', '', os.path.basename(p))
                                  for p in glob.glob(os.path.join(ROOT, 'tests', 'cases', 'engine_*.hex'))})
-    results = [run_case(binary, work, tag) for tag in tags]
+    results = [run_case(binary, work, tag, extra) for tag in tags]
     print(f'{sum(results)} of {len(results)} cases pass')
     return 0 if all(results) else 1
 
