@@ -34,11 +34,16 @@ cases (``pool_<name>_in.hex`` and ``pool_<name>_out.hex``) and the ten engine
 vectors (``engine_<tag>_load.hex`` and ``_payload.hex``, see Reference model),
 which the bench turns into frames of terminal 91. A frame can be sent under
 another terminal and sequence, because the decoder does not use them and the
-header only repeats them. The ``sizes`` run also sends seven noisy frames made
-in the bench from stored ones: every non-zero LLR moves by a pseudo-random
-step of -3 to 3 (``noisy_word``, a 32-bit xorshift with a fixed seed). Their
-payload words were produced by ``model/plaice_model.py`` from the same
-words and are written into the bench. The bench writes no files of its own.
+header only repeats them. The ``sizes`` run also sends eleven noisy frames
+made in the bench from stored ones: every non-zero LLR moves by a
+pseudo-random step (``noisy_word``, a 32-bit xorshift with a fixed seed) of
+-3 to 3 in the first seven frames and of -5 to 5 in the last four. At five
+steps a 57-byte frame at rate 1/3 decodes with 71 bits changed against its
+noiseless decoding and 35 of its 228 decisions within two of the runner-up,
+so its words depend on every metric of the decoder. The payload words of
+all eleven come from ``model/gen_noisy.py``, which repeats ``noisy_word``
+on the stored words and decodes them with ``model/plaice_model.py``. They
+are written into the bench, which writes no files of its own.
 
 Scoreboard
 ~~~~~~~~~~
@@ -97,7 +102,11 @@ Plusargs                            Checks                                      
                                     back, 57 bytes at all seven rates, junk in the
                                     reserved descriptor bits; the engine vectors;
                                     noisy frames of 16 bytes on every engine and
-                                    of 53, 55 and 57 bytes, these two groups with
+                                    of 53, 55 and 57 bytes; then three 57-byte
+                                    frames and a 110-byte frame with noise of up
+                                    to five steps, the long one on engine 3,
+                                    which ``STATUS`` must show busy alone once
+                                    the others are out. The noisy frames carry
                                     junk in the reserved descriptor bits and in
                                     bit 63 of every data word
 ``+test=order_load``                a 216-byte frame into an idle pool, another      R2, R3, output word rate
@@ -378,23 +387,31 @@ engine ``frame_length`` not reset      read only at the end of a decode, which
                                        (stale values 12, 57, 216 and 255 were
                                        seen after resets, never at a decode's
                                        end)
-``ingress_block`` stuck at 0 where it  matters only while a BIST run waits
-masks the input skid's held word       for the output to finish a frame. The
-(``frames_in_held``)                   ingress parser then moves to its
-                                       take-word state while ``in_ready``
-                                       stays low, and the run's reset of the
-                                       frame logic clears it. The ``bist``
-                                       run offers a word and a frame in that
-                                       window, and both are refused as they
-                                       must be
-clock of one alpha-buffer slot         the slot is written half a cycle early,
-inverted                               and a read in the cycle of the write
-                                       takes the bypass. It also differs when
-                                       a reset falls between the two edges of
-                                       a write cycle, and whether a later read
-                                       takes that value was not settled. With
-                                       ``scan_en`` high, which sign-off holds
-                                       at 0, it shifts on the wrong edge
+``ingress_block`` stuck at 0 where it  matters only in the drain of a BIST
+masks the input skid's held word       run, while the output finishes its
+(``frames_in_held``)                   frame. A word held at the pin then
+                                       moves the ingress parser to its
+                                       take-word state, or a descriptor to
+                                       admission, but the skid's grant and
+                                       output are masked by the block too, so
+                                       nothing is taken, and the reassembly
+                                       starts no admission while it is
+                                       stopped. The run's reset of the frame
+                                       logic then clears the parser. In scan
+                                       mode, where the frame logic takes its
+                                       reset from the pin, ``in_ready`` rises
+                                       one cycle early after a run
+clock of one alpha-buffer slot         the slot takes each word at the
+inverted                               falling edge, half a cycle early, and
+                                       the only read in that half cycle takes
+                                       the bypass. A reset in the low half of
+                                       a write cycle leaves the new word in
+                                       the slot where the RTL keeps the old
+                                       one, and the next decode reads the slot
+                                       once before rewriting it, in period 0,
+                                       whose word is never written to a bank.
+                                       With ``scan_en`` high, which sign-off
+                                       holds at 0, it shifts on the wrong edge
 BIST clock of the sequence table       each BIST operation happens half a
 inverted                               cycle early, and with all-zero and
                                        all-one words every compare of a good
@@ -403,8 +420,9 @@ inverted                               cycle early, and with all-zero and
                                        bits read the same
 =====================================  ======================================
 
-The last two were judged by reading the RTL and the memory model, and
-their replays with every run passed. The ``settle`` mutant shows only when
+The BIST clock of the sequence table was judged by reading the RTL and
+the memory model, and its replay with every run passed. The other four
+have model checks or simulations of their own, described below. The ``settle`` mutant shows only when
 ``core_clk`` is slower than about 16 ns, so ``host_resets`` runs the core at
 17.39 ns. The unmutated block passes that sweep up to a 22 ns core period
 and fails at 23 ns, which the Interface page states as a limit.
@@ -488,6 +506,71 @@ of the five survivors are shown to change no output under any inputs, and
 the draw can reach 26 only through one of the other three, for which the
 reasons in the first table stand unproved. No design or draw change was
 made for any of them.
+
+Simulations of two survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As a fourth attempt we simulated the two survivors that the model checker
+could not settle, each against the RTL.
+
+For the alpha-slot clock, ``tests/unit/window_buffer/run.sh`` simulates the
+window buffer alone, in Icarus with the kit's clock gate model and in
+Verilator with ours, which agree. Slot 11 is written every cycle with new
+data and read at a quarter and at three quarters of each cycle:
+
+=====  =====  =====  ==============  ==============
+Cycle  Write  Data   RTL             Mutant
+=====  =====  =====  ==============  ==============
+0      1      w4     w3, w3          w3, w4
+1      1      w5     w4, w4          w4, w5
+8      1      w12    w11, w11        w11, w12
+9      0      w13    w11, w11        w12, w12
+13     1      w18    w11, w11        w12, w18
+14     1      w19    w18, w18        w18, w19
+17     1      w22    w21, w21        w21, w21
+18     0      w23    w21, w21        w21, w21
+=====  =====  =====  ==============  ==============
+
+In cycle 8 a core reset falls 2 ns into the low half, and the mutant keeps
+w12 through the reset and the idle cycles after it, where the RTL keeps
+w11. In cycle 17 it falls in the high half, and both keep w21. Neither
+difference reaches a bank. A read in the cycle of its slot's write takes
+``alpha_bypass`` from ``forward_copy`` (``plaice_decoder.sv:527-537``).
+After a reset the decoder control is idle with period and offset 0
+(``plaice_decoder_control.sv:69-76, 191-207``), and the first pass reads
+each slot one cycle before it writes it (``plaice_window_buffer.sv:37-45``)
+in period 0, which has no backward window, so ``write_active_8`` stays low
+(``plaice_decoder_control.sv:151-152, 248``) and no bank is written
+(``plaice_decoder.sv:682-692``). ``tests/unit/decoder/alpha_slot_reset.sh``
+shows this on the decoder: a reset 1 ns into the low half of a write of
+slot 11, in pass 0 or pass 7, leaves different words in the slot, and the
+next decode gives the same 16 bank snapshots on the RTL and the mutant,
+equal to the model, for four noisy cases. The one difference that leaves
+the decoder is its write data in the cycle before the pass's first bank
+write, while both write enables are low, which is also why the
+decoder-level miter could not be proved. The four noisy frames of up to
+five steps in ``sizes`` decode the same words on the mutant, and the bench
+on a copy of the RTL with the change in every engine passes all twelve
+runs.
+
+For ``ingress_block``, ``tests/shadow/run.sh`` runs the RTL and the mutant
+side by side on the same inputs, through the twelve bench runs and a sweep
+of 96 BIST starts with the output stalled, each offering a descriptor, an
+unmarked word, an illegal descriptor or a word then a descriptor 0 to 23
+cycles after the start. Every port, the register block's counters, the
+BIST controller and the frame logic's state are compared in every core
+cycle. The copies differ in the parser's state during the drain alone
+(26,400 cycles of the sweep), never at a port and never once the frame
+logic runs again. The sequence table, reorder granules, frame-table
+entries, counters, ``frames_in_flight``, ``DROP_BIST`` and the frames
+released in the drain are all unchanged, for the reasons in the table
+above. The same sweep in scan mode shows ``in_ready`` rising one cycle
+early, so the comparison does see a difference when there is one. These
+are simulations of chosen inputs, not proofs, and both survivors stay
+listed. The draw on the bench with the new frames is 25 of 30 as before
+(``runs/top_mutants.rst``, Fourth attempt). The specification does not say
+what a BIST run does in scan mode, where the mutant shows; a test there
+would test behaviour that nothing specifies, so none was written.
 
 Netlist and target checks
 -------------------------

@@ -128,3 +128,111 @@ survivor, and the miter stays listed with the gated flops taking enables
 (``engine_frame_length`` above). An
 engine-level miter of the alpha-slot clock timed out at 90 minutes (``DONE
 (TIMEOUT, rc=8)``), and the decoder-level one above replaced it.
+
+Fourth attempt
+--------------
+
+The fourth attempt simulated the two survivors that the model checker left
+undecided, each beside the RTL, to settle whether any test at the ports can
+show them (verification page, Mutants, Simulations of two survivors).
+
+Inverted alpha-slot clock. The window buffer alone, with slot 11 written
+every cycle (``tests/unit/window_buffer/run.sh``), shows the mutant taking
+each word at the falling edge, and keeping it when a core reset falls in
+the low half of a write cycle. The script passes on the RTL and fails on
+the mutant. In the decoder both cases are hidden: a read in the cycle of
+its write takes the alpha bypass, and after a reset the slot is read once,
+in period 0 of the first pass, whose word is never written to a bank. We
+added four frames with noise of up to five LLR steps to the ``sizes`` run
+(commit ``6a833d2``), whose decisions lie close to zero, and made sure that
+one reaches engine 3, where the drawn slot is:
+
+========  =====  ====  ======  ============  ==================  =============
+Terminal  Bytes  Rate  Engine  Bits changed  Decisions within 2  Words that
+                                                                 differ under
+                                                                 the mutant
+========  =====  ====  ======  ============  ==================  =============
+99        57     1/3   0       71            35 of 228           0 of 15
+100       57     2/5   1       81            69 of 228           0 of 15
+101       57     1/2   2       84            99 of 228           0 of 15
+102       110    1/3   3       151           90 of 440           0 of 28
+========  =====  ====  ======  ============  ==================  =============
+
+"Bits changed" is against the noiseless decoding of the same stored frame.
+The model and the RTL agree on every word. Both new checks fail on a bad
+input: with the long frame sent first, ``STATUS`` reads 0x00010011 instead
+of 0x00010018, and a changed expected word is reported. On a copy of the
+RTL with ``tests/formal/alpha_slot_clock.sed`` applied, all twelve runs
+pass:
+
+.. code-block:: text
+
+   sizes on the mutant:   BENCH PASS ($finish at 619us)
+   sizes, bad input:      BENCH FAIL 585770.0 ns sizes: STATUS with the 110-byte noisy frame alone,
+                          on engine 3 (0x0c) reads 0x00010011, expected 0x00010018
+
+``tests/unit/decoder/alpha_slot_reset.sh`` repeats the reset case on the
+decoder: after a reset 1 ns into the low half of a write of slot 11, in
+pass 0 or pass 7, the slot holds different words on the RTL and the
+mutant, and the next decode gives the same 16 bank snapshots on both,
+equal to the model, for four noisy cases. With the bypass removed all four
+fail. The one difference that leaves the decoder is its write data in the
+cycle before the pass's first bank write, with both write enables low.
+
+``ingress_block`` stuck at 0 in ``frames_in_held``. The mask acts only in
+the drain of a BIST run, while the output finishes its frame. A shadow
+simulation (``tests/shadow/run.sh``) runs the RTL (``real``) and the mutant
+(``mut``) on the same inputs and compares every port, the register
+counters, the BIST controller and the frame logic's state in every core
+cycle. In the ``bist`` run's last pass, with the output stalled and an
+unmarked word offered (``ing`` is the parser's state, 0 descriptor due and
+1 take word):
+
+.. code-block:: text
+
+   cycle  BIST   block  pin in_ready  held  frames_in_held  real ing/grant/rdy  mut ing/grant/rdy
+   43987  drain  1      0             0     0 / 0           0/0/0              0/0/0
+   44005  drain  1      0             1     0 / 1           0/0/0              0/0/0
+   44006  drain  1      0             1     0 / 1           0/0/0              1/1/1
+   44305  drain  1      0             1     0 / 1           0/0/0              1/1/1   (out_idle)
+   44306  hold   1      0             0     0 / 0           0/0/0              0/0/0   (frame logic in reset)
+
+The skid's grant and output are masked by the block too, so nothing is
+taken, and a descriptor offered in the same window reaches admission but no
+decision, because the reassembly starts nothing while it is stopped. Over
+the twelve runs and a sweep of 96 BIST starts, each with a descriptor, an
+unmarked word, an illegal descriptor or a word then a descriptor offered 0
+to 23 cycles after the start:
+
+.. code-block:: text
+
+   test=bist,seed-5:   runs 3, drain cycles 1860 (pin word held in 1834), port or counter differences 0,
+                       frame state differences in the drain 300, elsewhere with the frame logic running 0
+   test=sweep,seed-5:  runs 96, drain cycles 29808 (pin word held in 28584), port or counter differences 0,
+                       frame state differences in the drain 26400, elsewhere with the frame logic running 0
+
+In scan mode the frame logic takes its reset from the pin, so a run does
+not hold it, and the same sweep shows the mutant's ``in_ready`` rising one
+cycle early after the run (2,453,090 port differences), which shows that
+the comparison sees a difference when there is one. The specification says
+nothing of a BIST run in scan mode, so no test was written for it. No test
+was added to the bench for this survivor.
+
+Both are simulations of chosen inputs, not proofs. The design and the draw
+did not change. The draw on the bench with the four new frames, ``signoff
+run signoff/plaice_top.toml --only design,bench,coverage,mutants -j 6`` on
+commit ``ec2c16d``, gives the same verdicts, with the same five survivors:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 224 s
+   PASS  coverage     3 of 3 items passed, 252 s
+   OPEN  mutants      1 of 2 items passed, 720 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The twelve runs took 32.4 s of simulation together in that run, with the
+machine loaded by other jobs, and 21.0 s against 20.5 s before the change
+when measured back to back on a quiet machine. The gate-level bench on
+release 1.0's netlists passed all 24 items (``--only gatesim``, 469 s).
+This was the last attempt on this draw: the row stays in
+``signoff/pending`` at 25 of 30.

@@ -27,17 +27,21 @@ equivalence and gate-level simulation, and one item stands open in
 `signoff/pending`:
 
 - Mutants: 25 of 30 over all modules, where 26 are needed (16 of 20 in
-  control logic, met). Three attempts have missed the 26th: directed
+  control logic, met). Four attempts have missed the 26th: directed
   tests at commits `970fa76` and `9b34e4d`, traces through the RTL and the
-  memory model, and model checks of four of the five survivors
-  (`make -f tests/formal/formal.mk survivors`). The model checks prove
-  that two of them, `access_valid` and `frame_length` without reset,
-  change no output under any inputs. For `ingress_block` in
-  `frames_in_held` and the inverted alpha-slot clock the checks were
-  undecided at their 90-minute limit, and the inverted BIST clock of the
-  sequence table, traced through the memory model but not model-checked,
-  changes no compare of a good memory (verification page, Mutants). The
-  design and the draw were not changed.
+  memory model, model checks of four of the five survivors
+  (`make -f tests/formal/formal.mk survivors`), and simulations of the two
+  that the checks left undecided, each beside the RTL. The model checks
+  prove that `access_valid` and `frame_length` without reset change no
+  output under any inputs. In simulation the inverted alpha-slot clock
+  never puts another word into a bank, also with four frames of stronger
+  noise added to the `sizes` run, and `ingress_block` stuck at 0 in
+  `frames_in_held` changes no port and no state that outlives a BIST run
+  (`tests/shadow`). The inverted BIST clock of the sequence table, traced
+  through the memory model but not model-checked, changes no compare of a
+  good memory (verification page, Mutants). The draw on commit `ec2c16d`
+  is 25 of 30 as before. No further attempt is planned on this draw, and
+  the design and the draw were not changed.
 
 The top's run at the release bars fails on that item alone, since nothing
 may stand open there, so `make release` ends with an error. In the same
