@@ -160,8 +160,9 @@ engine-base-link: base-check
 
 # The top's functional ECO of release 1.1 on release 1.0's routed top, redone when the content of its script,
 # settings, constraints, the new synthesis or the base changes
-INPUTS_eco_regs = flow/eco_regs.tcl $(FLOW_COMMON) flow/load.tcl flow/extract.tcl flow/settings/plaice_top/route.tcl \
-  $(SDC_plaice_top) $(BUILD)/plaice_top/synth.v $(BASE_BUILD)/plaice_top/final.odb
+INPUTS_eco_regs = flow/eco_regs.tcl $(FLOW_COMMON) flow/load.tcl flow/extract.tcl flow/finish.tcl flow/report_clock.tcl \
+  flow/report_paths.tcl flow/picture.py $(wildcard flow/settings/plaice_top/*.tcl) $(SDC_plaice_top) \
+  $(BUILD)/plaice_top/synth.v $(BASE_BUILD)/plaice_top/final.odb $(BASE_BUILD)/plaice_top/scan_chains.txt
 $(BUILD)/plaice_top/eco_regs.sha256: FORCE | base-check $(BUILD)/plaice_top/synth.v $(KIT_LIBS)
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_eco_regs) | sha256sum > $@.new
@@ -169,7 +170,6 @@ $(BUILD)/plaice_top/eco_regs.sha256: FORCE | base-check $(BUILD)/plaice_top/synt
 $(BUILD)/plaice_top/final.odb: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base-link
 	LEVEL=plaice_top OUT=$(BUILD)/plaice_top SDC=$(SDC_plaice_top) THREADS=$(THREADS_plaice_top) \
 	  FROM_DB=$(BASE_BUILD)/plaice_top/final.odb SYNTH=$(BUILD)/plaice_top/synth.v \
-	  BASE_CHAINS=$(BASE_BUILD)/plaice_top/scan_chains.txt \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_top) -log $(BUILD)/plaice_top/eco_regs.log flow/eco_regs.tcl \
 	  > $(BUILD)/plaice_top/eco_regs.out 2>&1 || { tail -20 $(BUILD)/plaice_top/eco_regs.out; exit 1; }
 plaice_top-eco_regs: $(BUILD)/plaice_top/final.odb
