@@ -145,22 +145,27 @@ and ``tck`` are balanced the same way with their own figures.
 Resets and test mode
 --------------------
 
-Each reset is asserted asynchronously and acts on its own domain only.
-``core_rst_n`` and ``host_rst_n`` are released through synchronizers inside
-the block, so the chip may release them at any time.
+Each reset is asserted asynchronously and acts on its own domain only,
+except that ``host_rst_n`` also clears the core side of the register
+port's handshake. ``core_rst_n`` and ``host_rst_n`` are released through
+synchronizers inside the block, ``host_rst_n`` through one on each of
+``host_clk`` and ``core_clk``, so the chip may release them at any time.
 
 ``core_rst_n`` clears the core. Frames in flight are lost, counters,
 ``CONTROL`` and ``TIMEOUT`` return to their reset values, and a BIST run
 stops. The output sends the abort word first after the reset, and a
-register access waits unacknowledged until the core is running again. The
+register access under way completes after the reset, either with the
+acknowledge that the core gave before it or, waiting unacknowledged until
+the core is running again, with a new one. The
 receiver on the output port should be reset with the core, because a
 reset can cut a frame that is going out.
 
-``host_rst_n`` clears only the host side of the register port, and
+``host_rst_n`` clears the register port's handshake on both sides, and
 decoding goes on. A write that the core had already taken is performed,
-and one that it had not is lost. The first access after it is served
-correctly as long as ``core_clk`` is not slower than ``host_clk``, as the
-Interface page explains under Resets.
+and one that it had not is lost. After the reset the port takes its first
+request once the core side has answered, so it is served correctly at any
+ratio of ``core_clk`` to ``host_clk``, which matters at board bring-up,
+when the core clock may still run slow (Interface page, Resets).
 
 ``trst_n`` puts the TAP in Test-Logic-Reset, which clears ``test_mode`` and
 the BIST start, while a run that has started goes on to its end.

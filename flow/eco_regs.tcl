@@ -13,6 +13,40 @@ foreach {layer adjustment} $layer_adjustments {
 }
 puts "eco_regs: patch from $::env(FROM_DB) towards $::env(SYNTH)"
 
+# The change as the two syntheses give it: registers that the new RTL adds and removes. Gate names differ
+# between any two syntheses, so gates are not compared; equivalence with the new synthesis is sign-off's.
+proc synth_registers {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {match name} [regexp -all -inline -line {^\s*sg13g2_\w+\s+\\?(\S+_reg)\s*\(} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+set base_registers [synth_registers [file dirname $::env(FROM_DB)]/synth.v]
+set new_registers [synth_registers $::env(SYNTH)]
+set registers_added [lmap name $new_registers {expr {$name in $base_registers ? [continue] : $name}}]
+set registers_removed [lmap name $base_registers {expr {$name in $new_registers ? [continue] : $name}}]
+set patch_added [lsort {u_port_reset_sync.stage1_reg u_port_reset_sync.stage2_reg u_regs.ready_reg u_regs_host.retry_reg
+  u_regs_host.u_ready_sync.q_reg u_regs_host.u_ready_sync.stage1_reg}]
+set patch_removed [lsort {u_regs_host.settle[0]_reg u_regs_host.settle[1]_reg}]
+set file [open $out/eco_netlist_difference.txt w]
+puts $file "# Registers of $::env(SYNTH) against [file dirname $::env(FROM_DB)]/synth.v"
+puts $file "base [llength $base_registers] new [llength $new_registers]"
+foreach name [lsort $registers_added] {
+  puts $file "added $name"
+}
+foreach name [lsort $registers_removed] {
+  puts $file "removed $name"
+}
+close $file
+if {[lsort $registers_added] ne $patch_added || [lsort $registers_removed] ne $patch_removed} {
+  error "eco_regs: the new synthesis adds [lsort $registers_added] and removes [lsort $registers_removed], not what the patch does"
+}
+puts "eco_regs: the new synthesis adds [llength $registers_added] registers and removes [llength $registers_removed], as the patch does"
+
 # Start state
 set start_places [dict create]
 foreach inst [$block getInsts] {
