@@ -59,7 +59,7 @@
       "+test=errors +seed=3",
       "+test=backpressure +seed=2",
       "+test=resets +seed=4",
-      "+test=host_resets +period_ns=17.39",
+      "+test=host_resets",
       "+test=registers",
       "+test=tap",
       "+test=bist +seed=5"
