@@ -295,7 +295,10 @@ the change's one reason.
        repeats a request only while the core side is armed, and withdraws
        one that a core reset left unanswered.
      - bench ``host_resets``: ``core_rst_n`` pulses 0 to 10 ns after
-       every host edge of an access, at seven clock pairs
+       every host edge of an access, at seven clock pairs. The repeated
+       read did not show on the release 1.0 RTL with the bench's host,
+       which starts each request as early as allowed (Verification,
+       Resets)
    * - E2
      - A longer wait after a host reset only moves the limit. The failing
        core period follows the length of the host side's fixed wait (about
@@ -306,8 +309,8 @@ the change's one reason.
        reset synchronizer on ``core_clk``, and the host starts no request
        until the core side answers that it is armed. No count of
        ``host_clk`` cycles is left.
-     - bench ``host_resets`` with ``core_clk`` at 1,000 ns against
-       ``host_clk`` at 20 ns
+     - bench ``host_resets`` with ``core_clk`` at 60 and 1,000 ns
+       against ``host_clk`` at 20 ns, which fails on the release 1.0 RTL
    * - E3
      - The frozen check fails on the cells that a functional ECO replaces,
        since frozen placement means that no start cell is moved or

@@ -543,7 +543,11 @@ clears the core side of the register port's handshake.
    ``core_clk`` and two ``host_clk`` cycles, or longer while the core is in
    reset. No fixed count of ``host_clk`` cycles is involved,
    so the first request is served once and returns its own data at any
-   ratio of the two clocks.
+   ratio of the two clocks. The testbench checks this, and the core reset
+   cases above, with ``core_clk`` at 8.695, 15, 17.39, 20, 60 and 1,000 ns
+   against ``host_clk`` at 20 ns, and with ``host_clk`` at 100 ns against
+   ``core_clk`` at 8.695 ns, so from a core clock 50 times slower than the
+   host clock to one 11.5 times faster.
 
 ``trst_n``
    Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected, which clears

@@ -140,11 +140,12 @@ Plusargs                            Checks                                      
                                     than a cycle, each with a descriptor and
                                     register reads waiting; host resets at twelve
                                     steps of a read, and 4 ns pulses at 24 points
-``+test=host_resets``               with ``+period_ns=17.39``, half the core clock   host reset
-                                    rate: the host reset sweeps of ``resets``, then
-                                    1.5 ns pulses 2 to 7 host cycles into a read,
-                                    each at 17 points 0.5 ns apart in the second
-                                    half of its host cycle
+``+test=host_resets``               the register port at seven clock pairs, set by   host reset, core reset,
+                                    the run itself: host resets during reads of      clock ratios, E1, E2
+                                    ``ID``, core resets 0 to 10 ns after each host
+                                    edge of an access to ``TIMEOUT``, each followed
+                                    by a read of another register, a write and a
+                                    read back
 ``+test=registers``                 reset values, access types, unmapped             registers
                                     addresses, ``admit_enable``, every counter,
                                     ``clear_counters``, ``STATUS`` fields, an
@@ -215,6 +216,54 @@ A host reset cuts a read in mid-traffic. The read in the first host cycle
 after the reset must be served, and the core traffic must go on with no abort
 word. A ``trst_n`` pulse with ``BYPASS`` loaded must bring back ``IDCODE`` on
 the very next DR scan, without disturbing traffic.
+
+The ``host_resets`` run takes the register port through seven pairs of
+clock periods: ``core_clk`` at 8.695, 15, 17.39, 20, 60 and 1,000 ns with
+``host_clk`` at 20 ns, then ``host_clk`` at 100 ns with ``core_clk`` at
+8.695 ns. It ignores ``+period_ns`` and sets both periods itself, with both
+resets held while they change, so no access sees a clock change. At each
+pair three undisturbed reads give the host edge at which ``reg_ack`` is
+seen (6 at 8.695 ns, 16 at 60 ns, 298 at 1,000 ns), and the cases are
+timed from the host edge that first samples ``reg_req``.
+
+Host resets cut a read of ``ID``. Pulses of 1.5 ns end 0.3 ns, 2 ns or half
+a host period before each host edge of the read, or a quarter, half, three
+quarters or a whole core period after one of its core edges, and pulses of
+three host periods end 0.3 ns before an edge. ``reg_ack`` must be low at
+the end of the pulse, a read that completes must return ``ID``, and the
+read of ``TIMEOUT`` that follows must return the value written before, so a
+request that took the cut read's data shows ``ID``.
+
+Core resets come 0, 1, 3, 5, 7 and 10 ns after each host edge from the
+request to three edges past the acknowledge, since the edge that first
+samples the acknowledge cannot be seen at the pins. The pulse lasts 1 ns,
+or 1.5 core periods at 0, 3 and 7 ns, and cuts a read of ``TIMEOUT``, or a
+write of it at 1 and 7 ns. A read of ``ID`` follows at once. A cut read must
+return the value from before the reset or 0x800, and the earlier value if
+``reg_ack`` came before the reset. After a cut write ``TIMEOUT`` must read
+0x800 or the written value, and 0x800 if the write was acknowledged before
+the reset. After a cut read it must read 0x800. Every case ends with a
+write of ``TIMEOUT`` and a read back.
+
+An access takes over 24 host or core edges at 1,000 ns and at the 100 ns
+host clock, so those pairs take fewer cases: host resets at 16 edges spread
+over the read and its last 12 edges, and core resets at the first edge, the
+middle one and the last 12 (every edge at 100 ns), with fewer offsets and
+widths. The run has 1,166 cases. Each case has a deadline of 50 host and 20
+core periods for every access, and a case that misses it stops the run
+with ``BENCH FAIL`` and the pair and case.
+
+On the release 1.0 RTL the run fails 27 checks, all after host resets at
+the two slowest core clocks: at 60 ns, pulses ending 0.3 to 10 ns before
+host edges 6 to 10 of a 16-edge read, or a quarter to a whole core period
+after core edge 2, and at 1,000 ns, pulses ending before host edges 290 and
+291 of 298. The next ``TIMEOUT`` read returned ``ID``, the cut read's data,
+or a write completed without being performed. No core reset case failed
+there at any pair, also not in a denser sweep at 15 and 17.39 ns (1 ns
+pulses every 0.25 ns from 0 to 19.75 ns after every host edge, 881 cases,
+not kept in the bench), so the repeated read of the design review's E1 was
+not reproduced with this bench's host, which starts each request as early
+as the Interface page allows. The run passes on the present RTL.
 
 BIST
 ~~~~
@@ -353,10 +402,9 @@ Not covered
   and the others at one rate each, and the engine vectors and noisy frames
   add 12, 16, 53, 55, 57 and 216 bytes at a few more.
 - A BIST run cut by ``core_rst_n``.
-- A core clock much slower than the host clock. In a copy of the bench
-  with ``core_clk`` at a 60 ns period, the first read after a host reset
-  returned the data of the read that the reset cut. The interface page now
-  ties the reset rule to the stated clocks.
+- Clock ratios outside the seven pairs of ``host_resets``, and pairs that
+  drift in phase at 20 ns against 20 ns, where the two clocks keep one
+  phase for the whole pair.
 
 Mutants
 -------
