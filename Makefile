@@ -127,7 +127,7 @@ BASE_TAG := v1.0
 BASE_SRC := $(BUILD)/base/src
 BASE_BUILD := $(BASE_SRC)/build
 BASE_DIGESTS := runs/release_1_0.sha256
-.PHONY: base-engine base-top base-check base-check-test
+.PHONY: base-engine base-top base-check-engine base-check base-check-test
 $(BASE_SRC)/Makefile:
 	rm -rf $(BASE_SRC)
 	mkdir -p $(BASE_SRC)
@@ -137,9 +137,11 @@ base-engine: $(BASE_SRC)/Makefile
 base-top: base-engine
 	$(MAKE) --no-print-directory -C $(BASE_SRC) top
 
-# The digests of the release 1.0 build, checked before anything reads the base, and a file changed by one byte
-# must fail the same check
-base-check: base-top
+# The digests of the release 1.0 build, checked before anything reads the base, the engine's as soon as it is
+# built, and a file changed by one byte must fail the same check
+base-check-engine: base-engine
+	grep ' plaice_engine/' $(BASE_DIGESTS) | (cd $(BASE_BUILD) && sha256sum --check --strict -)
+base-check: base-top base-check-engine
 	cd $(BASE_BUILD) && sha256sum --check --strict $(abspath $(BASE_DIGESTS))
 base-check-test: base-top
 	rm -rf $(BUILD)/base/check_test
@@ -153,7 +155,7 @@ base-check-test: base-top
 
 # The engine is release 1.0's, taken as it stands. Its stages' stamps there equal those of this checkout while
 # the engine's sources and scripts are unchanged, so make finds it up to date through the link.
-engine-base-link: base-check
+engine-base-link: base-check-engine
 	@if [ -e $(BUILD)/plaice_engine ] && [ ! -L $(BUILD)/plaice_engine ]; then \
 	  echo "engine: $(BUILD)/plaice_engine is a folder of its own; release 1.0's engine is linked there"; exit 1; fi
 	ln -sfn base/src/build/plaice_engine $(BUILD)/plaice_engine
@@ -247,7 +249,7 @@ release:
 	rm -f $(BUILD)/signoff/checks.status
 	$(MAKE) --no-print-directory --jobs=3 SIGNOFF_JOBS_plaice_top=7 signoff-plaice_top release-plaice_top
 	$(MAKE) --no-print-directory $(BUILD)/handoff/scan_chains.txt $(BUILD)/handoff/bist.txt
-	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks || echo 1 > $(BUILD)/signoff/checks.status
+	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks base-check-test || echo 1 > $(BUILD)/signoff/checks.status
 	@status=0; for log in $(LEVELS:%=$(BUILD)/signoff/%.log) $(LEVELS:%=$(BUILD)/signoff/release/%.log); do \
 	  verdict=$$(tail -1 $$log); echo "$$log: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
