@@ -5,8 +5,9 @@ Plaice-TDP is delivered as one hard macro, the top level ``plaice_top``
 with its four engines and 18 SRAMs inside. The chip places it, feeds its
 supply taps, and clocks the registers around it as this page describes.
 What the ports do is on the Interface page. The layout figures here are
-read from the routed database of run G11 of the top, which holds the engine
-of run G4.
+read from release 1.1's top, which is release 1.0's (run G11 of the top,
+holding the engine of run G4) with the register port's ECO, unless a
+figure names run G11.
 
 Outline and pins
 ----------------
@@ -80,19 +81,19 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin, and the constraints use the register
 nearest that mean as the reference pin of each budget. The arrivals below
 are measured after the clock pin's rising edge on the final netlist with
-the finish stage's parasitics of run G11, which are extracted as sign-off
-extracts them. They agree with the means in the clock check of that run's
-sign-off to 1 ps.
+the finish stage's parasitics of the ECO build, which are extracted as
+sign-off extracts them. They equal those of run G11 but for ``core_clk``
+at the fast corner, 1 ps later with the ECO's new sinks.
 
 ========  ========  ========  ========  ========  ========  ========
 Clock     ``core_clk``        ``host_clk``        ``tck``
 --------  ------------------  ------------------  ------------------
 Mode      slow      fast      slow      fast      slow      fast
 ========  ========  ========  ========  ========  ========  ========
-func      3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-shift     3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-capture   3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-bist      3.442 ns  1.582 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+func      3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+shift     3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+capture   3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+bist      3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
 ========  ========  ========  ========  ========  ========  ========
 
 The modes agree because none of their constants acts on a clock tree.
@@ -134,8 +135,7 @@ a budget.
 
 The chip must clock the register on the other side of each port at the
 reference edge. For ``core_clk`` that is 3.442 ns after the edge at the
-block's clock pin at the slow corner and 1.582 ns at the fast corner (run
-G11), so the chip's tree should treat the block's clock pin as a sink with
+block's clock pin at the slow corner and 1.583 ns at the fast corner, so the chip's tree should treat the block's clock pin as a sink with
 that much latency and balance the neighbouring registers against it. A
 neighbour clocked straight from the net that feeds the pin is early by the
 block's insertion delay. Outputs then reach it late by as much, and inputs
@@ -210,6 +210,27 @@ view comes for both levels. Every view is generated, so none is kept in the
 repository. The SRAM macros' own views are those of the kit and are not
 copied.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes only the register port's handshake (Interface page,
+Resets), as a functional ECO on release 1.0's layout. For the chip:
+
+- The outline, the pins and their order, the supply taps and the LEF are
+  those of release 1.0, and no start cell moved. The top has 22 cells more
+  and 5 fewer, all beside the register block.
+- ``host_rst_n`` now also resets two flops and the handshake on
+  ``core_clk``, through a synchronizer of its own, so it may still be
+  released at any time. The register port is served at any ratio of the
+  two clocks, which allows board bring-up with a slow core clock.
+- Six flops are added on the chains, three on ``core_clk`` and three on
+  ``host_clk``, and two ``host_clk`` flops are removed. The chains now hold
+  833 to 836 flops, and the scan description of the hand-off gives the new
+  order.
+- The timing views, netlists, parasitics and scan description are rebuilt
+  from the ECO's layout. The port arrivals are unchanged but for
+  ``core_clk`` at the fast corner, 1 ps later.
+
 Sign-off state
 --------------
 
@@ -217,12 +238,13 @@ The block is not signed off. Release 1.0 was built from a clean checkout,
 and in that build the engine signs off and the top passes timing in all
 four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
 equivalence and gate-level simulation. One item is open: the mutant draw
-of the top, one mutant short of its bar. It does not change the ports'
-timing or function as described here. The release build repeats the
-layouts of runs G4 and G11 byte for byte, so the figures on this page,
-taken from G11, are also the release's. The Status section of the README
-keeps the current figures, and the views above change with every layout
-run.
+of the top, one mutant short of its bar in release 1.0 and two short on
+release 1.1's RTL. It does not change the ports' timing or function as
+described here. Release 1.1's clean build has not been run yet; the
+figures on this page that come from its ECO build were measured on a build
+whose release 1.0 part matched the release 1.0 digests. The Status section
+of the README keeps the current figures, and the views above change with
+every layout run.
 
 Use notes
 ---------

@@ -416,9 +416,16 @@ where 26 are needed, and 16 of 20 in control logic (14 needed). Two tests
 were added for this draw: the output word rate in ``order_load`` catches
 the output skid's ``ready_if_push`` stuck at 0, which sends one word every
 two cycles instead of four in seven, and the late host reset pulses of
-``host_resets`` at half the core clock rate catch the host ``settle`` flag
-without its reset. Five survivors over all modules remain, each with a
-directed attempt, and none of them changes a port:
+``host_resets`` at half the core clock rate caught the host ``settle`` flag
+without its reset (a flag that release 1.1 removed). Five survivors over all modules remained, each with a
+directed attempt, and none of them changes a port.
+
+The register port's change of release 1.1 (commit ``9b7188d``) moved one
+mutant of that draw: the caught ``func_active`` stuck at 0 in the core
+side's ``access`` gave way to ``~retry`` stuck at 1 in the host side's
+``launch``, which survives. On the present RTL and bench the draw catches
+24 of 30 over all modules and 16 of 20 in control logic, with these six
+survivors:
 
 =====================================  ======================================
 Survivor                               Why no test at the ports sees it
@@ -460,6 +467,14 @@ inverted                               falling edge, half a cycle early, and
                                        whose word is never written to a bank.
                                        With ``scan_en`` high, which sign-off
                                        holds at 0, it shifts on the wrong edge
+``~retry`` stuck at 1 in the host      a withdrawn request is raised again
+side's ``launch``                      with its fields taken once more from
+                                       the pins. The host holds ``reg_we``,
+                                       ``reg_addr`` and ``reg_wdata`` stable
+                                       until ``reg_ack``, so they are the
+                                       same fields, and only a host that
+                                       breaks that rule during a core reset
+                                       could tell the two apart
 BIST clock of the sequence table       each BIST operation happens half a
 inverted                               cycle early, and with all-zero and
                                        all-one words every compare of a good
@@ -470,10 +485,11 @@ inverted                               cycle early, and with all-zero and
 
 The BIST clock of the sequence table was judged by reading the RTL and
 the memory model, and its replay with every run passed. The other four
-have model checks or simulations of their own, described below. The ``settle`` mutant shows only when
-``core_clk`` is slower than about 16 ns, so ``host_resets`` runs the core at
-17.39 ns. The unmutated block passes that sweep up to a 22 ns core period
-and fails at 23 ns, which the Interface page states as a limit.
+have model checks or simulations of their own, described below. The
+``~retry`` mutant was judged by reading the host side's RTL and the
+Interface page: with ``retry`` high, the mutated ``launch`` can fire only
+with ``relaunch``, which raises the same request, so it changes nothing
+but a second capture of fields that a legal host holds still.
 
 Of the control draw, four survive: the scheduler compare of one per-entry
 copy (``g_next[12]``), which needs entry 12 reused across two banks with a

@@ -59,6 +59,11 @@ top ``final.gds``                      d252789c    d252789c
 top ``final.v``                        80ff4603    80ff4603
 =====================================  ==========  ==========
 
+``runs/release_1_0.sha256`` holds the full digests of these files and of
+the engine's typical Liberty, as ``sha256sum`` wrote them from this build.
+``make base-check`` compares a rebuilt release 1.0 with them before the
+top's ECO of release 1.1 reads it.
+
 The engine's ``final.spef`` differs from G4's only in its date line. The
 ECO stage's log lines are G11's line for line. The figures of both
 sign-off runs equal those in ``runs/signoff.csv`` (written from G11 and

@@ -26,8 +26,9 @@ all four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
 equivalence and gate-level simulation, and one item stands open in
 `signoff/pending`:
 
-- Mutants: 25 of 30 over all modules, where 26 are needed (16 of 20 in
-  control logic, met). Four attempts have missed the 26th: directed
+- Mutants: 25 of 30 over all modules in release 1.0, where 26 are needed
+  (16 of 20 in control logic, met), and 24 of 30 on the RTL of release 1.1
+  (below). Four attempts have missed the 26th: directed
   tests at commits `970fa76` and `9b34e4d`, traces through the RTL and the
   memory model, model checks of four of the five survivors
   (`make -f tests/formal/formal.mk survivors`), and simulations of the two
@@ -85,7 +86,38 @@ DRC, LVS, equivalence and gate-level simulation passing at sign-off, the
 product-test descriptions with the scan and BIST simulations that read
 them, flat timing, the hand-off views with their check, and one clean
 build of every result (release 1.0). What is open: the all-modules mutant
-draw at the top, one mutant short, so the block is not signed off.
+draw at the top, one mutant short in release 1.0 and two on the RTL of
+release 1.1, so the block is not signed off, and release 1.1's clean build.
+
+### Release 1.1, in preparation
+
+Release 1.1 changes the register port's handshake so that it serves every
+request at any ratio of `core_clk` to `host_clk` (Interface page, Resets;
+Design review, E1 to E4). A reset of either side now disarms the port's
+core side until it sees the request low, the host side starts a request
+only once the core side says so and repeats one that a core reset left
+unanswered, and `host_rst_n` also clears the core side of the handshake
+through a synchronizer on `core_clk`. The engines are not touched: `make`
+rebuilds release 1.0 from its tag under `build/base`, checks its files
+against the digests of the release 1.0 build (`runs/release_1_0.sha256`),
+takes the engine from it, and makes the top by a functional ECO on
+release 1.0's routed top (`flow/eco_regs.tcl`, record `runs/eco_1_1.rst`):
+22 cells added, 5 removed, none moved, 137 nets rerouted.
+
+The clean `make release` of release 1.1 and its tag have not been run
+yet. What was run on the ECO build of `runs/eco_1_1.rst` (the ECO stage of
+commit `e57b908`), with the base copied from the release 1.0 clean build,
+all of whose digests matched:
+
+| Check | Result |
+|---|---|
+| Engine sign-off, new bench, release 1.0 layout | SIGNOFF PASS, 29 checks |
+| Top, function | bench, coverage and gate-level simulation pass; mutants 24 of 30 over all modules (open) and 16 of 20 in control logic |
+| Top, logic, timing, layout | equivalence with the new synthesis, rtl, structure, crossings, frozen, timing in four modes, clocks, electrical, placement, routing, antennas, grid, power and IR pass |
+| Top, decks and levels | DRC_RESULT; LVS and levels pass |
+| Figures against release 1.0 | setup +0.182 ns and hold +0.054 ns (equal); flat setup +0.154 ns and hold +0.054 ns (equal); flat insertion 3.383 to 3.923 ns and skew 0.540 ns (0.539 ns before, 1 ps more with the six new sinks); IR 0.872% on VDD (12 uV more) and 0.832% on VSS, 275.3 mW; chains 833 to 836 flops (0.36%, 0.12% before); BIST 10,259 cycles (equal) |
+| `make checks` | 20 passed |
+| Bench on release 1.0's RTL | `host_resets` fails 27 checks after host resets with `core_clk` at 60 and 1,000 ns |
 
 ## Using it
 
@@ -97,10 +129,11 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the engine flow through global placement with its checks, early constraint runs on both levels, the floorplan check and its bad-input test |
-| `make engine top` | both levels from RTL to GDS |
+| `make engine top` | release 1.0 rebuilt from its tag under `build/base` and checked against its digests, its engine linked as `build/plaice_engine`, and the top made by the register port's ECO on release 1.0's top |
+| `make base-check`, `make base-check-test` | the digest check of the rebuilt release 1.0, and its test on a file changed by one byte |
 | `make handoff` | the hand-off views under `build/handoff` |
-| `make signoff` | every level to GDS, `signoff run` at both levels (the engine's beside the top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
-| `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), and the hand-off views |
+| `make signoff` | `make engine top`, `signoff run` at both levels (the engine's beside the base top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
+| `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), the hand-off views and the digest check's test |
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
 | `make -f tests/formal/formal.mk survivors` | model checks of the top's mutant survivors and their bad inputs (SymbiYosys, up to 90 minutes each) |
