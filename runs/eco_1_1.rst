@@ -173,6 +173,9 @@ Not run
 
 The clean ``make release`` of release 1.1 (the base rebuilt from its tag,
 the ECO, both levels' runs at the plain and release bars) has not been run
-yet, so this build's figures stand until it is. DRC_STATE Neither a whole
+yet, so this build's figures stand until it is. The DRC check of the
+top had not finished when this record was written: its extra rule decks
+were still running after two hours, with the machine loaded by the other
+runs. Neither a whole
 top run in one piece nor the run at the release bars was made on this
 build. The stage's repair step is missing, as said above.
