@@ -3,14 +3,26 @@ include = "signoff/plaice_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# Build folder, which a run may point elsewhere with -D build=PATH
+# Build folder, which a run may point elsewhere with -D build=PATH, and the start of the top's functional ECO,
+# the release 1.0 top that make rebuilds from its tag (with -D eco_start=PATH beside a moved build)
 [vars]
 build = "build"
+eco_start = "build/base/src/build/plaice_top/final.odb"
 
 [files]
 synth = "$build/plaice_top/synth.v"
 odb = "$build/plaice_top/final.odb"
 gds = "$build/plaice_top/final.gds"
+
+# The register port's ECO keeps the release 1.0 layout: only its own cells and the fill beside them may differ.
+# The tree is not kept, since the ECO adds six sinks: u_port_reset_sync.stage1_reg, stage2_reg and u_regs.ready_reg
+# on core_clk, u_regs_host.u_ready_sync.stage1_reg, q_reg and u_regs_host.retry_reg on host_clk.
+[frozen]
+start = "$eco_start"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+except = ["u_regs_host.settle[0]_reg", "u_regs_host.settle[1]_reg", "u_regs_host.settle[0]_reg_2807", "_33338_",
+          "_33339_"]
+reason = "the settle flops and their tie cell are replaced by the ready synchronizer, and _33338_ and _33339_ were req_level's next-state gates, which the new cone replaces"
 
 # Modes, one SDC for all
 [[mode]]
@@ -103,7 +115,7 @@ reason = "registers are word-aligned, so address bits 1:0 are ignored, and no wr
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func", "bist"]
-reason = "each pin asserts at once and is released through its own two-flop reset synchronizer"
+reason = "each pin asserts at once and is released through a two-flop reset synchronizer on each clock that it resets (host_rst_n on host_clk, and on core_clk for the core side of the register handshake)"
 
 [[crossing]]
 scheme = "other"
@@ -113,8 +125,8 @@ reason = "IEEE 1149.1 TRST: it is released with TMS high, which keeps the contro
 # Register handshake, host_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs_host.req_level*", "u_regs.ack_level*"]
-reason = "request and acknowledge levels of the four-phase register handshake"
+from = ["u_regs_host.req_level*", "u_regs.ack_level*", "u_regs.ready*"]
+reason = "request and acknowledge levels of the four-phase register handshake, and the core side's armed level"
 
 [[crossing]]
 scheme = "qualified"
