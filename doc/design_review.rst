@@ -317,9 +317,11 @@ the change's one reason.
        removed. Dropping placement from the kept list would lose the check
        that nothing else moved.
      - medium
-     - Placement is kept, and the replaced cells and the removed fill are
-       listed as exceptions with their reason. The list equals the
-       record's ``cells_removed``.
+     - Placement is kept, and the replaced cells are listed as exceptions
+       with their reason. The list equals the record's ``cells_removed``.
+       Sign-off's frozen check counts no fill, so the 329 fill cells that
+       the ECO removed need no entry and are named in the ECO's change
+       list.
      - sign-off ``frozen`` on the ECO's layout (ECO record of release
        1.1)
    * - E4
