@@ -320,8 +320,8 @@ the change's one reason.
      - Placement is kept, and the replaced cells are listed as exceptions
        with their reason. The list equals the record's ``cells_removed``.
        Sign-off's frozen check counts no fill, so the 329 fill cells that
-       the ECO removed need no entry and are named in the ECO's change
-       list.
+       the ECO removed need no entry. The stage names them in its change
+       list in the build folder.
      - sign-off ``frozen`` on the ECO's layout (ECO record of release
        1.1)
    * - E4
