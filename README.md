@@ -137,6 +137,7 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
 | `make -f tests/formal/formal.mk survivors` | model checks of the top's mutant survivors and their bad inputs (SymbiYosys, up to 90 minutes each) |
+| `tests/unit/window_buffer/run.sh`, `tests/unit/decoder/alpha_slot_reset.sh`, `sh tests/shadow/run.sh` | simulations of two mutant survivors beside the RTL: the alpha buffer and the decoder with the inverted slot clock, and the top with `ingress_block` stuck at 0 through a BIST drain sweep |
 
 `build/` holds every result and is never committed; `runs/` keeps the run
 table, the run records and the layout pictures.
