@@ -174,8 +174,10 @@ Not run
 The clean ``make release`` of release 1.1 (the base rebuilt from its tag,
 the ECO, both levels' runs at the plain and release bars) has not been run
 yet, so this build's figures stand until it is. The DRC check of the
-top had not finished when this record was written: its extra rule decks
-were still running after two hours, with the machine loaded by the other
-runs. Neither a whole
+top had not finished when this record was written: one of its extra rule
+decks was still running after three hours, with the machine loaded by the
+other runs. The five decks that had ended (``extra1``, ``extra2``,
+``extra4``, ``extra5`` and ``wells``) reported no item, which is not a DRC
+result. Neither a whole
 top run in one piece nor the run at the release bars was made on this
 build. The stage's repair step is missing, as said above.

@@ -114,7 +114,7 @@ all of whose digests matched:
 | Engine sign-off, new bench, release 1.0 layout | SIGNOFF PASS, 29 checks |
 | Top, function | bench, coverage and gate-level simulation pass; mutants 24 of 30 over all modules (open) and 16 of 20 in control logic |
 | Top, logic, timing, layout | equivalence with the new synthesis, rtl, structure, crossings, frozen, timing in four modes, clocks, electrical, placement, routing, antennas, grid, power and IR pass |
-| Top, decks and levels | LVS and levels pass; DRC had not finished when this was written (its extra rule decks were still running after two hours on a loaded machine) |
+| Top, decks and levels | LVS and levels pass; DRC had not finished when this was written: one of its extra rule decks was still running after three hours on a loaded machine, and the five decks that had ended reported no item, which is not a DRC result |
 | Figures against release 1.0 | setup +0.182 ns and hold +0.054 ns (equal); flat setup +0.154 ns and hold +0.054 ns (equal); flat insertion 3.383 to 3.923 ns and skew 0.540 ns (0.539 ns before, 1 ps more with the six new sinks); IR 0.872% on VDD (12 uV more) and 0.832% on VSS, 275.3 mW; chains 833 to 836 flops (0.36%, 0.12% before); BIST 10,259 cycles (equal) |
 | `make checks` | 20 passed |
 | Bench on release 1.0's RTL | `host_resets` fails 27 checks after host resets with `core_clk` at 60 and 1,000 ns |
