@@ -176,6 +176,28 @@ $(BUILD)/plaice_top/final.odb: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base
 	  > $(BUILD)/plaice_top/eco_regs.out 2>&1 || { tail -20 $(BUILD)/plaice_top/eco_regs.out; exit 1; }
 plaice_top-eco_regs: $(BUILD)/plaice_top/final.odb
 
+# The stage on two bad inputs beside the build: more hold uncertainty at the new flops, which its local repair
+# must mend, and more setup uncertainty than a period at one of them, which must stop it
+.PHONY: eco-regs-test
+eco-regs-test: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base-link
+	for case in hold setup; do \
+	  rm -rf $(BUILD)/eco_test_$$case; mkdir -p $(BUILD)/eco_test_$$case; \
+	  LEVEL=plaice_top OUT=$(BUILD)/eco_test_$$case SDC=$(SDC_plaice_top) THREADS=$(THREADS_plaice_top) \
+	    FROM_DB=$(BASE_BUILD)/plaice_top/final.odb SYNTH=$(BUILD)/plaice_top/synth.v \
+	    ECO_TEST_SDC=tests/cases/eco_regs_$$case.sdc $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_top) \
+	    -log $(BUILD)/eco_test_$$case/eco_regs.log flow/eco_regs.tcl > $(BUILD)/eco_test_$$case/eco_regs.out 2>&1 \
+	    && echo 0 > $(BUILD)/eco_test_$$case/status || echo 1 > $(BUILD)/eco_test_$$case/status; \
+	done
+	grep -E '^eco_regs: repair round 1, [1-9]' $(BUILD)/eco_test_hold/eco_regs.out
+	grep -E '^eco_regs_repair_1: slack' $(BUILD)/eco_test_hold/eco_regs.out
+	@if [ "$$(cat $(BUILD)/eco_test_hold/status)" != 0 ]; then \
+	  tail -5 $(BUILD)/eco_test_hold/eco_regs.out; echo "eco-regs-test: the repair did not mend the hold misses"; exit 1; fi
+	@if [ "$$(cat $(BUILD)/eco_test_setup/status)" = 0 ] || \
+	  ! grep -q 'eco_regs: the edit leaves worst slack' $(BUILD)/eco_test_setup/eco_regs.out; then \
+	  echo "eco-regs-test: a setup miss beyond repair did not stop the stage"; exit 1; fi
+	@grep -E '^eco_regs: repair round|^eco_regs_repair_[0-9]: slack|edit leaves' $(BUILD)/eco_test_setup/eco_regs.out
+	@echo "eco-regs-test: the hold misses were repaired, and the setup miss stopped the stage"
+
 # GDS of the routed level, with the cells', SRAMs' and hardened blocks' own GDS merged in, redone like the
 # stages when the content of the database, the script or a block's GDS changes
 GDS_plaice_engine =

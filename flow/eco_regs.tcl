@@ -586,6 +586,9 @@ proc read_parasitics {db_path name} {
     read_spef -corner $corner $::out/${name}_$corner.spef
   }
   read_sdc $::env(SDC)
+  if {[info exists ::env(ECO_TEST_SDC)]} {
+    read_sdc $::env(ECO_TEST_SDC)
+  }
   set_dont_use $::dont_use
   foreach corner $::corners {
     read_spef -corner $corner $::out/${name}_$corner.spef
@@ -619,30 +622,142 @@ proc patch_pins {} {
   return $pins
 }
 
-read_parasitics $eco_db eco_regs
-report_slacks eco_regs
-set worst [tcl::mathfunc::min [worst_slack max slow] {*}[lmap corner $corners {worst_slack min $corner}]]
-set misses [electrical_misses]
-set patch_pins [patch_pins]
-set new_misses [lmap miss $misses {if {[lindex $miss 0] ni $patch_pins} continue; set miss}]
-puts "eco_regs: [llength $misses] slew, capacitance and fanout misses, [llength $new_misses] on the patch's nets"
-foreach miss $misses {
-  puts "eco_regs: miss [join $miss { }][expr {$miss in $new_misses ? {, patch} : {}}]"
-}
-set patch_ends [get_pins [lmap name {u_regs_host.req_level_reg u_regs_host.retry_reg u_regs_host.u_ready_sync.stage1_reg
-  u_regs.ready_reg u_regs.ack_level_reg u_port_reset_sync.stage1_reg} {string cat $name /D}]]
-report_checks -path_delay max -corner slow -to $patch_ends -group_path_count 6 -endpoint_path_count 1 -format end
-report_checks -path_delay min -corner fast -to $patch_ends -group_path_count 6 -endpoint_path_count 1 -format end
-
 # The base closed with margins in every mode, so a miss here is one that the edit made
-if {$worst < 0 || [llength $new_misses]} {
-  error "eco_regs: the edit leaves worst slack $worst ns and [llength $new_misses] misses on its nets"
+proc check_edit {label} {
+  report_slacks $label
+  set ::worst [tcl::mathfunc::min [worst_slack max slow] {*}[lmap corner $::corners {worst_slack min $corner}]]
+  set misses [electrical_misses]
+  set patch_pins [patch_pins]
+  set ::new_misses [lmap miss $misses {if {[lindex $miss 0] ni $patch_pins} continue; set miss}]
+  puts "eco_regs: [llength $misses] slew, capacitance and fanout misses, [llength $::new_misses] on the patch's nets"
+  foreach miss $misses {
+    puts "eco_regs: miss [join $miss { }][expr {$miss in $::new_misses ? {, patch} : {}}]"
+  }
+  set ends [get_pins [lmap name {u_regs_host.req_level_reg u_regs_host.retry_reg u_regs_host.u_ready_sync.stage1_reg
+    u_regs.ready_reg u_regs.ack_level_reg u_port_reset_sync.stage1_reg} {string cat $name /D}]]
+  report_checks -path_delay max -corner slow -to $ends -group_path_count 6 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner fast -to $ends -group_path_count 6 -endpoint_path_count 1 -format end
+  return [expr {$::worst < 0 || [llength $::new_misses]}]
+}
+
+# Local repair. Every start cell and every net that the patch did not touch is kept, so repair may only
+# size the new cells and buffer the patch's nets, and new cells go to the windows' free sites.
+proc repair_edit {round} {
+  set patch_cells [lmap cell $::added {lindex $cell 0}]
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[string match eco_fill_* $name]} {
+      odb::dbInst_destroy $inst
+      continue
+    }
+    dict set masters $name [[$inst getMaster] getName]
+    if {$name ni $patch_cells} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net getName] ni $::rerouted && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+    }
+  }
+  global_route -start_incremental
+  repair_design -max_utilization $::max_utilisation
+  if {[worst_slack max slow] < 0} {
+    repair_timing -setup -setup_margin $::repair_margin -max_utilization $::max_utilisation -skip_buffering
+  }
+  repair_timing -hold -hold_margin $::repair_margin -max_buffer_percent $::hold_buffer_percent \
+    -max_utilization $::max_utilisation
+  foreach inst [$::block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$::block getNets] {
+    $net setDoNotTouch 0
+  }
+
+  # Cells that repair added or resized, and every net on them
+  set changed {}
+  set nets {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
+    if {[dict exists $masters $name]} {
+      lappend ::resized [list $name [dict get $masters $name] $master]
+    } else {
+      lappend ::added [list $name $master [concat {*}[lmap iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        list [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }]]]
+    }
+    lappend changed $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  puts "eco_regs: repair round $round, [llength $changed] cells added or resized: [join $changed { }]"
+  if {![llength $changed]} {
+    global_route -end_incremental
+    return 0
+  }
+  place_new_cells $changed
+  foreach name $nets {
+    if {$name ni $::rerouted} {
+      lappend ::rerouted $name
+    }
+  }
+  if {[route_changes $nets repair_$round]} {
+    error "eco_regs: the repaired nets break antenna rules"
+  }
+  return 1
+}
+
+set resized {}
+set repair_rounds 1
+set repair_margin 0.05
+read_parasitics $eco_db eco_regs
+set round 0
+while {[check_edit [expr {$round ? "eco_regs_repair_$round" : "eco_regs"}]]} {
+  if {[incr round] > $repair_rounds || ![repair_edit $round]} {
+    error "eco_regs: the edit leaves worst slack $worst ns and [llength $new_misses] misses on its nets"
+  }
+  set eco_db $out/eco_regs_repair_$round.odb
+  write_db $eco_db
+  read_parasitics $eco_db eco_regs_repair_$round
+}
+
+# Change list again with the repair's cells. A buffer that repair put on a start net is listed with its pins,
+# and the start pins that it took over are not listed as moved connections.
+if {$round} {
+  set file [open $out/eco_change.txt w]
+  puts $file "# Cells added: name, master, pins"
+  foreach cell $added {
+    puts $file [join $cell " "]
+  }
+  puts $file "# Cells removed: name, master"
+  foreach cell $removed {
+    puts $file [join $cell " "]
+  }
+  puts $file "# Cells resized by repair: name, master before, master after"
+  foreach cell $resized {
+    puts $file [join $cell " "]
+  }
+  puts $file "# Connections changed: pin, old net -> new net"
+  foreach change $rewired {
+    puts $file $change
+  }
+  puts $file "# Fill removed"
+  puts $file [join $removed_fill \n]
+  close $file
 }
 
 # Figures as sign-off counts them, which leaves fill out, and fill on its own. A net counts as rerouted when
 # its wire differs from the start in length or shapes, since the router also moves some neighbours' wires.
 set added_fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_fill_*]]
-set figures [dict create cells_added [llength $added] cells_removed [llength $removed] cells_resized 0]
+set figures [dict create cells_added [llength $added] cells_removed [llength $removed] cells_resized [llength $resized]]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
