@@ -120,18 +120,23 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stamp,$(level)
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
 $(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,plaice_engine,$(stage))))
 
-# Release 1.0, the frozen layout of both levels, rebuilt from its tag in a checkout of its own. Its engine is the
+# Release 1.0, the frozen layout of both levels, rebuilt from its tagged commit in a checkout of its own (by the
+# commit, so that a clone without tags builds it too; a tag v1.0 that names another commit stops the build). Its engine is the
 # engine of every later release, and its top is where the top's functional ECOs start. The layout is used only
 # if its files have the digests of the release 1.0 build.
 BASE_TAG := v1.0
+BASE_COMMIT := af30711c3371d8fcc0ef338c201b391d47552200
 BASE_SRC := $(BUILD)/base/src
 BASE_BUILD := $(BASE_SRC)/build
 BASE_DIGESTS := runs/release_1_0.sha256
 .PHONY: base-engine base-top base-check-engine base-check base-check-test
 $(BASE_SRC)/Makefile:
+	@tag=$$(git rev-parse -q --verify '$(BASE_TAG)^{commit}'); \
+	if [ -n "$$tag" ] && [ "$$tag" != $(BASE_COMMIT) ]; then \
+	  echo "base: the tag $(BASE_TAG) names $$tag, not release 1.0's commit $(BASE_COMMIT)"; exit 1; fi
 	rm -rf $(BASE_SRC)
 	mkdir -p $(BASE_SRC)
-	git archive $(BASE_TAG) | tar -x -C $(BASE_SRC)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
 base-engine: $(BASE_SRC)/Makefile
 	$(MAKE) --no-print-directory -C $(BASE_SRC) engine
 base-top: base-engine
