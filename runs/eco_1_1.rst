@@ -96,8 +96,10 @@ On extracted parasitics in the stage:
 The one miss, a fanout of 9 on ``cap_buffer_final_3_2_12516`` in the
 flow's own report, is in the base as well, and sign-off reads that pin as
 8 of 8. The stage stops if the edit leaves any negative slack or any miss
-on the nets that it touched. Nothing needed repair in this run, so the
-stage has no repair step of its own; a miss would stop it.
+on the nets that it touched. Nothing needed repair in this run. The
+stage of this run had no repair step, so a miss would have stopped it; the
+local repair added afterwards (``runs/eco_repair.rst``) is entered only
+when the edit leaves a miss, and with none it writes the same files.
 
 Sign-off of the ECO build
 -------------------------
@@ -180,4 +182,5 @@ other runs. The five decks that had ended (``extra1``, ``extra2``,
 ``extra4``, ``extra5`` and ``wells``) reported no item, which is not a DRC
 result. Neither a whole
 top run in one piece nor the run at the release bars was made on this
-build. The stage's repair step is missing, as said above.
+build; both were made in the clean build of release 1.1
+(``runs/release_1_1.rst``), DRC included.

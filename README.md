@@ -129,7 +129,8 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the engine flow through global placement with its checks, early constraint runs on both levels, the floorplan check and its bad-input test |
-| `make engine top` | release 1.0 rebuilt from its tag under `build/base` and checked against its digests, its engine linked as `build/plaice_engine`, and the top made by the register port's ECO on release 1.0's top |
+| `make engine top` | release 1.0 rebuilt from its tagged commit under `build/base` and checked against its digests, its engine linked as `build/plaice_engine`, and the top made by the register port's ECO on release 1.0's top |
+| `make eco-regs-test` | the top's ECO stage on two bad inputs beside the build: a hold miss that its local repair must mend, and a setup miss beyond repair that must stop it (about 80 minutes; `runs/eco_repair.rst`) |
 | `make base-check`, `make base-check-test` | the digest check of the rebuilt release 1.0, and its test on a file changed by one byte |
 | `make handoff` | the hand-off views under `build/handoff` |
 | `make signoff` | `make engine top`, `signoff run` at both levels (the engine's beside the base top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
