@@ -92,13 +92,14 @@ SETTINGS_finish = route
 
 # Content stamp of a stage: the sha256 of its scripts, settings, sources and the previous stage's output,
 # rewritten only when that sum changes, so that a stage is redone for a new content and never for a new date.
-# Outputs of earlier stages are built first but are compared by content only.
+# Outputs of earlier stages are built first but are compared by content only. The new stamp is written under
+# a name of its own process, since the base's make and this one may check the engine's stamps at once.
 define stamp
 $(BUILD)/$(1)/$(2).sha256: FORCE | $(call BUILT_$(2),$(1)) $(KIT_LIBS)
 	@mkdir -p $$(@D)
 	@sha256sum flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(1)/$(or $(SETTINGS_$(2)),$(2)).tcl $(call INPUTS_$(2),$(1)) \
-	  | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  | sha256sum > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 define synth_stage
@@ -172,8 +173,8 @@ INPUTS_eco_regs = flow/eco_regs.tcl $(FLOW_COMMON) flow/load.tcl flow/extract.tc
   $(BUILD)/plaice_top/synth.v $(BASE_BUILD)/plaice_top/final.odb $(BASE_BUILD)/plaice_top/scan_chains.txt
 $(BUILD)/plaice_top/eco_regs.sha256: FORCE | base-check $(BUILD)/plaice_top/synth.v $(KIT_LIBS)
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_eco_regs) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_eco_regs) | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 $(BUILD)/plaice_top/final.odb: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base-link
 	LEVEL=plaice_top OUT=$(BUILD)/plaice_top SDC=$(SDC_plaice_top) THREADS=$(THREADS_plaice_top) \
 	  FROM_DB=$(BASE_BUILD)/plaice_top/final.odb SYNTH=$(BUILD)/plaice_top/synth.v \
@@ -209,8 +210,8 @@ GDS_plaice_engine =
 GDS_plaice_top = $(BUILD)/plaice_engine/final.gds
 define gds_stage
 $(BUILD)/$(1)/gds.sha256: FORCE | $(BUILD)/$(1)/final.odb $(GDS_$(1))
-	@sha256sum flow/gds.py $(BUILD)/$(1)/final.odb $(GDS_$(1)) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum flow/gds.py $(BUILD)/$(1)/final.odb $(GDS_$(1)) | sha256sum > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha256
 	LEVEL=$(1) OUT=$(BUILD)/$(1) BLOCK_GDS="$(GDS_$(1))" $(KLAYOUT) -zz -r flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
