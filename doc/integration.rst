@@ -234,17 +234,18 @@ Resets), as a functional ECO on release 1.0's layout. For the chip:
 Sign-off state
 --------------
 
-The block is not signed off. Release 1.0 was built from a clean checkout,
-and in that build the engine signs off and the top passes timing in all
-four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
-equivalence and gate-level simulation. One item is open: the mutant draw
-of the top, one mutant short of its bar in release 1.0 and two short on
-release 1.1's RTL. It does not change the ports' timing or function as
-described here. Release 1.1's clean build has not been run yet; the
-figures on this page that come from its ECO build were measured on a build
-whose release 1.0 part matched the release 1.0 digests. The Status section
-of the README keeps the current figures, and the views above change with
-every layout run.
+The block is not signed off. Release 1.1 was built from a clean checkout,
+with release 1.0 rebuilt inside that build and matching all its digests.
+In that build the engine signs off, and the top passes 30 checks, among
+them the frozen check against release 1.0's layout, timing in all four
+modes, clocks, slew, capacitance and fanout, IR, DRC, LVS, equivalence and
+gate-level simulation, and the hand-off views' own check. One item is
+open: the mutant draw of the top, two mutants short of its bar on release
+1.1's RTL (one short in release 1.0). It does not change the ports' timing
+or function as described here. The layout figures on this page equal that
+build's, whose top is byte for byte the ECO build that they were first
+read from. The Status section of the README keeps the current figures,
+and the views above change with every layout run.
 
 Use notes
 ---------

@@ -18,13 +18,14 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** Release 1.0 (tag `v1.0`) was built by `make release`
-from a fresh clone of commit `22f0995` with `build/` empty (record
-`runs/release_1_0.rst`). The engine gives SIGNOFF PASS, at the release
-bars too. The top gives SIGNOFF OPEN: 29 checks pass, among them timing in
-all four modes, clocks, slew, capacitance and fanout, IR, DRC, LVS,
-equivalence and gate-level simulation, and one item stands open in
-`signoff/pending`:
+**Not signed off.** Release 1.1 (tag `v1.1`) was built by `make release`
+from a fresh clone of commit `939abc3` with `build/` empty (record
+`runs/release_1_1.rst`); release 1.0 (tag `v1.0`) was rebuilt inside it
+and matched all 15 of its digests. The engine gives SIGNOFF PASS, at the
+release bars too. The top gives SIGNOFF OPEN: 30 checks pass, among them
+`frozen` against release 1.0's layout, timing in all four modes, clocks,
+slew, capacitance and fanout, IR, DRC, LVS, equivalence and gate-level
+simulation, and one item stands open in `signoff/pending`:
 
 - Mutants: 25 of 30 over all modules in release 1.0, where 26 are needed
   (16 of 20 in control logic, met), and 24 of 30 on the RTL of release 1.1
@@ -47,36 +48,36 @@ equivalence and gate-level simulation, and one item stands open in
 The top's run at the release bars fails on that item alone, since nothing
 may stand open there, so `make release` ends with an error. In the same
 build the project's own checks pass (`make checks`, 20 passed): scan shift
-through all 24 chains of 833 or 834 flops, BIST on every macro with a
+through all 24 chains of 833 to 836 flops, BIST on every macro with a
 fault at its last address, the four-state reset check, flat timing in all
 four modes at both corners, and the targets script. Every hand-off view was
 built and its check passed.
 
-The clean build repeats runs G4 (engine) and G11 (top, pictured above)
-byte for byte, from the synthesised netlists to the GDS, so the figures
-below are those of both runs and of the release build alike. They come
-from the release build's sign-off of both levels and its `make checks`, at
-commit `22f0995` (RTL `2fd7519`, bench `9b34e4d`, top flow `a422458`).
+The figures below come from the release 1.1 clean build at commit
+`939abc3` (RTL `9b7188d`; its records written at the commit tagged
+`v1.1`): both levels' sign-off and its `make checks`. Its top equals the
+ECO build of `runs/eco_1_1.rst` byte for byte, and its engine is release
+1.0's (run G4).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.182 ns, hold +0.054 ns | engine and top sign-off | met |
+| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.182 ns, hold +0.054 ns | engine and top sign-off, release 1.1 | met |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
-| Partition utilisation | 54% | 54.0% routed (50.5% placed) | targets script, release 1.0 | met |
-| Channels between partitions | 40 um | 40 um | targets script, release 1.0 | met |
-| Core clock insertion, flat | 5.1 ns | 3.384 to 3.923 ns over 20,029 sinks, engines' flops included | flat timing, release 1.0 | met |
-| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, release 1.0 | met |
-| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, release 1.0 | met |
-| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, release 1.0 | met |
-| Scan chains | 24, within 2% | 24 chains of 833 or 834 flops (0.12%), each engine first; shift simulation passes | checks, release 1.0 | met |
-| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.0 | met |
-| Static IR drop | engine 0.7%, top 0.9% | engine 0.057%; top 0.871% (VDD) and 0.832% (VSS), fed at its 6 taps a rail; 275.3 mW | engine and top sign-off | met |
+| Partition utilisation | 54% | 54.0% routed (50.5% placed, release 1.0's same engine) | targets script, release 1.1 | met |
+| Channels between partitions | 40 um | 40 um | targets script, release 1.1 | met |
+| Core clock insertion, flat | 5.1 ns | 3.383 to 3.923 ns over 20,032 sinks, engines' flops included | flat timing, release 1.1 | met |
+| Core clock skew, flat | 0.7 ns | 0.540 ns | flat timing, release 1.1 | met |
+| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, release 1.1 | met |
+| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, release 1.1 | met |
+| Scan chains | 24, within 2% | 24 chains of 833 to 836 flops (0.36%), each engine first; shift simulation passes | checks, release 1.1 | met |
+| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.1 | met |
+| Static IR drop | engine 0.7%, top 0.9% | engine 0.057%; top 0.872% (VDD), fed at its 6 taps a rail; 275.3 mW | engine and top sign-off, release 1.1 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner (the top's 3 capacitance pins of G10 buffered in G11) | sign-off | met |
 | DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 0, 0, 0, 0 | sign-off | met |
-| Mutants, coverage | 85% and 70%; 90% | engine draw 86.7% and 75%; top draw 83.3% (25 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.3% | sign-off | engine met; top all-modules draw open |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; top draw 80% (24 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.4% | sign-off, release 1.1 | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um) | sign-off goals | met |
-| Cells | about 86,000 | 158,611 logic cells over all levels (engine 37,125 synthesised, top 21,455) | sign-off | recorded, not padded or cut |
+| Cells | about 86,000 | 158,634 logic cells over all levels (engine 37,125 synthesised, top 21,448) | sign-off, release 1.1 | recorded, not padded or cut |
 
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
@@ -85,11 +86,12 @@ layout through GDS with timing, clocks, slew, capacitance and fanout, IR,
 DRC, LVS, equivalence and gate-level simulation passing at sign-off, the
 product-test descriptions with the scan and BIST simulations that read
 them, flat timing, the hand-off views with their check, and one clean
-build of every result (release 1.0). What is open: the all-modules mutant
-draw at the top, one mutant short in release 1.0 and two on the RTL of
-release 1.1, so the block is not signed off, and release 1.1's clean build.
+build of every result (releases 1.0 and 1.1), with release 1.1's register
+port made as a functional ECO that `frozen` passes. What is open: the
+all-modules mutant draw at the top, one mutant short in release 1.0 and
+two on the RTL of release 1.1, so the block is not signed off.
 
-### Release 1.1, in preparation
+### Release 1.1
 
 Release 1.1 changes the register port's handshake so that it serves every
 request at any ratio of `core_clk` to `host_clk` (Interface page, Resets;
@@ -97,27 +99,21 @@ Design review, E1 to E4). A reset of either side now disarms the port's
 core side until it sees the request low, the host side starts a request
 only once the core side says so and repeats one that a core reset left
 unanswered, and `host_rst_n` also clears the core side of the handshake
-through a synchronizer on `core_clk`. The engines are not touched: `make`
-rebuilds release 1.0 from its tag under `build/base`, checks its files
-against the digests of the release 1.0 build (`runs/release_1_0.sha256`),
-takes the engine from it, and makes the top by a functional ECO on
-release 1.0's routed top (`flow/eco_regs.tcl`, record `runs/eco_1_1.rst`):
-22 cells added, 5 removed, none moved, 137 nets rerouted.
+through a synchronizer on `core_clk`. The bench's `host_resets` run covers
+`core_clk` from 8.695 to 1,000 ns against a 20 ns `host_clk`, and a
+100 ns `host_clk`; on release 1.0's RTL it fails 27 checks, with `core_clk`
+at 60 and 1,000 ns.
 
-The clean `make release` of release 1.1 and its tag have not been run
-yet. What was run on the ECO build of `runs/eco_1_1.rst` (the ECO stage of
-commit `e57b908`), with the base copied from the release 1.0 clean build,
-all of whose digests matched:
-
-| Check | Result |
-|---|---|
-| Engine sign-off, new bench, release 1.0 layout | SIGNOFF PASS, 29 checks |
-| Top, function | bench, coverage and gate-level simulation pass; mutants 24 of 30 over all modules (open) and 16 of 20 in control logic |
-| Top, logic, timing, layout | equivalence with the new synthesis, rtl, structure, crossings, frozen, timing in four modes, clocks, electrical, placement, routing, antennas, grid, power and IR pass |
-| Top, decks and levels | LVS and levels pass; DRC had not finished when this was written: one of its extra rule decks was still running after three hours on a loaded machine, and the five decks that had ended reported no item, which is not a DRC result |
-| Figures against release 1.0 | setup +0.182 ns and hold +0.054 ns (equal); flat setup +0.154 ns and hold +0.054 ns (equal); flat insertion 3.383 to 3.923 ns and skew 0.540 ns (0.539 ns before, 1 ps more with the six new sinks); IR 0.872% on VDD (12 uV more) and 0.832% on VSS, 275.3 mW; chains 833 to 836 flops (0.36%, 0.12% before); BIST 10,259 cycles (equal) |
-| `make checks` | 20 passed |
-| Bench on release 1.0's RTL | `host_resets` fails 27 checks after host resets with `core_clk` at 60 and 1,000 ns |
+The engines are not touched: `make` rebuilds release 1.0 from its tagged
+commit under `build/base`, checks its files against the digests of the
+release 1.0 build (`runs/release_1_0.sha256`), takes the engine from it,
+and makes the top by a functional ECO on release 1.0's routed top
+(`flow/eco_regs.tcl`, record `runs/eco_1_1.rst`): 22 cells added, 5
+removed, none resized or moved, 137 nets rerouted. The stage repairs a
+miss that its edit leaves, locally and once, or stops (`runs/eco_repair.rst`,
+tested by `make eco-regs-test`); in release 1.1 nothing needed repair. The
+layout picture above is release 1.0's (run G11); the ECO's region is in
+`runs/eco_1_1_region.png`.
 
 ## Using it
 
