@@ -173,9 +173,9 @@ but for ``core_clk`` at the fast corner, 1 ps later (1.583 ns).
 Not run
 -------
 
-The clean ``make release`` of release 1.1 (the base rebuilt from its tag,
-the ECO, both levels' runs at the plain and release bars) has not been run
-yet, so this build's figures stand until it is. The DRC check of the
+This build was not a clean ``make release``; that was run later, at
+commit ``939abc3`` (``runs/release_1_1.rst``), and its ECO wrote this
+build's ``final.odb``, ``final.v`` and ``final.gds`` byte for byte. The DRC check of the
 top had not finished when this record was written: one of its extra rule
 decks was still running after three hours, with the machine loaded by the
 other runs. The five decks that had ended (``extra1``, ``extra2``,
