@@ -134,6 +134,13 @@ top mutants                       25 of 30, 16 of 20   24 of 30, 16 of 20
 The three figures that moved against release 1.0 (setup 0.1 ps, flat
 skew 1 ps, IR 12 uV) are explained in ``runs/eco_1_1.rst``.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME``, from a fresh clone of ``b90d2e6``
+(this record's first commit, whose build files equal ``939abc3``'s), passed
+in 485 s; from a fresh clone of ``329289f`` it had passed in 574 s.
+
 Not run or not met
 ------------------
 
