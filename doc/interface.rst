@@ -562,8 +562,10 @@ Scan
 With ``test_mode`` set through the TAP, ``scan_en`` high shifts the 24
 chains from ``scan_in`` to ``scan_out`` on rising edges of ``core_clk``.
 Every flop of the core and host domains is on a chain; the TAP's flops are
-not, since they hold ``test_mode``. In ``test_mode`` each domain's reset
-comes straight from its pin, bypassing the synchronizers, and every SRAM is
-disabled. Host-domain flops shift on ``host_clk``, which the tester drives with
-the same edges as ``core_clk`` during shift. Chain order and
-lengths are given in the scan description of the hand-off.
+not, since they hold ``test_mode``. The spare flops of the metal-only ECOs
+are on no chain either, because they hold no state of the design. In
+``test_mode`` each domain's reset comes straight from its pin, bypassing the
+synchronizers, and every SRAM is disabled. Host-domain flops shift on
+``host_clk``, which the tester drives with the same edges as ``core_clk``
+during shift. Chain order and lengths are given in the scan description of
+the hand-off.

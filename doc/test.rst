@@ -54,10 +54,28 @@ position of the flop that follows it. It is transparent while its clock is
 low, which hands the bit over half a cycle later without adding a shift
 cycle, so it has no position of its own.
 
-The 61 flops of the TAP are on no chain and are listed as ``unchained``.
-They hold ``test_mode`` and the selected instruction, which must not change
+The flops of the TAP and the spare flops are the only flops on no chain,
+and each is listed as ``unchained`` with its reason. The 61 flops of the
+TAP hold ``test_mode`` and the selected instruction, which must not change
 while the chains shift. Sixty of them are clocked on the rising edge of
 ``tck`` and ``tdo`` on its falling edge.
+
+From release 1.2 the routed layouts of both levels contain spare cells for
+metal-only ECOs, and each spare group contains two ``sg13g2_sdfrbp_1``
+flops. These hold no state of the design. Their clock, D, SCD and SCE
+pins are tied low, their reset is tied high and their outputs are open.
+They are recognized by their names (``spare_*`` in the top,
+``u_engineN/spare_*`` in an engine) and listed with the clock ``tied_low``
+and the edge ``none``, for example:
+
+.. code-block:: text
+
+   unchained u_engine2/spare_g03_flop_1 sg13g2_sdfrbp_1 tied_low none spare flop for metal-only ECOs, with its clock tied low and its reset held inactive
+
+No clock is traced for a spare flop. The tracer checks instead that its
+clock pin is driven directly by an ``sg13g2_tielo`` cell, and it refuses a
+spare flop with a real or floating clock, just as it refuses any other flop
+that is on no chain and is neither a TAP flop nor a spare.
 
 Example: chain 0
 ~~~~~~~~~~~~~~~~
@@ -209,8 +227,9 @@ Check                           What it takes from the descriptions
 ==============================  ================================================
 ``scan_description_order``      the tracer on a small netlist in the next
                                 layout's order (engine segment first, lockup,
-                                an inverter in the top segment), against
-                                ``tests/netlist/chain_order.expect``
+                                an inverter in the top segment) with a spare
+                                flop at each level, against
+                                ``tests/cases/chain_order.expect``
 ``scan_engine``                 engine chain lengths and every engine flop's
                                 position, checked on its Q after a flush
 ``scan_top``                    ``SCAN_MODE``, chain lengths, ``scan_out``
@@ -223,6 +242,10 @@ Check                           What it takes from the descriptions
                                 cycles
 ``bad_scan_description_cut``    refused: a scan input of the small netlist
                                 tied low
+``bad_scan_description_stray``  refused: the top spare flop of the small
+                                netlist renamed without ``spare_``
+``bad_scan_description_spare``  refused: the top spare flop of the small
+                                netlist clocked from ``core_clk``
 ``bad_scan_short``              refused: chain 7 described one flop short
 ``bad_scan_order``              refused: neighbouring flops of chain 7 swapped
 ``bad_bist_swapped``            refused: the fail bits of ``u_engine3/u_even``

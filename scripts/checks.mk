@@ -113,13 +113,18 @@ checks-run: checks-netlists $(TEST_CHAINS) $(TEST_BIST)
 # Bad inputs, each of which its check must refuse
 checks-bad: checks-netlists $(CHECKS)/bad/scan_chains_top_long.txt $(CHECKS)/bad/scan_chains_short.txt \
     $(CHECKS)/bad/scan_chains_order.txt $(CHECKS)/bad/bist_swapped.txt $(CHECKS)/bad/bist_slow.txt \
-    $(CHECKS)/bad/chain_order_cut.v
+    $(CHECKS)/bad/chain_order_cut.v $(CHECKS)/bad/chain_order_stray.v $(CHECKS)/bad/chain_order_spare_clock.v
 	$(call fails,bad_xprop_no_reset,$(PYTHON) scripts/rtl_xprop.py --skip-core-reset --out $(CHECKS)/bad/xprop,XPROP FAIL)
 	$(call fails,bad_scan_broken_link,$(PYTHON) scripts/netlist_sim.py scan --level plaice_engine --simulator icarus \
 	  --engine $(ENGINE_NETLIST) --engine-chains $(ENGINE_CHAINS) --break-link $$(cat tests/cases/scan_broken_link.txt) \
 	  --out $(CHECKS)/bad/scan_broken_link,SCAN FAIL: shift chain)
 	$(call fails,bad_scan_description_cut,$(PYTHON) scripts/scan_description.py --top $(CHECKS)/bad/chain_order_cut.v \
 	  --engine tests/cases/chain_order_engine.v --out $(CHECKS)/bad/chain_order_cut.txt,a chain or clock is cut)
+	$(call fails,bad_scan_description_stray,$(PYTHON) scripts/scan_description.py --top $(CHECKS)/bad/chain_order_stray.v \
+	  --engine tests/cases/chain_order_engine.v --out $(CHECKS)/bad/chain_order_stray.txt,is on no chain(,) and no reason is known)
+	$(call fails,bad_scan_description_spare,$(PYTHON) scripts/scan_description.py \
+	  --top $(CHECKS)/bad/chain_order_spare_clock.v --engine tests/cases/chain_order_engine.v \
+	  --out $(CHECKS)/bad/chain_order_spare_clock.txt,CLK net clock_buffered is not driven by a sg13g2_tielo)
 	$(call fails,bad_scan_short,$(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(CHECKS)/bad/scan_chains_short.txt \
 	  --bist $(TEST_BIST) --out $(CHECKS)/bad/scan_short,SCAN FAIL: shift chain 7)
 	$(call fails,bad_scan_order,$(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(CHECKS)/bad/scan_chains_order.txt \
@@ -152,6 +157,14 @@ $(CHECKS)/bad/scan_chains_top_long.txt: $(TOP_CHAINS)
 $(CHECKS)/bad/chain_order_cut.v: tests/cases/chain_order_top.v
 	@mkdir -p $(@D)
 	sed "s/\.SCD(top_first_n)/.SCD(1'b0)/" $< > $@
+
+# The same netlist with its spare flop renamed out of the spares, and with the spare clocked by core_clk
+$(CHECKS)/bad/chain_order_stray.v: tests/cases/chain_order_top.v
+	@mkdir -p $(@D)
+	sed 's/spare_g00_flop_0/extra_g00_flop_0/' $< > $@
+$(CHECKS)/bad/chain_order_spare_clock.v: tests/cases/chain_order_top.v
+	@mkdir -p $(@D)
+	sed 's/\.CLK(spare_g00_low_net_0)/.CLK(clock_buffered)/' $< > $@
 
 # Bad descriptions for the scan and BIST simulations: chain 7 one flop short (its last flop listed as unchained),
 # chain 7 with each pair of neighbouring flops swapped, the fail bits of u_engine3/u_even and u_engine3/u_odd

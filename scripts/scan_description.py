@@ -18,6 +18,11 @@ UNCHAINED_REASONS = {
               "the chains shift",
 }
 
+# Spare flops of the metal-only ECOs, at either level, on no chain and never clocked
+SPARE_PREFIX = "spare_"
+SPARE_REASON = "spare flop for metal-only ECOs, with its clock tied low and its reset held inactive"
+TIE_LOW = "sg13g2_tielo"
+
 
 class TraceError(Exception):
     pass
@@ -212,6 +217,19 @@ class Tracer:
                     "edge": "low" if inverted else "high", "gated": gated}
         raise TraceError(f"{netlist.name}: {instance} ({master}) sits on a chain but is neither flop nor latch")
 
+    def spare(self, netlist, instance, prefix):
+        """A spare flop, listed with no clock. Its clock pin must hang directly on a tie-low cell."""
+        master = netlist.instances[instance][0]
+        name = f"{prefix}/{instance}" if prefix else instance
+        clock_pin, _ = polarity(self.cells[master]["flop"])
+        nets = netlist.instances[instance][1].get(clock_pin)
+        if not nets:
+            raise TraceError(f"spare flop {name} has nothing on {clock_pin}")
+        driver = netlist.drivers.get(nets[0])
+        if not driver or netlist.instances[driver[0]][0] != TIE_LOW:
+            raise TraceError(f"spare flop {name}: {clock_pin} net {nets[0]} is not driven by a {TIE_LOW}")
+        return {"kind": "flop", "name": name, "cell": master, "clock": "tied_low", "edge": "none", "gated": False}
+
     def walk(self, netlist, net, prefix="", stop_ports=None):
         """Elements from a scan output net back to a scan input port, each with the inversion on the wire that
         leaves it; returns (port, inversion on the wire from the port, elements in shift order)."""
@@ -311,11 +329,15 @@ def describe(top_path, engine_path, liberty):
                 name = f"{prefix}/{instance}" if prefix else instance
                 if name in chained:
                     continue
-                element = tracer.element(netlist, instance, prefix)
+                if instance.startswith(SPARE_PREFIX):
+                    unchained.append((tracer.spare(netlist, instance, prefix), SPARE_REASON))
+                    continue
+
+                # Reason first, since a flop that nobody expected may well have no clock to trace
                 reason = next((text for start, text in UNCHAINED_REASONS.items() if name.startswith(start)), None)
                 if reason is None:
                     raise TraceError(f"flop {name} is on no chain, and no reason is known for it")
-                unchained.append((element, reason))
+                unchained.append((tracer.element(netlist, instance, prefix), reason))
     return chains, unchained
 
 
@@ -332,6 +354,8 @@ def write(path, chains, unchained, top_path, engine_path):
         "# lockup POSITION NAME CELL CLOCK low|high INVERSION            (a latch ahead of the flop at POSITION,",
         "#                                                               transparent while CLOCK is low|high)",
         "# unchained NAME CELL CLOCK rise|fall REASON",
+        "# unchained NAME CELL tied_low none REASON                      (a spare flop, its clock pin on a tie-low",
+        "#                                                               cell, so no clock is traced)",
         "# INVERSION is 1 where the cell holds the complement of the bit that entered at scan_in. After a shift",
         "# edge the flop at POSITION p of a chain of length L holds the bit that scan_in carried p edges earlier,",
         "# and that bit reaches scan_out L - p - 1 edges later.",

@@ -1,5 +1,6 @@
 // Top chain for the scan description's own test: the engine segment first,
-// then a lockup latch, then the top segment with one inverter, and a TAP flop on no chain
+// then a lockup latch, then the top segment with one inverter, and on no chain a TAP flop and a
+// spare flop with its clock tied low
 module plaice_top (core_clk,
     host_clk,
     tck,
@@ -19,6 +20,9 @@ module plaice_top (core_clk,
  wire top_second_q;
  wire clock_buffered;
  wire test_mode;
+ wire spare_g00_low_net_0;
+ wire spare_g00_low_net_1;
+ wire spare_g00_high_net_0;
 
  sg13g2_buf_1 input1 (.A(scan_in[0]),
     .X(engine_in));
@@ -53,4 +57,14 @@ module plaice_top (core_clk,
     .SCD(1'b0),
     .D(test_mode),
     .SCE(1'b0));
+ sg13g2_tielo spare_g00_low_0 (.L_LO(spare_g00_low_net_0));
+ sg13g2_tielo spare_g00_low_1 (.L_LO(spare_g00_low_net_1));
+ sg13g2_tiehi spare_g00_high_0 (.L_HI(spare_g00_high_net_0));
+ sg13g2_sdfrbp_1 spare_g00_flop_0 (.Q(),
+    .Q_N(),
+    .CLK(spare_g00_low_net_0),
+    .RESET_B(spare_g00_high_net_0),
+    .SCD(spare_g00_low_net_1),
+    .D(spare_g00_low_net_1),
+    .SCE(spare_g00_low_net_1));
 endmodule
