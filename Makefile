@@ -51,8 +51,10 @@ VIEWS := $(BUILD)/plaice_engine/views/plaice_engine.lef \
 all: engine top
 engine:
 	$(MAKE) --no-print-directory engine-base-link
+	$(MAKE) --no-print-directory plaice_engine-spares $(RELEASE)/plaice_engine/views/plaice_engine.lef
 top: engine
 	$(MAKE) --no-print-directory plaice_top-gds
+	$(MAKE) --no-print-directory plaice_top-spares
 
 # Inputs of each stage besides its scripts and settings
 INPUTS_synth = flow/abc_delay.script $(RTL_$(1))
@@ -111,6 +113,7 @@ endef
 
 define openroad_stage
 $(BUILD)/$(1)/$(OUT_$(2)): $(BUILD)/$(1)/$(2).sha256
+	@if [ -L $(BUILD)/$(1) ]; then echo "$(BUILD)/$(1) is release 1.0's, linked, and is never rebuilt here"; exit 1; fi
 	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC_$(1)) THREADS=$(THREADS_$(1)) $(if $(call PREVIOUS_$(2),$(1)),FROM_DB=$(call PREVIOUS_$(2),$(1))) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS_$(1)) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl \
 	  > $(BUILD)/$(1)/$(2).out 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).out; exit 1; }
@@ -159,8 +162,9 @@ base-check-test: base-top
 	  echo "base-check-test: a changed synth.v passed the digest check"; exit 1; fi
 	@echo "base-check-test: a changed synth.v is refused"
 
-# The engine is release 1.0's, taken as it stands. Its stages' stamps there equal those of this checkout while
-# the engine's sources and scripts are unchanged, so make finds it up to date through the link.
+# The engine is release 1.0's, taken as it stands and linked, for the release 1.1 top and as the start of the
+# release 1.2 engine. Nothing here rebuilds it: the release 1.1 top's GDS reads it in the base, and a stage
+# rule that would write through the link stops.
 engine-base-link: base-check-engine
 	@if [ -e $(BUILD)/plaice_engine ] && [ ! -L $(BUILD)/plaice_engine ]; then \
 	  echo "engine: $(BUILD)/plaice_engine is a folder of its own; release 1.0's engine is linked there"; exit 1; fi
@@ -204,10 +208,102 @@ eco-regs-test: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base-link
 	@grep -E '^eco_regs: repair round|^eco_regs_repair_[0-9]: slack|edit leaves' $(BUILD)/eco_test_setup/eco_regs.out
 	@echo "eco-regs-test: the hold misses were repaired, and the setup miss stopped the stage"
 
+# Release 1.2: spare cells and decoupling fill on both levels, as base-layer ECOs into a folder of their own,
+# so that release 1.0's engine and release 1.1's top stay as they were built. The engine starts from release
+# 1.0's engine, the top from release 1.1's, whose digests are checked first. Every later view, check and
+# hand-off reads this folder.
+RELEASE := $(BUILD)/release_1_2
+RELEASE_1_1_DIGESTS := runs/release_1_1.sha256
+RELEASE_KIT_LIBS := $(KIT_LIBS:$(BUILD)/kit/%=$(RELEASE)/kit/%)
+$(RELEASE)/kit/%.lib: $(BUILD)/kit/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The release 1.1 top as make rebuilt it, against the digests of its clean build
+.PHONY: release-1-1-check release-1-1-check-test
+release-1-1-check: $(BUILD)/plaice_top/final.gds
+	cd $(BUILD) && sha256sum --check --strict $(abspath $(RELEASE_1_1_DIGESTS))
+release-1-1-check-test: $(BUILD)/plaice_top/final.gds
+	rm -rf $(BUILD)/release_1_1_test && mkdir -p $(BUILD)/release_1_1_test/plaice_top
+	cp $(BUILD)/plaice_top/final.v $(BUILD)/release_1_1_test/plaice_top/
+	sed -i '1s/^/\/\/ changed\n/' $(BUILD)/release_1_1_test/plaice_top/final.v
+	grep ' plaice_top/final.v$$' $(RELEASE_1_1_DIGESTS) > $(BUILD)/release_1_1_test/digests.sha256
+	if (cd $(BUILD)/release_1_1_test && sha256sum --check --strict digests.sha256); then \
+	  echo "release-1-1-check-test: a changed final.v passed the digest check"; exit 1; fi
+	@echo "release-1-1-check-test: a changed final.v is refused"
+
+START_plaice_engine := $(BUILD)/plaice_engine
+START_plaice_top := $(BUILD)/plaice_top
+START_CHECK_plaice_engine := engine-base-link
+START_CHECK_plaice_top := release-1-1-check
+INPUTS_spares = flow/eco_spares.tcl flow/settings/spares.tcl $(FLOW_COMMON) flow/load.tcl flow/extract.tcl \
+  flow/finish.tcl flow/report_clock.tcl flow/report_paths.tcl flow/picture.py \
+  $(foreach stage,synth floorplan pdn place cts route finish abstract,$(wildcard flow/settings/$(1)/$(stage).tcl)) \
+  $(SDC_$(1)) $(START_$(1))/final.odb $(START_$(1))/scan_chains.txt \
+  $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/views/plaice_engine.lef)
+define spares_stage
+$(RELEASE)/$(1)/spares.sha256: FORCE | $(START_CHECK_$(1)) $(RELEASE_KIT_LIBS) $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/views/plaice_engine.lef)
+	@mkdir -p $$(@D)
+	@sha256sum $(call INPUTS_spares,$(1)) | sha256sum > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
+$(RELEASE)/$(1)/final.odb: $(RELEASE)/$(1)/spares.sha256
+	cp $(START_$(1))/scan_chains.txt $(RELEASE)/$(1)/scan_chains.txt
+	LEVEL=$(1) OUT=$(RELEASE)/$(1) SDC=$(SDC_$(1)) THREADS=$(THREADS_$(1)) FROM_DB=$(START_$(1))/final.odb \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS_$(1)) -log $(RELEASE)/$(1)/eco_spares.log flow/eco_spares.tcl \
+	  > $(RELEASE)/$(1)/eco_spares.out 2>&1 || { tail -20 $(RELEASE)/$(1)/eco_spares.out; exit 1; }
+$(RELEASE)/$(1)/gds.sha256: FORCE | $(RELEASE)/$(1)/final.odb $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/final.gds)
+	@sha256sum flow/gds.py $(RELEASE)/$(1)/final.odb $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/final.gds) \
+	  | sha256sum > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
+$(RELEASE)/$(1)/final.gds: $(RELEASE)/$(1)/gds.sha256
+	LEVEL=$(1) OUT=$(RELEASE)/$(1) BLOCK_GDS="$(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/final.gds)" \
+	  $(KLAYOUT) -zz -r flow/gds.py > $(RELEASE)/$(1)/gds.log 2>&1 || { tail -20 $(RELEASE)/$(1)/gds.log; exit 1; }
+.PHONY: $(1)-spares
+$(1)-spares: $(RELEASE)/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call spares_stage,$(level))))
+
+# Abstract of the release 1.2 engine, which the release 1.2 top reads, one corner a session
+RELEASE_VIEWS := $(RELEASE)/plaice_engine/views/plaice_engine.lef \
+  $(foreach corner,slow typ fast,$(RELEASE)/plaice_engine/views/plaice_engine_$(corner).lib)
+$(RELEASE_VIEWS) &: $(RELEASE)/plaice_engine/final.odb flow/abstract.tcl flow/load.tcl $(SDC_plaice_engine)
+	mkdir -p $(RELEASE)/plaice_engine/views
+	for corner in slow typ fast; do \
+	  LEVEL=plaice_engine OUT=$(RELEASE)/plaice_engine SDC=$(SDC_plaice_engine) THREADS=$(THREADS_plaice_engine) \
+	    FROM_DB=$(RELEASE)/plaice_engine/final.odb VIEW_CORNER=$$corner SDC_FOR_VIEWS=1 \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_engine) -log $(RELEASE)/plaice_engine/views_$$corner.log \
+	    flow/abstract.tcl > $(RELEASE)/plaice_engine/views_$$corner.out 2>&1 || exit 1; \
+	done
+
+# Trial of decap placed after routing in every free site of release 1.0's engine, with the kit's Metal1 rules
+# alone, and the same rules on one decap cell with a Metal1 shape too near its supply finger, which must fail
+# M1.b. The release 1.2 stage chooses its decap sites by query of the routed Metal1 and Via1 all the same.
+DECAP_TRIAL := $(RELEASE)/decap_trial
+DECAP_TRIAL_COUNT = $(PYTHON_EXE) -c "import klayout.rdb as r, glob, collections, sys; d = r.ReportDatabase(''); \
+  d.load(glob.glob(sys.argv[1] + '/*.lyrdb')[0]); \
+  print(collections.Counter(d.category_by_id(i.category_id()).name() for i in d.each_item()))"
+.PHONY: decap-trial
+decap-trial: engine-base-link
+	rm -rf $(DECAP_TRIAL) && mkdir -p $(DECAP_TRIAL)
+	LEVEL=plaice_engine OUT=$(DECAP_TRIAL) SDC=$(SDC_plaice_engine) THREADS=$(THREADS_plaice_engine) \
+	  FROM_DB=$(BUILD)/plaice_engine/final.odb $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_engine) \
+	  -log $(DECAP_TRIAL)/trial.log flow/decap_trial.tcl > $(DECAP_TRIAL)/trial.out 2>&1
+	LEVEL=plaice_engine OUT=$(DECAP_TRIAL) $(KLAYOUT) -zz -r flow/gds.py > $(DECAP_TRIAL)/gds.log 2>&1
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DECAP_TRIAL)/final.gds \
+	  --topcell=plaice_engine --table=metal1 --mp=4 --run_dir=$(DECAP_TRIAL)/drc > $(DECAP_TRIAL)/drc.log 2>&1
+	grep -E 'decap_trial:' $(DECAP_TRIAL)/trial.out
+	grep -E 'Executing rule|violations' $(DECAP_TRIAL)/drc.log
+	$(DECAP_TRIAL_COUNT) $(DECAP_TRIAL)/drc
+	GDS=$(DECAP_TRIAL)/final.gds OUT=$(DECAP_TRIAL)/bad.gds $(KLAYOUT) -zz -r flow/decap_trial_bad.py
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DECAP_TRIAL)/bad.gds \
+	  --topcell=decap_trial_bad --table=metal1 --run_dir=$(DECAP_TRIAL)/drc_bad > $(DECAP_TRIAL)/drc_bad.log 2>&1 || true
+	$(DECAP_TRIAL_COUNT) $(DECAP_TRIAL)/drc_bad | tee $(DECAP_TRIAL)/drc_bad.txt
+	grep -q "'M1.b'" $(DECAP_TRIAL)/drc_bad.txt
+
 # GDS of the routed level, with the cells', SRAMs' and hardened blocks' own GDS merged in, redone like the
 # stages when the content of the database, the script or a block's GDS changes
 GDS_plaice_engine =
-GDS_plaice_top = $(BUILD)/plaice_engine/final.gds
+GDS_plaice_top = $(BASE_BUILD)/plaice_engine/final.gds
 define gds_stage
 $(BUILD)/$(1)/gds.sha256: FORCE | $(BUILD)/$(1)/final.odb $(GDS_$(1))
 	@sha256sum flow/gds.py $(BUILD)/$(1)/final.odb $(GDS_$(1)) | sha256sum > $$@.new.$$$$$$$$; \
@@ -237,9 +333,9 @@ plaice_engine-views: $(VIEWS)
 runs/%_placed.png: $(BUILD)/%/placed.odb flow/picture.py
 	@mkdir -p runs
 	LEVEL=$* OUT=$(BUILD)/$* DEF=$(BUILD)/$*/placed.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
-runs/%_routed.png: $(BUILD)/%/final.odb flow/picture.py
+runs/%_routed.png: $(RELEASE)/%/final.odb flow/picture.py
 	@mkdir -p runs
-	LEVEL=$* OUT=$(BUILD)/$* DEF=$(BUILD)/$*/final.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
+	LEVEL=$* OUT=$(RELEASE)/$* DEF=$(RELEASE)/$*/final.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
 
 # Sign-off of both levels on the routed layouts, then the project's own checks. The engine's sign-off runs
 # beside the top's flow, two jobs at a time. The checks read the sign-off runs' parasitics, so they run in
@@ -277,7 +373,8 @@ release:
 	rm -f $(BUILD)/signoff/checks.status
 	$(MAKE) --no-print-directory --jobs=3 SIGNOFF_JOBS_plaice_top=7 signoff-plaice_top release-plaice_top
 	$(MAKE) --no-print-directory $(BUILD)/handoff/scan_chains.txt $(BUILD)/handoff/bist.txt
-	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks base-check-test || echo 1 > $(BUILD)/signoff/checks.status
+	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks base-check-test release-1-1-check-test \
+	  || echo 1 > $(BUILD)/signoff/checks.status
 	@status=0; for log in $(LEVELS:%=$(BUILD)/signoff/%.log) $(LEVELS:%=$(BUILD)/signoff/release/%.log); do \
 	  verdict=$$(tail -1 $$log); echo "$$log: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \

@@ -337,6 +337,84 @@ the change's one reason.
      - ``make base-check-test``: a ``synth.v`` changed by one byte is
        refused
 
+Review of the release 1.2 change
+--------------------------------
+
+The plan for spare cells and decoupling fill, added to both levels as
+base-layer ECOs, was reviewed before the stage was written. The reviewer
+looked for failures in ordinary operation, at limits and mode changes, and
+against the budgets and the sign-off checks' own rules, read the plan, the
+release 1.1 project and the sign-off command's documentation, and ran
+nothing. The reviewer also corrected the spare area: keeping every top
+cell within 150 um of a group takes about 51 groups, 2.8% of the top's
+standard-cell area, so the plan asks for about 2% within about 200 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Spare flops break the chain description, and with it the scan,
+       BIST and product-test checks. The description traces every
+       unchained flop's clock back to a clock port and knows only the
+       TAP's flops as unchained, so a spare ``sg13g2_sdfrbp_1`` clocked by
+       a tie cell stops it, four times over through the engines.
+     - high
+     - The description lists each ``spare_`` flop as unchained, with its
+       clock tied low and no clock trace, and refuses a spare flop whose
+       clock is not on a tie-low cell. The Test page says that the TAP's
+       flops and the spare flops are the only flops outside the chains.
+     - ``make handoff`` and ``make checks`` on the release 1.2 layouts;
+       the checks ``bad_scan_description_stray`` (an unchained flop of
+       another name is refused) and ``bad_scan_description_spare`` (a
+       spare flop on a real clock is refused)
+   * - F2
+     - Keeping ``clock_tree`` fails on the spare flops. The frozen check
+       counts every instance with a clock pin as a sink of that pin's
+       driver, a tie cell included, so each spare flop is an added sink.
+     - high
+     - ``except = ["spare_*"]`` in each level's ``[frozen]`` table, with
+       that reason.
+     - sign-off ``frozen`` at both levels
+   * - F3
+     - ``[[allow]]`` entries for the spare cells fail ``structure``. Open
+       outputs have no net and tied inputs are driven, so the spares make
+       no finding, and an entry that names them matches nothing.
+     - medium
+     - No ``[[allow]]`` entry for the spare cells.
+     - sign-off ``structure`` at both levels
+   * - F4
+     - Decap placed after routing can break M1.b against routed wires,
+       which a trial before routing does not show. ``decap_4`` has its
+       Metal1 supply fingers 0.13 um from each edge against a spacing of
+       0.18 um, so a routed Via1 enclosure within 0.05 um of the shared
+       edge fails, and that depends on each site's wiring.
+     - medium
+     - Decap sites are chosen on each level's own final database, clear by
+       the Metal1 spacing of every routed Metal1 and Via1 shape, and the
+       result is checked by sign-off's routing check and DRC.
+     - ``make decap-trial`` (decap in every free site of release 1.0's
+       engine, the kit's Metal1 rules); sign-off ``routing`` and ``drc``
+       at both levels on the release 1.2 layouts
+   * - F5
+     - The release 1.2 engine has no folder of its own. The top's views,
+       GDS and LVS read the engine through a link into release 1.0's
+       build, so writing the new engine there breaks the base's digests
+       and the release 1.1 rebuild, and writing it elsewhere leaves the
+       new top with the old engine.
+     - medium
+     - Release 1.2 is built in ``build/release_1_2``. Only the release 1.2
+       top and the hand-off read its engine, and a stage rule that would
+       write through the link to release 1.0's engine stops.
+     - ``make base-check`` and ``make release-1-1-check`` in the release
+       1.2 build; the top's ``levels`` and ``lvs`` on the release 1.2
+       engine's GDS
+
 Found in verification
 ---------------------
 

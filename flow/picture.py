@@ -29,11 +29,14 @@ top = view.cellview(index).cell
 # Library cells carry only their names here, so each instance is drawn as a box of its own
 cells = layout.layer(db.LayerInfo(1000, 0, "cells"))
 macros = layout.layer(db.LayerInfo(1001, 0, "macros"))
+decap = layout.layer(db.LayerInfo(1003, 0, "decap"))
 for inst in top.each_inst():
     box = inst.bbox()
-    if inst.cell.name.startswith(("sg13g2_fill", "sg13g2_decap")):
+    if inst.cell.name.startswith("sg13g2_fill") or box.empty():
         continue
-    if not box.empty():
+    if inst.cell.name.startswith("sg13g2_decap"):
+        top.shapes(decap).insert(box)
+    else:
         top.shapes(macros if box.height() > 20000 else cells).insert(box)
 
 # Added cells of an ECO, grouped into regions where they lie within 100 um of each other
@@ -66,7 +69,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-styles = {"cells": ("#d6d6d6", 0), "macros": ("#ffe082", 0), "marked": ("#e53935", 0), "Metal2": ("#b0bec5", 1),
+styles = {"cells": ("#d6d6d6", 0), "decap": ("#c5e1a5", 0), "macros": ("#ffe082", 0), "marked": ("#e53935", 0), "Metal2": ("#b0bec5", 1),
           "Metal3": ("#90caf9", 1), "Metal4": ("#a5d6a7", 1), "Metal4.PIN": ("#2e7d32", 0), "Metal5": ("#c62828", 0),
           "TopMetal1": ("#1565c0", 0), "TopMetal2": ("#6a1b9a", 0)}
 for layer in view.each_layer():

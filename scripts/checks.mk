@@ -5,11 +5,11 @@ PYTHON ?= python3
 STA ?= sta
 CHECKS := $(BUILD)/checks
 
-# The routed databases once they exist, the placed ones until then
-ENGINE_DB := $(firstword $(wildcard $(BUILD)/plaice_engine/final.odb) $(BUILD)/plaice_engine/placed.odb)
-TOP_DB := $(firstword $(wildcard $(BUILD)/plaice_top/final.odb) $(BUILD)/plaice_top/placed.odb)
-ENGINE_CHAINS := $(BUILD)/plaice_engine/scan_chains.txt
-TOP_CHAINS := $(BUILD)/plaice_top/scan_chains.txt
+# The release's routed databases once they exist, the placed ones until then
+ENGINE_DB := $(firstword $(wildcard $(RELEASE)/plaice_engine/final.odb) $(BUILD)/plaice_engine/placed.odb)
+TOP_DB := $(firstword $(wildcard $(RELEASE)/plaice_top/final.odb) $(BUILD)/plaice_top/placed.odb)
+ENGINE_CHAINS := $(firstword $(wildcard $(RELEASE)/plaice_engine/scan_chains.txt) $(BUILD)/plaice_engine/scan_chains.txt)
+TOP_CHAINS := $(firstword $(wildcard $(RELEASE)/plaice_top/scan_chains.txt) $(BUILD)/plaice_top/scan_chains.txt)
 ENGINE_NETLIST := $(CHECKS)/netlist/plaice_engine.v
 TOP_NETLIST := $(CHECKS)/netlist/plaice_top.v
 
@@ -199,11 +199,11 @@ checks-summary:
 
 # Mean clock arrival at the port registers of the top, the reference of every port budget, one session a
 # corner. The inputs are named by absolute path, so that no layout stage or view is rebuilt for it.
-ARRIVAL_BUILD := $(abspath $(BUILD))
+ARRIVAL_BUILD := $(abspath $(RELEASE))
 ARRIVAL_INPUTS := scripts/port_arrival.tcl $(SDC_plaice_top) $(ARRIVAL_BUILD)/plaice_top/final.v \
   $(foreach corner,slow fast,$(ARRIVAL_BUILD)/plaice_top/final_$(corner).spef \
   $(ARRIVAL_BUILD)/plaice_engine/views/plaice_engine_$(corner).lib)
-ARRIVAL_RUN = BUILD=$(BUILD) SDC=$(SDC_plaice_top) $(OPENROAD) -exit -no_init -threads 2 scripts/port_arrival.tcl
+ARRIVAL_RUN = BUILD=$(RELEASE) SDC=$(SDC_plaice_top) $(OPENROAD) -exit -no_init -threads 2 scripts/port_arrival.tcl
 
 .PHONY: port-arrival port-arrival-test
 port-arrival: $(CHECKS)/port_arrival.txt

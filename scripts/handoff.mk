@@ -2,14 +2,15 @@
 
 PYTHON ?= python3
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_WORK := $(RELEASE)/handoff_work
 HANDOFF_MODES := func shift capture bist
 HANDOFF_THREADS ?= 1
 
-# The final databases are named by absolute path, which the flow's own rules do not match, so that collecting
-# the views never reruns a layout stage. Build them first with 'make engine top'.
-FINAL_TOP := $(abspath $(BUILD)/plaice_top)
-FINAL_ENGINE := $(abspath $(BUILD)/plaice_engine)
+# The release's final databases are named by absolute path, which the flow's own rules do not match, so that
+# collecting the views never reruns a layout stage. Build them first with 'make engine top'.
+FINAL_BUILD := $(abspath $(RELEASE))
+FINAL_TOP := $(FINAL_BUILD)/plaice_top
+FINAL_ENGINE := $(FINAL_BUILD)/plaice_engine
 
 HANDOFF_VIEWS := $(HANDOFF)/plaice_top.gds $(HANDOFF)/plaice_top.v $(HANDOFF)/plaice_engine.v \
   $(HANDOFF)/plaice_top.lef $(foreach corner,slow typ fast,$(HANDOFF)/plaice_top_$(corner).lib) \
@@ -28,15 +29,15 @@ handoff-views: $(HANDOFF_VIEWS)
 $(HANDOFF)/plaice_top.gds: $(FINAL_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/%.v: $(abspath $(BUILD))/%/final.v
+$(HANDOFF)/%.v: $(FINAL_BUILD)/%/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Parasitics of the finish stage at each extraction corner
-$(HANDOFF)/%_slow.spef: $(abspath $(BUILD))/%/final_slow.spef
+$(HANDOFF)/%_slow.spef: $(FINAL_BUILD)/%/final_slow.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/%_fast.spef: $(abspath $(BUILD))/%/final_fast.spef
+$(HANDOFF)/%_fast.spef: $(FINAL_BUILD)/%/final_fast.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -49,7 +50,7 @@ $(HANDOFF)/plaice_engine_%.lib: $(FINAL_ENGINE)/views/plaice_engine_%.lib
 	cp $< $@
 
 # Top abstract, one OpenROAD session a corner. abstract.tcl writes under OUT and reads OUT/final.spef, so
-# the sessions run in a folder of their own beside the levels, which leaves build/plaice_top untouched.
+# the sessions run in a folder of their own beside the release's levels, which leaves the top's folder untouched.
 $(HANDOFF_WORK)/final.spef: $(FINAL_TOP)/final.spef
 	@mkdir -p $(@D)
 	ln -sf $< $@
@@ -72,10 +73,10 @@ $(HANDOFF)/plaice_top_%.lib: $(HANDOFF_WORK)/views/plaice_top_%.lib
 
 # Constraints of each level and mode, written back by the timer with the mode resolved
 define handoff_sdc
-$(HANDOFF)/$(1)_$(2).sdc: scripts/handoff_sdc.tcl $(SDC_$(1)) $(abspath $(BUILD))/$(1)/final.odb \
-    $(abspath $(BUILD))/$(1)/final_slow.spef $(abspath $(BUILD))/$(1)/final_fast.spef
+$(HANDOFF)/$(1)_$(2).sdc: scripts/handoff_sdc.tcl $(SDC_$(1)) $(FINAL_BUILD)/$(1)/final.odb \
+    $(FINAL_BUILD)/$(1)/final_slow.spef $(FINAL_BUILD)/$(1)/final_fast.spef
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	LEVEL=$(1) MODE=$(2) OUT=$(abspath $(BUILD))/$(1) SDC=$(SDC_$(1)) RESULT=$$@ THREADS=1 \
+	LEVEL=$(1) MODE=$(2) OUT=$(FINAL_BUILD)/$(1) SDC=$(SDC_$(1)) RESULT=$$@ THREADS=1 \
 	  $(OPENROAD) -exit -no_init -threads 1 -log $(HANDOFF_WORK)/sdc_$(1)_$(2).log scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/sdc_$(1)_$(2).out 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).out; exit 1; }
 endef

@@ -6,10 +6,19 @@ design = "designs/plaice_engine.json"
 [vars]
 build = "build"
 
+# Release 1.2: release 1.0's engine with spare cells and decap added by flow/eco_spares.tcl
 [files]
 synth = "$build/plaice_engine/synth.v"
-odb = "$build/plaice_engine/final.odb"
-gds = "$build/plaice_engine/final.gds"
+odb = "$build/release_1_2/plaice_engine/final.odb"
+gds = "$build/release_1_2/plaice_engine/final.gds"
+
+# The ECO keeps release 1.0's engine. The spare flops are sinks of their tie cells, which the clock tree's
+# check counts, so they are excepted.
+[frozen]
+start = "$build/plaice_engine/final.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare flops' clock pins are tied low by their group's tie cells, which makes each one a new sink of a tie cell"
 
 # Modes, one SDC for all
 [[mode]]

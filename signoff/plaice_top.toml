@@ -3,26 +3,24 @@ include = "signoff/plaice_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# Build folder, which a run may point elsewhere with -D build=PATH, and the start of the top's functional ECO,
-# the release 1.0 top that make rebuilds from its tag (with -D eco_start=PATH beside a moved build)
+# Build folder, which a run may point elsewhere with -D build=PATH
 [vars]
 build = "build"
-eco_start = "build/base/src/build/plaice_top/final.odb"
 
+# Release 1.2: release 1.1's top, as make rebuilds it and checks its digests, with spare cells and decap added
+# by flow/eco_spares.tcl
 [files]
 synth = "$build/plaice_top/synth.v"
-odb = "$build/plaice_top/final.odb"
-gds = "$build/plaice_top/final.gds"
+odb = "$build/release_1_2/plaice_top/final.odb"
+gds = "$build/release_1_2/plaice_top/final.gds"
 
-# The register port's ECO keeps the release 1.0 layout: only its own cells and the fill beside them may differ.
-# The tree is not kept, since the ECO adds six sinks: u_port_reset_sync.stage1_reg, stage2_reg and u_regs.ready_reg
-# on core_clk, u_regs_host.u_ready_sync.stage1_reg, q_reg and u_regs_host.retry_reg on host_clk.
+# The ECO keeps release 1.1's top. The spare flops are sinks of their tie cells, which the clock tree's check
+# counts, so they are excepted.
 [frozen]
-start = "$eco_start"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["u_regs_host.settle[0]_reg", "u_regs_host.settle[1]_reg", "u_regs_host.settle[0]_reg_2807", "_33338_",
-          "_33339_"]
-reason = "the settle flops and their tie cell are replaced by the ready synchronizer, and _33338_ and _33339_ were req_level's next-state gates, which the new cone replaces"
+start = "$build/plaice_top/final.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare flops' clock pins are tied low by their group's tie cells, which makes each one a new sink of a tie cell"
 
 # Modes, one SDC for all
 [[mode]]
@@ -56,9 +54,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "plaice_engine"
-lef = "$build/plaice_engine/views/plaice_engine.lef"
-gds = "$build/plaice_engine/final.gds"
-lib = { slow = "$build/plaice_engine/views/plaice_engine_slow.lib", typical = "$build/plaice_engine/views/plaice_engine_typ.lib", fast = "$build/plaice_engine/views/plaice_engine_fast.lib" }
+lef = "$build/release_1_2/plaice_engine/views/plaice_engine.lef"
+gds = "$build/release_1_2/plaice_engine/final.gds"
+lib = { slow = "$build/release_1_2/plaice_engine/views/plaice_engine_slow.lib", typical = "$build/release_1_2/plaice_engine/views/plaice_engine_typ.lib", fast = "$build/release_1_2/plaice_engine/views/plaice_engine_fast.lib" }
 
 # Port budgets where the specification gives none: functional ports while shifting keep their own
 # figures, and clocks, resets and scan pins outside shift get the board's driver and load
