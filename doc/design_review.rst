@@ -372,7 +372,9 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
      - ``make handoff`` and ``make checks`` on the release 1.2 layouts;
        the checks ``bad_scan_description_stray`` (an unchained flop of
        another name is refused) and ``bad_scan_description_spare`` (a
-       spare flop on a real clock is refused)
+       spare flop on a real clock is refused). Passed on the release 1.2
+       build: 412 spare flops and the TAP's 61 flops unchained, scan shift
+       through all 24 chains
    * - F2
      - Keeping ``clock_tree`` fails on the spare flops. The frozen check
        counts every instance with a clock pin as a sink of that pin's
@@ -380,14 +382,17 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
      - high
      - ``except = ["spare_*"]`` in each level's ``[frozen]`` table, with
        that reason.
-     - sign-off ``frozen`` at both levels
+     - sign-off ``frozen`` at both levels: passed on the release 1.2
+       build, with 80 changes excepted at the engine
    * - F3
      - ``[[allow]]`` entries for the spare cells fail ``structure``. Open
        outputs have no net and tied inputs are driven, so the spares make
        no finding, and an entry that names them matches nothing.
      - medium
      - No ``[[allow]]`` entry for the spare cells.
-     - sign-off ``structure`` at both levels
+     - sign-off ``structure`` at both levels: passed on the release 1.2
+       build, once the stage tied the flops' clock pins too (an earlier
+       stage left them open, and ``structure`` found them undriven)
    * - F4
      - Decap placed after routing can break M1.b against routed wires,
        which a trial before routing does not show. ``decap_4`` has its
@@ -399,8 +404,9 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
        the Metal1 spacing of every routed Metal1 and Via1 shape, and the
        result is checked by sign-off's routing check and DRC.
      - ``make decap-trial`` (decap in every free site of release 1.0's
-       engine, the kit's Metal1 rules); sign-off ``routing`` and ``drc``
-       at both levels on the release 1.2 layouts
+       engine, the kit's Metal1 rules): no Metal1 fault with 60,617 decap
+       cells, and M1.b on its bad input. Sign-off ``routing`` passed at
+       both levels and ``drc`` at the engine; the top's DRC is open
    * - F5
      - The release 1.2 engine has no folder of its own. The top's views,
        GDS and LVS read the engine through a link into release 1.0's
@@ -412,8 +418,8 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
        top and the hand-off read its engine, and a stage rule that would
        write through the link to release 1.0's engine stops.
      - ``make base-check`` and ``make release-1-1-check`` in the release
-       1.2 build; the top's ``levels`` and ``lvs`` on the release 1.2
-       engine's GDS
+       1.2 build: passed. The top's ``levels`` passed on the release 1.2
+       engine's GDS; its ``lvs`` is open
 
 Found in verification
 ---------------------

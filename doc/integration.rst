@@ -5,9 +5,10 @@ Plaice-TDP is delivered as one hard macro, the top level ``plaice_top``
 with its four engines and 18 SRAMs inside. The chip places it, feeds its
 supply taps, and clocks the registers around it as this page describes.
 What the ports do is on the Interface page. The layout figures here are
-read from release 1.1's top, which is release 1.0's (run G11 of the top,
-holding the engine of run G4) with the register port's ECO, unless a
-figure names run G11.
+read from release 1.2's top, which is release 1.0's (run G11 of the top,
+holding the engine of run G4) with the register port's ECO of release 1.1
+and the spare cells and decap of release 1.2, unless a figure names run
+G11.
 
 Outline and pins
 ----------------
@@ -81,19 +82,21 @@ Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin, and the constraints use the register
 nearest that mean as the reference pin of each budget. The arrivals below
 are measured after the clock pin's rising edge on the final netlist with
-the finish stage's parasitics of the ECO build, which are extracted as
-sign-off extracts them. They equal those of run G11 but for ``core_clk``
-at the fast corner, 1 ps later with the ECO's new sinks.
+the finish stage's parasitics of the release 1.2 build (``make
+port-arrival``), which are extracted as sign-off extracts them. Against
+release 1.1, ``tck`` arrives 9 ps later at the slow corner and 7 ps later
+at the fast one, since the router moved TAP clock wires beside a spare
+group, and the other clocks moved by 1 ps at most.
 
 ========  ========  ========  ========  ========  ========  ========
 Clock     ``core_clk``        ``host_clk``        ``tck``
 --------  ------------------  ------------------  ------------------
 Mode      slow      fast      slow      fast      slow      fast
 ========  ========  ========  ========  ========  ========  ========
-func      3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-shift     3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-capture   3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
-bist      3.442 ns  1.583 ns  3.789 ns  1.687 ns  0.919 ns  0.409 ns
+func      3.443 ns  1.583 ns  3.790 ns  1.688 ns  0.928 ns  0.416 ns
+shift     3.443 ns  1.583 ns  3.790 ns  1.688 ns  0.928 ns  0.416 ns
+capture   3.443 ns  1.583 ns  3.790 ns  1.688 ns  0.928 ns  0.416 ns
+bist      3.443 ns  1.583 ns  3.790 ns  1.688 ns  0.928 ns  0.416 ns
 ========  ========  ========  ========  ========  ========  ========
 
 The modes agree because none of their constants acts on a clock tree.
@@ -231,21 +234,97 @@ Resets), as a functional ECO on release 1.0's layout. For the chip:
   from the ECO's layout. The port arrivals are unchanged but for
   ``core_clk`` at the fast corner, 1 ps later.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds spare cells and decoupling fill to both levels, as
+base-layer ECOs on the layouts of releases 1.0 (engine) and 1.1 (top). No
+RTL, port, pin, placed cell or clock tree changed, and the chains are those
+of release 1.1. For the chip:
+
+- Every free site holds decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
+  where no routed Metal1 or Via1 comes within 0.18 um, and plain fill
+  elsewhere: about 734,000 um2 of decap in each engine and at the top.
+- The netlists and the GDS carry the spare cells, named ``spare_*``. They
+  drive nothing, and every input is tied, so they add no port, no path and
+  no clock sink.
+- The engine's abstract keeps its LEF. Its Liberty moved by a few
+  picoseconds, since the engine was extracted again after the tie nets
+  were routed, and the timing views of both levels are rebuilt.
+
+Spare cells
+-----------
+
+Each spare group holds 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 2
+``sg13g2_inv_2``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1`` and ``sg13g2_buf_4``, and 2 ``sg13g2_sdfrbp_1``, with
+five ``sg13g2_tielo`` and one ``sg13g2_tiehi`` cells of its own. The
+flops' clock, data, scan-in and scan-enable pins are tied low and their
+resets high, and they sit on no chain. A group's cells are named
+``spare_gNN_TYPE_K`` (``spare_g17_nand2_1``, ``spare_g17_flop_0``), its tie
+cells ``spare_gNN_tielow_K`` and ``spare_gNN_tiehigh_0``, and its tie nets
+``spare_gNN_lowK`` and ``spare_gNN_high0``.
+
+The groups lie on a grid over each level, with a second group where the
+control logic is: every standard cell is within 169 um of a group's centre
+in an engine and within 189 um at the top. By region, named after the unit
+whose registers lie nearest the group:
+
+=====================  =========================================  ======
+Level                  Region                                     Groups
+=====================  =========================================  ======
+each engine            decoder datapath (``u_decoder``)           16
+                       alpha buffer, extrinsic store              9
+                       decoder control (``u_decoder.u_control``)  2
+                       other decoder units                        5
+                       extrinsic banks and their BIST             4
+                       load and drain                             2
+                       no register within 50 um                   2
+top                    register block (``u_regs``,                11
+                       ``u_regs_host``)
+                       scheduler, frame table                     15
+                       reassembly, reorder control                7
+                       queue and reorder banks, BIST, TAP,        9
+                       ingress
+                       west margin and engine 0's corner          4
+=====================  =========================================  ======
+
+That is 40 groups in each engine (840 cells, 12,338 um2) and 46 at the top
+(966 cells, 14,189 um2), so the block holds 206 groups: 412 each of
+``nand2_1``, ``nor2_1``, ``inv_2`` and ``sdfrbp_1``, and 206 of each other
+type.
+
+A metal-only change may alter Metal1 to Metal5 and Via1 to Via4 at either
+level. Everything below Metal1, the contacts included, and the supply
+layers (TopMetal1, TopMetal2 and their vias) stay as they are. A spare is
+taken by cutting its inputs from their tie net and routing its output,
+and the tie cell then has a spare load less.
+
+The nearest free spare of a type to a point is found by query of the final
+database. A spare is free while no output of it is connected:
+
+.. code-block:: sh
+
+   DB=build/release_1_2/plaice_engine/final.odb CELL=sg13g2_nand2_1 X=850 Y=400 \
+     openroad -exit -no_init scripts/nearest_spare.tcl
+   nearest_spare: spare_g22_nand2_0 at 949.92 442.26 um, 110.1 um away (80 free, 0 in use)
+
 Sign-off state
 --------------
 
 The block is not signed off. Release 1.1 was built from a clean checkout,
-with release 1.0 rebuilt inside that build and matching all its digests.
-In that build the engine signs off, and the top passes 30 checks, among
-them the frozen check against release 1.0's layout, timing in all four
-modes, clocks, slew, capacitance and fanout, IR, DRC, LVS, equivalence and
-gate-level simulation, and the hand-off views' own check. One item is
-open: the mutant draw of the top, two mutants short of its bar on release
-1.1's RTL (one short in release 1.0). It does not change the ports' timing
-or function as described here. The layout figures on this page equal that
-build's, whose top is byte for byte the ECO build that they were first
-read from. The Status section of the README keeps the current figures,
-and the views above change with every layout run.
+with release 1.0 rebuilt inside that build and matching all its digests;
+the engine signed off there, and the top passed 30 checks with one item
+open, the mutant draw of the top, two mutants short of its bar. Release
+1.2 has been built in parts but not yet by one clean run. In that build the
+engine signs off with its spares and decap, and the top passes timing in
+all four modes, clocks, slew, capacitance and fanout, IR, routing,
+antennas, equivalence, gate-level simulation and the frozen check against
+release 1.1, while its DRC and LVS are not judged yet (run records,
+release 1.2). None of this changes the ports' timing or function as
+described here. The Status section of the README keeps the current
+figures, and the views above change with every layout run.
 
 Use notes
 ---------

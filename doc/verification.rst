@@ -772,4 +772,9 @@ Test                                Bad input
 ``bad_bist_slow``                   a limit of 4,000 cycles
 ``bad_flat_timing_parasitics``      parasitics named where there are none
 ``bad_targets_long_chain``          the long chain report again
+``bad_scan_description_stray``      an unchained flop that is neither the
+                                    TAP's nor a spare
+``bad_scan_description_spare``      a spare flop on a real clock
+``bad_nearest_spare_type``          a spare query for a type that no group
+                                    holds (``sg13g2_nand2_2``)
 ==================================  ==========================================

@@ -135,28 +135,27 @@ proc total {intervals} {
   return $sum
 }
 
-# Fill cells by row, and the free sites that they hold as merged runs
-proc index_fill {} {
-  set ::fill_by_row [dict create]
+# Free sites: each row less every cell, macro and block on it. Fill is taken out first and counts as free.
+proc free_runs {} {
+  set taken [dict create]
   foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isFiller] || [string match decap_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master isFiller] && ![string match decap_* [$inst getName]]} continue
     set box [$inst getBBox]
-    dict lappend ::fill_by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-}
-proc fill_runs {} {
-  set runs [dict create]
-  dict for {y list} $::fill_by_row {
-    set merged {}
-    foreach cell [lsort -integer -index 0 $list] {
-      lassign $cell x0 x1
-      if {[llength $merged] && [lindex $merged end 1] == $x0} {
-        lset merged end 1 $x1
-      } else {
-        lappend merged [list $x0 $x1]
-      }
+    for {set y [expr {$::row_origin + (([$box yMin] - $::row_origin) / $::row_height) * $::row_height}]} \
+        {$y < [$box yMax]} {incr y $::row_height} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
     }
-    dict set runs $y $merged
+  }
+  set runs [dict create]
+  foreach row $::rows {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set intervals [list [list [$box xMin] [$box xMax]]]
+    if {[dict exists $taken $y]} {
+      set intervals [subtract $intervals [lsort -integer -index 0 [dict get $taken $y]]]
+    }
+    dict set runs $y [concat [expr {[dict exists $runs $y] ? [dict get $runs $y] : {}}] $intervals]
   }
   return $runs
 }
@@ -277,22 +276,6 @@ proc take_slot {x y width {reach 1}} {
   return $best
 }
 
-# Fill under a new cell goes, and the gaps that it leaves are filled again at the end
-set removed_fill {}
-proc clear_fill {x0 y x1} {
-  set kept {}
-  foreach cell [dict get $::fill_by_row $y] {
-    lassign $cell left right name
-    if {$left < $x1 && $right > $x0} {
-      lappend ::removed_fill $name
-      odb::dbInst_destroy [$::block findInst $name]
-    } else {
-      lappend kept $cell
-    }
-  }
-  dict set ::fill_by_row $y $kept
-}
-
 proc add_cell {name master_name x y} {
   if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
     error "eco_spares: name $name already exists"
@@ -392,10 +375,47 @@ foreach {suffix master_name} $spare_cells {
   dict set spare_pins $master_name $pins
 }
 
-# Free sites for the groups, clear of routed Metal1 and Via1 and of the halos
-index_fill
+# Cells on paths with little setup slack, each with a margin, by row. A tie net routed beside such a path
+# couples into it: on the engine, groups among the forward recursion's cells took 46 ps from its worst path.
+proc critical_cuts {} {
+  set margin [expr {round($::spare_critical_margin * $::dbu)}]
+  set cuts [dict create]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $::spare_critical_paths \
+      -endpoint_path_count 1 -slack_max $::spare_critical_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$::block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [dict exists $names [$inst getName]]} continue
+      dict set names [$inst getName] 1
+      set box [$inst getBBox]
+      for {set y [expr {$::row_origin + (([$box yMin] - $margin - $::row_origin) / $::row_height) * $::row_height}]} \
+          {$y < [$box yMax] + $margin} {incr y $::row_height} {
+        dict lappend cuts $y [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+      }
+    }
+  }
+  puts "eco_spares: [dict size $names] cells on paths with less than $::spare_critical_slack ns of setup slack kept clear"
+  return $cuts
+}
+proc merge_cuts {first second} {
+  dict for {y list} $second {
+    dict set first $y [concat [expr {[dict exists $first $y] ? [dict get $first $y] : {}}] $list]
+  }
+  return $first
+}
+
+# Free sites for the groups, clear of routed Metal1 and Via1, of the halos and of near-critical cells. The
+# fill goes first and is placed again at the end around the new cells.
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
 set halos [halo_cuts]
-set usable [usable_sites [fill_runs] [wiring_cuts] $halos]
+set usable [usable_sites [free_runs] [merge_cuts [wiring_cuts] [critical_cuts]] $halos]
 
 global_route -start_incremental
 
@@ -425,39 +445,43 @@ foreach point $points {
         [expr {double($width) / $dbu}] spare_${group}_$suffix [expr {3 * $spare_search}] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
     }
     lassign $slot x y
-    clear_fill $x $y [expr {$x + $width}]
     set inst [add_cell spare_${group}_$suffix $master_name $x $y]
     lappend placed $inst
     foreach pin [dict get $spare_pins $master_name] {
+      set entry [list [$inst findITerm $pin] [expr {$x + $width / 2}] $y]
       if {$pin in $spare_high_pins} {
-        lappend high_pins [$inst findITerm $pin]
+        lappend high_pins $entry
       } else {
-        lappend low_pins [$inst findITerm $pin]
+        lappend low_pins $entry
       }
     }
   }
 
-  # Tie cells of the group, each under the fanout limit
+  # Tie cells of the group, each under the fanout limit, for neighbouring pins and placed among them, so
+  # that no tie net runs across the group
   foreach {tie_kind pins cell} [list low $low_pins $tie_low high $high_pins $tie_high] {
     lassign $cell tie_master tie_pin
     set tie_width [[$db findMaster $tie_master] getWidth]
+    set pins [lsort -integer -index 2 [lsort -integer -index 1 $pins]]
     for {set first 0; set index 0} {$first < [llength $pins]} {incr first $spare_tie_fanout; incr index} {
+      set chunk [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap entry $chunk {lindex $entry 1}]] / [llength $chunk]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap entry $chunk {lindex $entry 2}]] / [llength $chunk]}]
       foreach reach {1 2 3} {
-        set slot [take_slot $px $py $tie_width $reach]
+        set slot [take_slot $cx $cy $tie_width $reach]
         if {$slot ne {}} break
       }
       if {$slot eq {}} {
         error "eco_spares: no free site for a tie cell of group $group"
       }
       lassign $slot x y
-      clear_fill $x $y [expr {$x + $tie_width}]
       set tie [add_cell spare_${group}_tie${tie_kind}_$index $tie_master $x $y]
       lappend placed $tie
       set net [odb::dbNet_create $block spare_${group}_$tie_kind$index]
       lappend new_nets [$net getName]
       [$tie findITerm $tie_pin] connect $net
-      foreach iterm [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]] {
-        $iterm connect $net
+      foreach entry $chunk {
+        [lindex $entry 0] connect $net
       }
     }
   }
@@ -488,15 +512,40 @@ close $file
 if {$violations} {
   error "eco_spares: $violations routing violations after the tie nets were routed"
 }
+# Antennas: a net that the router moved can break the ratio too. Diodes mend it locally, with every other
+# cell locked, and one more routing pass must leave none.
+set diodes 0
 set antenna_violations [check_antennas -report_file $out/eco_spares_antennas.rpt]
 if {$antenna_violations} {
-  error "eco_spares: $antenna_violations antenna violations after the tie nets were routed"
+  puts "eco_spares: $antenna_violations antenna violations after routing, repaired by diodes"
+  set before [llength [$block getInsts]]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas $antenna_cell -iterations 3 -ratio_margin $antenna_margin
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set diodes [expr {[llength [$block getInsts]] - $before}]
+  global_connect
+  detailed_route -output_drc $out/eco_spares_drc_antennas.rpt -droute_end_iter $droute_iterations -verbose 1
+  set file [open $out/eco_spares_drc_antennas.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  set antenna_violations [check_antennas -report_file $out/eco_spares_antennas_repaired.rpt]
+  if {$violations || $antenna_violations} {
+    error "eco_spares: $violations routing and $antenna_violations antenna violations after $diodes diodes"
+  }
 }
-puts "eco_spares: tie nets routed, no routing or antenna violation"
+puts "eco_spares: tie nets routed, $diodes diodes added, no routing or antenna violation"
 
 # Decap in the free sites that the final wiring leaves clear, widest first, then fill in the rest
-index_fill
-set runs [fill_runs]
+set runs [free_runs]
 set wiring [wiring_cuts]
 set free_area [expr {[tcl::mathop::+ 0 {*}[lmap {y list} $runs {total $list}]] * double($row_height)}]
 set usable [usable_sites $runs $wiring $halos]
@@ -529,7 +578,6 @@ dict for {y list} $usable {
     foreach master $decap_masters count $best {
       for {set index 0} {$index < $count} {incr index} {
         set width [$master getWidth]
-        clear_fill $x $y [expr {$x + $width}]
         add_cell decap_$decap_index [$master getName] $x $y
         incr decap_index
         dict incr decap_count [$master getName]
@@ -540,7 +588,27 @@ dict for {y list} $usable {
     set narrow_area [expr {$narrow_area + double($x1 - $x) * $row_height}]
   }
 }
-filler_placement -prefix refill_ $fill_cells
+
+# Fill in every site left, widest cell first, placed here rather than by the placer, whose rows would
+# predate the decap
+set fill_masters [lsort -integer -decreasing -index 1 [lmap name $fill_cells {
+  list [$db findMaster $name] [expr {[[$db findMaster $name] getWidth] / $site_width}]
+}]]
+set fill_index 0
+dict for {y list} [free_runs] {
+  foreach interval $list {
+    lassign $interval x0 x1
+    set x $x0
+    foreach pair $fill_masters {
+      lassign $pair master sites
+      while {$x + $sites * $site_width <= $x1} {
+        add_cell fill_eco_$fill_index [$master getName] $x $y
+        incr fill_index
+        incr x [expr {$sites * $site_width}]
+      }
+    }
+  }
+}
 global_connect
 set wiring_area [expr {$free_area - $halo_area - $decap_area - $narrow_area}]
 set square [expr {double($dbu) * $dbu}]
@@ -625,8 +693,7 @@ foreach inst $added {
   puts $file [format "%s %s %.2f %.2f" [$inst getName] [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts $file "# Cells removed: name, master"
-puts $file "# Fill removed"
-puts $file [join $removed_fill \n]
+puts $file "# Fill: $removed_fill cells removed, $fill_index placed again"
 close $file
 
 # One group and its surroundings for the picture
@@ -670,7 +737,7 @@ set figures [dict create cells_added [llength $added] cells_removed $removed cel
   nets_rerouted $rerouted nets_added [llength $new_nets] spare_groups [llength $groups] \
   spare_area_um2 [format %.0f $spare_area] spare_share_pct [format %.2f [expr {100 * $spare_area / $cell_area}]] \
   reach_um [format %.0f $worst_reach] decap_cells [expr {$decap_index}] decap_area_um2 [format %.0f [expr {$decap_area / $square}]] \
-  fill_removed [llength $removed_fill]]
+  diodes_added $diodes fill_removed $removed_fill fill_added $fill_index]
 dict for {name count} $decap_count {
   dict set figures $name $count
 }

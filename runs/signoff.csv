@@ -4,33 +4,33 @@ plaice_engine,bench_pool_kbps,54489
 plaice_engine,bench_window_cycles,43764
 plaice_engine,bench_window_end_ns,531147
 plaice_engine,bench_window_start_ns,150576
-plaice_engine,cell_area_um2,643219
+plaice_engine,cell_area_um2,655563
 plaice_engine,core_area_um2,1.79517e+06
 plaice_engine,die_area_um2,1.81856e+06
 plaice_engine,excepted_endpoints,36
 plaice_engine,exceptions,12
-plaice_engine,hold_slack_ns,0.051639
+plaice_engine,hold_slack_ns,0.051487
 plaice_engine,period_ns,8.695
-plaice_engine,power_mw,58.8293
-plaice_engine,setup_slack_ns,0.327649
+plaice_engine,power_mw,58.8883
+plaice_engine,setup_slack_ns,0.322599
 plaice_engine,synth_cells,37125
 plaice_engine,timed_endpoints,33978
-plaice_engine,wire_length_um,2.04428e+06
+plaice_engine,wire_length_um,2.05553e+06
 plaice_top,bench_decode_cycles,14913
 plaice_top,bench_pool_kbps,54489
 plaice_top,bench_window_cycles,43764
 plaice_top,bench_window_end_ns,531147
 plaice_top,bench_window_start_ns,150576
-plaice_top,cell_area_um2,544443
+plaice_top,cell_area_um2,558632
 plaice_top,core_area_um2,1.01001e+07
 plaice_top,die_area_um2,1.01296e+07
 plaice_top,excepted_endpoints,2790
 plaice_top,exceptions,24
-plaice_top,hold_slack_ns,0.05404
+plaice_top,hold_slack_ns,0.054095
 plaice_top,max_delays_ns,8.695
 plaice_top,period_ns,8.695
-plaice_top,power_mw,275.296
-plaice_top,setup_slack_ns,0.181712
+plaice_top,power_mw,275.583
+plaice_top,setup_slack_ns,0.181394
 plaice_top,synth_cells,21448
 plaice_top,timed_endpoints,41382
-plaice_top,wire_length_um,2.57675e+06
+plaice_top,wire_length_um,2.58605e+06

@@ -107,6 +107,8 @@ checks-run: checks-netlists $(TEST_CHAINS) $(TEST_BIST)
 	  tee -a $(CHECKS)/results.txt < $(CHECKS)/parts/$$name.txt; \
 	  grep -E '^(scan|bist|xprop|flat_timing|targets)[: ]|^(PASS|FAIL|ESTIMATED) ' $(CHECKS)/logs/$$name.log | sed 's/^/  /' || true; \
 	done
+	$(call passes,nearest_spare,env DB=$(ENGINE_DB) CELL=sg13g2_nand2_1 X=850 Y=400 $(OPENROAD) -exit -no_init \
+	  scripts/nearest_spare.tcl)
 	$(call passes,targets,$(OPENROAD) -python -exit scripts/check_targets.py --engine-db $(ENGINE_DB) \
 	  --top-db $(TOP_DB) $(SCAN_ARGS) --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log)
 
@@ -114,6 +116,8 @@ checks-run: checks-netlists $(TEST_CHAINS) $(TEST_BIST)
 checks-bad: checks-netlists $(CHECKS)/bad/scan_chains_top_long.txt $(CHECKS)/bad/scan_chains_short.txt \
     $(CHECKS)/bad/scan_chains_order.txt $(CHECKS)/bad/bist_swapped.txt $(CHECKS)/bad/bist_slow.txt \
     $(CHECKS)/bad/chain_order_cut.v $(CHECKS)/bad/chain_order_stray.v $(CHECKS)/bad/chain_order_spare_clock.v
+	$(call fails,bad_nearest_spare_type,env DB=$(ENGINE_DB) CELL=sg13g2_nand2_2 X=850 Y=400 $(OPENROAD) -exit \
+	  -no_init scripts/nearest_spare.tcl,no free spare sg13g2_nand2_2)
 	$(call fails,bad_xprop_no_reset,$(PYTHON) scripts/rtl_xprop.py --skip-core-reset --out $(CHECKS)/bad/xprop,XPROP FAIL)
 	$(call fails,bad_scan_broken_link,$(PYTHON) scripts/netlist_sim.py scan --level plaice_engine --simulator icarus \
 	  --engine $(ENGINE_NETLIST) --engine-chains $(ENGINE_CHAINS) --break-link $$(cat tests/cases/scan_broken_link.txt) \

@@ -29,8 +29,14 @@ set spare_control(plaice_top) {u_regs.* u_regs_host.* u_frames.u_scheduler.* u_f
 # 207 um, and a finer grid would take a third more groups
 set spare_reach 210.0
 
-# A group's cells go to free sites within this distance of its grid point
+# A group's cells go to free sites within this distance of its grid point, or two or three times it
 set spare_search 80.0
+
+# No spare cell within spare_critical_margin of a cell on the spare_critical_paths worst setup paths below
+# spare_critical_slack, since the tie nets' wires couple into the paths beside them
+set spare_critical_slack 0.5
+set spare_critical_paths 5000
+set spare_critical_margin 20.0
 
 # Decoupling fill, widest first, in free sites after routing
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}

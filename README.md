@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed (run G11)](runs/plaice_top_routed.png)
+![plaice_top, routed, release 1.2 (decap in green)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -18,18 +18,29 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** Release 1.1 (tag `v1.1`) was built by `make release`
-from a fresh clone of commit `939abc3` with `build/` empty (record
-`runs/release_1_1.rst`); release 1.0 (tag `v1.0`) was rebuilt inside it
-and matched all 15 of its digests. The engine gives SIGNOFF PASS, at the
-release bars too. The top gives SIGNOFF OPEN: 30 checks pass, among them
-`frozen` against release 1.0's layout, timing in all four modes, clocks,
-slew, capacitance and fanout, IR, DRC, LVS, equivalence and gate-level
-simulation, and one item stands open in `signoff/pending`:
+**Not signed off.** Release 1.2 adds spare cells and decoupling fill to
+both levels (below). It was built in parts from commit `9b82642` and its
+successor in one build folder on 2026-12-22 (record `runs/eco_1_2.rst`),
+not yet by one clean `make release`, so the tag `v1.2` is not set. In
+that build release 1.0 matched all 15 of its digests and release 1.1's top
+all 4 of its own. The engine gives SIGNOFF PASS (31 checks, `frozen`
+against release 1.0's engine among them). The top's run, started by hand
+beside the engine's and not after it as `make signoff` orders them, gave
+SIGNOFF FAIL: 27 checks pass, `frozen` against release 1.1's top, timing
+in all four modes, clocks, slew, capacitance and fanout, routing,
+antennas, equivalence and gate-level simulation among them. Its `lvs` and
+`levels` found no finished engine run, its power and IR counted no engine
+power, and its DRC was killed for lack of memory while the engine's DRC
+ran beside it. `power`, `ir` and `levels` pass when run again after the
+engine's run; DRC and LVS of the release 1.2 top have not been judged
+yet. `make checks` passed (24 checks), and every hand-off view was built
+and its check passed.
+
+The one open item of sign-off:
 
 - Mutants: 25 of 30 over all modules in release 1.0, where 26 are needed
-  (16 of 20 in control logic, met), and 24 of 30 on the RTL of release 1.1
-  (below). Four attempts have missed the 26th: directed
+  (16 of 20 in control logic, met), and 24 of 30 on the RTL of releases
+  1.1 and 1.2. Four attempts have missed the 26th: directed
   tests at commits `970fa76` and `9b34e4d`, traces through the RTL and the
   memory model, model checks of four of the five survivors
   (`make -f tests/formal/formal.mk survivors`), and simulations of the two
@@ -45,51 +56,63 @@ simulation, and one item stands open in `signoff/pending`:
   is 25 of 30 as before. No further attempt is planned on this draw, and
   the design and the draw were not changed.
 
-The top's run at the release bars fails on that item alone, since nothing
-may stand open there, so `make release` ends with an error. In the same
-build the project's own checks pass (`make checks`, 20 passed): scan shift
-through all 24 chains of 833 to 836 flops, BIST on every macro with a
-fault at its last address, the four-state reset check, flat timing in all
-four modes at both corners, and the targets script. Every hand-off view was
-built and its check passed.
+At the release bars nothing may stand open, so the top fails there on
+that item, and `make release` ends with an error. Release 1.1 (tag `v1.1`,
+`runs/release_1_1.rst`) was the last clean build.
 
-The figures below come from the release 1.1 clean build at commit
-`939abc3` (RTL `9b7188d`; its records written at the commit tagged
-`v1.1`): both levels' sign-off and its `make checks`. Its top equals the
-ECO build of `runs/eco_1_1.rst` byte for byte, and its engine is release
-1.0's (run G4).
+The figures below come from the release 1.2 build of `runs/eco_1_2.rst`
+(RTL `9b7188d`, as in release 1.1; layout scripts of commit `9b82642` and
+the commit that carries this README): the engine's sign-off, the top's
+sign-off with its power and IR run again, and `make checks`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.328 ns, hold +0.052 ns; top setup +0.182 ns, hold +0.054 ns | engine and top sign-off, release 1.1 | met |
+| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.323 ns, hold +0.051 ns; top setup +0.181 ns, hold +0.054 ns (signoff timing reports) | engine and top sign-off, release 1.2 | met |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
-| Partition utilisation | 54% | 54.0% routed (50.5% placed, release 1.0's same engine) | targets script, release 1.1 | met |
-| Channels between partitions | 40 um | 40 um | targets script, release 1.1 | met |
-| Core clock insertion, flat | 5.1 ns | 3.383 to 3.923 ns over 20,032 sinks, engines' flops included | flat timing, release 1.1 | met |
-| Core clock skew, flat | 0.7 ns | 0.540 ns | flat timing, release 1.1 | met |
-| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, release 1.1 | met |
-| Hold buffers | under 10% of cell area | engine 0.59%, top 1.96%, whole block 0.83% | targets script, release 1.1 | met |
-| Scan chains | 24, within 2% | 24 chains of 833 to 836 flops (0.36%), each engine first; shift simulation passes | checks, release 1.1 | met |
-| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.1 | met |
-| Static IR drop | engine 0.7%, top 0.9% | engine 0.057%; top 0.872% (VDD), fed at its 6 taps a rail; 275.3 mW | engine and top sign-off, release 1.1 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner (the top's 3 capacitance pins of G10 buffered in G11) | sign-off | met |
-| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top 0, 0, 0, 0 | sign-off | met |
-| Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; top draw 80% (24 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.4% | sign-off, release 1.1 | engine met; top all-modules draw open |
+| Partition utilisation | 54% | 54.7% routed, spare cells counted (54.0% in release 1.1) | targets script, release 1.2 | met (54 +- 4) |
+| Channels between partitions | 40 um | 40 um | targets script, release 1.2 | met |
+| Core clock insertion, flat | 5.1 ns | 3.385 to 3.923 ns over 20,032 sinks, engines' flops included | flat timing, release 1.2 | met |
+| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, release 1.2 | met |
+| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, release 1.2 | met |
+| Hold buffers | under 10% of cell area | engine 0.58%, top 1.91%, whole block 0.81% | targets script, release 1.2 | met |
+| Scan chains | 24, within 2% | 24 chains of 833 to 836 flops (0.36%), each engine first; shift simulation passes | checks, release 1.2 | met |
+| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.2 | met |
+| Static IR drop | engine 0.7%, top 0.9% | engine 0.116% (VDD); top 0.879% (VDD, 10.545 mV; 0.872% in release 1.1), fed at its 6 taps a rail; 275.6 mW | engine and top sign-off, release 1.2 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner | sign-off, release 1.2 | met |
+| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top antennas and routing 0, DRC and LVS not judged on release 1.2 (release 1.1: 0, 0) | sign-off, release 1.2 | engine met; top open |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; top draw 80% (24 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.4% | sign-off | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um) | sign-off goals | met |
-| Cells | about 86,000 | 158,634 logic cells over all levels (engine 37,125 synthesised, top 21,448) | sign-off, release 1.1 | recorded, not padded or cut |
+| Cells | about 86,000 | 158,634 logic cells over all levels (engine 37,125 synthesised, top 21,448), and 4,326 spare cells (840 an engine, 966 at the top) | sign-off | recorded, not padded or cut |
 
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
-RTL and on both netlists, the engine's layout and sign-off, the top's
-layout through GDS with timing, clocks, slew, capacitance and fanout, IR,
-DRC, LVS, equivalence and gate-level simulation passing at sign-off, the
-product-test descriptions with the scan and BIST simulations that read
-them, flat timing, the hand-off views with their check, and one clean
-build of every result (releases 1.0 and 1.1), with release 1.1's register
-port made as a functional ECO that `frozen` passes. What is open: the
-all-modules mutant draw at the top, one mutant short in release 1.0 and
-two on the RTL of release 1.1, so the block is not signed off.
+RTL and on both netlists, the engine's layout and sign-off with its spare
+cells and decap, the top's layout through GDS with timing, clocks, slew,
+capacitance and fanout, IR, routing, equivalence and gate-level
+simulation passing at sign-off, the product-test descriptions with the
+scan and BIST simulations that read them, flat timing, the hand-off views
+with their check, and one clean build of releases 1.0 and 1.1. What is
+open: the all-modules mutant draw at the top, one mutant short in release
+1.0 and two on the RTL of releases 1.1 and 1.2; DRC and LVS of the
+release 1.2 top; and the clean `make release` of release 1.2. The block is
+not signed off.
+
+### Release 1.2
+
+Release 1.2 adds spare cells for later metal-only changes and decoupling
+fill to both levels, as base-layer ECOs that change no RTL and move no
+placed cell (`flow/eco_spares.tcl`, record `runs/eco_1_2.rst`; Design
+review, F1 to F5). Each spare group holds 14 gates, two scan flops and
+their tie cells, every input tied and every output open: 40 groups in
+each engine and 46 at the top, 4,326 cells in all, within 169 um of every
+engine cell and 189 um of every top cell. Decap fills every free site that
+no routed Metal1 or Via1 comes near, about 734,000 um2 at each level. The
+chain description lists the spare flops as unchained with their clock tied
+low. The engine starts from release 1.0's engine and the top from release
+1.1's top, checked against their digests (`runs/release_1_0.sha256`,
+`runs/release_1_1.sha256`), and both are built in `build/release_1_2`.
+The integration page lists the spares by region and how to find one.
 
 ### Release 1.1
 
@@ -125,10 +148,12 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the engine flow through global placement with its checks, early constraint runs on both levels, the floorplan check and its bad-input test |
-| `make engine top` | release 1.0 rebuilt from its tagged commit under `build/base` and checked against its digests, its engine linked as `build/plaice_engine`, and the top made by the register port's ECO on release 1.0's top |
+| `make engine top` | release 1.0 rebuilt from its commit under `build/base` and checked against its digests, its engine linked as `build/plaice_engine`, release 1.1's top made by the register port's ECO and checked against its digests, then the spare cells and decap of release 1.2 added to both levels in `build/release_1_2` |
+| `make release-1-1-check`, `make release-1-1-check-test` | the digest check of the rebuilt release 1.1 top, and its test on a changed `final.v` |
+| `make decap-trial` | decap in every free site of release 1.0's routed engine and the kit's Metal1 rules on it, with a bad input that must fail M1.b (`runs/eco_1_2.rst`) |
 | `make eco-regs-test` | the top's ECO stage on two bad inputs beside the build: a hold miss that its local repair must mend, and a setup miss beyond repair that must stop it (about 80 minutes; `runs/eco_repair.rst`) |
 | `make base-check`, `make base-check-test` | the digest check of the rebuilt release 1.0, and its test on a file changed by one byte |
-| `make handoff` | the hand-off views under `build/handoff` |
+| `make handoff` | the hand-off views of release 1.2 under `build/handoff` |
 | `make signoff` | `make engine top`, `signoff run` at both levels (the engine's beside the base top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
 | `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), the hand-off views and the digest check's test |
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
