@@ -419,7 +419,7 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
        write through the link to release 1.0's engine stops.
      - ``make base-check`` and ``make release-1-1-check`` in the release
        1.2 build: passed. The top's ``levels`` passed on the release 1.2
-       engine's GDS; its ``lvs`` is open
+       engine's GDS, and so did its ``lvs``
 
 Found in verification
 ---------------------

@@ -321,7 +321,7 @@ open, the mutant draw of the top, two mutants short of its bar. Release
 engine signs off with its spares and decap, and the top passes timing in
 all four modes, clocks, slew, capacitance and fanout, IR, routing,
 antennas, equivalence, gate-level simulation and the frozen check against
-release 1.1, while its DRC and LVS are not judged yet (run records,
+release 1.1 and LVS, while its DRC is not judged yet (run records,
 release 1.2). None of this changes the ports' timing or function as
 described here. The Status section of the README keeps the current
 figures, and the views above change with every layout run.

@@ -204,8 +204,11 @@ Liberty states, since no engine run had ended. ``signoff run --only
 power,ir,levels`` after the engine's run passed all three, with each
 engine at its own 58.89 mW. The DRC's KLayout process was killed by the
 kernel for lack of memory (each of its parts held 13 to 18 GB, beside the
-engine's DRC). A run of ``--only lvs,drc,levels`` at two jobs was started
-after the others and had not ended when this record was written.
+engine's DRC). A run of ``--only lvs,drc,levels`` at two jobs, started
+after the others, passed LVS (13 of 13, the engine taken as the black box
+that its own run passed); its DRC had not ended when this record was
+written, so the release 1.2 top's DRC is not judged. At two jobs no DRC
+part was killed up to then.
 ``runs/signoff.csv`` now holds both levels' figures of this build, the
 top's power from the second run.
 
@@ -260,8 +263,19 @@ show one group of each level (red) among the logic (grey) and the decap
 (green). ``runs/plaice_engine_routed.png`` and
 ``runs/plaice_top_routed.png`` are the release 1.2 layouts.
 
+CI (``.ci/run`` from a fresh clone with an empty ``HOME``) passed in 475 s
+on commit ``0bd2d68``.
+
 Not checked here
 ----------------
+
+- No clean ``make release`` of release 1.2 has been run, and ``v1.2`` is
+  not tagged. That run puts the top's plain and release runs side by
+  side, each with seven jobs. With the decap, a part of the top's DRC held
+  13 to 18 GB, and parts running side by side beside the engine's DRC were
+  killed for lack of memory on this 47 GB machine, so those two runs may
+  need to run one after the other.
+- The DRC of the release 1.2 top.
 
 - The group spread above is a result, not a limit: the stage checks only
   the distance from each cell to its nearest group's centre, so a spare of

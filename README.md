@@ -32,8 +32,8 @@ antennas, equivalence and gate-level simulation among them. Its `lvs` and
 `levels` found no finished engine run, its power and IR counted no engine
 power, and its DRC was killed for lack of memory while the engine's DRC
 ran beside it. `power`, `ir` and `levels` pass when run again after the
-engine's run; DRC and LVS of the release 1.2 top have not been judged
-yet. `make checks` passed (24 checks), and every hand-off view was built
+engine's run, and so does `lvs` (13 of 13, the engine's own run taken
+for the engine); the DRC of the release 1.2 top has not been judged yet. `make checks` passed (24 checks), and every hand-off view was built
 and its check passed.
 
 The one open item of sign-off:
@@ -80,7 +80,7 @@ sign-off with its power and IR run again, and `make checks`.
 | Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.2 | met |
 | Static IR drop | engine 0.7%, top 0.9% | engine 0.116% (VDD); top 0.879% (VDD, 10.545 mV; 0.872% in release 1.1), fed at its 6 taps a rail; 275.6 mW | engine and top sign-off, release 1.2 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner | sign-off, release 1.2 | met |
-| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top antennas and routing 0, DRC and LVS not judged on release 1.2 (release 1.1: 0, 0) | sign-off, release 1.2 | engine met; top open |
+| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top LVS, antennas and routing 0, DRC not judged on release 1.2 (release 1.1: 0) | sign-off, release 1.2 | engine met; top DRC open |
 | Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; top draw 80% (24 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.4% | sign-off | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um) | sign-off goals | met |
 | Cells | about 86,000 | 158,634 logic cells over all levels (engine 37,125 synthesised, top 21,448), and 4,326 spare cells (840 an engine, 966 at the top) | sign-off | recorded, not padded or cut |
@@ -94,8 +94,8 @@ simulation passing at sign-off, the product-test descriptions with the
 scan and BIST simulations that read them, flat timing, the hand-off views
 with their check, and one clean build of releases 1.0 and 1.1. What is
 open: the all-modules mutant draw at the top, one mutant short in release
-1.0 and two on the RTL of releases 1.1 and 1.2; DRC and LVS of the
-release 1.2 top; and the clean `make release` of release 1.2. The block is
+1.0 and two on the RTL of releases 1.1 and 1.2; the DRC of the release
+1.2 top; and the clean `make release` of release 1.2. The block is
 not signed off.
 
 ### Release 1.2
