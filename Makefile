@@ -362,16 +362,23 @@ signoff-$(1): $(2)
 	@tail -3 $(BUILD)/signoff/$(1).log
 endef
 $(eval $(call signoff_level,plaice_engine,engine))
-$(eval $(call signoff_level,plaice_top,top signoff-plaice_engine))
+$(eval $(call signoff_level,plaice_top,top signoff-plaice_engine $(if $(RELEASE_ORDER),release-plaice_engine)))
 
 # Release: make signoff's runs and, on the same build, each level's run with the release bars, into
 # build/signoff/release/LEVEL, then the hand-off views beside the checks, which share the chain and BIST
-# descriptions, so those are written first. The engine's release run follows
-# its sign-off during the top's flow, and the top's runs beside the top's sign-off, each with 7 cores.
+# descriptions, so those are written first. The engine's release run follows its sign-off during the top's
+# flow. The top's two runs go one after the other, and only once both of the engine's have ended, because of
+# memory: with the decoupling cells of release 1.2, a part of the top's DRC holds 13 to 18 GB (KLayout,
+# flat), a run starts about one part for each job that it is given, and parts of the top's runs beside the
+# engine's DRC were killed for lack of memory on a 47 GB machine. The plain run also has the kit's extra rules
+# in several parts, so it gets 4 jobs; the release run leaves the extra rules out and gets 7.
 .PHONY: release release-plaice_engine release-plaice_top
+RELEASE_SIGNOFF_JOBS_plaice_top := 4
+RELEASE_JOBS_plaice_top ?= 7
 release:
 	rm -f $(BUILD)/signoff/checks.status
-	$(MAKE) --no-print-directory --jobs=3 SIGNOFF_JOBS_plaice_top=7 signoff-plaice_top release-plaice_top
+	$(MAKE) --no-print-directory --jobs=3 RELEASE_ORDER=1 SIGNOFF_JOBS_plaice_top=$(RELEASE_SIGNOFF_JOBS_plaice_top) \
+	  release-plaice_top
 	$(MAKE) --no-print-directory $(BUILD)/handoff/scan_chains.txt $(BUILD)/handoff/bist.txt
 	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks base-check-test release-1-1-check-test \
 	  || echo 1 > $(BUILD)/signoff/checks.status
@@ -381,15 +388,16 @@ release:
 	done; if [ -f $(BUILD)/signoff/checks.status ]; then echo "checks or hand-off views: failed"; status=1; fi; \
 	exit $$status
 
+RELEASE_JOBS_plaice_engine ?= $(SIGNOFF_JOBS_plaice_engine)
 define release_level
 release-$(1): $(2)
 	@mkdir -p $(BUILD)/signoff/release
-	$(SIGNOFF) run signoff/$(1).toml --release -j $(SIGNOFF_JOBS_$(1)) --out $(BUILD)/signoff/release/$(1) \
+	$(SIGNOFF) run signoff/$(1).toml --release -j $(RELEASE_JOBS_$(1)) --out $(BUILD)/signoff/release/$(1) \
 	  > $(BUILD)/signoff/release/$(1).log 2>&1 || true
 	@tail -3 $(BUILD)/signoff/release/$(1).log
 endef
 $(eval $(call release_level,plaice_engine,signoff-plaice_engine))
-$(eval $(call release_level,plaice_top,top release-plaice_engine))
+$(eval $(call release_level,plaice_top,top release-plaice_engine $(if $(RELEASE_ORDER),signoff-plaice_top)))
 -include scripts/checks.mk
 
 # Continuous integration: the engine through global placement
