@@ -367,11 +367,12 @@ $(eval $(call signoff_level,plaice_top,top signoff-plaice_engine $(if $(RELEASE_
 # Release: make signoff's runs and, on the same build, each level's run with the release bars, into
 # build/signoff/release/LEVEL, then the hand-off views beside the checks, which share the chain and BIST
 # descriptions, so those are written first. The engine's release run follows its sign-off during the top's
-# flow. The top's two runs go one after the other, and only once both of the engine's have ended, because of
-# memory: with the decoupling cells of release 1.2, a part of the top's DRC holds 13 to 18 GB (KLayout,
-# flat), a run starts about one part for each job that it is given, and parts of the top's runs beside the
-# engine's DRC were killed for lack of memory on a 47 GB machine. The plain run also has the kit's extra rules
-# in several parts, so it gets 4 jobs; the release run leaves the extra rules out and gets 7.
+# flow. The top's runs start only once both of the engine's have ended: before that, no passed engine run
+# exists, sign-off's DRC of the top then reads the four engines' full layout flat, and with release 1.2's
+# decap its parts held 13 to 18 GB each and were killed for lack of memory on a 47 GB machine. With the
+# engine's run passed, no part of the top's DRC went over 3.3 GB (release 1.2's clean build). The top's two
+# runs then go one after the other, the plain run at 4 jobs and the release run, which leaves out the kit's
+# extra rules, at 7, as that build ran them.
 .PHONY: release release-plaice_engine release-plaice_top
 RELEASE_SIGNOFF_JOBS_plaice_top := 4
 RELEASE_JOBS_plaice_top ?= 7

@@ -406,7 +406,9 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
      - ``make decap-trial`` (decap in every free site of release 1.0's
        engine, the kit's Metal1 rules): no Metal1 fault with 60,617 decap
        cells, and M1.b on its bad input. Sign-off ``routing`` passed at
-       both levels and ``drc`` at the engine; the top's DRC is open
+       both levels and ``drc`` at the engine in that build, and ``drc``
+       at both levels in the clean build of release 1.2 (run records,
+       release 1.2)
    * - F5
      - The release 1.2 engine has no folder of its own. The top's views,
        GDS and LVS read the engine through a link into release 1.0's
@@ -418,8 +420,8 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
        top and the hand-off read its engine, and a stage rule that would
        write through the link to release 1.0's engine stops.
      - ``make base-check`` and ``make release-1-1-check`` in the release
-       1.2 build: passed. The top's ``levels`` passed on the release 1.2
-       engine's GDS, and so did its ``lvs``
+       1.2 build and in its clean build: passed. The top's ``levels``
+       passed on the release 1.2 engine's GDS, and so did its ``lvs``
 
 Found in verification
 ---------------------

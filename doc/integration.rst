@@ -313,17 +313,14 @@ database. A spare is free while no output of it is connected:
 Sign-off state
 --------------
 
-The block is not signed off. Release 1.1 was built from a clean checkout,
-with release 1.0 rebuilt inside that build and matching all its digests;
-the engine signed off there, and the top passed 30 checks with one item
-open, the mutant draw of the top, two mutants short of its bar. Release
-1.2 has been built in parts but not yet by one clean run. In that build the
-engine signs off with its spares and decap, and the top passes timing in
-all four modes, clocks, slew, capacitance and fanout, IR, routing,
-antennas, equivalence, gate-level simulation and the frozen check against
-release 1.1 and LVS, while its DRC is not judged yet (run records,
-release 1.2). None of this changes the ports' timing or function as
-described here. The Status section of the README keeps the current
+The block is not signed off. Releases 1.1 and 1.2 were each built from a
+clean checkout, with release 1.0 rebuilt inside the build and matching all
+its digests. In the release 1.2 build the engine signs off with its spares
+and decap, and the top passes every check but one, DRC, LVS, timing in all
+four modes, IR, equivalence, gate-level simulation and the frozen check
+against release 1.1 among them; the item open is the mutant draw of the
+top, two mutants short of its bar (run records, release 1.2). None of
+this changes the ports' timing or function as described here. The Status section of the README keeps the current
 figures, and the views above change with every layout run.
 
 Use notes

@@ -204,11 +204,14 @@ Liberty states, since no engine run had ended. ``signoff run --only
 power,ir,levels`` after the engine's run passed all three, with each
 engine at its own 58.89 mW. The DRC's KLayout process was killed by the
 kernel for lack of memory (each of its parts held 13 to 18 GB, beside the
-engine's DRC). A run of ``--only lvs,drc,levels`` at two jobs, started
+engine's DRC). With no passed engine run, that DRC had read the four
+engines' full layout (a checked GDS of 347 cells, 166 MB, against 53
+cells and 121 MB once the engine's run has passed; ``runs/release_1_2.rst``,
+Memory). A run of ``--only lvs,drc,levels`` at two jobs, started
 after the others, passed LVS (13 of 13, the engine taken as the black box
 that its own run passed); its DRC had not ended when this record was
-written, so the release 1.2 top's DRC is not judged. At two jobs no DRC
-part was killed up to then.
+written. The release 1.2 top's DRC was judged in the clean build of
+``runs/release_1_2.rst``: 3 of 3 passed, in both runs.
 ``runs/signoff.csv`` now holds both levels' figures of this build, the
 top's power from the second run.
 
@@ -224,6 +227,7 @@ top setup, hold                +0.1817, +0.0540 ns   +0.1814, +0.0541 ns
 flat setup, hold               +0.154, +0.054 ns     +0.154, +0.054 ns
 flat insertion, skew           3.383 to 3.923 ns,    3.385 to 3.923 ns,
                                0.540 ns              0.539 ns
+top clock skew, port skew      0.623, 0.609 ns       0.631, 0.617 ns
 engine IR drop (VDD)           0.057%                0.116% (1.39 mV)
 top IR drop (VDD)              0.872% (10.466 mV)    0.879% (10.545 mV)
 power at the workload          275.3 mW              275.6 mW
@@ -253,7 +257,10 @@ under the engine's 0.7%. Utilisation counts the spare cells as standard
 cells (54 +- 4% allowed). The TAP's clock arrives 9 ps later at the slow
 corner and 7 ps later at the fast one, since a spare group lies beside the
 TAP and the router moved its clock wires; the other clocks' arrivals moved
-by 1 ps at most (``make port-arrival``).
+by 1 ps at most (``make port-arrival``). The top's sign-off clock skew and
+port skew are both those of ``tck`` and rose with its arrival, by 8 ps,
+against a port skew limit of 1.5 ns; the engine's clock skew stayed at
+0.318 ns.
 
 Pictures
 --------
@@ -269,14 +276,9 @@ on commit ``0bd2d68``.
 Not checked here
 ----------------
 
-- No clean ``make release`` of release 1.2 has been run, and ``v1.2`` is
-  not tagged. That run puts the top's plain and release runs side by
-  side, each with seven jobs. With the decap, a part of the top's DRC held
-  13 to 18 GB, and parts running side by side beside the engine's DRC were
-  killed for lack of memory on this 47 GB machine, so those two runs may
-  need to run one after the other.
-- The DRC of the release 1.2 top.
-
+- This build was not a clean ``make release``; that run, with the top's
+  DRC, is recorded in ``runs/release_1_2.rst``, and its results equal
+  this build's byte for byte.
 - The group spread above is a result, not a limit: the stage checks only
   the distance from each cell to its nearest group's centre, so a spare of
   a given type can lie farther from a cell than that.

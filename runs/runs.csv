@@ -69,3 +69,5 @@ R2,plaice_engine,port registers (2fd7519),12,clean build for release 1.1 (releas
 R2,plaice_top,register port of release 1.1 (9b7188d),12,clean build for release 1.1 (ECO equal to E1's; SIGNOFF OPEN on mutants),0.182,0.00,0.054,0,0,544443,,release_1_1.rst
 E2,plaice_engine,port registers (2fd7519),12,spare cells and decap on release 1.0's engine (SIGNOFF PASS),0.323,0.00,0.051,0,0,655563,54.7,eco_1_2.rst
 E2,plaice_top,register port of release 1.1 (9b7188d),12,spare cells and decap on release 1.1's top (sign-off in parts; DRC open),0.181,0.00,0.054,0,,558632,,eco_1_2.rst
+R3,plaice_engine,port registers (2fd7519),12,clean build for release 1.2 (equal to E2's; SIGNOFF PASS plain and release),0.323,0.00,0.051,0,0,655563,54.7,release_1_2.rst
+R3,plaice_top,register port of release 1.1 (9b7188d),12,clean build for release 1.2 (equal to E2's; SIGNOFF OPEN on mutants),0.181,0.00,0.054,0,0,558632,,release_1_2.rst

@@ -19,22 +19,18 @@ and the hand-off to chip integration in `doc/integration.rst`.
 ## Status
 
 **Not signed off.** Release 1.2 adds spare cells and decoupling fill to
-both levels (below). It was built in parts from commit `9b82642` and its
-successor in one build folder on 2026-12-22 (record `runs/eco_1_2.rst`),
-not yet by one clean `make release`, so the tag `v1.2` is not set. In
-that build release 1.0 matched all 15 of its digests and release 1.1's top
-all 4 of its own. The engine gives SIGNOFF PASS (31 checks, `frozen`
-against release 1.0's engine among them). The top's run, started by hand
-beside the engine's and not after it as `make signoff` orders them, gave
-SIGNOFF FAIL: 27 checks pass, `frozen` against release 1.1's top, timing
-in all four modes, clocks, slew, capacitance and fanout, routing,
-antennas, equivalence and gate-level simulation among them. Its `lvs` and
-`levels` found no finished engine run, its power and IR counted no engine
-power, and its DRC was killed for lack of memory while the engine's DRC
-ran beside it. `power`, `ir` and `levels` pass when run again after the
-engine's run, and so does `lvs` (13 of 13, the engine's own run taken
-for the engine); the DRC of the release 1.2 top has not been judged yet. `make checks` passed (24 checks), and every hand-off view was built
-and its check passed.
+both levels (below). It was built by one clean `make release` from a fresh
+clone of commit `d6a0e70` with `build/` empty, on 2026-12-23 in 2 h 59 min
+(record `runs/release_1_2.rst`), and is tagged `v1.2`. In that build
+release 1.0 matched all 15 of its digests and release 1.1's top all 4 of
+its own, and every release 1.2 result equalled the earlier build of
+`runs/eco_1_2.rst` byte for byte. The engine gives SIGNOFF PASS in its
+plain and its release run (30 checks each, `frozen` against release 1.0's
+engine among them). The top passes 30 checks in both runs, `frozen`
+against release 1.1's top, DRC, LVS, `levels`, timing in all four modes,
+IR, equivalence and gate-level simulation among them, and stands SIGNOFF
+OPEN on one item, the mutant draw below. `make checks` passed (24
+checks), and every hand-off view was built and its check passed.
 
 The one open item of sign-off:
 
@@ -57,13 +53,13 @@ The one open item of sign-off:
   the design and the draw were not changed.
 
 At the release bars nothing may stand open, so the top fails there on
-that item, and `make release` ends with an error. Release 1.1 (tag `v1.1`,
-`runs/release_1_1.rst`) was the last clean build.
+that item, and `make release` ends with an error. Releases 1.0 and 1.1
+(tags `v1.0` and `v1.1`, `runs/release_1_0.rst`, `runs/release_1_1.rst`)
+were built the same way and stay buildable from their tags.
 
-The figures below come from the release 1.2 build of `runs/eco_1_2.rst`
-(RTL `9b7188d`, as in release 1.1; layout scripts of commit `9b82642` and
-the commit that carries this README): the engine's sign-off, the top's
-sign-off with its power and IR run again, and `make checks`.
+The figures below come from the clean build of commit `d6a0e70`
+(`runs/release_1_2.rst`; RTL `9b7188d`, as in release 1.1): both levels'
+plain sign-off runs and `make checks`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -80,7 +76,7 @@ sign-off with its power and IR run again, and `make checks`.
 | Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.2 | met |
 | Static IR drop | engine 0.7%, top 0.9% | engine 0.116% (VDD); top 0.879% (VDD, 10.545 mV; 0.872% in release 1.1), fed at its 6 taps a rail; 275.6 mW | engine and top sign-off, release 1.2 | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner | sign-off, release 1.2 | met |
-| DRC, LVS, antennas, routing | clean | engine 0, 0, 0, 0; top LVS, antennas and routing 0, DRC not judged on release 1.2 (release 1.1: 0) | sign-off, release 1.2 | engine met; top DRC open |
+| DRC, LVS, antennas, routing | clean | engine and top 0, 0, 0, 0 | sign-off, release 1.2 | met |
 | Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; top draw 80% (24 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.4% | sign-off | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um) | sign-off goals | met |
 | Cells | about 86,000 | 158,634 logic cells over all levels (engine 37,125 synthesised, top 21,448), and 4,326 spare cells (840 an engine, 966 at the top) | sign-off | recorded, not padded or cut |
@@ -88,15 +84,13 @@ sign-off with its power and IR run again, and `make checks`.
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on both netlists, the engine's layout and sign-off with its spare
-cells and decap, the top's layout through GDS with timing, clocks, slew,
-capacitance and fanout, IR, routing, equivalence and gate-level
-simulation passing at sign-off, the product-test descriptions with the
-scan and BIST simulations that read them, flat timing, the hand-off views
-with their check, and one clean build of releases 1.0 and 1.1. What is
-open: the all-modules mutant draw at the top, one mutant short in release
-1.0 and two on the RTL of releases 1.1 and 1.2; the DRC of the release
-1.2 top; and the clean `make release` of release 1.2. The block is
-not signed off.
+cells and decap, the top's layout through GDS with every sign-off check
+but the mutant draw passing, DRC and LVS among them, the product-test
+descriptions with the scan and BIST simulations that read them, flat
+timing, the hand-off views with their check, and one clean build of each
+of releases 1.0, 1.1 and 1.2. What is open: the all-modules mutant draw
+at the top, one mutant short in release 1.0 and two on the RTL of
+releases 1.1 and 1.2. The block is not signed off.
 
 ### Release 1.2
 
@@ -155,7 +149,7 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make base-check`, `make base-check-test` | the digest check of the rebuilt release 1.0, and its test on a file changed by one byte |
 | `make handoff` | the hand-off views of release 1.2 under `build/handoff` |
 | `make signoff` | `make engine top`, `signoff run` at both levels (the engine's beside the base top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
-| `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), the hand-off views and the digest check's test |
+| `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), the top's two runs one after the other once both of the engine's have ended, then the hand-off views, the checks and the digest checks' tests (2 h 59 min on 15 cores in `runs/release_1_2.rst`) |
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
 | `make -f tests/formal/formal.mk survivors` | model checks of the top's mutant survivors and their bad inputs (SymbiYosys, up to 90 minutes each) |
