@@ -169,6 +169,13 @@ its clock wires rerouted), within the port skew limit of 1.5 ns. The
 engine's 0.318 ns of release 1.1 is the figure of its sign-off in
 ``runs/engine_closure.rst``; its port skew was not recorded then.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME``, from a fresh clone of ``f013240``
+(this record's first commit, whose build files equal ``d6a0e70``'s),
+passed in 486 s.
+
 Not run or not met
 ------------------
 
@@ -177,4 +184,7 @@ The top is not signed off: its all-modules mutant row stands in
 given on the verification page. No new test was written for this
 release. ``make eco-regs-test`` and ``make decap-trial`` are not part of
 ``make release`` and were not run in this build. No metal-only change has
-been made with the spares.
+been made with the spares. Release 1.0's commit was rebuilt inside this
+build and release 1.1's top was rebuilt by this commit's stages, both
+matching their digests; checkouts of the tags ``v1.0`` and ``v1.1``
+themselves were not built again in this session.
