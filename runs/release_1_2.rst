@@ -187,4 +187,4 @@ release. ``make eco-regs-test`` and ``make decap-trial`` are not part of
 been made with the spares. Release 1.0's commit was rebuilt inside this
 build and release 1.1's top was rebuilt by this commit's stages, both
 matching their digests; checkouts of the tags ``v1.0`` and ``v1.1``
-themselves were not built again in this session.
+themselves were not built again for this record.
