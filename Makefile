@@ -45,23 +45,21 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/load.tcl
 VIEWS := $(BUILD)/plaice_engine/views/plaice_engine.lef \
   $(foreach corner,slow typ fast,$(BUILD)/plaice_engine/views/plaice_engine_$(corner).lib)
 
-.PHONY: all engine top signoff ci-flow clean FORCE plaice_engine-views engine-base-link plaice_top-eco_regs \
+.PHONY: all engine top signoff ci-flow clean FORCE plaice_engine-views \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds))
 
 all: engine top
-engine:
-	$(MAKE) --no-print-directory engine-base-link
-	$(MAKE) --no-print-directory plaice_engine-spares $(RELEASE)/plaice_engine/views/plaice_engine.lef
+engine: plaice_engine-gds plaice_engine-views
 top: engine
 	$(MAKE) --no-print-directory plaice_top-gds
-	$(MAKE) --no-print-directory plaice_top-spares
 
 # Inputs of each stage besides its scripts and settings
 INPUTS_synth = flow/abc_delay.script $(RTL_$(1))
 INPUTS_floorplan = flow/load.tcl flow/floorplan_partition.tcl flow/floorplan_top.tcl flow/settings/$(1)/synth.tcl \
   flow/settings/$(1)/pdn.tcl $(SDC_$(1)) $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))
 INPUTS_pdn = flow/load.tcl flow/pdn_partition.tcl flow/pdn_top.tcl $(SDC_$(1)) $(BUILD)/$(1)/floorplan.odb
-INPUTS_place = flow/load.tcl flow/scan_stitch.tcl $(if $(filter plaice_top,$(1)),flow/static_tree.tcl) flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/pdn.odb
+INPUTS_place = flow/load.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/spares.tcl \
+  $(if $(filter plaice_top,$(1)),flow/static_tree.tcl) flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/pdn.odb
 INPUTS_cts = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_clock.tcl flow/block_feed.tcl flow/clock_balance.tcl \
   $(SDC_$(1)) $(BUILD)/$(1)/placed.odb
 INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_antennas.tcl $(SDC_$(1)) \
@@ -113,7 +111,6 @@ endef
 
 define openroad_stage
 $(BUILD)/$(1)/$(OUT_$(2)): $(BUILD)/$(1)/$(2).sha256
-	@if [ -L $(BUILD)/$(1) ]; then echo "$(BUILD)/$(1) is release 1.0's, linked, and is never rebuilt here"; exit 1; fi
 	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(SDC_$(1)) THREADS=$(THREADS_$(1)) $(if $(call PREVIOUS_$(2),$(1)),FROM_DB=$(call PREVIOUS_$(2),$(1))) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS_$(1)) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl \
 	  > $(BUILD)/$(1)/$(2).out 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).out; exit 1; }
@@ -122,188 +119,46 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stamp,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
-$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,plaice_engine,$(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,$(level),$(stage)))))
 
-# Release 1.0, the frozen layout of both levels, rebuilt from its tagged commit in a checkout of its own (by the
-# commit, so that a clone without tags builds it too; a tag v1.0 that names another commit stops the build). Its engine is the
-# engine of every later release, and its top is where the top's functional ECOs start. The layout is used only
-# if its files have the digests of the release 1.0 build.
-BASE_TAG := v1.0
-BASE_COMMIT := af30711c3371d8fcc0ef338c201b391d47552200
-BASE_SRC := $(BUILD)/base/src
-BASE_BUILD := $(BASE_SRC)/build
-BASE_DIGESTS := runs/release_1_0.sha256
-.PHONY: base-engine base-top base-check-engine base-check base-check-test
-$(BASE_SRC)/Makefile:
-	@tag=$$(git rev-parse -q --verify '$(BASE_TAG)^{commit}'); \
-	if [ -n "$$tag" ] && [ "$$tag" != $(BASE_COMMIT) ]; then \
-	  echo "base: the tag $(BASE_TAG) names $$tag, not release 1.0's commit $(BASE_COMMIT)"; exit 1; fi
-	rm -rf $(BASE_SRC)
-	mkdir -p $(BASE_SRC)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
-base-engine: $(BASE_SRC)/Makefile
-	$(MAKE) --no-print-directory -C $(BASE_SRC) engine
-base-top: base-engine
-	$(MAKE) --no-print-directory -C $(BASE_SRC) top
+# Earlier releases, each built by its own make from its tag, in a checkout of its own under build/releases.
+# Release 1.2's make builds release 1.0 from its commit and the ECOs of releases 1.1 and 1.2 on it.
+RELEASE_TAG ?= v1.2
+RELEASES := $(BUILD)/releases
+.PHONY: release-from-tag
+release-from-tag:
+	@git rev-parse -q --verify '$(RELEASE_TAG)^{commit}' > /dev/null || { echo "no tag $(RELEASE_TAG)"; exit 1; }
+	rm -rf $(RELEASES)/$(RELEASE_TAG)
+	mkdir -p $(RELEASES)/$(RELEASE_TAG)
+	git archive $(RELEASE_TAG) | tar -x -C $(RELEASES)/$(RELEASE_TAG)
+	$(MAKE) --no-print-directory -C $(RELEASES)/$(RELEASE_TAG) release
 
-# The digests of the release 1.0 build, checked before anything reads the base, the engine's as soon as it is
-# built, and a file changed by one byte must fail the same check
-base-check-engine: base-engine
-	grep ' plaice_engine/' $(BASE_DIGESTS) | (cd $(BASE_BUILD) && sha256sum --check --strict -)
-base-check: base-top base-check-engine
-	cd $(BASE_BUILD) && sha256sum --check --strict $(abspath $(BASE_DIGESTS))
-base-check-test: base-top
-	rm -rf $(BUILD)/base/check_test
-	mkdir -p $(BUILD)/base/check_test/plaice_top
-	cp $(BASE_BUILD)/plaice_top/synth.v $(BUILD)/base/check_test/plaice_top/
-	echo >> $(BUILD)/base/check_test/plaice_top/synth.v
-	grep ' plaice_top/synth.v$$' $(BASE_DIGESTS) > $(BUILD)/base/check_test/digests.sha256
-	if (cd $(BUILD)/base/check_test && sha256sum --check --strict digests.sha256); then \
-	  echo "base-check-test: a changed synth.v passed the digest check"; exit 1; fi
-	@echo "base-check-test: a changed synth.v is refused"
-
-# The engine is release 1.0's, taken as it stands and linked, for the release 1.1 top and as the start of the
-# release 1.2 engine. Nothing here rebuilds it: the release 1.1 top's GDS reads it in the base, and a stage
-# rule that would write through the link stops.
-engine-base-link: base-check-engine
-	@if [ -e $(BUILD)/plaice_engine ] && [ ! -L $(BUILD)/plaice_engine ]; then \
-	  echo "engine: $(BUILD)/plaice_engine is a folder of its own; release 1.0's engine is linked there"; exit 1; fi
-	ln -sfn base/src/build/plaice_engine $(BUILD)/plaice_engine
-
-# The top's functional ECO of release 1.1 on release 1.0's routed top, redone when the content of its script,
-# settings, constraints, the new synthesis or the base changes
-INPUTS_eco_regs = flow/eco_regs.tcl $(FLOW_COMMON) flow/load.tcl flow/extract.tcl flow/finish.tcl flow/report_clock.tcl \
-  flow/report_paths.tcl flow/picture.py $(wildcard flow/settings/plaice_top/*.tcl) $(SDC_plaice_top) \
-  $(BUILD)/plaice_top/synth.v $(BASE_BUILD)/plaice_top/final.odb $(BASE_BUILD)/plaice_top/scan_chains.txt
-$(BUILD)/plaice_top/eco_regs.sha256: FORCE | base-check $(BUILD)/plaice_top/synth.v $(KIT_LIBS)
-	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_eco_regs) | sha256sum > $@.new.$$$$; \
-	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
-$(BUILD)/plaice_top/final.odb: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base-link
-	LEVEL=plaice_top OUT=$(BUILD)/plaice_top SDC=$(SDC_plaice_top) THREADS=$(THREADS_plaice_top) \
-	  FROM_DB=$(BASE_BUILD)/plaice_top/final.odb SYNTH=$(BUILD)/plaice_top/synth.v \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_top) -log $(BUILD)/plaice_top/eco_regs.log flow/eco_regs.tcl \
-	  > $(BUILD)/plaice_top/eco_regs.out 2>&1 || { tail -20 $(BUILD)/plaice_top/eco_regs.out; exit 1; }
-plaice_top-eco_regs: $(BUILD)/plaice_top/final.odb
-
-# The stage on two bad inputs beside the build: more hold uncertainty at the new flops, which its local repair
-# must mend, and more setup uncertainty than a period at one of them, which must stop it
-.PHONY: eco-regs-test
-eco-regs-test: $(BUILD)/plaice_top/eco_regs.sha256 | engine-base-link
-	for case in hold setup; do \
-	  rm -rf $(BUILD)/eco_test_$$case; mkdir -p $(BUILD)/eco_test_$$case; \
-	  LEVEL=plaice_top OUT=$(BUILD)/eco_test_$$case SDC=$(SDC_plaice_top) THREADS=$(THREADS_plaice_top) \
-	    FROM_DB=$(BASE_BUILD)/plaice_top/final.odb SYNTH=$(BUILD)/plaice_top/synth.v \
-	    ECO_TEST_SDC=tests/cases/eco_regs_$$case.sdc $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_top) \
-	    -log $(BUILD)/eco_test_$$case/eco_regs.log flow/eco_regs.tcl > $(BUILD)/eco_test_$$case/eco_regs.out 2>&1 \
-	    && echo 0 > $(BUILD)/eco_test_$$case/status || echo 1 > $(BUILD)/eco_test_$$case/status; \
-	done
-	grep -E '^eco_regs: repair round 1, [1-9]' $(BUILD)/eco_test_hold/eco_regs.out
-	grep -E '^eco_regs_repair_1: slack' $(BUILD)/eco_test_hold/eco_regs.out
-	@if [ "$$(cat $(BUILD)/eco_test_hold/status)" != 0 ]; then \
-	  tail -5 $(BUILD)/eco_test_hold/eco_regs.out; echo "eco-regs-test: the repair did not mend the hold misses"; exit 1; fi
-	@if [ "$$(cat $(BUILD)/eco_test_setup/status)" = 0 ] || \
-	  ! grep -q 'eco_regs: the edit leaves worst slack' $(BUILD)/eco_test_setup/eco_regs.out; then \
-	  echo "eco-regs-test: a setup miss beyond repair did not stop the stage"; exit 1; fi
-	@grep -E '^eco_regs: repair round|^eco_regs_repair_[0-9]: slack|edit leaves' $(BUILD)/eco_test_setup/eco_regs.out
-	@echo "eco-regs-test: the hold misses were repaired, and the setup miss stopped the stage"
-
-# Release 1.2: spare cells and decoupling fill on both levels, as base-layer ECOs into a folder of their own,
-# so that release 1.0's engine and release 1.1's top stay as they were built. The engine starts from release
-# 1.0's engine, the top from release 1.1's, whose digests are checked first. Every later view, check and
-# hand-off reads this folder.
-RELEASE := $(BUILD)/release_1_2
-RELEASE_1_1_DIGESTS := runs/release_1_1.sha256
-RELEASE_KIT_LIBS := $(KIT_LIBS:$(BUILD)/kit/%=$(RELEASE)/kit/%)
-$(RELEASE)/kit/%.lib: $(BUILD)/kit/%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The release 1.1 top as make rebuilt it, against the digests of its clean build
-.PHONY: release-1-1-check release-1-1-check-test
-release-1-1-check: $(BUILD)/plaice_top/final.gds
-	cd $(BUILD) && sha256sum --check --strict $(abspath $(RELEASE_1_1_DIGESTS))
-release-1-1-check-test: $(BUILD)/plaice_top/final.gds
-	rm -rf $(BUILD)/release_1_1_test && mkdir -p $(BUILD)/release_1_1_test/plaice_top
-	cp $(BUILD)/plaice_top/final.v $(BUILD)/release_1_1_test/plaice_top/
-	sed -i '1s/^/\/\/ changed\n/' $(BUILD)/release_1_1_test/plaice_top/final.v
-	grep ' plaice_top/final.v$$' $(RELEASE_1_1_DIGESTS) > $(BUILD)/release_1_1_test/digests.sha256
-	if (cd $(BUILD)/release_1_1_test && sha256sum --check --strict digests.sha256); then \
-	  echo "release-1-1-check-test: a changed final.v passed the digest check"; exit 1; fi
-	@echo "release-1-1-check-test: a changed final.v is refused"
-
-START_plaice_engine := $(BUILD)/plaice_engine
-START_plaice_top := $(BUILD)/plaice_top
-START_CHECK_plaice_engine := engine-base-link
-START_CHECK_plaice_top := release-1-1-check
-INPUTS_spares = flow/eco_spares.tcl flow/settings/spares.tcl $(FLOW_COMMON) flow/load.tcl flow/extract.tcl \
-  flow/finish.tcl flow/report_clock.tcl flow/report_paths.tcl flow/picture.py \
-  $(foreach stage,synth floorplan pdn place cts route finish abstract,$(wildcard flow/settings/$(1)/$(stage).tcl)) \
-  $(SDC_$(1)) $(START_$(1))/final.odb $(START_$(1))/scan_chains.txt \
-  $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/views/plaice_engine.lef)
-define spares_stage
-$(RELEASE)/$(1)/spares.sha256: FORCE | $(START_CHECK_$(1)) $(RELEASE_KIT_LIBS) $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/views/plaice_engine.lef)
-	@mkdir -p $$(@D)
-	@sha256sum $(call INPUTS_spares,$(1)) | sha256sum > $$@.new.$$$$$$$$; \
-	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
-$(RELEASE)/$(1)/final.odb: $(RELEASE)/$(1)/spares.sha256
-	cp $(START_$(1))/scan_chains.txt $(RELEASE)/$(1)/scan_chains.txt
-	LEVEL=$(1) OUT=$(RELEASE)/$(1) SDC=$(SDC_$(1)) THREADS=$(THREADS_$(1)) FROM_DB=$(START_$(1))/final.odb \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS_$(1)) -log $(RELEASE)/$(1)/eco_spares.log flow/eco_spares.tcl \
-	  > $(RELEASE)/$(1)/eco_spares.out 2>&1 || { tail -20 $(RELEASE)/$(1)/eco_spares.out; exit 1; }
-$(RELEASE)/$(1)/gds.sha256: FORCE | $(RELEASE)/$(1)/final.odb $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/final.gds)
-	@sha256sum flow/gds.py $(RELEASE)/$(1)/final.odb $(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/final.gds) \
-	  | sha256sum > $$@.new.$$$$$$$$; \
-	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
-$(RELEASE)/$(1)/final.gds: $(RELEASE)/$(1)/gds.sha256
-	LEVEL=$(1) OUT=$(RELEASE)/$(1) BLOCK_GDS="$(if $(filter plaice_top,$(1)),$(RELEASE)/plaice_engine/final.gds)" \
-	  $(KLAYOUT) -zz -r flow/gds.py > $(RELEASE)/$(1)/gds.log 2>&1 || { tail -20 $(RELEASE)/$(1)/gds.log; exit 1; }
-.PHONY: $(1)-spares
-$(1)-spares: $(RELEASE)/$(1)/final.gds
-endef
-$(foreach level,$(LEVELS),$(eval $(call spares_stage,$(level))))
-
-# Abstract of the release 1.2 engine, which the release 1.2 top reads, one corner a session
-RELEASE_VIEWS := $(RELEASE)/plaice_engine/views/plaice_engine.lef \
-  $(foreach corner,slow typ fast,$(RELEASE)/plaice_engine/views/plaice_engine_$(corner).lib)
-$(RELEASE_VIEWS) &: $(RELEASE)/plaice_engine/final.odb flow/abstract.tcl flow/load.tcl $(SDC_plaice_engine)
-	mkdir -p $(RELEASE)/plaice_engine/views
-	for corner in slow typ fast; do \
-	  LEVEL=plaice_engine OUT=$(RELEASE)/plaice_engine SDC=$(SDC_plaice_engine) THREADS=$(THREADS_plaice_engine) \
-	    FROM_DB=$(RELEASE)/plaice_engine/final.odb VIEW_CORNER=$$corner SDC_FOR_VIEWS=1 \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_engine) -log $(RELEASE)/plaice_engine/views_$$corner.log \
-	    flow/abstract.tcl > $(RELEASE)/plaice_engine/views_$$corner.out 2>&1 || exit 1; \
+# Start of the frozen check: release 1.2's die, rows and pins of each level, written once from its clean build
+# into signoff/start/ by flow/frozen_start.tcl, which refuses a database without that build's digest. Sign-off
+# compares the new layouts' ports, pins, pin order and outline with these files.
+FROZEN_FROM ?= $(RELEASES)/v1.2/build/release_1_2
+.PHONY: frozen-start
+frozen-start:
+	for level in $(LEVELS); do \
+	  LEVEL=$$level OUT=$(BUILD)/frozen_start FROM_DB=$(FROZEN_FROM)/$$level/final.odb \
+	    DIGESTS=runs/release_1_2.sha256 DEF=signoff/start/$$level.def \
+	    $(OPENROAD) -exit -no_init -log $(BUILD)/frozen_start_$$level.log flow/frozen_start.tcl || exit 1; \
 	done
 
-# Trial of decap placed after routing in every free site of release 1.0's engine, with the kit's Metal1 rules
-# alone, and the same rules on one decap cell with a Metal1 shape too near its supply finger, which must fail
-# M1.b. The release 1.2 stage chooses its decap sites by query of the routed Metal1 and Via1 all the same.
-DECAP_TRIAL := $(RELEASE)/decap_trial
-DECAP_TRIAL_COUNT = $(PYTHON_EXE) -c "import klayout.rdb as r, glob, collections, sys; d = r.ReportDatabase(''); \
-  d.load(glob.glob(sys.argv[1] + '/*.lyrdb')[0]); \
-  print(collections.Counter(d.category_by_id(i.category_id()).name() for i in d.each_item()))"
-.PHONY: decap-trial
-decap-trial: engine-base-link
-	rm -rf $(DECAP_TRIAL) && mkdir -p $(DECAP_TRIAL)
-	LEVEL=plaice_engine OUT=$(DECAP_TRIAL) SDC=$(SDC_plaice_engine) THREADS=$(THREADS_plaice_engine) \
-	  FROM_DB=$(BUILD)/plaice_engine/final.odb $(OPENROAD) -exit -no_init -threads $(THREADS_plaice_engine) \
-	  -log $(DECAP_TRIAL)/trial.log flow/decap_trial.tcl > $(DECAP_TRIAL)/trial.out 2>&1
-	LEVEL=plaice_engine OUT=$(DECAP_TRIAL) $(KLAYOUT) -zz -r flow/gds.py > $(DECAP_TRIAL)/gds.log 2>&1
-	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DECAP_TRIAL)/final.gds \
-	  --topcell=plaice_engine --table=metal1 --mp=4 --run_dir=$(DECAP_TRIAL)/drc > $(DECAP_TRIAL)/drc.log 2>&1
-	grep -E 'decap_trial:' $(DECAP_TRIAL)/trial.out
-	grep -E 'Executing rule|violations' $(DECAP_TRIAL)/drc.log
-	$(DECAP_TRIAL_COUNT) $(DECAP_TRIAL)/drc
-	GDS=$(DECAP_TRIAL)/final.gds OUT=$(DECAP_TRIAL)/bad.gds $(KLAYOUT) -zz -r flow/decap_trial_bad.py
-	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DECAP_TRIAL)/bad.gds \
-	  --topcell=decap_trial_bad --table=metal1 --run_dir=$(DECAP_TRIAL)/drc_bad > $(DECAP_TRIAL)/drc_bad.log 2>&1 || true
-	$(DECAP_TRIAL_COUNT) $(DECAP_TRIAL)/drc_bad | tee $(DECAP_TRIAL)/drc_bad.txt
-	grep -q "'M1.b'" $(DECAP_TRIAL)/drc_bad.txt
+# A database other than release 1.2's must be refused: here release 1.2's top in place of its engine
+.PHONY: frozen-start-test
+frozen-start-test:
+	if LEVEL=plaice_engine OUT=$(BUILD)/frozen_start_test FROM_DB=$(FROZEN_FROM)/plaice_top/final.odb \
+	    DIGESTS=runs/release_1_2.sha256 DEF=$(BUILD)/frozen_start_test/plaice_engine.def \
+	    $(OPENROAD) -exit -no_init flow/frozen_start.tcl > $(BUILD)/frozen_start_test.log 2>&1; then \
+	  echo "frozen-start-test: a wrong database was accepted"; exit 1; fi
+	grep -q "not release 1.2's" $(BUILD)/frozen_start_test.log
+	@echo "frozen-start-test: a wrong database is refused"
 
 # GDS of the routed level, with the cells', SRAMs' and hardened blocks' own GDS merged in, redone like the
 # stages when the content of the database, the script or a block's GDS changes
 GDS_plaice_engine =
-GDS_plaice_top = $(BASE_BUILD)/plaice_engine/final.gds
+GDS_plaice_top = $(BUILD)/plaice_engine/final.gds
 define gds_stage
 $(BUILD)/$(1)/gds.sha256: FORCE | $(BUILD)/$(1)/final.odb $(GDS_$(1))
 	@sha256sum flow/gds.py $(BUILD)/$(1)/final.odb $(GDS_$(1)) | sha256sum > $$@.new.$$$$$$$$; \
@@ -333,9 +188,12 @@ plaice_engine-views: $(VIEWS)
 runs/%_placed.png: $(BUILD)/%/placed.odb flow/picture.py
 	@mkdir -p runs
 	LEVEL=$* OUT=$(BUILD)/$* DEF=$(BUILD)/$*/placed.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
-runs/%_routed.png: $(RELEASE)/%/final.odb flow/picture.py
+runs/%_routed.png: $(BUILD)/%/final.odb flow/picture.py
 	@mkdir -p runs
-	LEVEL=$* OUT=$(RELEASE)/$* DEF=$(RELEASE)/$*/final.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
+	LEVEL=$* OUT=$(BUILD)/$* DEF=$(BUILD)/$*/final.def PICTURE=$@ $(KLAYOUT) -zz -r flow/picture.py
+
+# The final layouts, which the checks and the hand-off views read
+RELEASE := $(BUILD)
 
 # Sign-off of both levels on the routed layouts, then the project's own checks. The engine's sign-off runs
 # beside the top's flow, two jobs at a time. The checks read the sign-off runs' parasitics, so they run in
@@ -381,7 +239,8 @@ release:
 	$(MAKE) --no-print-directory --jobs=3 RELEASE_ORDER=1 SIGNOFF_JOBS_plaice_top=$(RELEASE_SIGNOFF_JOBS_plaice_top) \
 	  release-plaice_top
 	$(MAKE) --no-print-directory $(BUILD)/handoff/scan_chains.txt $(BUILD)/handoff/bist.txt
-	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks base-check-test release-1-1-check-test \
+	$(MAKE) --no-print-directory --keep-going --jobs=2 handoff checks compare-ports compare-ports-test equiv-units \
+	  equiv-units-test power-breakdown \
 	  || echo 1 > $(BUILD)/signoff/checks.status
 	@status=0; for log in $(LEVELS:%=$(BUILD)/signoff/%.log) $(LEVELS:%=$(BUILD)/signoff/release/%.log); do \
 	  verdict=$$(tail -1 $$log); echo "$$log: $$verdict"; \
@@ -400,6 +259,9 @@ endef
 $(eval $(call release_level,plaice_engine,signoff-plaice_engine))
 $(eval $(call release_level,plaice_top,top release-plaice_engine $(if $(RELEASE_ORDER),signoff-plaice_top)))
 -include scripts/checks.mk
+-include scripts/compare.mk
+-include scripts/power.mk
+-include tests/equiv/equiv.mk
 
 # Continuous integration: the engine through global placement
 ci-flow: plaice_engine-pdn

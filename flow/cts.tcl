@@ -12,7 +12,7 @@ if {$block_masters ne {}} {
 
 # Tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
@@ -80,6 +80,9 @@ set report_stage cts
 source $flow_dir/report_clock.tcl
 report_design_area
 report_slacks cts
+
+# Power with the tool's default switching activity, so that only the clock network's figure means much here
+report_power -corner slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -sort_by_slack -format full -fields {fanout} > $out/cts_paths.rpt

@@ -9,11 +9,13 @@ if {$timing_driven} {
 }
 global_placement {*}$place_args
 
-# Scan chains by location, buffer trees of static nets, then supplies of the new cells
+# Scan chains by location, buffer trees of static nets, spare groups off the chains, then supplies of the new
+# cells
 source $flow_dir/scan_stitch.tcl
 if {[info exists static_registers]} {
   source $flow_dir/static_tree.tcl
 }
+source $flow_dir/spares.tcl
 global_connect
 
 # A buffer at every port, then electrical repair, legalisation and setup repair on the legal placement

@@ -5,11 +5,9 @@ source [file dirname [info script]]/load.tcl
 set stage_start [clock seconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Plain fill cells before routing, and decap after it (flow/eco_spares.tcl), at sites that no routed Metal1
-# or Via1 shape comes near. Decap in every free site of the routed release 1.0 engine gave no Metal1 fault
-# in the kit's rules (make decap-trial), so the old claim that decap breaks M1.b did not hold there. The
-# half-density bands under the macros served placement only, and fill kept out of them would leave a lone
-# sg13g2_fill_1 that breaks pSD.k.
+# Fill before routing: decap in every free run of four sites or more, plain fill in the rest. The half-density
+# bands under the macros served placement only, and fill kept out of them would leave a lone sg13g2_fill_1
+# that breaks pSD.k.
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

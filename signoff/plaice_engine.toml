@@ -6,19 +6,22 @@ design = "designs/plaice_engine.json"
 [vars]
 build = "build"
 
-# Release 1.2: release 1.0's engine with spare cells and decap added by flow/eco_spares.tcl
+# Release 2.0, built from its RTL by the flow
 [files]
 synth = "$build/plaice_engine/synth.v"
-odb = "$build/release_1_2/plaice_engine/final.odb"
-gds = "$build/release_1_2/plaice_engine/final.gds"
+odb = "$build/plaice_engine/final.odb"
+gds = "$build/plaice_engine/final.gds"
 
-# The ECO keeps release 1.0's engine. The spare flops are sinks of their tie cells, which the clock tree's
-# check counts, so they are excepted.
+# Release 2.0 is a drop-in for release 1.2, so its ports, pins and outline are release 1.2's, against the
+# die, rows and pins that flow/frozen_start.tcl wrote from release 1.2's clean build
 [frozen]
-start = "$build/plaice_engine/final.odb"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*"]
-reason = "the spare flops' clock pins are tied low by their group's tie cells, which makes each one a new sink of a tie cell"
+start = "signoff/start/plaice_engine.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Release 2.0's power at the workload, at least 10% under release 1.2's
+[[goal]]
+figure = "power_mw"
+max = 53.0
 
 # Modes, one SDC for all
 [[mode]]

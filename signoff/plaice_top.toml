@@ -7,20 +7,22 @@ patience = 4
 [vars]
 build = "build"
 
-# Release 1.2: release 1.1's top, as make rebuilds it and checks its digests, with spare cells and decap added
-# by flow/eco_spares.tcl
+# Release 2.0, built from its RTL by the flow
 [files]
 synth = "$build/plaice_top/synth.v"
-odb = "$build/release_1_2/plaice_top/final.odb"
-gds = "$build/release_1_2/plaice_top/final.gds"
+odb = "$build/plaice_top/final.odb"
+gds = "$build/plaice_top/final.gds"
 
-# The ECO keeps release 1.1's top. The spare flops are sinks of their tie cells, which the clock tree's check
-# counts, so they are excepted.
+# Release 2.0 is a drop-in for release 1.2, so its ports, pins and outline are release 1.2's, against the
+# die, rows and pins that flow/frozen_start.tcl wrote from release 1.2's clean build
 [frozen]
-start = "$build/plaice_top/final.odb"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*"]
-reason = "the spare flops' clock pins are tied low by their group's tie cells, which makes each one a new sink of a tie cell"
+start = "signoff/start/plaice_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Release 2.0's power at the workload, at least 10% under release 1.2's
+[[goal]]
+figure = "power_mw"
+max = 248.0
 
 # Modes, one SDC for all
 [[mode]]
@@ -54,9 +56,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "plaice_engine"
-lef = "$build/release_1_2/plaice_engine/views/plaice_engine.lef"
-gds = "$build/release_1_2/plaice_engine/final.gds"
-lib = { slow = "$build/release_1_2/plaice_engine/views/plaice_engine_slow.lib", typical = "$build/release_1_2/plaice_engine/views/plaice_engine_typ.lib", fast = "$build/release_1_2/plaice_engine/views/plaice_engine_fast.lib" }
+lef = "$build/plaice_engine/views/plaice_engine.lef"
+gds = "$build/plaice_engine/final.gds"
+lib = { slow = "$build/plaice_engine/views/plaice_engine_slow.lib", typical = "$build/plaice_engine/views/plaice_engine_typ.lib", fast = "$build/plaice_engine/views/plaice_engine_fast.lib" }
 
 # Port budgets where the specification gives none: functional ports while shifting keep their own
 # figures, and clocks, resets and scan pins outside shift get the board's driver and load

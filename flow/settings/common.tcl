@@ -27,7 +27,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set lockup_cell sg13g2_dllrq_1
 set scan_out_buffer sg13g2_buf_1
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Fill, widest first: decap wherever four sites or more are free, so that the supply gains its capacitance, and
+# plain fill in the narrower gaps
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Only the scan-enabled clock gate may be used, and dfrbp_2 has no scan twin
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

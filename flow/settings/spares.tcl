@@ -1,5 +1,4 @@
-# Spare cells and decoupling fill of release 1.2, read by flow/eco_spares.tcl alone, so that no earlier stage
-# is redone for them
+# Spare cells, placed with the design after global placement (flow/spares.tcl)
 
 # Spare group: gates and flops of a later metal-only change, tied off, with the tie cells' fanout kept
 # under the limit of 8
@@ -28,15 +27,3 @@ set spare_control(plaice_top) {u_regs.* u_regs_host.* u_frames.u_scheduler.* u_f
 # Every standard cell within about 200 um of a group: the top's 12 by 9 grid leaves a few cells at up to
 # 207 um, and a finer grid would take a third more groups
 set spare_reach 210.0
-
-# A group's cells go to free sites within this distance of its grid point, or two or three times it
-set spare_search 80.0
-
-# No spare cell within spare_critical_margin of a cell on the spare_critical_paths worst setup paths below
-# spare_critical_slack, since the tie nets' wires couple into the paths beside them
-set spare_critical_slack 0.5
-set spare_critical_paths 5000
-set spare_critical_margin 20.0
-
-# Decoupling fill, widest first, in free sites after routing
-set decap_cells {sg13g2_decap_8 sg13g2_decap_4}

@@ -1,11 +1,16 @@
 # Clock tree
-# Leaves of at most 8 sinks for the kit's fanout limit, and a buffer every 100 um along the trunks. With
-# sg13g2_buf_16 allowed, the slow-corner skew fell from 0.32 to 0.22 ns at the same insertion delay.
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+# Leaves of at most 8 sinks for the kit's fanout limit. Release 1.2 took sg13g2_buf_16 for every buffer, and a
+# buffer every 100 um, which put 11 or 12 buffers between the pin and a register and cost 15.5 mW, a quarter of
+# the engine's power. With sg13g2_buf_8 alone, every 200 um, on release 1.0's placement (scripts/cts_trial.tcl,
+# runs/power_2_0.rst): 7 or 8 buffers, 15% less wire to each register, the tree's power 44% lower with the
+# tool's default activity, insertion 1.54 to 1.78 ns and skew 0.24 ns, against 1.73 to 2.02 and 0.28 ns.
+# Leaves of sg13g2_buf_4 saved another 13% but spread the sinks over 0.41 ns, past the skew budget of 0.3 ns.
+set cts_buffers {sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 
 # Repair after the tree
 set cts_setup_margin 0.05

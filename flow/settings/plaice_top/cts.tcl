@@ -1,13 +1,15 @@
 # Clock tree
-# Leaves of at most 8 sinks for the kit's fanout limit, and a buffer every 100 um along the trunks. The
-# engines' clock pins are macro sinks, balanced against the registers with the insertion delay that their
-# Liberty views give (max_clock_tree_path).
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+# Leaves of at most 8 sinks for the kit's fanout limit. The engines' clock pins are macro sinks, balanced
+# against the registers with the insertion delay that their Liberty views give (max_clock_tree_path). As in
+# the engine, sg13g2_buf_8 every 200 um in place of release 1.2's sg13g2_buf_16 every 100 um, which drove the
+# same leaves with twice the input load and twice the levels.
+set cts_buffers {sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set clock_fanout 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 
 # Port budgets count from the mean clock arrival at the port registers. The SDC is read again once the tree's
 # wires are estimated or extracted (tree, global route and ECO stages), because read before them it took
