@@ -183,6 +183,7 @@ module plaice_decoder #(
   ) u_acquisition_windows (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .init               (pass_init),
     .init_position      (10'(2 * WINDOW - 1)),
     .init_product       (second_product),
@@ -219,6 +220,7 @@ module plaice_decoder #(
   ) u_write_windows (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .init               (pass_init),
     .init_position      (10'(WINDOW - 1)),
     .init_product       (first_product),

@@ -7,6 +7,7 @@
 module plaice_drain (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [7:0]  length,
   output logic        bank_en,
@@ -38,16 +39,47 @@ module plaice_drain (
   assign output_free = !dr_valid || dr_ready;
   assign issue = issuing && (!word_end || (!completion_pending && output_free));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reset also opens the gates of flops that have one, so that they take their reset value at the
+  // clock edges in reset even where the reset net never falls in simulation.
+
+  // Issue position
+  logic issue_clk;
+
+  plaice_clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start || issue),
+    .scan_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       next_byte <= '0;
     end else if (start) begin
       issuing <= 1'b1;
       next_byte <= '0;
-    end else if (issue) begin
+    end else begin
       issuing <= !frame_end;
       next_byte <= following[7:0];
+    end
+  end
+
+  // Bank byte
+  logic byte_clk;
+
+  plaice_clock_gate u_byte_gate (
+    .clk     (clk),
+    .enable  (!rst_n || issue),
+    .scan_en (scan_en),
+    .gclk    (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_byte <= '0;
+    end else begin
+      bank_byte <= next_byte;
     end
   end
 
@@ -68,7 +100,6 @@ module plaice_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_en <= 1'b0;
-      bank_byte <= '0;
       access_valid <= 1'b0;
       access_pad <= 1'b0;
       access_word_end <= 1'b0;
@@ -83,9 +114,6 @@ module plaice_drain (
       return_frame_end <= 1'b0;
     end else begin
       bank_en <= issue && (next_byte < length);
-      if (issue) begin
-        bank_byte <= next_byte;
-      end
       access_valid <= issue;
       access_pad <= next_byte >= length;
       access_word_end <= word_end;
@@ -109,13 +137,20 @@ module plaice_drain (
   // Bit 7 is A of the first couple, which lies in the even bank at port A.
   logic [7:0]  byte_value;
   logic [23:0] assembly;
+  logic        assembly_clk;
 
   assign byte_value = return_pad ? 8'h00 : {even_a_hard, odd_a_hard, even_b_hard, odd_b_hard};
 
-  always_ff @(posedge clk) begin
-    if (return_valid && !return_word_end) begin
-      assembly <= {assembly[15:0], byte_value};
-    end
+  // Assembly shift
+  plaice_clock_gate u_assembly_gate (
+    .clk     (clk),
+    .enable  (return_valid && !return_word_end),
+    .scan_en (scan_en),
+    .gclk    (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    assembly <= {assembly[15:0], byte_value};
   end
 
   // Output word
@@ -139,10 +174,18 @@ module plaice_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid && return_word_end) begin
-      dr_data <= {assembly, byte_value};
-    end
+  // Output data
+  logic data_clk;
+
+  plaice_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (return_valid && return_word_end),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    dr_data <= {assembly, byte_value};
   end
 
 endmodule

@@ -72,17 +72,9 @@ module plaice_engine #(
       loaded <= 1'b0;
       decoding <= 1'b0;
       decode_start <= 1'b0;
-      frame_size <= '0;
-      frame_tag <= '0;
-      frame_length <= '0;
-      drain_length <= '0;
-      dr_tag <= '0;
     end else begin
       if (grant) begin
         ld_ready <= 1'b0;
-        frame_size <= ld_size;
-        frame_tag <= ld_tag;
-        frame_length <= ld_length;
       end else if (decode_done) begin
         ld_ready <= 1'b1;
       end
@@ -98,10 +90,51 @@ module plaice_engine #(
           decoding <= 1'b0;
         end
       end
-      if (decode_done) begin
-        drain_length <= frame_length;
-        dr_tag <= frame_tag;
-      end
+    end
+  end
+
+  // The reset also opens the gates of flops that have one, so that they take their reset value at the
+  // clock edges in reset even where the reset net never falls in simulation.
+
+  // Frame size, tag and length
+  logic frame_clk;
+
+  plaice_clock_gate u_frame_gate (
+    .clk     (core_clk),
+    .enable  (!rst_n || grant),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_size <= '0;
+      frame_tag <= '0;
+      frame_length <= '0;
+    end else begin
+      frame_size <= ld_size;
+      frame_tag <= ld_tag;
+      frame_length <= ld_length;
+    end
+  end
+
+  // Drain length and tag
+  logic drain_clk;
+
+  plaice_clock_gate u_drain_gate (
+    .clk     (core_clk),
+    .enable  (!rst_n || decode_done),
+    .scan_en (scan_en),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_length <= '0;
+      dr_tag <= '0;
+    end else begin
+      drain_length <= frame_length;
+      dr_tag <= frame_tag;
     end
   end
 
@@ -113,6 +146,7 @@ module plaice_engine #(
   plaice_load u_load (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (grant),
     .length    (ld_length),
     .valid     (ld_valid),
@@ -176,6 +210,7 @@ module plaice_engine #(
   plaice_drain u_drain (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (decode_done),
     .length       (drain_length),
     .bank_en      (drain_en),

@@ -4,6 +4,7 @@
 module plaice_load (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [7:0]  length,
   input  logic        valid,
@@ -19,24 +20,41 @@ module plaice_load (
 
   assign take = valid && (words_left != '0);
 
-  // Word count and write flops
-  // The address restarts at all ones so that the first write goes to address 0.
+  // Write strobe and completion
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_left <= '0;
       complete <= 1'b0;
       llr_we <= 1'b0;
-      llr_addr <= '1;
     end else begin
       complete <= take && (words_left == 9'd1);
       llr_we <= take;
-      if (start) begin
-        words_left <= {length, 1'b0};
-        llr_addr <= '1;
-      end else if (take) begin
-        words_left <= words_left - 1'b1;
-        llr_addr <= llr_addr + 1'b1;
-      end
+    end
+  end
+
+  // The reset also opens the gates of flops that have one, so that they take their reset value at the
+  // clock edges in reset even where the reset net never falls in simulation.
+
+  // Word count and address
+  // The address restarts at all ones so that the first write goes to address 0.
+  logic count_clk;
+
+  plaice_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start || take),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= '0;
+      llr_addr <= '1;
+    end else if (start) begin
+      words_left <= {length, 1'b0};
+      llr_addr <= '1;
+    end else begin
+      words_left <= words_left - 1'b1;
+      llr_addr <= llr_addr + 1'b1;
     end
   end
 

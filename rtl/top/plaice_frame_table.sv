@@ -163,16 +163,35 @@ module plaice_frame_table
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // free granules
+  logic granule_clk;
+
+  plaice_clock_gate u_granule_gate (
+    .clk     (clk),
+    .enable  (!rst_n || alloc_valid || granule_free_valid),
+    .scan_en (scan_en),
+    .gclk    (granule_clk)
+  );
+
+  // Only an allocation or a granule release changes the vector and its count. The reset
+  // opens the gate too, so that the flops still take their reset value at the clock edges
+  // in reset, even where the reset net never falls in simulation.
+  always_ff @(posedge granule_clk or negedge rst_n) begin
     if (!rst_n) begin
       granule_free_q <= '1;
       granules_free_q <= 5'(GRANULES);
+    end else begin
+      granule_free_q <= (granule_free_q & ~pick_mask) | release_mask;
+      granules_free_q <= granules_free_q - (alloc_valid ? {3'b000, need} : 5'd0) + {4'd0, granule_free_valid};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pick_q[0] <= 5'd0;
       pick_q[1] <= 5'd1;
       pick_q[2] <= 5'd2;
     end else begin
-      granule_free_q <= (granule_free_q & ~pick_mask) | release_mask;
-      granules_free_q <= granules_free_q - (alloc_valid ? {3'b000, need} : 5'd0) + {4'd0, granule_free_valid};
       pick_q[0] <= lowest.first;
       pick_q[1] <= lowest.second;
       pick_q[2] <= lowest.third;

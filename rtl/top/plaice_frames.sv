@@ -131,6 +131,7 @@ module plaice_frames
   plaice_ingress u_ingress (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .in_valid             (in_valid),
     .in_marker            (in_data[63]),
     .in_fields            (in_data[27:0]),
@@ -162,6 +163,7 @@ module plaice_frames
   plaice_scheduler u_scheduler (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .choose_size       (desc_size),
     .choice_valid      (choice_valid),
     .choice_bank       (choice_bank),
@@ -238,6 +240,7 @@ module plaice_frames
   plaice_reassembly u_reassembly (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .admit_enable      (admit_enable),
     .timeout           (timeout),
     .stop              (stop),
@@ -287,6 +290,7 @@ module plaice_frames
   plaice_reorder u_reorder (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .dr_valid             (dr_valid),
     .dr_data              (dr_data),
     .dr_last              (dr_last),

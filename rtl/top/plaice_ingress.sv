@@ -9,6 +9,7 @@ module plaice_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_marker,
@@ -146,21 +147,30 @@ module plaice_ingress
   assign port_allow = grant_load || (port_taken ? grant_q > 9'd1 : grant_q != 9'd0);
   assign port_allow_after = port_taken ? grant_q > 9'd2 : grant_q > 9'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reset also opens each gate in front of flops with a reset, so that they still take
+  // their reset value at the clock edges in reset, even where the reset net never falls in
+  // simulation.
+
+  // granted words
+  logic grant_clk;
+
+  plaice_clock_gate u_grant_gate (
+    .clk     (clk),
+    .enable  (!rst_n || grant_load || port_taken),
+    .scan_en (scan_en),
+    .gclk    (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_q <= '0;
       descriptor_q <= 1'b0;
+    end else if (grant_load) begin
+      grant_q <= grant_words;
+      descriptor_q <= state_next == TAKE_DESCRIPTOR;
     end else begin
-      if (grant_load) begin
-        grant_q <= grant_words;
-      end else if (port_taken) begin
-        grant_q <= grant_q - 9'd1;
-      end
-      if (grant_load) begin
-        descriptor_q <= state_next == TAKE_DESCRIPTOR;
-      end else if (port_taken) begin
-        descriptor_q <= 1'b0;
-      end
+      grant_q <= grant_q - 9'd1;
+      descriptor_q <= 1'b0;
     end
   end
 
@@ -170,29 +180,57 @@ module plaice_ingress
       in_ready <= 1'b0;
       kind_q <= '0;
       bank_q <= '0;
-      left_q <= '0;
+    end else begin
+      state_q <= state_next;
+      in_ready <= ready_next;
+      if (state_q == ADMISSION && decide_valid) begin
+        kind_q <= decide_kind;
+        bank_q <= decide_bank;
+      end
+    end
+  end
+
+  // descriptor fields
+  logic descriptor_clk;
+
+  plaice_clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (state_q == DUE && state_next == ADMISSION)),
+    .scan_en (scan_en),
+    .gclk    (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
       desc_terminal <= '0;
       desc_sequence <= '0;
       desc_size <= '0;
       desc_rate <= '0;
     end else begin
-      state_q <= state_next;
-      in_ready <= ready_next;
-      if (state_q == DUE && state_next == ADMISSION) begin
-        desc_terminal <= in_fields[8:0];
-        desc_sequence <= in_fields[16:9];
-        desc_size <= length_size[3:0];
-        desc_rate <= in_fields[27:25];
-      end
-      if (state_q == ADMISSION && decide_valid) begin
-        kind_q <= decide_kind;
-        bank_q <= decide_bank;
-      end
-      if (state_q == TAKE_DESCRIPTOR) begin
-        left_q <= words_of_size(desc_size);
-      end else if (transfer) begin
-        left_q <= left_q - 9'd1;
-      end
+      desc_terminal <= in_fields[8:0];
+      desc_sequence <= in_fields[16:9];
+      desc_size <= length_size[3:0];
+      desc_rate <= in_fields[27:25];
+    end
+  end
+
+  // data words left
+  logic left_clk;
+
+  plaice_clock_gate u_left_gate (
+    .clk     (clk),
+    .enable  (!rst_n || state_q == TAKE_DESCRIPTOR || transfer),
+    .scan_en (scan_en),
+    .gclk    (left_clk)
+  );
+
+  always_ff @(posedge left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_q <= '0;
+    end else if (state_q == TAKE_DESCRIPTOR) begin
+      left_q <= words_of_size(desc_size);
+    end else begin
+      left_q <= left_q - 9'd1;
     end
   end
 

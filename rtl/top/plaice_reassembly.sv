@@ -12,6 +12,7 @@ module plaice_reassembly
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        admit_enable,
   input  logic [15:0] timeout,
@@ -155,11 +156,11 @@ module plaice_reassembly
   assign granules_ok = privileged_q ? granules_free >= {3'b000, need_granules}
                                     : granules_free >= {3'b000, need_granules} + RESERVE_GRANULES;
 
-  // sequence table port and controller
+  // Sequence table port and controller. The entry select, the early candidates and the
+  // clear address are loaded behind gates of their own further down.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= CLEAR;
-      clear_addr_q <= '0;
       seq_en <= 1'b0;
       seq_we <= 1'b0;
       seq_addr <= '0;
@@ -167,9 +168,7 @@ module plaice_reassembly
       seq_ready <= 1'b0;
       key_terminal <= '0;
       key_sequence <= '0;
-      read_select <= '0;
       gap_q <= 1'b0;
-      candidates_q <= '0;
       fallback_q <= 1'b0;
       duplicate_q <= 1'b0;
       privileged_q <= 1'b0;
@@ -197,7 +196,6 @@ module plaice_reassembly
           seq_we <= 1'b1;
           seq_addr <= clear_addr_q;
           seq_wdata <= '0;
-          clear_addr_q <= clear_addr_q + 9'd1;
           if (clear_addr_q == 9'd511) begin
             state_q <= IDLE;
             seq_ready <= 1'b1;
@@ -219,7 +217,6 @@ module plaice_reassembly
                 state_q <= ADMIT_WAIT1;
               end
             end else if (|check_pick) begin
-              read_select <= lowest(check_pick);
               state_q <= CHECK_ISSUE;
             end else if (desc_valid && retry_q == 4'd0 && (prefer_admit_q || !early_want)) begin
               seq_en <= 1'b1;
@@ -306,12 +303,6 @@ module plaice_reassembly
           state_q <= EARLY_MASK;
         end
         EARLY_MASK: begin
-          // A frame whose in-order check is still due may be the expected one, so it never goes early
-          if (fallback_q) begin
-            candidates_q <= waiting & ~check & match_later;
-          end else begin
-            candidates_q <= waiting & ~check & ((timeout_on ? expired : '0) | (armed_q ? ~match_later : '0));
-          end
           state_q <= EARLY_PICK;
         end
 
@@ -319,8 +310,6 @@ module plaice_reassembly
         // its own terminal, which makes it late; otherwise the pool could stop for good.
         EARLY_PICK: begin
           if (|candidates_q) begin
-            read_select <= lowest(candidates_q);
-            candidates_q <= candidates_q & ~lowest(candidates_q);
             state_q <= EARLY_KEY;
           end else if (armed_q && !fallback_q) begin
             key_terminal <= desc_terminal;
@@ -373,7 +362,6 @@ module plaice_reassembly
         end
         CHAIN_DECIDE: begin
           if (|chain_pick) begin
-            read_select <= lowest(chain_pick);
             gap_q <= 1'b0;
             state_q <= RELEASE;
           end else begin
@@ -385,6 +373,80 @@ module plaice_reassembly
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The reset also opens each gate in front of flops with a reset, so that they still take
+  // their reset value at the clock edges in reset, even where the reset net never falls in
+  // simulation.
+
+  // clear address
+  logic clear_clk;
+
+  plaice_clock_gate u_clear_gate (
+    .clk     (clk),
+    .enable  (!rst_n || state_q == CLEAR),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr_q <= '0;
+    end else begin
+      clear_addr_q <= clear_addr_q + 9'd1;
+    end
+  end
+
+  // early release candidates
+  logic candidates_clk;
+
+  plaice_clock_gate u_candidates_gate (
+    .clk     (clk),
+    .enable  (!rst_n || state_q == EARLY_MASK || (state_q == EARLY_PICK && |candidates_q)),
+    .scan_en (scan_en),
+    .gclk    (candidates_clk)
+  );
+
+  always_ff @(posedge candidates_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidates_q <= '0;
+    end else if (state_q == EARLY_MASK) begin
+      // A frame whose in-order check is still due may be the expected one, so it never goes early
+      if (fallback_q) begin
+        candidates_q <= waiting & ~check & match_later;
+      end else begin
+        candidates_q <= waiting & ~check & ((timeout_on ? expired : '0) | (armed_q ? ~match_later : '0));
+      end
+    end else begin
+      candidates_q <= candidates_q & ~lowest(candidates_q);
+    end
+  end
+
+  // entry select
+  logic select_load;
+  logic select_clk;
+
+  assign select_load = (state_q == IDLE && !stop && !held_q && |check_pick)
+                       || (state_q == EARLY_PICK && |candidates_q)
+                       || (state_q == CHAIN_DECIDE && |chain_pick);
+
+  plaice_clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (!rst_n || select_load),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= '0;
+    end else if (state_q == IDLE) begin
+      read_select <= lowest(check_pick);
+    end else if (state_q == EARLY_PICK) begin
+      read_select <= lowest(candidates_q);
+    end else begin
+      read_select <= lowest(chain_pick);
     end
   end
 

@@ -11,6 +11,7 @@ module plaice_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
   input  logic        func_active,
   input  logic        req_level,
   input  logic        held_we,
@@ -102,14 +103,30 @@ module plaice_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       admit_enable <= 1'b1;
+    end else if (write_control) begin
+      admit_enable <= held_wdata[0];
+    end
+  end
+
+  // The reset also opens each gate in front of flops with a reset, so that they still take
+  // their reset value at the clock edges in reset, even where the reset net never falls in
+  // simulation.
+
+  // timeout
+  logic timeout_clk;
+
+  plaice_clock_gate u_timeout_gate (
+    .clk     (clk),
+    .enable  (!rst_n || write_timeout),
+    .scan_en (scan_en),
+    .gclk    (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
       timeout <= 16'h0800;
     end else begin
-      if (write_control) begin
-        admit_enable <= held_wdata[0];
-      end
-      if (write_timeout) begin
-        timeout <= held_wdata[15:0];
-      end
+      timeout <= held_wdata[15:0];
     end
   end
 
@@ -134,24 +151,48 @@ module plaice_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else if (clear_counters) begin
-      count <= '0;
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        count[index] <= count[index] + {26'b0, count_step_q[index]};
+  // A counter moves only with a clear or a registered event, which open its gate
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] value;
+
+    // event counter
+    plaice_clock_gate u_counter_gate (
+      .clk     (clk),
+      .enable  (!rst_n || clear_counters || count_step_q[index] != 6'b0),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (clear_counters) begin
+        value <= '0;
+      end else begin
+        value <= value + {26'b0, count_step_q[index]};
       end
     end
+
+    assign count[index] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // decode maximum
+  logic decode_max_clk;
+
+  plaice_clock_gate u_decode_max_gate (
+    .clk     (clk),
+    .enable  (!rst_n || clear_counters || (decode_valid && decode_cycles > decode_max)),
+    .scan_en (scan_en),
+    .gclk    (decode_max_clk)
+  );
+
+  always_ff @(posedge decode_max_clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_max <= 16'b0;
     end else if (clear_counters) begin
       decode_max <= 16'b0;
-    end else if (decode_valid && decode_cycles > decode_max) begin
+    end else begin
       decode_max <= decode_cycles;
     end
   end
@@ -175,10 +216,18 @@ module plaice_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      rdata <= read_value;
-    end
+  // read data
+  logic rdata_clk;
+
+  plaice_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= read_value;
   end
 
 endmodule

@@ -9,6 +9,7 @@ module plaice_reorder
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // drains
   input  logic [3:0]   dr_valid,
@@ -124,14 +125,7 @@ module plaice_reorder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_q <= '0;
       stage1_valid_q <= 1'b0;
-      stage1_read_q <= 1'b0;
-      stage1_last_q <= 1'b0;
-      stage1_engine_q <= '0;
-      stage1_entry_q <= '0;
-      stage1_index_q <= '0;
-      stage1_offset_q <= '0;
       for (int e = 0; e < 4; e++) begin
         drain_index_q[e] <= '0;
         drain_offset_q[e] <= '0;
@@ -139,19 +133,7 @@ module plaice_reorder
     end else begin
       stage1_valid_q <= win;
       if (win) begin
-        turn_q <= (winner == 3'd4) ? 3'd0 : winner + 3'd1;
-        stage1_read_q <= winner == 3'd4;
-        stage1_engine_q <= winner[1:0];
-        if (winner == 3'd4) begin
-          stage1_entry_q <= entry_q;
-          stage1_index_q <= index_q;
-          stage1_offset_q <= offset_q;
-          stage1_last_q <= left_q == 6'd1;
-        end else begin
-          stage1_entry_q <= dr_tag[winner[1:0]*5 +: 5];
-          stage1_index_q <= drain_index_q[winner[1:0]];
-          stage1_offset_q <= drain_offset_q[winner[1:0]];
-          stage1_last_q <= dr_last[winner[1:0]];
+        if (winner != 3'd4) begin
           if (dr_last[winner[1:0]]) begin
             drain_index_q[winner[1:0]] <= '0;
             drain_offset_q[winner[1:0]] <= '0;
@@ -162,6 +144,47 @@ module plaice_reorder
             drain_offset_q[winner[1:0]] <= drain_offset_q[winner[1:0]] + 5'd1;
           end
         end
+      end
+    end
+  end
+
+  // The reset also opens each gate in front of flops with a reset, so that they still take
+  // their reset value at the clock edges in reset, even where the reset net never falls in
+  // simulation.
+
+  // turn and first stage
+  logic stage1_clk;
+
+  plaice_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (!rst_n || win),
+    .scan_en (scan_en),
+    .gclk    (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_q <= '0;
+      stage1_read_q <= 1'b0;
+      stage1_last_q <= 1'b0;
+      stage1_engine_q <= '0;
+      stage1_entry_q <= '0;
+      stage1_index_q <= '0;
+      stage1_offset_q <= '0;
+    end else begin
+      turn_q <= (winner == 3'd4) ? 3'd0 : winner + 3'd1;
+      stage1_read_q <= winner == 3'd4;
+      stage1_engine_q <= winner[1:0];
+      if (winner == 3'd4) begin
+        stage1_entry_q <= entry_q;
+        stage1_index_q <= index_q;
+        stage1_offset_q <= offset_q;
+        stage1_last_q <= left_q == 6'd1;
+      end else begin
+        stage1_entry_q <= dr_tag[winner[1:0]*5 +: 5];
+        stage1_index_q <= drain_index_q[winner[1:0]];
+        stage1_offset_q <= drain_offset_q[winner[1:0]];
+        stage1_last_q <= dr_last[winner[1:0]];
       end
     end
   end
@@ -224,12 +247,23 @@ module plaice_reorder
     end
   end
 
+  // buffer address
+  logic address_clk;
+
+  plaice_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (stage2_valid_q),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
   // Address loaded only with a valid request, so that it is never unknown at the macro.
   // Granule g starts at word 18 g.
+  always_ff @(posedge address_clk) begin
+    reorder_addr <= {stage2_granule_q, 4'b0000} + {3'b000, stage2_granule_q, 1'b0} + {4'b0000, stage2_offset_q};
+  end
+
   always_ff @(posedge clk) begin
-    if (stage2_valid_q) begin
-      reorder_addr <= {stage2_granule_q, 4'b0000} + {3'b000, stage2_granule_q, 1'b0} + {4'b0000, stage2_offset_q};
-    end
     reorder_wdata <= dr_data[stage2_engine_q*32 +: 32];
   end
 
@@ -251,26 +285,45 @@ module plaice_reorder
       active_q <= 1'b0;
       entry_q <= '0;
       index_q <= '0;
-      offset_q <= '0;
-      left_q <= '0;
     end else begin
       if (start_valid) begin
         active_q <= 1'b1;
         entry_q <= start_entry;
         index_q <= '0;
-        offset_q <= '0;
-        left_q <= payload_of_size(start_size);
       end else if (win && winner == 3'd4) begin
-        left_q <= left_q - 6'd1;
         if (offset_q == GRANULE_LAST_WORD) begin
           index_q <= index_q + 2'd1;
-          offset_q <= '0;
-        end else begin
-          offset_q <= offset_q + 5'd1;
         end
         if (left_q == 6'd1) begin
           active_q <= 1'b0;
         end
+      end
+    end
+  end
+
+  // payload words left and offset
+  logic frame_clk;
+
+  plaice_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start_valid || (win && winner == 3'd4)),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_q <= '0;
+      left_q <= '0;
+    end else if (start_valid) begin
+      offset_q <= '0;
+      left_q <= payload_of_size(start_size);
+    end else begin
+      left_q <= left_q - 6'd1;
+      if (offset_q == GRANULE_LAST_WORD) begin
+        offset_q <= '0;
+      end else begin
+        offset_q <= offset_q + 5'd1;
       end
     end
   end
@@ -291,12 +344,19 @@ module plaice_reorder
   // so its enable does not wait for the release decision. Only a push moves the pointer on.
   // Each slot is a register of its own, so that no memory is inferred.
   for (genvar slot = 0; slot < 4; slot++) begin : g_fifo
+    logic        slot_clk;
     logic [32:0] fifo_q;
 
-    always_ff @(posedge clk) begin
-      if (fifo_count_q != FIFO_DEPTH && fifo_write_q == 2'(slot)) begin
-        fifo_q <= push_word;
-      end
+    // FIFO slot
+    plaice_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (fifo_count_q != FIFO_DEPTH && fifo_write_q == 2'(slot)),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      fifo_q <= push_word;
     end
   end
 
@@ -317,8 +377,6 @@ module plaice_reorder
       fifo_count_q <= '0;
       abort_q <= 1'b1;
       out_valid <= 1'b0;
-      out_data <= '0;
-      out_last <= 1'b0;
     end else begin
       if (push) begin
         fifo_write_q <= fifo_write_q + 2'd1;
@@ -332,15 +390,34 @@ module plaice_reorder
       if (abort_q) begin
         abort_q <= 1'b0;
         out_valid <= 1'b1;
-        out_data <= 32'h8000_0000;
-        out_last <= 1'b1;
       end else if (pop) begin
         out_valid <= 1'b1;
-        out_data <= fifo_head[31:0];
-        out_last <= fifo_head[32];
       end else if (out_ready) begin
         out_valid <= 1'b0;
       end
+    end
+  end
+
+  // output word
+  logic output_clk;
+
+  plaice_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (!rst_n || abort_q || pop),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      out_last <= 1'b0;
+    end else if (abort_q) begin
+      out_data <= 32'h8000_0000;
+      out_last <= 1'b1;
+    end else begin
+      out_data <= fifo_head[31:0];
+      out_last <= fifo_head[32];
     end
   end
 

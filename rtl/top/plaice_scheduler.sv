@@ -8,6 +8,7 @@ module plaice_scheduler
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // bank choice for the waiting descriptor
   input  logic [3:0]   choose_size,
@@ -152,20 +153,12 @@ module plaice_scheduler
       turn_q <= '0;
       running_q <= '0;
       ld_start <= '0;
-      ld_size <= '0;
-      ld_tag <= '0;
       arriving_q <= 1'b0;
       arriving_bank_q <= '0;
       arriving_entry_q <= '0;
-      write_ptr_q <= '0;
       for (int b = 0; b < 4; b++) begin
-        alloc_ptr_q[b] <= '0;
-        read_ptr_q[b] <= '0;
-        work_q[b] <= '0;
         head_q[b] <= '0;
-        tail_q[b] <= '0;
         queued_q[b] <= '0;
-        reads_left_q[b] <= '0;
       end
     end else begin
       turn_q <= turn_q + 2'd1;
@@ -173,54 +166,174 @@ module plaice_scheduler
 
       // admission
       if (admit_valid) begin
-        alloc_ptr_q[admit_bank] <= alloc_ptr_q[admit_bank] + {1'b0, words_of_size(admit_size)};
-        tail_q[admit_bank] <= admit_entry;
         if (queued_q[admit_bank] == 5'd0) begin
           head_q[admit_bank] <= admit_entry;
         end
         arriving_q <= 1'b1;
         arriving_bank_q <= admit_bank;
         arriving_entry_q <= admit_entry;
-        write_ptr_q <= alloc_ptr_q[admit_bank][8:0];
       end
 
-      if (write_valid) begin
-        write_ptr_q <= write_ptr_q + 9'd1;
-        if (write_last) begin
-          arriving_q <= 1'b0;
-        end
+      if (write_valid && write_last) begin
+        arriving_q <= 1'b0;
       end
 
       // grant
       if (grant_now) begin
         ld_start[grant_bank] <= 1'b1;
-        // Constant slices per bank: a part-select write at a variable base elaborates to an
-        // out-of-range select that some simulators read as zero
-        for (int b = 0; b < 4; b++) begin
-          if (grant_bank == 2'(b)) begin
-            ld_size[b*4 +: 4] <= grant_size;
-            ld_tag[b*5 +: 5] <= head_q[b];
-          end
-        end
         head_q[grant_bank] <= next_entry[head_q[grant_bank]];
         running_q[grant_bank] <= 1'b1;
-        reads_left_q[grant_bank] <= words_of_size(grant_size);
       end
 
       for (int b = 0; b < 4; b++) begin
         queued_q[b] <= queued_q[b] + {4'd0, admit_valid && admit_bank == 2'(b)} - {4'd0, grant_now && grant_bank == 2'(b)};
-        work_q[b] <= work_q[b]
-                     + ((admit_valid && admit_bank == 2'(b)) ? work_of_size(admit_size) : 12'd0)
-                     - (decode_end[b] ? work_of_size(ld_size[b*4 +: 4]) : 12'd0);
         if (decode_end[b]) begin
           running_q[b] <= 1'b0;
         end
-        if (reads_left_q[b] != 9'd0) begin
-          reads_left_q[b] <= reads_left_q[b] - 9'd1;
-          read_ptr_q[b] <= read_ptr_q[b] + 10'd1;
-        end
       end
     end
+  end
+
+  // The reset also opens each gate in front of flops with a reset, so that they still take
+  // their reset value at the clock edges in reset, even where the reset net never falls in
+  // simulation.
+
+  // write pointer
+  logic write_clk;
+
+  plaice_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (!rst_n || admit_valid || write_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+    end else if (write_valid) begin
+      write_ptr_q <= write_ptr_q + 9'd1;
+    end else begin
+      write_ptr_q <= alloc_ptr_q[admit_bank][8:0];
+    end
+  end
+
+  // Bank registers, gated by load condition
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic        admit;
+    logic        grant;
+    logic        admit_clk;
+    logic        grant_clk;
+    logic        reads_clk;
+    logic        pointer_clk;
+    logic        work_clk;
+    logic [9:0]  alloc_ptr;
+    logic [4:0]  tail;
+    logic [3:0]  size;
+    logic [4:0]  tag;
+    logic [8:0]  reads_left;
+    logic [9:0]  read_ptr;
+    logic [11:0] work;
+
+    assign admit = admit_valid && admit_bank == 2'(b);
+    assign grant = grant_now && grant_bank == 2'(b);
+
+    // allocation pointer and tail
+    plaice_clock_gate u_admit_gate (
+      .clk     (clk),
+      .enable  (!rst_n || admit),
+      .scan_en (scan_en),
+      .gclk    (admit_clk)
+    );
+
+    always_ff @(posedge admit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        alloc_ptr <= '0;
+        tail <= '0;
+      end else begin
+        alloc_ptr <= alloc_ptr + {1'b0, words_of_size(admit_size)};
+        tail <= admit_entry;
+      end
+    end
+
+    // load size and tag
+    plaice_clock_gate u_grant_gate (
+      .clk     (clk),
+      .enable  (!rst_n || grant),
+      .scan_en (scan_en),
+      .gclk    (grant_clk)
+    );
+
+    always_ff @(posedge grant_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        size <= '0;
+        tag <= '0;
+      end else begin
+        size <= grant_size;
+        tag <= head_q[b];
+      end
+    end
+
+    // reads left
+    plaice_clock_gate u_reads_gate (
+      .clk     (clk),
+      .enable  (!rst_n || grant || reads_left != 9'd0),
+      .scan_en (scan_en),
+      .gclk    (reads_clk)
+    );
+
+    always_ff @(posedge reads_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reads_left <= '0;
+      end else if (reads_left != 9'd0) begin
+        reads_left <= reads_left - 9'd1;
+      end else begin
+        reads_left <= words_of_size(grant_size);
+      end
+    end
+
+    // read pointer
+    plaice_clock_gate u_pointer_gate (
+      .clk     (clk),
+      .enable  (!rst_n || reads_left != 9'd0),
+      .scan_en (scan_en),
+      .gclk    (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_ptr <= '0;
+      end else begin
+        read_ptr <= read_ptr + 10'd1;
+      end
+    end
+
+    // queued work
+    plaice_clock_gate u_work_gate (
+      .clk     (clk),
+      .enable  (!rst_n || admit || decode_end[b]),
+      .scan_en (scan_en),
+      .gclk    (work_clk)
+    );
+
+    // The sum changes only with an admission or a decode end, which open the gate
+    always_ff @(posedge work_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        work <= '0;
+      end else begin
+        work <= work
+                + (admit ? work_of_size(admit_size) : 12'd0)
+                - (decode_end[b] ? work_of_size(size) : 12'd0);
+      end
+    end
+
+    assign alloc_ptr_q[b] = alloc_ptr;
+    assign tail_q[b] = tail;
+    assign ld_size[b*4 +: 4] = size;
+    assign ld_tag[b*5 +: 5] = tag;
+    assign reads_left_q[b] = reads_left;
+    assign read_ptr_q[b] = read_ptr;
+    assign work_q[b] = work;
   end
 
   // List links, one register an entry so that no memory is inferred
@@ -300,24 +413,15 @@ module plaice_scheduler
       count_grant_ptr_q <= '0;
       count_drain_ptr_q <= '0;
       decode_valid <= 1'b0;
-      decode_cycles <= '0;
       for (int b = 0; b < 4; b++) begin
         count_active_q[b] <= '0;
-        count_q[b][0] <= '0;
-        count_q[b][1] <= '0;
       end
     end else begin
       decode_valid <= drain_last_valid;
-      if (drain_last_valid) begin
-        decode_cycles <= count_q[drain_last_engine][count_drain_ptr_q[drain_last_engine]];
-      end
       for (int b = 0; b < 4; b++) begin
         for (int s = 0; s < 2; s++) begin
           if (grant_now && grant_bank == 2'(b) && count_grant_ptr_q[b] == 1'(s)) begin
-            count_q[b][s] <= '0;
             count_active_q[b][s] <= 1'b1;
-          end else if (count_active_q[b][s] && count_q[b][s] != 16'hFFFF) begin
-            count_q[b][s] <= count_q[b][s] + 16'd1;
           end
           if (drain_last_valid && drain_last_engine == 2'(b) && count_drain_ptr_q[b] == 1'(s)) begin
             count_active_q[b][s] <= 1'b0;
@@ -330,6 +434,55 @@ module plaice_scheduler
           count_drain_ptr_q[b] <= ~count_drain_ptr_q[b];
         end
       end
+    end
+  end
+
+  // decode cycles
+  logic decode_clk;
+
+  plaice_clock_gate u_decode_gate (
+    .clk     (clk),
+    .enable  (!rst_n || drain_last_valid),
+    .scan_en (scan_en),
+    .gclk    (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_cycles <= '0;
+    end else begin
+      decode_cycles <= count_q[drain_last_engine][count_drain_ptr_q[drain_last_engine]];
+    end
+  end
+
+  // Decode counters
+  for (genvar b = 0; b < 4; b++) begin : g_engine
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic        restart;
+      logic        count_clk;
+      logic [15:0] count;
+
+      assign restart = grant_now && grant_bank == 2'(b) && count_grant_ptr_q[b] == 1'(s);
+
+      // decode counter
+      plaice_clock_gate u_count_gate (
+        .clk     (clk),
+        .enable  (!rst_n || restart || (count_active_q[b][s] && count != 16'hFFFF)),
+        .scan_en (scan_en),
+        .gclk    (count_clk)
+      );
+
+      always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else if (restart) begin
+          count <= '0;
+        end else begin
+          count <= count + 16'd1;
+        end
+      end
+
+      assign count_q[b][s] = count;
     end
   end
 

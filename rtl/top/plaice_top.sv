@@ -377,6 +377,7 @@ module plaice_top (
   plaice_top_bist u_bist (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .run                (bist_run),
     .frames_in_flight   (frames_in_flight),
     .out_idle           (out_idle),
@@ -533,6 +534,7 @@ module plaice_top (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .port_rst_n           (port_reset_n),
+    .scan_en              (scan_en),
     .func_active          (hold_reset_n),
     .req_level            (req_level),
     .held_we              (held_we),

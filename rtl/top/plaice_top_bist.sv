@@ -8,6 +8,7 @@
 module plaice_top_bist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         run,
   input  logic [5:0]   frames_in_flight,
   input  logic         out_idle,
@@ -162,10 +163,17 @@ module plaice_top_bist (
   end
 
   // Result, stable from done until the end of the next run
-  always_ff @(posedge clk) begin
-    if (state == RUN && all_done) begin
-      fail <= {engine_fail, march_fail};
-    end
+  logic result_clk;
+
+  plaice_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (state == RUN && all_done),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    fail <= {engine_fail, march_fail};
   end
 
   // Queue banks
