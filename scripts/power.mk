@@ -60,3 +60,33 @@ endef
 
 power-breakdown-test: $(POWER_OUT)/plaice_engine.clock.tsv
 	$(foreach case,cut cell sum,$(call power_bad,$(case)))
+
+# SRAM macro accesses of the workload run, for release 1.2's RTL (label 1_2) and the working tree's (label
+# work), each in $(BUILD)/power/macro_access_<label>.txt
+MACRO_ACCESS := $(PYTHON) scripts/macro_access.py --out $(BUILD)/power/macro_access
+MACRO_ACCESS_RTL ?= rtl
+MACRO_ACCESS_BAD := $(BUILD)/power/macro_access/unused_rtl
+
+.PHONY: macro-access macro-access-test
+
+macro-access:
+	$(MACRO_ACCESS) --tag v1.2 --label 1_2 --report $(BUILD)/power/macro_access_1_2.txt
+	$(MACRO_ACCESS) --rtl $(MACRO_ACCESS_RTL) --label work --report $(BUILD)/power/macro_access_work.txt
+
+# Release 1.2 with the decoder reading the extrinsic banks in the first half-iteration, whose a-priori
+# values are zero. The test passes only if the 8 decoder read ports (u_even and u_odd, port A) show unused
+# reads and the other 18 macro ports show none.
+macro-access-test:
+	rm -rf $(MACRO_ACCESS_BAD)
+	mkdir -p $(MACRO_ACCESS_BAD)
+	git archive v1.2 rtl | tar -x -C $(MACRO_ACCESS_BAD)
+	patch -p1 -d $(MACRO_ACCESS_BAD) < tests/cases/macro_unused_read.patch
+	$(MACRO_ACCESS) --rtl $(MACRO_ACCESS_BAD)/rtl --label unused_test \
+	  --report $(BUILD)/power/macro_access/unused_test.txt > $(BUILD)/power/macro_access/unused_test.log 2>&1 \
+	  || { tail -n 3 $(BUILD)/power/macro_access/unused_test.log; exit 1; }
+	@awk 'NF == 14 && $$1 != "instance" && $$1 != "total" { \
+	    bank = $$1 ~ /\.u_(even|odd)$$/ && $$2 == "A"; \
+	    if (bank && $$8 > 0) flagged++; else if (!bank && $$8 == 0) clean++; else wrong = wrong " " $$1 "/" $$2 } \
+	  END { if (flagged == 8 && clean == 18 && wrong == "") { print "macro-access-test: PASS, the first half-iteration reads are unused"; exit 0 } \
+	        print "macro-access-test: FAIL, " flagged + 0 " bank read ports flagged, " clean + 0 " others clean," wrong; exit 1 }' \
+	  $(BUILD)/power/macro_access/unused_test.txt
