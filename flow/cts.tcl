@@ -27,6 +27,9 @@ estimate_parasitics -placement
 if {$block_masters ne {}} {
   source $flow_dir/block_feed.tcl
 }
+if {[info exists gate_balance_margin]} {
+  source $flow_dir/gate_balance.tcl
+}
 if {[info exists balanced_clocks]} {
   source $flow_dir/clock_balance.tcl
 }

@@ -12,6 +12,13 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 
+# Gated branches more than 30 ps early on the mean of all registers get sg13g2_buf_8 stages of about 60 ps
+# in front of their gate (flow/gate_balance.tcl). On the first engine with release 2.0's gates, the drain's
+# small branches came out 0.17 ns early and the skew was 0.337 ns; ten gates took 18 buffers and it was 0.297.
+set gate_balance_clock core_clk
+set gate_balance_margin 0.03
+set gate_stage_delay 0.06
+
 # Repair after the tree
 set cts_setup_margin 0.05
 set hold_margin 0.05
