@@ -6,7 +6,7 @@ GATE = "sg13g2_slgcp_1"
 WITH_ENABLE = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
 
 
-def main(source, target):
+def main(source, target, strict=False):
     with open(source) as handle:
         netlist = json.load(handle)
 
@@ -23,6 +23,13 @@ def main(source, target):
         for cell_name, cell in gates.items():
             gated = cell["connections"]["GCLK"][0]
             by_clock[gated] = cell_name
+
+        # With --strict, a gated clock that leaves the module (an everted macro pin, say) stops
+        # the script too, because deleting the gate would leave that port undriven
+        if strict:
+            for port_name, port in module["ports"].items():
+                if any(bit in by_clock for bit in port["bits"]):
+                    sys.exit(f"ungate: {name} port {port_name} carries a gated clock")
 
         # A flop behind the latch-based gate takes data at an edge exactly when the enable was
         # high before it, which holds while the enable comes from flops on the same edge. Any
@@ -67,4 +74,5 @@ def main(source, target):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    arguments = [argument for argument in sys.argv[1:] if argument != "--strict"]
+    main(arguments[0], arguments[1], strict="--strict" in sys.argv[1:])
