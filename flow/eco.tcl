@@ -200,9 +200,36 @@ if {[info exists eco_clock_balance] && $eco_clock_balance} {
   }
 }
 
-# Repair margins on extracted parasitics
+# Repair margins on extracted parasitics. A level may ask for more setup slack than zero (eco_setup_floor),
+# and a round then also repairs setup up to it.
 set eco_margin 0.05
 set electrical_margin 10
+set setup_floor 0.0
+if {[info exists eco_setup_floor]} {
+  set setup_floor $eco_setup_floor
+}
+set setup_margin [expr {max($eco_margin, $setup_floor + 0.03)}]
+
+# Setup endpoints under the floor behind a clock gate get that gate's clock later, where its other paths allow
+# it: on the first engine of release 2.0 the forward recursion's copy registers were captured 0.12 ns before the
+# state registers that launch into them, and sizing alone did not mend the loop.
+if {[info exists gate_balance_margin] && $setup_floor > 0} {
+  read_parasitics $db eco_skew
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  set hold_keep 0.02
+  source $flow_dir/skew_repair.tcl
+  if {$skewed > 0} {
+    place_and_route_changes skew
+    set db $out/eco_skew.odb
+    write_db $db
+  } else {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+  }
+}
 
 # Each round repairs on fresh parasitics and routes the changed nets again. The rerouted nets of one round
 # can miss hold by a few tens of ps, which the next round finds.
@@ -213,9 +240,9 @@ if {[info exists eco_repair_rounds]} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_parasitics $db eco_$round
   report_slacks eco_before_$round
-  set worst [tcl::mathfunc::min [worst_slack max slow] {*}[lmap corner $corners {worst_slack min $corner}]]
+  set worst [tcl::mathfunc::min [expr {[worst_slack max slow] - $setup_floor}] {*}[lmap corner $corners {worst_slack min $corner}]]
   set electrical [electrical_misses]
-  puts "eco: round $round, worst slack $worst ns, $electrical slew, capacitance and fanout misses"
+  puts "eco: round $round, worst slack $worst ns over the floors, $electrical slew, capacitance and fanout misses"
   if {$worst >= 0 && $electrical == 0} break
 
   snapshot
@@ -224,9 +251,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization $max_utilisation
   # Rebuffering on the routed database can stop with RSZ-0074 where a net's global route
   # misses a pin; sizing and swaps alone still serve, so the repair is run again without it.
-  if {[catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilisation} message]} {
     puts "eco: setup repair stopped ($message), again without rebuffering"
-    repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation -skip_buffering
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilisation -skip_buffering
   }
   repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $max_utilisation
@@ -269,16 +296,16 @@ if {[info exists eco_final_rounds]} {
       set cap_pins [capacitance_misses eco_final_$round $electrical_margin]
       puts "eco: final round $round, [llength $cap_pins] drivers within $electrical_margin% of their capacitance limit"
     }
-    if {($setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $cap_pins] == 0) || $round > $eco_final_rounds} break
+    if {($setup >= $setup_floor && $hold >= 0 && $electrical == 0 && [llength $cap_pins] == 0) || $round > $eco_final_rounds} break
 
     snapshot
     remove_fillers
     global_route -start_incremental
     buffer_capacitance_misses $cap_pins final_$round
     repair_design -slew_margin $electrical_margin -cap_margin $final_cap_margin -max_utilization $max_utilisation
-    if {$setup < 0 && [catch {repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation} message]} {
+    if {$setup < $setup_floor && [catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilisation} message]} {
       puts "eco: setup repair stopped ($message), again without rebuffering"
-      repair_timing -setup -setup_margin $eco_margin -max_utilization $max_utilisation -skip_buffering
+      repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilisation -skip_buffering
     }
     repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
       -max_utilization $max_utilisation

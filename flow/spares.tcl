@@ -175,7 +175,9 @@ foreach point $points {
 }
 
 # Gates, tie cells and tie nets stay as they are through repair. The flops are left free, since a flop that
-# must not be touched stops the tree builder, and their clock pins are tied off all the same.
+# must not be touched stops the tree builder, and their clock pins are tied off all the same. The supplies go
+# on first, because no pin of an untouchable cell can be connected afterwards.
+global_connect
 foreach object $untouched {
   $object setDoNotTouch 1
 }

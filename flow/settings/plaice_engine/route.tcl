@@ -5,7 +5,10 @@ set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Repair on global routing
-set grt_setup_margin 0.03
+set grt_setup_margin 0.15
+
+# The ECO repairs setup up to release 2.0's floor of 0.15 ns as well as any miss
+set eco_setup_floor 0.15
 
 # Antennas
 set antenna_cell sg13g2_antennanp

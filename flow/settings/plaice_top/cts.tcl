@@ -24,7 +24,8 @@ set gate_stage_delay 0.06
 set port_reference_on_wires 1
 
 # Repair after the tree
-set cts_setup_margin 0.05
+# Release 2.0 keeps at least 0.15 ns of setup slack at each level, so repair aims a little above it
+set cts_setup_margin 0.18
 set hold_margin 0.05
 set hold_buffer_percent 10
 
