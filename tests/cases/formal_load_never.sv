@@ -13,6 +13,7 @@ module formal_load_never (
   plaice_load u_load (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .start     (start),
     .length    (length),
     .valid     (valid),

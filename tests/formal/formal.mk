@@ -10,25 +10,18 @@ ENGINE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*
 TOP_RTL := $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
 GATE_MODEL := tests/models/sg13g2_slgcp_1.v
 
-MITERS := drain_access_valid engine_frame_length top_frames_in_held alpha_slot_clock
+MITERS := drain_access_valid top_frames_in_held alpha_slot_clock
 PROPERTIES := decoder_done load_complete
 BAD_MITERS := drain_dr_valid
 BAD_PROPERTIES := load_never
 
 # drain access_valid without reset, in the drain alone
 drain_access_valid_TOP := plaice_drain
-drain_access_valid_RTL := rtl/engine/plaice_drain.sv
+drain_access_valid_RTL := rtl/common/plaice_clock_gate.sv rtl/engine/plaice_drain.sv
 drain_access_valid_FILE := rtl/engine/plaice_drain.sv
 drain_access_valid_SED := tests/formal/drain_access_valid.sed
-
-# engine frame_length without reset, in the engine, with the gated flops taking enables. The
-# two properties below settle it where this miter is undecided.
-engine_frame_length_TOP := plaice_engine
-engine_frame_length_RTL := $(ENGINE_RTL)
-engine_frame_length_FILE := rtl/engine/plaice_engine.sv
-engine_frame_length_SED := tests/formal/engine_frame_length.sed
-engine_frame_length_TIE := scan_en test_mode
-engine_frame_length_UNGATE := 1
+drain_access_valid_TIE := scan_en
+drain_access_valid_UNGATE := 1
 
 # ingress_block stuck at 0 in frames_in_held, at the top. The engines, the register port's and
 # TAP's clock domains, the register block and the March C- sequencers are cut out, and the frame
@@ -52,15 +45,21 @@ alpha_slot_clock_TIE := scan_en
 
 # Bad input: dr_valid reset to 1
 drain_dr_valid_TOP := plaice_drain
-drain_dr_valid_RTL := rtl/engine/plaice_drain.sv
+drain_dr_valid_RTL := rtl/common/plaice_clock_gate.sv rtl/engine/plaice_drain.sv
 drain_dr_valid_FILE := rtl/engine/plaice_drain.sv
 drain_dr_valid_SED := tests/cases/formal_drain_dr_valid.sed
+drain_dr_valid_TIE := scan_en
+drain_dr_valid_UNGATE := 1
 
 # frame_length is read only at the decoder's done, which these two properties place after a
-# grant since the last reset (the verification page, Mutants)
+# grant since the last reset (the verification page, Mutants). The miter of frame_length without
+# its reset belonged to release 1.2's draw; release 2.0 keeps frame_length behind a clock gate
+# with its reset, and its draw holds no such mutant.
 decoder_done_HARNESS := tests/formal/decoder_done.sv
 load_complete_HARNESS := tests/formal/load_complete.sv
+load_complete_UNGATE := 1
 load_never_HARNESS := tests/cases/formal_load_never.sv
+load_never_UNGATE := 1
 
 .PHONY: survivors survivors-bad
 .SECONDARY:
@@ -88,6 +87,7 @@ $(addsuffix /model.il,$(addprefix $(FORMAL_BUILD)/,$(MITERS) $(BAD_MITERS))): $(
 $(addsuffix /model.il,$(addprefix $(FORMAL_BUILD)/,$(PROPERTIES) $(BAD_PROPERTIES))): $(FORMAL_BUILD)/%/model.il: tests/formal/lemma.tcl
 	@mkdir -p $(@D)
 	LEMMA_TOP=$(basename $(notdir $($*_HARNESS))) LEMMA_RTL="$(ENGINE_RTL)" LEMMA_HARNESS=$($*_HARNESS) LEMMA_OUT=$@ \
+	  LEMMA_UNGATE=$($*_UNGATE) \
 	  $(YOSYS) -q -l $(@D)/model.log -c tests/formal/lemma.tcl > /dev/null
 
 # A miter passes when no input sequence from zeros tells the two copies apart at the level's

@@ -17,6 +17,16 @@ yosys proc
 flatten
 memory
 
+# Gated flops as flops with an enable where the unit has them, so that one clock and one step a cycle remain
+if {[info exists ::env(LEMMA_UNGATE)] && $::env(LEMMA_UNGATE) eq "1"} {
+  set json [file rootname $::env(LEMMA_OUT)]
+  write_json $json.gated.json
+  exec python3 [file join [file dirname [info script]] ungate.py] $json.gated.json $json.json >@ stdout
+  design -reset
+  read_json $json.json
+  hierarchy -top $::env(LEMMA_TOP)
+}
+
 setundef -undriven -zero
 setundef -zero -init
 stat

@@ -14,6 +14,7 @@ module load_complete (
   plaice_load u_load (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .start     (start),
     .length    (length),
     .valid     (valid),
