@@ -46,12 +46,35 @@ proc read_parasitics {db name} {
   }
 }
 
-# OpenSTA's fanout count crashes here (signal 11 in CheckFanouts), so the violators' report is counted instead
+# OpenSTA's fanout count crashes here (signal 11 in CheckFanouts), so the violators' report is counted instead.
+# Antenna diodes count as loads there but not at sign-off, so a fanout miss of a net whose other loads keep
+# the limit is left out: routing's diodes on long clock leaves gave the engine's tree two such nets.
 proc electrical_misses {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
-  return [regexp -all {\(VIOLATED\)} $text]
+  set misses [regexp -all {\(VIOLATED\)} $text]
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+([0-9]+)\s+[0-9]+\s+-[0-9]+ \(VIOLATED\)} $text] {
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+      incr misses
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr misses
+    }
+  }
+  return $misses
 }
 
 # Drivers over their capacitance limit once the wire capacitance is raised by a margin, read on the extracted
@@ -248,7 +271,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   snapshot
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization $max_utilisation
+  # repair_design can stop with RSZ-0074 like the rebuffering below, and the next round's check then decides
+  if {[catch {repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
+      -max_utilization $max_utilisation} message]} {
+    puts "eco: electrical repair stopped ($message)"
+  }
   # Rebuffering on the routed database can stop with RSZ-0074 where a net's global route
   # misses a pin; sizing and swaps alone still serve, so the repair is run again without it.
   if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilisation} message]} {

@@ -82,6 +82,35 @@ foreach pattern $spare_control($level) {
   puts "spares: $pattern, $cells cells, $added groups"
 }
 
+# Reach: a cell farther than spare_reach from every point gets a group of its own, at its place, until none
+# is left. At the top, before the tree exists, the cells along the margins are few and far from the middles of
+# their grid cells.
+proc farthest_cell {points} {
+  set far {}
+  set far_distance 0.0
+  foreach centre $::cell_centres {
+    lassign $centre x y
+    set nearest 1e18
+    foreach point $points {
+      lassign $point px py
+      set nearest [expr {min($nearest, hypot($x - $px, $y - $py))}]
+    }
+    if {$nearest > $far_distance} {
+      set far_distance $nearest
+      set far [list $x $y]
+    }
+  }
+  return [list $far $far_distance]
+}
+set reach_groups 0
+while 1 {
+  lassign [farthest_cell $points] far far_distance
+  if {$far_distance <= $spare_reach * $dbu} break
+  lappend points [list {*}$far reach]
+  incr reach_groups
+}
+puts "spares: $reach_groups groups added for cells beyond $spare_reach um"
+
 # Input pins of each spare master, the flops' clock pins among them, tied low but for the flops' resets
 set spare_pins [dict create]
 foreach {suffix master_name} $spare_cells {
