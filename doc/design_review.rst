@@ -423,6 +423,100 @@ standard-cell area, so the plan asks for about 2% within about 200 um.
        1.2 build and in its clean build: passed. The top's ``levels``
        passed on the release 1.2 engine's GDS, and so did its ``lvs``
 
+Review of the release 2.0 change
+--------------------------------
+
+The plan for power recovery (Plan, Release 2.0) was reviewed before any
+change. The reviewer looked for failures in ordinary operation, at limits
+and mode changes, and against the budgets, read the requirements, the
+whole plan, the kit's SRAM and standard-cell Liberty and the sign-off
+command's documentation, and ran nothing. The reviewer also recomputed the
+SRAMs' floor: one LLR read a cycle and the extrinsic banks' reads and
+writes stay in every engine, so an engine's cut of 5.9 mW must come from
+its other 44 mW, about 13%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Sign-off's SRAM power can move without the silicon's. The Liberty
+       charges A_CLK under ``when`` conditions of A_MEN, A_WEN and A_REN,
+       sign-off weights each by the product of the pins' duties as if they
+       were independent, and with A_REN the inverse of A_WEN it also
+       charges a read-and-write condition that never occurs. A change of
+       the enables' coding can then move the reported SRAM power, and the
+       IR drop computed from it, by more or less than the real change.
+     - high
+     - Each SRAM port's enabled reads and writes are counted in the
+       workload run and priced at the Liberty energies for both releases
+       (``scripts/macro_access.py``), and any SRAM saving is claimed from
+       that count beside sign-off's figure.
+     - Release 1.2's power record (SRAMs: priced 13.93 mW an engine
+       against sign-off's 13.23, 2.61 mW at the top against 3.75; no read
+       unused, so no enable was changed). ``make macro-access-test``
+       counts 3,432 planted unused reads.
+   * - P2
+     - A ``[frozen]`` check against release 1.2's database cannot run from
+       a clean checkout, since that database comes from release 1.0 and
+       two ECOs that release 2.0's flow no longer builds, and a
+       configuration holds one ``[frozen]`` only.
+     - high
+     - Spares and decap are flow stages with no ``[frozen]`` of their own.
+       The one ``[frozen]`` keeps ports, pins, pin order and outline
+       against ``signoff/start``, release 1.2's die, rows, macros and pins,
+       written once by ``flow/frozen_start.tcl`` from the databases whose
+       digests ``runs/release_1_2.sha256`` holds. Sign-off reads no start
+       without a cell, so the macros stay in it, and its rows span the
+       whole core, because a DEF reader takes the core from the rows.
+     - Sign-off ``frozen`` with these starts passed on release 1.2's own
+       layouts at both levels; ``make frozen-start-test`` refuses a
+       database of another digest. Release 2.0's clean build runs it at
+       both levels.
+   * - P3
+     - Enables taken only from registers break banks that load on a port
+       handshake. The ingress word loads when ``in_valid`` and
+       ``in_ready`` are both high in a cycle, so a registered enable opens
+       the gate an edge late, and delaying the data as well moves every
+       output by a cycle.
+     - medium
+     - An enable may depend on the cycle's ports and handshakes. No
+       register of the add-compare-select loop lies in any enable's cone,
+       and every enable meets the clock-gating check with the 0.15 ns
+       floor.
+     - ``make compare-ports``: all 12 bench runs give release 1.2's values
+       on every port in every cycle (RTL ``2601bca``); ``make
+       equiv-units``: the 14 changed modules proved equal to release 1.2
+       with the gates as enables; sign-off timing (gating) at both levels
+   * - P4
+     - New clock gates spend the flat skew budget. Release 1.2 spreads
+       20,032 sinks over 3.4 to 3.9 ns, 0.54 of the 0.7 ns allowed, and
+       the tree builder balances gated against free branches coarsely.
+     - medium
+     - Skew inside the engine is budgeted at 0.3 ns and judged after the
+       engine's tree, gated and ungated registers get last stages of the
+       same buffer, and gated branches that come out early get buffers in
+       front of their gate (``flow/gate_balance.tcl``), at the tree and
+       again on extracted parasitics.
+     - The engine's tree stage: 0.337 ns with the gates alone, 0.297 ns
+       after balancing (run records, release 2.0's power); flat timing's
+       skew on the routed build
+   * - P5
+     - A clock gate in the ``tck`` domain with its test enable on
+       ``scan_en`` would load the TAP's registers in shift, so
+       ``test_mode`` could fall in the middle of a shift.
+     - medium
+     - Clock gating in the ``core_clk`` domain only. The ``tck`` and
+       ``host_clk`` domains are left as they are.
+     - The RTL diff against tag ``v1.2`` touches no ``tck`` or
+       ``host_clk`` register; the bench's ``tap`` run (port comparison);
+       the scan shift simulation on the release 2.0 netlists
+
 Found in verification
 ---------------------
 

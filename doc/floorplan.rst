@@ -141,29 +141,51 @@ Clock
 ~~~~~
 
 ``core_clk`` enters at the middle of the south edge, where the top's trunk
-reaches each engine at the middle of its spine edge. Inside the engine the
-decoder gates its clock with 38 ``sg13g2_slgcp_1`` cells: six for the
-recursions and their start and parked metrics, and one for each of the 32
-slots of the two window buffers. The kit's fanout limit of 8 binds the tree
-too, so leaf clusters hold at most 8 sinks, within 60 um. The tree uses
-``sg13g2_buf_8`` and ``sg13g2_buf_16`` with a buffer every 100 um on the
-trunks. The larger buffer keeps the edges on the long branches sharp, which
-took the skew from 0.32 to about 0.22 ns.
+reaches each engine at the middle of its spine edge. Inside the engine 42
+``sg13g2_slgcp_1`` cells gate the clock: nine for the recursions' state,
+copy, parked, seed and start registers, one for each of the 24 slots of the
+two window buffers, and, from release 2.0, nine for register banks of the
+load, the drain, the frame and drain registers and the two window trackers,
+which hold their value on most cycles. The kit's fanout limit of 8 binds
+the tree too, so leaf clusters hold at most 8 sinks, within 60 um.
+
+The tree uses ``sg13g2_buf_8`` alone, with a buffer every 200 um on the
+trunks. Release 1.2 used ``sg13g2_buf_16`` with a buffer every 100 um,
+which put 11 or 12 buffers between the pin and a register and drew
+15.8 mW, a quarter of the engine's power, because every leaf buffer drove
+eight flops with the input load of a large buffer behind it. The smaller
+buffer at twice the spacing gives 7 or 8 stages and cuts the tree's power
+by 44% (run records, release 2.0's power). Leaves of ``sg13g2_buf_4`` would
+save another 13% but spread the registers over 0.41 ns.
+
+The tree builder balances a gated branch by an estimate of its insertion
+delay, and the small branches of the new gates came out up to 0.17 ns
+early. After the tree, each gate whose registers are more than 30 ps before
+the mean of all registers gets ``sg13g2_buf_8`` stages of about 60 ps in
+front of its clock pin (``flow/gate_balance.tcl``), so that gated and
+ungated registers end on like stages. On extracted parasitics the ECO stage
+then gives a gate whose registers capture under the setup floor as many
+such stages as the gate's launched paths and hold allow
+(``flow/skew_repair.tcl``); in the first release 2.0 engine that took the
+forward recursion's copy registers 0.12 ns later.
 
 The budget for the whole pool is 5.1 ns of insertion delay and 0.7 ns of
 skew over every sink of both levels, and the top needs about 2 ns to cross
 the die, so the engine keeps its own insertion at 2.5 ns or less and its
-skew under 0.3 ns. The routed engine has these figures at the slow corner,
-over its 3,839 register and macro clock pins:
+skew under 0.3 ns, judged once its tree is built. The release 2.0 engine
+(first build, run B3) has these figures at the slow corner over its 4,133
+register and SRAM clock pins:
 
-==========================  =========================
+==========================  ==========================================
 Item                        Value
-==========================  =========================
-insertion delay             1.94 to 2.17 ns
-skew                        0.23 ns
-Liberty view, clock tree    1.64 (min) to 1.87 (max)
+==========================  ==========================================
+after the tree              1.831 to 2.127 ns, skew 0.297 ns
+routed and extracted        1.809 to 2.191 ns, skew 0.382 ns, of which
+                            about 0.12 ns is the forward copy's later
+                            clock from the skew repair
+Liberty view, clock tree    1.53 (min) to 1.89 (max)
 path at ``core_clk``        ns, rising
-==========================  =========================
+==========================  ==========================================
 
 The Liberty view is written without the input driver and its figures are
 lower, because the derates and the port's slew are left out.

@@ -136,6 +136,57 @@ Scan protocol
    pattern should pulse one clock domain at a time, or mask the flops that
    capture across the two.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind the ``plaice_clock_gate``
+wrapper, with its test enable (SCE) on ``scan_en``. In shift ``scan_en`` is
+high, so every gate is open and every flop behind one shifts on each edge
+like the ungated flops. In capture ``scan_en`` is low, so a flop behind a
+gate captures only when the gate's functional enable was high before the
+edge, and the ATPG model must include the gate's latch and its enable
+logic. The gates are placed in the core_clk domain only, and no gate sits
+in the ``tck`` or ``host_clk`` domain, because a TAP register behind a gate
+opened by ``scan_en`` would load in shift and could clear ``test_mode``.
+
+Release 1.2 has 33 gates in each engine (the recursions' state, copy,
+parked, seed and start registers, and the 24 window-buffer slots) and 28 at
+the top (the frame table's entries). Release 2.0 adds 9 in each engine and
+57 at the top, on register banks that hold on most cycles:
+
+==========================  ==================================================  ======
+Unit                        Gates (registers behind them)                       Flops
+==========================  ==================================================  ======
+engine                      ``u_frame_gate`` (frame size, tag, length),         30
+                            ``u_drain_gate`` (drain length, tag)
+``u_load``                  ``u_count_gate`` (word count, address)              18
+``u_drain``                 ``u_issue_gate``, ``u_byte_gate``,                  73
+                            ``u_assembly_gate``, ``u_data_gate``
+window trackers             ``u_window_gate`` in each of two                    40
+``u_frames.u_scheduler``    ``u_write_gate``, and per bank ``u_admit_gate``,    373
+                            ``u_grant_gate``, ``u_reads_gate``,
+                            ``u_pointer_gate``, ``u_work_gate``, per counter
+                            ``u_count_gate``, and ``u_decode_gate``
+``u_regs``                  ``u_timeout_gate``, ``u_counter_gate`` per event    320
+                            counter, ``u_decode_max_gate``, ``u_rdata_gate``
+``u_frames.u_frame_table``  ``u_granule_gate``                                  33
+``u_frames.u_reorder``      ``u_stage1_gate``, ``u_address_gate``,              204
+                            ``u_frame_gate``, ``u_slot_gate`` per FIFO slot,
+                            ``u_output_gate``
+``u_frames.u_ingress``      ``u_grant_gate``, ``u_descriptor_gate``,            43
+                            ``u_left_gate``
+``u_frames.u_reassembly``   ``u_clear_gate``, ``u_candidates_gate``,            65
+                            ``u_select_gate``
+``u_bist``                  ``u_result_gate``                                   18
+==========================  ==================================================  ======
+
+The chain description, the scan shift simulation and the BIST simulation
+are unchanged by the gates: they read the netlists, in which every gated
+flop is an ordinary scan flop on a chain. Chains that pass from one gate's
+branch to another's take a lockup latch like any change of branch, which
+is why the engine's six chains carry more lockup latches than in release
+1.2.
+
 Memory BIST
 -----------
 

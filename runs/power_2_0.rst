@@ -1,0 +1,164 @@
+Release 2.0: power recovery, first build
+========================================
+
+Release 2.0 is to draw at least 10% less than release 1.2's 275.6 mW at
+the workload, 248.0 mW for the pool and 53.0 mW for an engine, with the
+same function, outline, pins, floorplan and grid. The breakdown of release
+1.2 (``runs/power_1_2.rst``) put 60% of the power in the clock network and
+the registers, and every SRAM access in use. This record covers the
+changes chosen from it and the first build of release 2.0 in the
+development folder, at commits ``2601bca`` (RTL) to ``e8ac95a`` (flow).
+The engine was built and signed off. The top was built through its clock
+tree, where its skew stopped it; it was not routed, so no pool figure
+exists yet. The clean build of the release is still to come.
+
+Changes
+-------
+
+=========================  ==================================================  ===================
+change                     what                                                measured
+=========================  ==================================================  ===================
+engine clock tree          ``sg13g2_buf_8`` alone every 200 um in place of     trial T1: engine
+                           ``sg13g2_buf_16`` every 100 um                      58.89 to 51.85 mW
+register clock gating      9 gates on 161 flops in each engine, 57 gates on    engine B3: 51.99 mW
+                           about 1,050 flops at the top, all on ``core_clk``   with T1's tree
+                           with ``scan_en`` as test enable
+gated branches             buffers in front of gates whose branches come out   engine skew 0.337 to
+                           early (``flow/gate_balance.tcl``)                   0.297 ns at the tree
+setup floor                repairs aim at 0.15 ns; a short capture behind a    engine setup +0.297 ns
+                           gate gets a later clock (``flow/skew_repair.tcl``)
+SRAM enables               none: every read of release 1.2 is used             -
+data gating while idle     not taken: the engine is busy 92.3% of the run      -
+sizing for power           not done in this build                              -
+=========================  ==================================================  ===================
+
+Clock tree, judged at the tree
+------------------------------
+
+The tree settings were chosen on release 1.0's placed engine (the same RTL
+and placement as release 1.2's engine) with ``scripts/cts_trial.tcl``,
+which builds the tree alone and reports its insertion, skew and power
+with the tool's default activity at the slow corner:
+
+====  ==================  ========  ========  ============  ======  ==================
+run   buffers             spacing   leaves    insertion ns  skew    tree power, mW
+====  ==================  ========  ========  ============  ======  ==================
+A     buf_8, buf_16       100 um    buf_16    1.734-2.018   0.284   13.3 (release 1.2)
+B     buf_8, buf_16       300 um    buf_4     1.544-1.998   0.454   8.8, fanout misses
+D     buf_8, root buf_16  200 um    buf_4     1.682-2.051   0.369   8.1
+G     buf_8, root buf_16  150 um    buf_8     1.754-2.003   0.249   9.3
+K     buf_8 alone         200 um    buf_8     1.540-1.779   0.239   7.46
+L     buf_8 alone         200 um    buf_4     1.596-2.006   0.411   6.50
+====  ==================  ========  ========  ============  ======  ==================
+
+Run A passed no leaf buffer, and the tool took ``sg13g2_buf_16``, as the
+flow of release 1.2 did. K was taken: the register tree's paths fell from 11 or 12 buffers to 7 or
+8, and its average wire to a sink from 1,282 to 1,086 um (``CTS-0101``).
+Leaves of ``sg13g2_buf_4`` (L) save more but spread the gated branches.
+Run T1 then built the engine of release 1.2's RTL through the whole flow
+with these settings, spares placed with the cells and decap in the fill,
+and sign-off's power check measured it:
+
+==================  ===========  ===========
+figure, mW          release 1.2  T1
+==================  ===========  ===========
+clock network       15.78        8.83
+registers           16.84        16.80
+combinational       13.04        13.00
+SRAMs               13.23        13.23
+total               58.89        51.85
+==================  ===========  ===========
+
+The tree alone takes 7.04 mW (12.0%) from each engine, which meets the
+engine's goal, and 28.2 mW from the pool.
+
+The engine of release 2.0
+-------------------------
+
+Run B1 built the engine from the gated RTL. Its tree put the drain's new
+small branches 0.17 ns before the mean, and the skew rose to 0.337 ns,
+over the engine's budget of 0.3 ns. ``flow/gate_balance.tcl`` now gives
+every gate more than 30 ps early ``sg13g2_buf_8`` stages of about 60 ps in
+front of its clock pin: 17 gates and 25 buffers, and 0.297 ns after the
+tree (run B2). Balancing once more on extracted parasitics in the ECO
+stage was tried and dropped, since it took the worst setup slack from
++0.088 to +0.005 ns by delaying gates that launch critical paths.
+
+Routed, the forward recursion's copy registers were captured 0.12 ns
+before the state registers that launch into them, and the loop had
+-0.057 ns against the 0.15 ns floor:
+
+.. code-block:: text
+
+   eco_before_1: slack setup_slow 0.006 hold_slow 0.030 hold_fast -0.025 tns 0.00
+   skew_repair: u_decoder.u_forward_copy_gate.u_cell short by 0.207 ns, 2 buffers; launch slack 3.030 ns, hold slack 0.173 ns
+   eco_before_2: slack setup_slow 0.297 hold_slow 0.215 hold_fast 0.068 tns 0.00
+
+The copy's gate took two stages, as many as its hold allowed, and the
+ECO's setup repair, now aiming at 0.18 ns, mended the rest with 15 cells.
+Routing's antenna diodes on two leaves of the acquisition tree read as
+fanouts of 10 and 11 in the flow's count, which sign-off leaves out, and
+repair_design stopped on them with RSZ-0074 in the third round; the ECO
+now counts fanout without diodes and catches the stop.
+
+Figures of run B3, from its sign-off run and the flow's finish stage:
+
+============================  ===================  =====================
+figure                        release 1.2          release 2.0, B3
+============================  ===================  =====================
+power at the workload         58.89 mW             51.99 mW (goal 53.0)
+setup, hold (flow, extracted) +0.323, +0.051 ns    +0.297, +0.068 ns
+clock insertion, skew (flow)  1.94-2.17, 0.23 ns   1.81-2.19, 0.38 ns
+gates, lockup latches         33, 109              42, 157
+spare groups, cells, reach    40, 840, 169 um      40, 840, 152 um
+standard-cell area            655,563 um2          627,909 um2 (flow)
+hold buffers                  0.58%                0.7% (flow)
+============================  ===================  =====================
+
+The routed spread of 0.38 ns holds the copy registers' deliberate 0.12 ns;
+without them the registers span 0.26 ns.
+
+The top
+-------
+
+The top was built with the same tree settings and its 57 new gates through
+placement and the clock tree. Its spare groups needed one group more at
+placement, where the margins hold few cells before the tree exists (reach
+255 um, then 204 um with 50 groups). At the tree the flat figures are out
+of the budget:
+
+.. code-block:: text
+
+   clock: flat, with the blocks' trees insertion 3.469 to 4.346 ns, skew 0.877 ns
+   cts: slack setup_slow 0.542 hold_slow -0.036 hold_fast 0.025 tns 0.00
+
+Release 1.2 had 0.418 ns there. The top's registers are padded to the
+engines' flops at about 3.85 ns, and the tree builder placed the gates as
+deep as the registers, so that their branches came up to 0.6 ns late (the
+reorder FIFO slots, the register block's counters), while others came
+early. Global routing then ran extra rounds to clear overflow around the
+register block, whose eight counter gates' clock nets lost their
+non-default rules one by one, and the run was stopped before routing.
+
+Two further attempts at the tree in a scratch folder, not committed: moving
+each late gate's clock pin up to the tree buffer whose arrival leaves its
+registers at the ungated registers' mean, and balancing again after the
+engines' feed moves the top's registers. Both left the top's sinks spread
+over 0.93 to 1.01 ns, since a move's arrival and a stage's delay were
+estimated on the placement's wires and the feed shifts the top after the
+balance. The top's tree with its gates is the open work of this release
+(Plan, Release 2.0, and finding P4 of the design review).
+
+Not run or not met
+------------------
+
+- The top was not routed or signed off, so the pool's power, the top's IR
+  drop, flat timing and the pool's hand-off views of release 2.0 do not
+  exist yet. The goal of 248.0 mW stands untested; with the engines alone
+  at 51.99 mW and release 1.2's top, the pool would draw 248.0 mW.
+- The engine's routed skew of 0.38 ns is over its budget of 0.3 ns; the
+  budget was met after the tree (0.297 ns).
+- The scan, BIST and flat timing checks, and the release build, were not
+  run on release 2.0.
+- The model checks of two release 1.2 survivors (``top_frames_in_held``,
+  ``alpha_slot_clock``) were not rerun on release 2.0's RTL.

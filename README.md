@@ -18,7 +18,18 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** Release 1.2 adds spare cells and decoupling fill to
+**Not signed off.** Release 1.2 (tag `v1.2`) is the latest release, and
+the figures and picture below are its own. Release 2.0, a power recovery
+of the same block on the same outline and pins, is under way (section
+Release 2.0 below): at commit `e8ac95a` its RTL and flow are in place and
+its engine is built and signed off in the development folder at 51.99 mW,
+under its goal of 53.0 mW, but its top is stopped at the clock tree, whose
+flat skew of 0.877 ns is over the 0.7 ns limit, so it has no pool figure,
+no clean build and no tag yet. `make` now builds release 2.0; releases
+1.0 to 1.2 are built from their tags (`make release-from-tag
+RELEASE_TAG=v1.2`).
+
+Release 1.2 adds spare cells and decoupling fill to
 both levels (below). It was built by one clean `make release` from a fresh
 clone of commit `d6a0e70` with `build/` empty, on 2026-12-23 in 2 h 59 min
 (record `runs/release_1_2.rst`), and is tagged `v1.2`. In that build
@@ -92,6 +103,44 @@ of releases 1.0, 1.1 and 1.2. What is open: the all-modules mutant draw
 at the top, one mutant short in release 1.0 and two on the RTL of
 releases 1.1 and 1.2. The block is not signed off.
 
+### Release 2.0 (in progress)
+
+Release 2.0 draws less power at the workload with the same function,
+outline, pins, floorplan and grid, so that chip integration can drop it in
+(Plan, Release 2.0; Design review, P1 to P5). Its goals are 248.0 mW for
+the pool and 53.0 mW for an engine, at least 10% under release 1.2's 275.6
+and 58.89 mW. The breakdown of release 1.2 (`runs/power_1_2.rst`) put 60%
+of the power in the clock network and the registers, mostly in clock
+buffers of the largest size and in flops that hold their value, while every
+SRAM access is in use. So the clock tree now takes `sg13g2_buf_8` every
+200 um in place of `sg13g2_buf_16` every 100 um, and 66 clock gates in the
+`core_clk` domain (9 in each engine, 57 at the top) stop the holding
+register banks; their enables are the banks' old load conditions, so every
+port gives release 1.2's values in every cycle (`make compare-ports`) and
+every changed module is proved equal to release 1.2's with the gates as
+enables (`make equiv-units`). Spare groups are placed with the cells after
+global placement, decap goes in with the fill, and sign-off's `frozen`
+check holds ports, pins, pin order and outline to release 1.2's
+(`signoff/start`, written by `flow/frozen_start.tcl`).
+
+Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`):
+
+| Group | Release 1.2 | Tree only (run T1) | Release 2.0 engine (run B3) |
+|---|---|---|---|
+| clock network | 15.78 mW | 8.83 mW | see the record |
+| registers | 16.84 mW | 16.80 mW | see the record |
+| combinational logic | 13.04 mW | 13.00 mW | see the record |
+| SRAMs | 13.23 mW | 13.23 mW | see the record |
+| total | 58.89 mW | 51.85 mW | 51.99 mW |
+
+What is open in release 2.0: the top's clock tree with its gates (flat
+skew 0.877 ns after the tree against 0.7 ns), and with it the top's
+routing, the pool's power and IR drop, flat timing, the scan and BIST
+simulations on the new netlists, the hand-off views and the clean build;
+the engine's routed skew of 0.38 ns against its budget of 0.3 ns (0.297 ns
+after the tree); and the top's mutant draw on the new RTL, 24 of 30 as
+before.
+
 ### Release 1.2
 
 Release 1.2 adds spare cells for later metal-only changes and decoupling
@@ -105,7 +154,7 @@ no routed Metal1 or Via1 comes near, about 734,000 um2 at each level. The
 chain description lists the spare flops as unchained with their clock tied
 low. The engine starts from release 1.0's engine and the top from release
 1.1's top, checked against their digests (`runs/release_1_0.sha256`,
-`runs/release_1_1.sha256`), and both are built in `build/release_1_2`.
+`runs/release_1_1.sha256`), and release 1.2's `make` builds both in `build/release_1_2`.
 The integration page lists the spares by region and how to find one.
 
 ### Release 1.1
@@ -121,14 +170,14 @@ through a synchronizer on `core_clk`. The bench's `host_resets` run covers
 100 ns `host_clk`; on release 1.0's RTL it fails 27 checks, with `core_clk`
 at 60 and 1,000 ns.
 
-The engines are not touched: `make` rebuilds release 1.0 from its tagged
+The engines are not touched: release 1.1's `make` rebuilds release 1.0 from its tagged
 commit under `build/base`, checks its files against the digests of the
 release 1.0 build (`runs/release_1_0.sha256`), takes the engine from it,
 and makes the top by a functional ECO on release 1.0's routed top
 (`flow/eco_regs.tcl`, record `runs/eco_1_1.rst`): 22 cells added, 5
 removed, none resized or moved, 137 nets rerouted. The stage repairs a
 miss that its edit leaves, locally and once, or stops (`runs/eco_repair.rst`,
-tested by `make eco-regs-test`); in release 1.1 nothing needed repair. The
+tested by release 1.1's `make eco-regs-test`); in release 1.1 nothing needed repair. The
 layout picture above is release 1.0's (run G11); the ECO's region is in
 `runs/eco_1_1_region.png`.
 
@@ -142,14 +191,16 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the engine flow through global placement with its checks, early constraint runs on both levels, the floorplan check and its bad-input test |
-| `make engine top` | release 1.0 rebuilt from its commit under `build/base` and checked against its digests, its engine linked as `build/plaice_engine`, release 1.1's top made by the register port's ECO and checked against its digests, then the spare cells and decap of release 1.2 added to both levels in `build/release_1_2` |
-| `make release-1-1-check`, `make release-1-1-check-test` | the digest check of the rebuilt release 1.1 top, and its test on a changed `final.v` |
-| `make decap-trial` | decap in every free site of release 1.0's routed engine and the kit's Metal1 rules on it, with a bad input that must fail M1.b (`runs/eco_1_2.rst`) |
-| `make eco-regs-test` | the top's ECO stage on two bad inputs beside the build: a hold miss that its local repair must mend, and a setup miss beyond repair that must stop it (about 80 minutes; `runs/eco_repair.rst`) |
-| `make base-check`, `make base-check-test` | the digest check of the rebuilt release 1.0, and its test on a file changed by one byte |
-| `make handoff` | the hand-off views of release 1.2 under `build/handoff` |
-| `make signoff` | `make engine top`, `signoff run` at both levels (the engine's beside the base top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
-| `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), the top's two runs one after the other once both of the engine's have ended, then the hand-off views, the checks and the digest checks' tests (2 h 59 min on 15 cores in `runs/release_1_2.rst`) |
+| `make engine top` | release 2.0 from its RTL: both levels from synthesis to GDS under `build/`, the engine's views one corner a session |
+| `make signoff` | `make engine top`, `signoff run` at both levels (the engine's beside the top's flow), then the project's own checks; it fails unless both verdicts are SIGNOFF PASS and the checks pass |
+| `make release` | `make signoff` with a run at the release bars of each level on the same build (into `build/signoff/release`), the top's two runs one after the other once both of the engine's have ended, then the hand-off views, the checks, the port comparison, the unit proofs and the power breakdown |
+| `make release-from-tag RELEASE_TAG=v1.2` | an earlier release (`v1.0`, `v1.1`, `v1.2`) built and signed off by its own `make release` in a checkout of its tag under `build/releases` |
+| `make compare-ports`, `make compare-ports-test` | every bench run on the working RTL and on release 1.2's (from tag `v1.2`), every top port compared in every cycle; the test delays `out_last` by a cycle and must be refused |
+| `make equiv-units`, `make equiv-units-test` | each module that differs from release 1.2 proved equal to it with its clock gates as enables; the test drops a term from one gate's enable |
+| `make power-breakdown POWER_RUN=... POWER_LABEL=...`, `make power-breakdown-test` | power by group, unit, clock tree, gated share and holding banks from a sign-off run's own power table and activity |
+| `make macro-access`, `make macro-access-test` | each SRAM port's enabled reads and writes in the workload run, priced at the Liberty, for release 1.2 and the working RTL |
+| `make frozen-start FROZEN_FROM=...`, `make frozen-start-test` | release 1.2's die, rows, macros and pins written from its clean build into `signoff/start`, refused for any database without that build's digest |
+| `make handoff` | the hand-off views under `build/handoff` |
 | `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
 | `make model` | the Murphi models of the ordering protocol |
 | `make -f tests/formal/formal.mk survivors` | model checks of the top's mutant survivors and their bad inputs (SymbiYosys, up to 90 minutes each) |
