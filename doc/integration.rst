@@ -234,6 +234,29 @@ Resets), as a functional ECO on release 1.0's layout. For the chip:
   from the ECO's layout. The port arrivals are unchanged but for
   ``core_clk`` at the fast corner, 1 ps later.
 
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is the same block with less power at the workload. Its
+outline, pins and pin order are release 1.2's, which sign-off's ``frozen``
+check holds at both levels against release 1.2's die, rows, macros and
+pins (``signoff/start``), so it drops into the place of release 1.2.
+Its engine draws 51.98 mW at the workload against release 1.2's 58.89 mW
+(run records, release 2.0's power); the pool's figure waits for the top,
+which is not yet routed. Until release 2.0 is built and tagged, every view
+and figure on this page is release 1.2's. For the chip, release 2.0 will
+differ in:
+
+- the supply current, which the release's goal puts at least 10% lower, and with it
+  the IR drop;
+- the clock's insertion delay at the port registers, since the trees are
+  rebuilt with smaller buffers and the new clock gates; the port budgets
+  stay as specified and count from the mean arrival, which the hand-off
+  publishes again;
+- 66 more clock gates in the ``core_clk`` domain, all opened by
+  ``scan_en``, so the scan protocol and the chain and BIST descriptions
+  keep their form (Test page, Clock gates).
+
 Changes in release 1.2
 ----------------------
 

@@ -18,6 +18,9 @@ set core_width [expr {floor(($die_width - 2 * $die_margin_x) / $site_width) * $s
 set core_lx [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_height [expr {max($core_area / $core_width, $row_depth + $macro_halo + $min_logic_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {[info exists outline_height]} {
+  set core_height [expr {round(($outline_height - 2 * $die_margin_y) / $row_height) * $row_height}]
+}
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 puts [format "floorplan: macro row %.2f um, die %.2f x %.2f um, core %.2f x %.2f um, utilisation %.1f%%" \
   $row_width $die_width $die_height $core_width $core_height \

@@ -26,9 +26,15 @@ set spine_height [expr {max($spine_height, 2 * ($sram_height + $macro_halo + $mi
 set spine_height [expr {ceil($spine_height / $row_height) * $row_height}]
 set south_y [expr {ceil($margin_south / $row_height) * $row_height}]
 set spine_y [expr {$south_y + ceil($engine_height / $row_height) * $row_height}]
+if {[info exists outline_height]} {
+  set spine_height [expr {floor(($outline_height - $spine_y - $engine_height - $margin_north) / $row_height) * $row_height}]
+}
 set north_y [expr {$spine_y + $spine_height}]
 set die_height [expr {$north_y + $engine_height + $margin_north}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+if {[info exists outline_height] && abs($die_height - $outline_height) > 0.001} {
+  error [format "floorplan: die height %.2f um, not the outline's %.2f um" $die_height $outline_height]
+}
 puts [format "floorplan: spine %.2f um high, die %.2f x %.2f um, top cells and SRAMs at %.1f%% of the spine" \
   $spine_height $die_width $die_height [expr {100 * ($cell_area + $sram_area) / ($spine_width * $spine_height)}]]
 initialize_floorplan -site $site \

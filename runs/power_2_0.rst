@@ -8,9 +8,9 @@ same function, outline, pins, floorplan and grid. The breakdown of release
 the registers, and every SRAM access in use. This record covers the
 changes chosen from it and the first build of release 2.0 in the
 development folder, at commits ``2601bca`` (RTL) to ``e8ac95a`` (flow).
-The engine was built and signed off. The top was built through its clock
-tree, where its skew stopped it; it was not routed, so no pool figure
-exists yet. The clean build of the release is still to come.
+The engine was built and passed sign-off but for its outline, which was
+then fixed. The top was built through its clock tree, where its skew
+stopped it; it was not routed, so no pool figure exists yet. The clean build of the release is still to come.
 
 Changes
 -------
@@ -20,9 +20,9 @@ change                     what                                                m
 =========================  ==================================================  ===================
 engine clock tree          ``sg13g2_buf_8`` alone every 200 um in place of     trial T1: engine
                            ``sg13g2_buf_16`` every 100 um                      58.89 to 51.85 mW
-register clock gating      9 gates on 161 flops in each engine, 57 gates on    engine B3: 51.99 mW
-                           about 1,050 flops at the top, all on ``core_clk``   with T1's tree
-                           with ``scan_en`` as test enable
+register clock gating      9 gates on 161 flops in each engine, 57 gates on    engine registers
+                           about 1,050 flops at the top, all on ``core_clk``   16.80 to 16.25 mW
+                           with ``scan_en`` as test enable                     (B3 against T1)
 gated branches             buffers in front of gates whose branches come out   engine skew 0.337 to
                            early (``flow/gate_balance.tcl``)                   0.297 ns at the tree
 setup floor                repairs aim at 0.15 ns; a short capture behind a    engine setup +0.297 ns
@@ -101,22 +101,48 @@ fanouts of 10 and 11 in the flow's count, which sign-off leaves out, and
 repair_design stopped on them with RSZ-0074 in the third round; the ECO
 now counts fanout without diodes and catches the stop.
 
-Figures of run B3, from its sign-off run and the flow's finish stage:
+Figures of run B3, from its sign-off run (``signoff run
+signoff/plaice_engine.toml``), with sign-off's own power groups, which
+``make power-breakdown POWER_LABEL=2_0_b3`` matches for the clock
+network and the registers:
 
 ============================  ===================  =====================
 figure                        release 1.2          release 2.0, B3
 ============================  ===================  =====================
-power at the workload         58.89 mW             51.99 mW (goal 53.0)
-setup, hold (flow, extracted) +0.323, +0.051 ns    +0.297, +0.068 ns
-clock insertion, skew (flow)  1.94-2.17, 0.23 ns   1.81-2.19, 0.38 ns
+power at the workload         58.89 mW             51.98 mW (goal 53.0)
+clock network                 15.78 mW             9.44 mW
+registers                     16.84 mW             16.25 mW
+combinational logic           13.04 mW             13.07 mW
+SRAMs                         13.23 mW             13.22 mW
+setup, hold (sign-off)        +0.323, +0.051 ns    +0.297, +0.068 ns
+clock skew (sign-off)         0.318 ns             0.364 ns
+IR drop, VDD                  0.116%               0.081%
 gates, lockup latches         33, 109              42, 157
 spare groups, cells, reach    40, 840, 169 um      40, 840, 152 um
-standard-cell area            655,563 um2          627,909 um2 (flow)
-hold buffers                  0.58%                0.7% (flow)
+cell area, utilisation        655,563 um2, 54.7%   628,476 um2, 53.4%
 ============================  ===================  =====================
 
-The routed spread of 0.38 ns holds the copy registers' deliberate 0.12 ns;
-without them the registers span 0.26 ns.
+The gates took 0.59 mW from the registers, and their branches and the
+balancing buffers gave 0.61 mW back to the tree against run T1, so the
+engine's saving is the tree's. The routed skew holds the copy registers'
+deliberate 0.12 ns; without them the registers span about 0.26 ns.
+
+Sign-off passed 29 checks of B3, DRC, LVS, timing in all four modes,
+IR, equivalence, gate-level simulation, mutants and the power goal among
+them, and failed two. ``record`` failed because the figures moved from
+release 1.2's, as they must. ``frozen`` failed on the outline:
+
+.. code-block:: text
+
+   fail outline: 2 changes: core (was 4.8 3.78 1694.88 1065.96, is 4.8 3.78 1694.88 1062.18),
+     die (was 0.0 0.0 1700.0 1069.74, is 0.0 0.0 1700.0 1065.96)
+
+The engine's height follows from its cell area, and the gates took away
+284 cells, so the die came out one row, 3.78 um, lower. The top's spine
+follows from its own cells the same way, and its die came out 2,850.12 um
+high against 2,861.46. Both floorplans now take the height of release
+1.2's outline (``outline_height`` in each level's floorplan settings), and
+the top stops if its die misses it. Run B4 rebuilds the engine so.
 
 The top
 -------

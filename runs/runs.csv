@@ -71,3 +71,11 @@ E2,plaice_engine,port registers (2fd7519),12,spare cells and decap on release 1.
 E2,plaice_top,register port of release 1.1 (9b7188d),12,spare cells and decap on release 1.1's top (sign-off in parts; DRC open),0.181,0.00,0.054,0,,558632,,eco_1_2.rst
 R3,plaice_engine,port registers (2fd7519),12,clean build for release 1.2 (equal to E2's; SIGNOFF PASS plain and release),0.323,0.00,0.051,0,0,655563,54.7,release_1_2.rst
 R3,plaice_top,register port of release 1.1 (9b7188d),12,clean build for release 1.2 (equal to E2's; SIGNOFF OPEN on mutants),0.181,0.00,0.054,0,0,558632,,release_1_2.rst
+CA,plaice_engine,port registers (2fd7519),12,cts trial A: release 1.2's tree (buf_16 every 100 um) on release 1.0's placement; skew 0.284 ns,,,,,,,,power_2_0.rst
+CK,plaice_engine,port registers (2fd7519),12,cts trial K: buf_8 every 200 um; skew 0.239 ns; tree power 44% lower at default activity,,,,,,,,power_2_0.rst
+CL,plaice_engine,port registers (2fd7519),12,cts trial L: buf_8 with buf_4 leaves; skew 0.411 ns,,,,,,,,power_2_0.rst
+T1,plaice_engine,port registers (2fd7519),12,finish (release 1.2's RTL with release 2.0's tree; 51.85 mW at sign-off's power check),0.290,0.00,0.039,0,0,623248,,power_2_0.rst
+B1,plaice_engine,clock gates (2601bca),12,eco (skew 0.337 ns after the tree; setup +0.088 ns; stopped),0.088,0.00,,0,,,,power_2_0.rst
+B2,plaice_engine,clock gates (2601bca),12,eco (gate balance; balance again at the ECO took setup to +0.005 ns; stopped),0.005,0.00,,0,,,,power_2_0.rst
+B3,plaice_engine,clock gates (2601bca),12,sign-off (29 passed; frozen outline one row low; 51.98 mW),0.297,0.00,0.068,0,0,628476,53.4,power_2_0.rst
+P1,plaice_top,clock gates (2601bca),12,cts (flat skew 0.877 ns against 0.7; global route overflow; stopped),0.542,0.00,-0.036,,,,,power_2_0.rst

@@ -30,3 +30,7 @@ set pin_groups {
   {load   bottom 0.30 0.64 {^ld_}}
   {drain  bottom 0.66 0.96 {^dr_}}
 }
+
+# Release 2.0 keeps release 1.2's outline (signoff/start), so the height is that outline's and no longer
+# follows the utilisation
+set outline_height 1069.74

@@ -34,3 +34,7 @@ set pin_groups {
   {register bottom 0.003 0.120 {^(host_|reg_|tck$|trst_n$|tap_)}}
   {scan     bottom 0.4975 0.5080 {^scan_}}
 }
+
+# Release 2.0 keeps release 1.2's outline (signoff/start), so the height is that outline's and no longer
+# follows the utilisation
+set outline_height 2861.46

@@ -22,8 +22,9 @@ and the hand-off to chip integration in `doc/integration.rst`.
 the figures and picture below are its own. Release 2.0, a power recovery
 of the same block on the same outline and pins, is under way (section
 Release 2.0 below): at commit `e8ac95a` its RTL and flow are in place and
-its engine is built and signed off in the development folder at 51.99 mW,
-under its goal of 53.0 mW, but its top is stopped at the clock tree, whose
+its engine is built in the development folder at 51.98 mW, under its
+goal of 53.0 mW, and passed every sign-off check but its outline, one row
+lower than release 1.2's, which the floorplan now fixes; its top is stopped at the clock tree, whose
 flat skew of 0.877 ns is over the 0.7 ns limit, so it has no pool figure,
 no clean build and no tag yet. `make` now builds release 2.0; releases
 1.0 to 1.2 are built from their tags (`make release-from-tag
@@ -127,11 +128,11 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`)
 
 | Group | Release 1.2 | Tree only (run T1) | Release 2.0 engine (run B3) |
 |---|---|---|---|
-| clock network | 15.78 mW | 8.83 mW | see the record |
-| registers | 16.84 mW | 16.80 mW | see the record |
-| combinational logic | 13.04 mW | 13.00 mW | see the record |
-| SRAMs | 13.23 mW | 13.23 mW | see the record |
-| total | 58.89 mW | 51.85 mW | 51.99 mW |
+| clock network | 15.78 mW | 8.83 mW | 9.44 mW |
+| registers | 16.84 mW | 16.80 mW | 16.25 mW |
+| combinational logic | 13.04 mW | 13.00 mW | 13.07 mW |
+| SRAMs | 13.23 mW | 13.23 mW | 13.22 mW |
+| total | 58.89 mW | 51.85 mW | 51.98 mW |
 
 What is open in release 2.0: the top's clock tree with its gates (flat
 skew 0.877 ns after the tree against 0.7 ns), and with it the top's
