@@ -503,9 +503,11 @@ its other 44 mW, about 13%.
        same buffer, and gated branches that come out early get buffers in
        front of their gate (``flow/gate_balance.tcl``), at the tree and
        again on extracted parasitics.
-     - The engine's tree stage: 0.337 ns with the gates alone, 0.297 ns
-       after balancing (run records, release 2.0's power); flat timing's
-       skew on the routed build
+     - The engine's tree stage: 0.337 ns with the gates alone and 0.297 ns
+       after balancing in run B2, but 0.519 ns in run B4, where a gated
+       branch came out late; the top's flat skew after both trees 0.877 ns
+       (run records, release 2.0's power). Open: late branches are not yet
+       balanced, and flat timing on a routed release 2.0 has not run
    * - P5
      - A clock gate in the ``tck`` domain with its test enable on
        ``scan_en`` would load the TAP's registers in shift, so

@@ -175,6 +175,20 @@ estimated on the placement's wires and the feed shifts the top after the
 balance. The top's tree with its gates is the open work of this release
 (Plan, Release 2.0, and finding P4 of the design review).
 
+The engine's tree from run to run
+---------------------------------
+
+Run B4 rebuilt the engine on release 1.2's outline, one row taller, and
+its tree came out with the skew at 0.519 ns after the gate balance, where
+B2 had 0.297 ns: a slot of the input buffer, a gated branch, sat 0.32 ns
+after the mean, and the balance only delays early branches. A version of
+``flow/gate_balance.tcl`` that also moves a late gate's clock pin up the
+tree to a buffer early enough, tried on B4's placement in a scratch folder
+and not committed, moved 18 gates and reached 0.400 ns. The tree's spread
+with its gates is therefore not under control yet at either level; the
+next attempt has to balance late branches as well as early ones, at the
+engine on one pass and at the top after the engines' feed.
+
 Not run or not met
 ------------------
 
