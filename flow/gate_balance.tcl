@@ -1,113 +1,200 @@
-# Gated branches against the rest of the tree. The tree builder balances a clock gate's branch by an estimate
-# of its insertion delay, and small branches of a few leaf buffers come out early. Each gate whose registers
-# see the clock more than gate_balance_margin before the mean of all registers gets buffers in a row in front
-# of its clock pin, so that its registers' last stages match the others'.
+# Gated branches against the rest of the tree. The tree builder hangs each clock gate on a leaf net like a
+# register, so the gate's registers come a gate and a subtree later than their neighbours, while its estimate
+# for small branches puts others early. Each gate's clock pin moves, in two rounds, to the tree net near it
+# whose arrival brings the gate's registers to the mean of the ungated ones; a gate that stays early gets
+# buffers in front of its clock pin. Last, single sinks outside a window round the mean move to a net of
+# their own branch that lies inside it. Nets of the trunk, of delay buffers and at the fanout limit take
+# nothing. All of it is judged on the placement's wire estimates.
 
-proc slow_rise_arrival {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "gate_balance: no pin $pin_name"
-  }
-  set edges [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  dict for {key time} $edges {
-    lassign $key clock corner edge
-    if {$corner eq "slow" && $edge eq "rise"} {
-      return [sta::time_sta_ui $time]
-    }
-  }
-  return {}
-}
+source $flow_dir/clock_gates.tcl
 
-# Register clock pins below a gate, through the tree's buffers and inverters
-proc gate_sinks {gate} {
-  set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[regexp {^sg13g2_(s?dfr|dllr)} $master]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+# One round of moves. Each net's arrival is the mean over its loads, and a net is charged 0.2 ps for
+# each um between its driver and the gate, which its longer wire will cost.
+proc retap_round {round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set target [ungated_mean]
+  set nets {}
+  foreach net [tree_nets $::gate_balance_clock] {
+    set loads [net_loads $net]
+    if {![llength $loads]} continue
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    lassign [$driver getAvgXY] found x y
+    set times [lmap iterm $loads { slow_rise_arrival [iterm_name $iterm] }]
+    lappend nets [list $net [mean_of $times] $x $y [llength $loads]]
+  }
+  set moved 0
+  set spread {}
+  foreach gate [clock_gates] {
+    set mean [gate_mean $gate]
+    if {$mean eq {}} continue
+    set clock_pin [$gate findITerm CLK]
+    set pin_time [slow_rise_arrival [iterm_name $clock_pin]]
+    set wanted [expr {$pin_time - ($mean - $target)}]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set current [$clock_pin getNet]
+    set best {}
+    set best_cost [expr {abs($pin_time - $wanted)}]
+    foreach entry $nets {
+      lassign $entry net time x y fanout
+      if {$net eq $current || $fanout >= $::clock_fanout} continue
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$distance > $::gate_tap_reach} continue
+      set cost [expr {abs($time + 0.0002 * $distance - $wanted)}]
+      if {$cost < $best_cost - $::gate_balance_margin} {
+        set best $net
+        set best_cost $cost
       }
     }
+    if {$best ne {}} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+      set index [lsearch -index 0 $nets $best]
+      lset nets $index 4 [expr {[lindex $nets $index 4] + 1}]
+      lappend spread [format "%s %+.3f" [$gate getName] [expr {$mean - $target}]]
+    }
   }
-  return $sinks
+  estimate_parasitics -placement
+  puts "gate_balance: round $round, target [format %.3f $target] ns, $moved gates moved: [join $spread {, }]"
 }
 
-proc mean_of {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-proc all_register_arrivals {} {
+# A gate still early gets one more buffer in front of its clock pin, beside it, in each round, while it is
+# more than half a stage early
+proc delay_round {round} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::cts_leaf_buffer]
   sta::worst_slack_cmd max
-  set times {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    if {[::clock_arrival::active_edge $vertex] eq ""} continue
-    set edges [::clock_arrival::edges $vertex rise max]
-    if {[dict exists $edges [list $::gate_balance_clock slow rise]]} {
-      lappend times [sta::time_sta_ui [dict get $edges [list $::gate_balance_clock slow rise]]]
-    }
-  }
-  return $times
-}
-
-set gate_buffer_master [[ord::get_db] findMaster $cts_leaf_buffer]
-set times [all_register_arrivals]
-set mean_all [mean_of $times]
-puts [format "gate_balance: registers at %.3f to %.3f ns (mean %.3f)" [tcl::mathfunc::min {*}$times] \
-  [tcl::mathfunc::max {*}$times] $mean_all]
-
-set delayed 0
-set added 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$gate getName]]} continue
-  set arrivals {}
-  foreach sink [gate_sinks $gate] {
-    set time [slow_rise_arrival $sink]
-    if {$time ne {}} {
-      lappend arrivals $time
-    }
-  }
-  if {![llength $arrivals]} continue
-  set deficit [expr {$mean_all - [mean_of $arrivals]}]
-  if {$deficit <= $gate_balance_margin} continue
-  set stages [expr {max(1, int(round($deficit / $gate_stage_delay)))}]
-
-  # Buffers in a row beside the gate, between its clock pin and the net that fed it
-  set clock_pin [$gate findITerm CLK]
-  set tail [$clock_pin getNet]
-  $clock_pin disconnect
-  lassign [$gate getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set name [format "gate_delay_%d_%d" $delayed $stage]
-    set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+  set target [ungated_mean]
+  set delayed {}
+  foreach gate [clock_gates] {
+    set mean [gate_mean $gate]
+    if {$mean eq {}} continue
+    set deficit [expr {$target - $mean}]
+    if {$deficit <= max($::gate_balance_margin, $::gate_stage_delay / 2.0)} continue
+    set clock_pin [$gate findITerm CLK]
+    set tail [$clock_pin getNet]
+    $clock_pin disconnect
+    lassign [$gate getLocation] x y
+    set name [format "gate_delay_%d" $::gate_delay_index]
+    set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $tail
     [$buffer findITerm X] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set tail $output
-    incr added
+    $clock_pin connect $output
+    incr ::gate_delay_index
+    lappend delayed [format "%s %.3f" [$gate getName] $deficit]
   }
-  $clock_pin connect $tail
-  puts [format "gate_balance: %s, %d registers at %.3f ns, %d buffers" [$gate getName] [llength $arrivals] \
-    [mean_of $arrivals] $stages]
-  incr delayed
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  puts "gate_balance: delay round $round, target [format %.3f $target] ns, [llength $delayed] buffers: [join $delayed {, }]"
+  return [llength $delayed]
 }
-detailed_placement
-global_connect
-estimate_parasitics -placement
-set times [all_register_arrivals]
-puts [format "gate_balance: %d gates delayed by %d buffers, registers now at %.3f to %.3f ns (mean %.3f)" \
-  $delayed $added [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_of $times]]
+
+# Sinks outside the window around the mean of all sinks move to a net of their own branch near them whose
+# arrival lies inside it. Nets are taken with their arrival at their loads and 0.2 ps for each um of new wire.
+proc trim_round {round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set domains [dict create]
+  dict set domains tree [tree_nets $::gate_balance_clock]
+  foreach gate [clock_gates] {
+    dict set domains [$gate getName] [branch_nets $gate]
+  }
+  set all {}
+  set sinks {}
+  set candidates [dict create]
+  dict for {domain nets} $domains {
+    foreach net $nets {
+      set loads [net_loads $net]
+      set times {}
+      foreach iterm $loads {
+        set time [slow_rise_arrival [iterm_name $iterm]]
+        if {$time eq {}} continue
+        lappend times $time
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(s?dfr|dllr)} [$master getName]] || [$master isBlock]} {
+          lappend all $time
+          lappend sinks [list $iterm $time $domain]
+        }
+      }
+      if {![llength $times]} continue
+      set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] found x y
+      dict lappend candidates $domain [list $net [mean_of $times] $x $y [llength $loads]]
+    }
+  }
+  set target [mean_of $all]
+  set low [expr {$target - $::trim_window}]
+  set high [expr {$target + $::trim_window}]
+  set moved 0
+  set missed 0
+  foreach entry $sinks {
+    lassign $entry iterm time domain
+    if {$time >= $low && $time <= $high} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set best {}
+    set best_cost 1e9
+    set index 0
+    foreach candidate [dict get $candidates $domain] {
+      lassign $candidate net net_time x y fanout
+      incr index
+      if {$net eq [$iterm getNet] || $fanout >= $::clock_fanout} continue
+      set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
+      if {$distance > $::trim_reach} continue
+      set expected [expr {$net_time + 0.0002 * $distance}]
+      if {$expected < $low || $expected > $high} continue
+      set cost [expr {abs($expected - $target)}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_index [expr {$index - 1}]
+      }
+    }
+    if {$best eq {}} {
+      incr missed
+      puts [format "gate_balance: no net for %s at %.3f ns" [iterm_name $iterm] $time]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    set list [dict get $candidates $domain]
+    lset list $best_index 4 [expr {[lindex $list $best_index 4] + 1}]
+    dict set candidates $domain $list
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts [format "gate_balance: trim round %d, sinks at %.3f ns on average, window %.3f to %.3f ns, %d moved, %d without a net" \
+    $round $target $low $high $moved $missed]
+}
+
+proc report_gates {label} {
+  sta::worst_slack_cmd max
+  set target [ungated_mean]
+  set offsets [lmap gate [clock_gates] {
+    set mean [gate_mean $gate]
+    if {$mean eq {}} continue
+    expr {$mean - $target}
+  }]
+  puts [format "gate_balance: %s, ungated registers at %.3f ns, gates' registers %+.3f to %+.3f ns from them" \
+    $label $target [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+set gate_delay_index 0
+report_gates "after the tree"
+retap_round 1
+retap_round 2
+report_gates "moved"
+for {set round 1} {$round <= 4} {incr round} {
+  if {![delay_round $round]} break
+}
+report_gates "balanced"
+trim_round 1
+trim_round 2

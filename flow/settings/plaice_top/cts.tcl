@@ -11,12 +11,17 @@ set clock_fanout 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 
-# Gated branches more than 30 ps early on the mean of all registers get sg13g2_buf_8 stages of about 60 ps
-# in front of their gate (flow/gate_balance.tcl). On the first engine with release 2.0's gates, the drain's
-# small branches came out 0.17 ns early and the skew was 0.337 ns; ten gates took 18 buffers and it was 0.297.
+# Gated branches against the ungated registers (flow/gate_balance.tcl). On the first engine with release 2.0's
+# gates the tree put gated branches 0.21 ns before to 0.34 ns after the ungated registers, and the skew was
+# 0.59 ns. On that placement, gate moves within 150 um, one sg13g2_buf_8 at a time in front of a gate still
+# early (about 0.1 ns a stage), and moves of single sinks within 250 um into 0.12 ns either side of the mean
+# brought the skew to 0.26 ns (runs/power_2_0.rst, trials C1 to C3).
 set gate_balance_clock core_clk
-set gate_balance_margin 0.03
-set gate_stage_delay 0.06
+set gate_balance_margin 0.02
+set gate_stage_delay 0.1
+set gate_tap_reach 150
+set trim_window 0.12
+set trim_reach 250
 
 # Port budgets count from the mean clock arrival at the port registers. The SDC is read again once the tree's
 # wires are estimated or extracted (tree, global route and ECO stages), because read before them it took
