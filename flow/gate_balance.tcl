@@ -60,6 +60,68 @@ proc retap_round {round} {
   puts "gate_balance: round $round, target [format %.3f $target] ns, $moved gates moved: [join $spread {, }]"
 }
 
+# Leaf buffers of the tree whose sinks sit more than leaf_window off the ungated mean move the same way, so
+# that a late or early corner of the tree (an SRAM's neighbours, say) joins the rest
+proc leaf_round {round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set target [ungated_mean]
+  set nets {}
+  set leaves {}
+  foreach net [tree_nets $::gate_balance_clock] {
+    set loads [net_loads $net]
+    if {![llength $loads]} continue
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    lassign [$driver getAvgXY] found x y
+    set times [lmap iterm $loads { slow_rise_arrival [iterm_name $iterm] }]
+    lappend nets [list $net [mean_of $times] $x $y [llength $loads]]
+    set sinks_only 1
+    foreach iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^sg13g2_(s?dfr|dllr)} [$master getName]] && ![$master isBlock]} {
+        set sinks_only 0
+      }
+    }
+    if {$sinks_only && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list [$driver getInst] [mean_of $times]]
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf buffer mean
+    if {abs($mean - $target) <= $::leaf_window} continue
+    set input [$buffer findITerm A]
+    set output [[$buffer findITerm X] getNet]
+    set pin_time [slow_rise_arrival [iterm_name $input]]
+    set wanted [expr {$pin_time - ($mean - $target)}]
+    lassign [$input getAvgXY] found buffer_x buffer_y
+    set current [$input getNet]
+    set best {}
+    set best_cost [expr {abs($pin_time - $wanted)}]
+    foreach entry $nets {
+      lassign $entry net time x y fanout
+      if {$net eq $current || $net eq $output || $fanout >= $::clock_fanout} continue
+      set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+      if {$distance > $::gate_tap_reach} continue
+      set cost [expr {abs($time + 0.0002 * $distance - $wanted)}]
+      if {$cost < $best_cost - $::gate_balance_margin} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne {}} {
+      $input disconnect
+      $input connect $best
+      incr moved
+      set index [lsearch -index 0 $nets $best]
+      lset nets $index 4 [expr {[lindex $nets $index 4] + 1}]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "gate_balance: leaf round %d, target %.3f ns, %d of %d leaf buffers moved" $round $target $moved [llength $leaves]]
+}
+
 # A gate still early gets one more buffer in front of its clock pin, beside it, in each round, while it is
 # more than half a stage early
 proc delay_round {round} {
@@ -192,7 +254,9 @@ report_gates "after the tree"
 retap_round 1
 retap_round 2
 report_gates "moved"
-for {set round 1} {$round <= 4} {incr round} {
+leaf_round 1
+leaf_round 2
+for {set round 1} {$round <= 8} {incr round} {
   if {![delay_round $round]} break
 }
 report_gates "balanced"

@@ -11,15 +11,16 @@ set clock_fanout 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 
-# Gated branches against the ungated registers (flow/gate_balance.tcl). On the first engine with release 2.0's
-# gates the tree put gated branches 0.21 ns before to 0.34 ns after the ungated registers, and the skew was
-# 0.59 ns. On that placement, gate moves within 150 um, one sg13g2_buf_8 at a time in front of a gate still
-# early (about 0.1 ns a stage), and moves of single sinks within 250 um into 0.12 ns either side of the mean
-# brought the skew to 0.26 ns (runs/power_2_0.rst, trials C1 to C3).
+# Gated branches against the ungated registers (flow/gate_balance.tcl), after the engines' feed. On the first
+# placement of release 2.0's top the gates' registers lay 0.61 ns before to 0.57 ns after the ungated ones, the
+# register block's counters had the largest deficit (six buffers), and the tree itself left an SRAM and its
+# read registers late. Moving 76 leaf buffers more than 0.08 ns off the mean took the flat skew from 0.58 to
+# 0.41 ns after the tree.
 set gate_balance_clock core_clk
 set gate_balance_margin 0.02
 set gate_stage_delay 0.1
 set gate_tap_reach 150
+set leaf_window 0.08
 set trim_window 0.12
 set trim_reach 250
 
