@@ -36,16 +36,24 @@ proc retap_round {round} {
     set current [$clock_pin getNet]
     set best {}
     set best_cost [expr {abs($pin_time - $wanted)}]
-    foreach entry $nets {
-      lassign $entry net time x y fanout
-      if {$net eq $current || $fanout >= $::clock_fanout} continue
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-      if {$distance > $::gate_tap_reach} continue
-      set cost [expr {abs($time + 0.0002 * $distance - $wanted)}]
-      if {$cost < $best_cost - $::gate_balance_margin} {
-        set best $net
-        set best_cost $cost
+    # A gate still far late may look farther up the tree, where a level's buffers lie farther apart
+    set reaches [list $::gate_tap_reach]
+    if {[info exists ::gate_far_reach] && $mean - $target > $::gate_far_margin} {
+      lappend reaches $::gate_far_reach
+    }
+    foreach reach $reaches {
+      foreach entry $nets {
+        lassign $entry net time x y fanout
+        if {$net eq $current || $fanout >= $::clock_fanout} continue
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $reach} continue
+        set cost [expr {abs($time + 0.0002 * $distance - $wanted)}]
+        if {$cost < $best_cost - $::gate_balance_margin} {
+          set best $net
+          set best_cost $cost
+        }
       }
+      if {[llength $reaches] == 1 || $best_cost <= $::gate_far_margin} break
     }
     if {$best ne {}} {
       $clock_pin disconnect
@@ -204,13 +212,17 @@ proc trim_round {round} {
     lassign [$iterm getAvgXY] found sink_x sink_y
     set best {}
     set best_cost 1e9
+    set reach $::trim_reach
+    if {[info exists ::gate_far_reach] && [[[$iterm getInst] getMaster] isBlock]} {
+      set reach $::gate_far_reach
+    }
     set index 0
     foreach candidate [dict get $candidates $domain] {
       lassign $candidate net net_time x y fanout
       incr index
       if {$net eq [$iterm getNet] || $fanout >= $::clock_fanout} continue
       set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
-      if {$distance > $::trim_reach} continue
+      if {$distance > $reach} continue
       set expected [expr {$net_time + 0.0002 * $distance}]
       if {$expected < $low || $expected > $high} continue
       set cost [expr {abs($expected - $target)}]

@@ -189,6 +189,45 @@ with its gates is therefore not under control yet at either level; the
 next attempt has to balance late branches as well as early ones, at the
 engine on one pass and at the top after the engines' feed.
 
+Gated branches balanced both ways
+---------------------------------
+
+Run B5 rebuilt the engine with the flow of ``1f19c18``. Its placement is
+B4's, and on it the tree builder again put the gated branches 0.21 ns
+before to 0.34 ns after the ungated registers (0.593 ns over all sinks).
+``flow/gate_balance.tcl`` was rewritten and judged at the tree, in a
+scratch folder, on that placement (trials C1 to C3) and on the top placed
+against early engine views written from B5's tree database on estimated
+wires (trials D1 to D3):
+
+====  =====================================================  ==============
+run   balance                                                skew after the
+                                                             tree, ns
+====  =====================================================  ==============
+C1    buffers in front of early gates only (B4's flow)       0.519
+C2    gates move up or down the tree within 150 um, then     0.352
+      one buffer a round in front of gates still early
+C3    C2, then single sinks moved within 250 um into         0.260
+      0.12 ns of the mean of all sinks
+D1    C3 at the top, after the engines' feed (flat)          0.581
+D2    D1 with moves within 400 um                            0.602
+D3    D1, with leaf buffers more than 0.08 ns off the        0.409
+      ungated mean moved like gates, up to eight buffers
+====  =====================================================  ==============
+
+The first version of C2 counted gated registers with bracketed names as
+ungated, since the tree's names keep their escapes, and aimed at the
+wrong mean; the counts above are after that was mended. In C3 the
+remaining spread is the ungated tree's own, 1.80 to 2.06 ns, with two
+lockup latches of the acquisition branch the latest, for which no net of
+their own branch lay in the window. At the top, D1 left the register
+block's counters 0.11 ns early after four delay rounds and an SRAM with
+its read registers 0.35 ns late, a corner of the tree that no gate move
+reaches; D3 moved 76 leaf buffers and gave the counters six stages. The
+engine's tree is the same under D3's script, since no leaf of it is more
+than 0.08 ns off. B5 kept C3's tree: skew 0.260 ns after the tree, setup
++0.487 ns and hold met after the tree's repair.
+
 Not run or not met
 ------------------
 
@@ -200,5 +239,10 @@ Not run or not met
   budget was met after the tree (0.297 ns).
 - The scan, BIST and flat timing checks, and the release build, were not
   run on release 2.0.
-- The model checks of two release 1.2 survivors (``top_frames_in_held``,
-  ``alpha_slot_clock``) were not rerun on release 2.0's RTL.
+- The model checks of the survivors were rerun on release 2.0's RTL
+  (``make -f tests/formal/formal.mk survivors``, 4 cores): the drain's
+  ``access_valid`` miter and the properties ``decoder_done`` and
+  ``load_complete`` pass, and both bad inputs give counterexamples. The
+  miters ``top_frames_in_held`` (PDR to frame 60) and ``alpha_slot_clock``
+  (PDR to frame 6) ended undecided at their 90-minute limit, so the target
+  fails and both survivors stay listed.

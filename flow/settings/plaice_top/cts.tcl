@@ -23,6 +23,11 @@ set gate_tap_reach 150
 set leaf_window 0.08
 set trim_window 0.12
 set trim_reach 250
+# On the routed engines' views the reorder output's gate stayed 0.43 ns late, with no earlier net within
+# 150 um, and the reorder SRAM 0.4 ns early. A gate more than 0.1 ns late, and an SRAM clock pin, may then
+# take a net up to 600 um away.
+set gate_far_reach 600
+set gate_far_margin 0.1
 
 # Port budgets count from the mean clock arrival at the port registers. The SDC is read again once the tree's
 # wires are estimated or extracted (tree, global route and ECO stages), because read before them it took
