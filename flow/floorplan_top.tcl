@@ -108,3 +108,14 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# The register port's pins lie on the south edge, and the placer filled the channel west of the south-west
+# engine with the register block. Release 2.0's gated counters and their clock nets then overflowed its
+# vertical tracks 3,009 times at global routing and pushed wires over the engine, so global placement keeps
+# out of that channel and only the port's wires and legalised buffers use it.
+set core [$block getCoreArea]
+set channel_box [odb::dbBlockage_create $block [$core xMin] [expr {round($south_y * $dbu)}] \
+  [expr {round($west_x * $dbu)}] [expr {round(($south_y + $engine_height) * $dbu)}]]
+$channel_box setSoft
+puts [format "floorplan: placement kept out of the channel west of the south-west engine, %.2f um wide" \
+  [expr {$west_x - [$core xMin] / double($dbu)}]]

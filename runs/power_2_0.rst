@@ -228,15 +228,50 @@ engine's tree is the same under D3's script, since no leaf of it is more
 than 0.08 ns off. B5 kept C3's tree: skew 0.260 ns after the tree, setup
 +0.487 ns and hold met after the tree's repair.
 
+Engine run B5 and the top's run P2
+----------------------------------
+
+B5 went on from C3's tree through routing, the ECO and sign-off
+(``signoff run signoff/plaice_engine.toml -j 3 --record``, commit
+``1117e1b``): SIGNOFF PASS with 30 checks passed, ``frozen`` and the power
+goal among them.
+
+=============================  ==============  ==============
+figure                         release 1.2     B5
+=============================  ==============  ==============
+power at the workload          58.89 mW        51.25 mW (-13.0%)
+setup, hold (sign-off)         +0.323, +0.051  +0.390, +0.053 ns
+clock skew after the tree      -               0.260 ns
+clock skew, routed (finish)    0.318 ns        0.294 ns
+cell area                      655,563 um2     622,210 um2
+=============================  ==============  ==============
+
+The top (run P2) was rebuilt on B5's views. After the tree its flat skew
+was 0.524 ns and its insertion 3.50 to 4.03 ns, with setup at +0.578 ns and
+hold met. Global routing first overflowed 3,009 times in the 60 um channel
+west of the south-west engine, which the register block filled; with
+global placement kept out of that channel (a soft blockage in
+``flow/floorplan_top.tcl``) it routed without overflow in 33 s. Its
+estimate of the clock on the global routes put the top's sinks at 4.32 to
+5.86 ns, a spread of 1.54 ns, with hold at -0.62 ns after repair. The long
+clock wires of the gate and leaf moves run mostly on Metal2 and Metal3
+there (346 mm of the clock's 473 mm of guides), and that estimate is known
+to read about 0.9 ns late against extraction (run G8), so the routed spread
+is still to be measured. Detailed routing was stopped at the session's
+end, before its extraction.
+
 Not run or not met
 ------------------
 
 - The top was not routed or signed off, so the pool's power, the top's IR
   drop, flat timing and the pool's hand-off views of release 2.0 do not
-  exist yet. The goal of 248.0 mW stands untested; with the engines alone
-  at 51.99 mW and release 1.2's top, the pool would draw 248.0 mW.
-- The engine's routed skew of 0.38 ns is over its budget of 0.3 ns; the
-  budget was met after the tree (0.297 ns).
+  exist yet. The goal of 248.0 mW stands untested; with B5's engines at
+  51.25 mW and release 1.2's top of 40.03 mW, the pool would draw 245.0 mW.
+- The top's clock spread on global routing (1.54 ns on its estimate) is
+  not understood yet; the flat skew of 0.7 ns is judged on the routed
+  extraction, which no run has reached.
+- The engine's budget of 0.3 ns is met after the tree (0.260 ns) and
+  routed (0.294 ns) in B5.
 - The scan, BIST and flat timing checks, and the release build, were not
   run on release 2.0.
 - The model checks of the survivors were rerun on release 2.0's RTL

@@ -3,10 +3,9 @@
 # only the supply.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-# Release 2.0's register block sits in the 60 um channel between the south-west engine and the die's west
-# edge, between the register port's pins on the south edge and the spine. With its gated counters and their
-# clock nets, global routing at 0.65 on Metal2 overflowed 3,009 times there, spilling over the engine; at
-# 0.35 on Metal2 and Metal3 and 0.1 above, 256 times.
+# Release 2.0's register block filled the 60 um channel west of the south-west engine, where global routing
+# overflowed 3,009 times at 0.65 on Metal2 and 256 times at 0.35 on Metal2 and Metal3 and 0.1 above. Global
+# placement now keeps out of that channel (flow/floorplan_top.tcl), and routing keeps the extra room.
 set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 
 # Repair on global routing

@@ -21,12 +21,13 @@ and the hand-off to chip integration in `doc/integration.rst`.
 **Not signed off.** Release 1.2 (tag `v1.2`) is the latest release, and
 the figures and picture below are its own. Release 2.0, a power recovery
 of the same block on the same outline and pins, is under way (section
-Release 2.0 below): at commit `e8ac95a` its RTL and flow are in place and
-its engine is built in the development folder at 51.98 mW, under its
-goal of 53.0 mW, and passed every sign-off check but its outline, one row
-lower than release 1.2's, which the floorplan now fixes; its top is stopped at the clock tree, whose
-flat skew of 0.877 ns is over the 0.7 ns limit, so it has no pool figure,
-no clean build and no tag yet. `make` now builds release 2.0; releases
+Release 2.0 below). At commit `1117e1b` its engine (development run B5)
+gives SIGNOFF PASS with `frozen` and its power goal passing, at 51.25 mW
+against release 1.2's 58.89 mW, with a clock skew of 0.260 ns after the
+tree and 0.294 ns routed. Its top has been built through global routing
+(run P2, flat skew 0.524 ns after the tree, no overflow) but not routed,
+so release 2.0 has no pool figure, no clean build and no tag yet.
+`make` now builds release 2.0; releases
 1.0 to 1.2 are built from their tags (`make release-from-tag
 RELEASE_TAG=v1.2`).
 
