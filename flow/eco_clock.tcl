@@ -7,6 +7,14 @@ set report_stage eco_clock_before
 set report_clock $clock_port
 source $flow_dir/report_clock.tcl
 
+# The top's own branches against its latest sink first (flow/tree_balance.tcl), and the blocks against the result
+set tree_stages 0
+if {[info exists eco_tree_window]} {
+  source $flow_dir/tree_balance.tcl
+  set report_stage eco_tree
+  source $flow_dir/report_clock.tcl
+}
+
 set block_times {}
 dict for {name time} $latency {
   set inst [$block findInst [file dirname $name]]
