@@ -502,12 +502,16 @@ its other 44 mW, about 13%.
        engine's tree, gated and ungated registers get last stages of the
        same buffer, and gated branches that come out early get buffers in
        front of their gate (``flow/gate_balance.tcl``), at the tree and
-       again on extracted parasitics.
-     - The engine's tree stage: 0.337 ns with the gates alone and 0.297 ns
-       after balancing in run B2, but 0.519 ns in run B4, where a gated
-       branch came out late; the top's flat skew after both trees 0.877 ns
-       (run records, release 2.0's power). Open: late branches are not yet
-       balanced, and flat timing on a routed release 2.0 has not run
+       again on extracted parasitics. Gates and leaf buffers move up or
+       down the tree both ways, so late branches are balanced too. At the
+       top's ECO, early branches of its own tree get buffers on the routed
+       extraction (``flow/tree_balance.tcl``) before the engines' trunk is
+       set against them.
+     - Engine run B5: 0.260 ns after the tree and 0.294 ns routed, with
+       SIGNOFF PASS. Top run P2: flat skew 0.524 ns after both trees,
+       0.867 ns on the routed extraction before the ECO's tree balance and
+       0.538 ns after it (run records, release 2.0's power). Open: flat
+       timing of a routed release 2.0 has not run
    * - P5
      - A clock gate in the ``tck`` domain with its test enable on
        ``scan_en`` would load the TAP's registers in shift, so

@@ -257,19 +257,117 @@ estimate of the clock on the global routes put the top's sinks at 4.32 to
 clock wires of the gate and leaf moves run mostly on Metal2 and Metal3
 there (346 mm of the clock's 473 mm of guides), and that estimate is known
 to read about 0.9 ns late against extraction (run G8), so the routed spread
-is still to be measured. Detailed routing was stopped at the session's
-end, before its extraction.
+was still to be measured when the session ended during P2's ECO.
+
+The top's tree balanced on extraction (run P2, ECO)
+---------------------------------------------------
+
+P2's detailed routing had ended with no violations (113 min). The ECO's
+first extraction read the clock as follows (``eco_clock_before_clock.txt``):
+
+.. code-block:: text
+
+   clock: top sinks insertion 3.425 to 4.277 ns, skew 0.851 ns
+   clock: flat, with the blocks' trees insertion 3.410 to 4.277 ns, skew 0.867 ns
+
+Each sink's arrival was read against the tree stage's placement estimate,
+with the path of tree cells above it, in a scratch session on the routed
+database. The spread is one branch, not scattered wires: the east half of
+the gated tree (``clkbuf_1_1_0_core_clk``, 1,677 sinks), whose nets run
+about 1,000 um east and back again to leaves around x = 1,700 to 1,900 um,
+came 0.4 ns later against the ungated registers on extraction than on the
+estimate (extraction minus estimate: 1.64 ns on average below it, 1.20 ns
+below the ungated root). A branch that is late cannot be made earlier in
+an ECO, so ``flow/tree_balance.tcl`` lifts the early ones instead. It walks
+the tree from its root, the sink pins included (the tree's trim hangs
+single sinks on upper nets), and puts a chain of ``sg13g2_buf_4`` in front
+of each node whose sinks lie more than 0.25 ns early of the latest one, as
+many as the room to the latest sink holds at 0.13 ns a buffer (that
+buffer's delay into one clock-buffer input at the slow corner, read with
+``report_dcalc`` on P2's extraction); a chain that takes its branch more
+than 0.02 ns past the latest gives a buffer back, and a second walk lifts
+what is still early. The blocks' trunk is set against the new span after
+that. A first version that lifted tree cells only left single stray sinks
+of the trim 0.45 ns early (``u_queue1.rdata``), which is why sink pins are
+nodes too.
+
+=========================================  =====================================
+step (P2's ECO)                            figure
+=========================================  =====================================
+the walk, timed with the new nets unwired  134 buffers at 70 nodes; top sinks
+                                           3.869 to 4.261 ns (0.392 ns)
+blocks' trunk                              offset -0.503 ns, 6 buffers
+extraction after routing the 176 nets      top sinks 3.951 to 4.490 ns; flat
+                                           skew 0.538 ns
+=========================================  =====================================
+
+The extracted lift came out larger than timed, since the timer left out
+the wire from each parent to its new buffer, so the latest sink moved from
+4.277 to 4.490 ns. On that extraction setup read -0.80 ns at
+``u_in_skid.in_ready_reg`` (from ``u_engine2/bist_done``, whose launch
+moved 0.6 ns later with the trunk, through a ``sg13g2_nor2_1`` with a 2 ns
+slew) and -0.37 ns at the reorder FIFOs' ``fifo_q``. The ECO's repairs then
+gave (excerpt of the stage log, round figures cut to three decimals):
+
+.. code-block:: text
+
+   eco: round 1, worst slack -0.946 ns over the floors, 42 slew, capacitance and fanout misses
+   eco: round 2, worst slack -1.223 ns over the floors, 35 slew, capacitance and fanout misses
+   eco: final round 1, setup -0.267 ns, hold 0.050 ns, 6 slew, capacitance and fanout misses
+   eco: final round 2, setup 0.349 ns, hold 0.053 ns, 0 slew, capacitance and fanout misses
+
+The finish stage's extraction then read the clock as follows, with 1,323
+hold buffers (4.0% of the top's 549,032 um2 of standard cells):
+
+.. code-block:: text
+
+   clock: top sinks insertion 3.973 to 4.441 ns, skew 0.468 ns
+   clock: flat, with the blocks' trees insertion 3.973 to 4.441 ns, skew 0.468 ns
+
+The top's sign-off run P2 (``signoff run signoff/plaice_top.toml -j 12
+--record``, flow ``7b43d66`` on B5's views) ended SIGNOFF FAIL: 29 checks
+passed, DRC, LVS, ``frozen``, IR, timing in all four modes and the goals
+among them; ``clocks`` failed and the mutant draw stands open as before.
+
+=============================  ==============  ==============
+figure                         release 1.2     P2
+=============================  ==============  ==============
+power at the workload (pool)   275.6 mW        234.17 mW (-15.0%;
+                                               goal 248.0)
+setup, hold (sign-off)         +0.181, +0.054  +0.348, +0.052 ns
+flat skew (finish stage)       0.539 ns        0.468 ns
+static IR drop, VDD and VSS    0.879% (VDD)    0.72% and 0.79%
+top cell area                  558,632 um2     553,408 um2
+=============================  ==============  ==============
+
+The pool figure counts each engine at B5's 51.25 mW, as sign-off notes;
+the top's own share is then 29.17 mW against release 1.2's 40.03 mW. The
+failed check is clock-pin slew at the typical corner: 222.92 ps against
+150 ps at four ``host_clk`` pins, ``u_regs_host.reg_rdata[5]_reg/CLK``
+the worst, in all four modes. Those registers sit at the die's south-west
+corner (x 33 um, y 136 to 238 um), and the tree put them on one leaf net,
+``clknet_4_0_0_host_clk``, with registers 1,000 um north by its buffer at
+(204, 1145) um. The tree stage's database already has them so; the ECO's
+antenna repair then added ten diodes to that net. The next step is a
+scripted ECO that gives a far group of a clock leaf a buffer of its own
+before the tree balance, then sign-off again.
 
 Not run or not met
 ------------------
 
-- The top was not routed or signed off, so the pool's power, the top's IR
-  drop, flat timing and the pool's hand-off views of release 2.0 do not
-  exist yet. The goal of 248.0 mW stands untested; with B5's engines at
-  51.25 mW and release 1.2's top of 40.03 mW, the pool would draw 245.0 mW.
-- The top's clock spread on global routing (1.54 ns on its estimate) is
-  not understood yet; the flat skew of 0.7 ns is judged on the routed
-  extraction, which no run has reached.
+- The top's sign-off (run P2) fails on clock-pin slew at four ``host_clk``
+  pins (above), so release 2.0 is not signed off. The power goal of
+  248.0 mW passes there (234.17 mW).
+- ``make power-breakdown`` on the two sign-off runs of B5 and P2 stopped
+  with an error at both levels: its clock tree report found routed length
+  for 1,093 of 1,097 clock nets in the engine and 1,544 of 1,561 at the
+  top, so no breakdown by group or unit of release 2.0 exists yet. The
+  nets without length were not identified in this session.
+- Flat timing, ``make checks``, the hand-off views, ``equiv-units`` and
+  the clean ``make release`` were not run on these layouts.
+- The port comparison ran in this development build on the release 2.0
+  RTL (``2601bca``): 12 runs, none with a mismatch (``make
+  compare-ports``, 1,118 s).
 - The engine's budget of 0.3 ns is met after the tree (0.260 ns) and
   routed (0.294 ns) in B5.
 - The scan, BIST and flat timing checks, and the release build, were not

@@ -80,4 +80,4 @@ B2,plaice_engine,clock gates (2601bca),12,eco (gate balance; balance again at th
 B3,plaice_engine,clock gates (2601bca),12,sign-off (29 passed; frozen outline one row low; 51.98 mW),0.297,0.00,0.068,0,0,628476,53.4,power_2_0.rst
 P1,plaice_top,clock gates (2601bca),12,cts (flat skew 0.877 ns against 0.7; global route overflow; stopped),0.542,0.00,-0.036,,,,,power_2_0.rst
 B5,plaice_engine,clock gates (2601bca),12,sign-off (30 passed; SIGNOFF PASS with frozen and the power goal; 51.25 mW; skew 0.260 ns after the tree),0.390,0.00,0.053,0,0,622210,,power_2_0.rst
-P2,plaice_top,clock gates (2601bca),12,route (flat skew 0.524 ns after the tree; no overflow with the channel kept free; routed with no violations in 113 min; extracted flat skew 0.867 ns; ECO stopped at the session's end; figures of global route),0.517,0.00,-0.620,0,0,,,power_2_0.rst
+P2,plaice_top,clock gates (2601bca),12,sign-off (29 passed; FAIL on clock-pin slew at 4 host_clk pins; 234.17 mW; flat skew 0.468 ns after the ECO's tree balance; 0.867 ns routed before it),0.348,0.00,0.052,0,0,553408,,power_2_0.rst

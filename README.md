@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed, release 1.2 (decap in green)](runs/plaice_top_routed.png)
+![plaice_top, routed, release 2.0 development run P2 at commit 7b43d66 (decap in green)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -19,15 +19,23 @@ and the hand-off to chip integration in `doc/integration.rst`.
 ## Status
 
 **Not signed off.** Release 1.2 (tag `v1.2`) is the latest release, and
-the figures and picture below are its own. Release 2.0, a power recovery
-of the same block on the same outline and pins, is under way (section
-Release 2.0 below). At commit `1117e1b` its engine (development run B5)
-gives SIGNOFF PASS with `frozen` and its power goal passing, at 51.25 mW
-against release 1.2's 58.89 mW, with a clock skew of 0.260 ns after the
-tree and 0.294 ns routed. Its top has been built through global routing
-(run P2, flat skew 0.524 ns after the tree, no overflow) but not routed,
-so release 2.0 has no pool figure, no clean build and no tag yet.
-`make` now builds release 2.0; releases
+the figures below are its own; the picture is release 2.0's development
+top (run P2, commit `7b43d66`). Release 2.0, a power recovery of the same
+block on the same outline and pins, is under way (section Release 2.0
+below). At commit `1117e1b` its engine (development run B5) gives SIGNOFF
+PASS with `frozen` and its power goal passing, at 51.25 mW against release
+1.2's 58.89 mW, with a clock skew of 0.260 ns after the tree and 0.294 ns
+routed. Its top (run P2, flow `7b43d66`) is routed and through its ECO and
+finish: flat skew 0.468 ns and insertion up to 4.441 ns at the finish
+stage's extraction, setup +0.348 ns and hold +0.052 ns at the ECO's last
+round. Its sign-off run (P2, with `--record`, so `runs/signoff.csv` holds
+its figures) passes 29 checks, DRC, LVS, `frozen`, IR and the goals among
+them, with the pool at 234.17 mW (-15.0% against 275.6 mW; goal 248.0)
+and setup +0.348 ns, hold +0.052 ns, but ends SIGNOFF FAIL on clock-pin
+slew at the typical corner (222.9 ps against 150 ps at four `host_clk`
+pins, a leaf net that reaches 1,000 um), with the mutant draw open as
+before; see Release 2.0 below. Release 2.0 has no clean build and no
+tag yet. `make` now builds release 2.0; releases
 1.0 to 1.2 are built from their tags (`make release-from-tag
 RELEASE_TAG=v1.2`).
 
@@ -135,13 +143,18 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`)
 | SRAMs | 13.23 mW | 13.23 mW | 13.22 mW |
 | total | 58.89 mW | 51.85 mW | 51.98 mW |
 
-What is open in release 2.0: the top's clock tree with its gates (flat
-skew 0.877 ns after the tree against 0.7 ns), and with it the top's
-routing, the pool's power and IR drop, flat timing, the scan and BIST
-simulations on the new netlists, the hand-off views and the clean build;
-the engine's routed skew of 0.38 ns against its budget of 0.3 ns (0.297 ns
-after the tree); and the top's mutant draw on the new RTL, 24 of 30 as
-before.
+What is open in release 2.0 (run P2 at flow `7b43d66`; B5 for the
+engine): the top's sign-off fails on clock-pin slew at the typical corner
+at four `host_clk` pins of the register block's read data, whose leaf net
+runs 1,000 um from its buffer to registers placed at the south-west corner
+and carries ten antenna diodes of the ECO; the remaining open work is a
+scripted ECO that gives that far group a buffer of its own, then the top's
+sign-off again, the pool's power against 248.0 mW, flat timing, the scan
+and BIST simulations on the new netlists (`make checks`), the hand-off
+views, the clean `make release` with its record and the tag. The top's
+mutant draw on the new RTL stays at 24 of 30, as before. The port
+comparison passed on the release 2.0 RTL (`2601bca`) in this development
+build: 12 runs, none with a mismatch.
 
 ### Release 1.2
 
