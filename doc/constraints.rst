@@ -135,12 +135,10 @@ times the scan ports at four core periods (34.8 ns, a little tighter than
 the 40 ns shift period). It runs ``host_clk`` at twice the core period on
 the same edges, so the host and core flops on one chain get a sensible hold
 check, and the register port's budget still fits. Into ``core_clk`` flops
-the scan ports get multicycle paths of 4 (setup) and 3 (hold). The
-stitcher puts ``host_clk`` flops first in their chains (0 and 12 in the
-current placement), and there a maximum delay of 34.8 ns takes
-the place of the one-period crossing bound, while hold is checked on the
-common edge. Without it the bound of 8.695 ns met the 16 ns input delay and
-the placed top read -9.9 ns of setup and -25 ns of hold on those two flops.
+the scan ports get multicycle paths of 4 (setup) and 3 (hold). Only
+``scan_en`` reaches ``host_clk`` flops, at their ``SCE`` pins, and there a
+maximum delay of four core periods takes the place of the one-period
+crossing bound, while hold is checked on the common edge.
 
 Port budgets
 ------------
@@ -166,19 +164,15 @@ samples at the next rising edge (50 ns), so 25 - 20 - 1.5 leaves 3.5 ns for
 the flop and the pad wire.
 
 Outside shift, the scan pins keep their shift budget, and their paths are
-cut or bounded as follows. We checked in the placed databases of both levels
-that every ``scan_in`` port reaches one flop input only, the ``SCD`` pin of
-its chain's first flop, and that ``scan_en`` drives the ``SCE`` pin of every
+cut or bounded as follows. Every chain begins in an engine (Production
+test, Scan test), so each ``scan_in`` port reaches only an engine's ``scan_in`` pin,
+which feeds ``core_clk`` flops. ``scan_en`` drives the ``SCE`` pin of every
 scan flop and clock gate, through buffers only. In func, capture and
 bist ``scan_en`` is held 0 by case analysis, so every scan mux selects
 ``D`` and a value on ``scan_in`` never reaches a ``Q``. The cell still
 checks its ``SCD`` pin against the clock, so without an exception the first
 flop of every chain would be timed against a functional period. A false
-path from ``scan_in`` to ``core_clk`` removes these checks. At the top,
-the chains that hold ``host_clk`` flops begin with them, and that path
-counts as a crossing, which must keep a bound. It gets one shift period (40 ns) with no
-hold check, which is no looser than the check that shift makes on the same
-arcs.
+path from ``scan_in`` to ``core_clk`` removes these checks.
 
 ``scan_out`` is sampled by the tester only in shift cycles. Between the
 last flop of a chain and the port there is no cell that a mode switches

@@ -42,21 +42,36 @@ Cycle budget
 
 For a 216-byte frame (N = 864 couples) at ``WINDOW`` = 12:
 
-=================================  ========  ============================
+=================================  ========  ==============================
 Step                               Cycles    Note
-=================================  ========  ============================
+=================================  ========  ==============================
 grant to first LLR buffer write    5         limit 7
-load                               432       one word a cycle
-decode                             14,146    16 x (N + WINDOW + 8) + 2
-drain                              216       one byte a cycle
-grant to last decoded word         about     limit 15,500
-                                   14,800
-=================================  ========  ============================
+load                               436       2L + 4, one word a cycle
+decode                             14,147    16 x (N + WINDOW + 8) + 3
+drain                              328       10 + 6 x (ceil(L / 4) - 1)
+grant to last decoded word         14,913    ``DECODE_MAX``, limit 15,500
+=================================  ========  ==============================
 
-The next frame's load overlaps the drain, but its decoding waits for the
-drain to end, so an engine takes a 216-byte frame every 14,146 + 432 =
-14,578 cycles or so. Four engines then give 4 x 1,728 bits x 115 MHz /
-14,578 = 54.5 Mbit/s, against the 50 Mbit/s that the pool must carry.
+The drain is slower than the engine could send, because the reorder buffer
+takes a drained word from an engine only every sixth cycle. The next
+frame's load overlaps the drain and is longer, but its decoding waits for
+the drain to end, so an engine takes a 216-byte frame every 14,147 + 436 =
+14,583 cycles or so. Four engines then give 4 x 1,728 bits x 115 MHz /
+14,583 = 54.5 Mbit/s, against the 50 Mbit/s that the pool must carry.
+
+A frame of L bytes that arrives alone in an idle pool reads exactly
+2L + 16 x (N + WINDOW + 8) + 6 x ceil(L / 4) + 13 cycles in ``DECODE_MAX``:
+
+=====  ======  ==========
+Bytes  N       DECODE_MAX
+=====  ======  ==========
+12     48      1,143
+53     212     3,915
+57     228     4,185
+110    440     7,761
+214    856     14,781
+216    864     14,913
+=====  ======  ==========
 
 Memory ports
 ~~~~~~~~~~~~

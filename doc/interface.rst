@@ -264,7 +264,9 @@ applies decides it.
    descriptor counts in ``DROP_FORMAT``.
 2. Another admitted frame of the same terminal holds the same sequence:
    the descriptor and its 2 x L words are accepted and discarded. Counted
-   in ``DROP_DUPLICATE``.
+   in ``DROP_DUPLICATE``. A descriptor whose frame of the same sequence is
+   being released is dropped as a duplicate or as late; which counter
+   takes it is free.
 3. The terminal has an expected sequence E (see Release) and
    (sequence - E) mod 256 is 128 or more: the frame is late. The
    descriptor and its words are discarded, counted in ``DROP_LATE``, and
@@ -387,8 +389,8 @@ one of two cases:
   waiting frame of the blocked descriptor's own terminal with a later
   sequence is chosen only when no other frame qualifies; the blocked
   descriptor is then late and is dropped. Without that last resort the
-  pool could stop for good with ``TIMEOUT`` at 0. Among the frames that
-  qualify, the lowest frame-table entry goes first.
+  pool could stop for good with ``TIMEOUT`` at 0. Which of the frames
+  that qualify goes first is free.
 
 A frame whose in-order check is still due after its drain never goes out
 early, since it may be the expected one.
@@ -425,7 +427,8 @@ Address  Name             Access  Reset      Contents
 0x00     ``ID``           RO      0x504C0001 block identifier
 0x04     ``CONTROL``      RW      0x00000001 bit 0 ``admit_enable``; bit 1
                                              ``clear_counters``, writes 1 to
-                                             clear all counters, reads 0
+                                             clear all counters and
+                                             ``DECODE_MAX``, reads 0
 0x08     ``TIMEOUT``      RW      0x00000800 bits 15:0, early-release timeout
                                              in units of 16 cycles, 0 is off
 0x0C     ``STATUS``       RO      -          bits 3:0 engine busy; bits 9:4
@@ -538,7 +541,8 @@ clears the core side of the register port's handshake.
    on ``core_clk``, the core side of its handshake. Configuration and
    counters are kept. ``reg_ack`` is low during the reset. A write that the
    core had already taken when the reset asserted is performed; one that
-   it had not is lost. After the reset the port starts no request until
+   it had not is lost. A request still high when the reset ends is served
+   once, as a new request. After the reset the port starts no request until
    the core side has answered that it is idle, which takes about two
    ``core_clk`` and two ``host_clk`` cycles, or longer while the core is in
    reset. No fixed count of ``host_clk`` cycles is involved,
