@@ -158,8 +158,9 @@ set_output_delay {*}$outside -max 20.0 [get_ports tap_tdo]
 set_output_delay {*}$outside -min 0.0 [get_ports tap_tdo]
 
 # Asynchronous resets
-# Each reset pin asserts at once and is released through its own synchronizer, so the pin has no clock.
-# One core period bounds its skew across the synchronizer's flops.
+# Each reset pin asserts at once in its own domain and is released through its own synchronizer, so the pin
+# has no clock. host_rst_n reaches core_clk only at the first flop of a three-flop chain. One core period
+# bounds its skew across the synchronizers' flops.
 if {$mode in {func bist flow}} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
   set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]

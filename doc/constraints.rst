@@ -161,7 +161,10 @@ Ports               Clock     Outside   Inside       Note
 
 For ``tap_tdo`` the flop launches at the falling edge (25 ns) and the tester
 samples at the next rising edge (50 ns), so 25 - 20 - 1.5 leaves 3.5 ns for
-the flop and the pad wire.
+the flop and the pad wire. Inside the TAP the instruction, ``run`` and
+``test_mode`` also load on the falling edge, from the state and shift
+registers of the rising edge, so those paths have half a period (25 ns).
+The clock definition times them so and needs no exception.
 
 Outside shift, the scan pins keep their shift budget, and their paths are
 cut or bounded as follows. Every chain begins in an engine (Production
@@ -243,6 +246,10 @@ Signal                      Scheme        How it is safe
 ==========================  ============  ===================================
 ``core_rst_n``,             reset         asserted at once, released through
 ``host_rst_n``                            ``plaice_reset_sync`` on its clock
+``host_rst_n`` into         reset         first flop of a three-flop chain,
+``core_clk``                              which passes it on at clock edges
+``host_ready``,             synchronizer  handover of the host reset, two
+``core_in_reset``                         flops each way
 ``trst_n``                  other         released with TMS high, which keeps
                                           the TAP in Test-Logic-Reset
 ``req_level``               synchronizer  host to core, two flops

@@ -153,6 +153,8 @@ except that ``host_rst_n`` also clears the core side of the register
 port's handshake. ``core_rst_n`` and ``host_rst_n`` are released through
 synchronizers inside the block, ``host_rst_n`` through one on each of
 ``host_clk`` and ``core_clk``, so the chip may release them at any time.
+The core side of the handshake sees ``host_rst_n`` only at ``core_clk``
+edges, and a pulse of any length reaches it.
 
 ``core_rst_n`` clears the core. Frames in flight are lost, counters,
 ``CONTROL`` and ``TIMEOUT`` return to their reset values, and a BIST run
@@ -164,8 +166,8 @@ receiver on the output port should be reset with the core, because a
 reset can cut a frame that is going out.
 
 ``host_rst_n`` clears the register port's handshake on both sides, and
-decoding goes on. A write that the core had already taken is performed,
-and one that it had not is lost. After the reset the port takes its first
+decoding goes on. A write that the core takes up to the third ``core_clk``
+edge after the reset asserted is performed whole, and a later one is lost. After the reset the port takes its first
 request once the core side has answered, so it is served correctly at any
 ratio of ``core_clk`` to ``host_clk``, which matters at board bring-up,
 when the core clock may still run slow (Interface page, Resets).
@@ -176,9 +178,10 @@ the BIST start, while a run that has started goes on to its end.
 
 Test mode has no pin. It is a register of the TAP, set by shifting the
 instruction ``SCAN_MODE`` (0110) and then a 1 into its one-bit data
-register, and it takes effect at Update-DR. Only Test-Logic-Reset clears
-it, so the chip must assert ``trst_n`` at power-up, or give five ``tck``
-edges with ``tap_tms`` high, and hold ``scan_en`` low in operation. In test
+register, and it takes effect at the falling edge of ``tck`` in Update-DR.
+Only Test-Logic-Reset clears it, so the chip must assert ``trst_n`` at
+power-up, or give five rising ``tck`` edges with ``tap_tms`` high and the
+falling edge after them, and hold ``scan_en`` low in operation. In test
 mode each domain's reset comes straight from its pin and every SRAM is
 disabled. The scan protocol, the chains and memory BIST are described on
 the :doc:`test` page.

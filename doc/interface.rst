@@ -471,7 +471,11 @@ Code   Instruction       DR     Contents
 Data registers shift least significant bit first. Update-DR writes
 ``BIST_CTRL`` and ``SCAN_MODE``. Test-Logic-Reset, entered by ``trst_n``
 or by ``tap_tms``, clears ``run`` and ``test_mode``, so the block returns to
-functional operation.
+functional operation. As the standard asks, the instruction, ``run`` and
+``test_mode`` take their new values at the falling edge of ``tck`` in
+Test-Logic-Reset, Update-IR and Update-DR, so they do so even when ``tck``
+stops low in that state. Five rising edges with ``tap_tms`` high and the
+falling edge after them therefore reset the TAP without ``trst_n``.
 
 A BIST run starts when ``run`` goes from 0 to 1; to run again, write 0 and
 then 1. ``BIST_STATUS`` captures {fail[17:0], busy, done} as bits 19:0:
@@ -537,17 +541,21 @@ clears the core side of the register port's handshake.
    completes on the acknowledge of an earlier one.
 
 ``host_rst_n``
-   Clears the host side of the register port and, through a synchronizer
-   on ``core_clk``, the core side of its handshake. Configuration and
-   counters are kept. ``reg_ack`` is low during the reset. A write that the
-   core had already taken when the reset asserted is performed; one that
-   it had not is lost. A request still high when the reset ends is served
-   once, as a new request. After the reset the port starts no request until
-   the core side has answered that it is idle, which takes about two
-   ``core_clk`` and two ``host_clk`` cycles, or longer while the core is in
-   reset. No fixed count of ``host_clk`` cycles is involved,
-   so the first request is served once and returns its own data at any
-   ratio of the two clocks. The testbench checks this, and the core reset
+   Clears the host side of the register port at once. The core side of its
+   handshake sees the reset only at ``core_clk`` edges, three edges after
+   it asserts, and the two sides then hand the reset over: the host side
+   stays in reset until it has seen the core side in reset, and the core
+   side until it has seen the host side out of it. Configuration and
+   counters are kept. ``reg_ack`` is low during the reset. A write that
+   the core takes up to the third ``core_clk`` edge after the reset
+   asserted is performed, whole; one that it had not taken by then is
+   lost. A register therefore reads its old or its new value, never a mix.
+   A request still high when the reset ends is served once, as a new
+   request. After the reset the port starts no request until the core side
+   has answered that it is idle, which takes a few cycles of each clock,
+   or longer while the core is in reset. No fixed count of ``host_clk``
+   cycles is involved, so the first request is served once and returns its
+   own data at any ratio of the two clocks. The testbench checks this, and the core reset
    cases above, with ``core_clk`` at 8.695, 15, 17.39, 20, 60 and 1,000 ns
    against ``host_clk`` at 20 ns, and with ``host_clk`` at 100 ns against
    ``core_clk`` at 8.695 ns, so from a core clock 50 times slower than the

@@ -57,8 +57,9 @@ cycle, so it has no position of its own.
 The flops of the TAP and the spare flops are the only flops on no chain,
 and each is listed as ``unchained`` with its reason. The 61 flops of the
 TAP hold ``test_mode`` and the selected instruction, which must not change
-while the chains shift. Sixty of them are clocked on the rising edge of
-``tck`` and ``tdo`` on its falling edge.
+while the chains shift. Fifty-four of them are clocked on the rising edge
+of ``tck``, and seven on its falling edge: the four bits of the
+instruction, ``run``, ``test_mode`` and ``tdo``.
 
 From release 1.2 the routed layouts of both levels contain spare cells for
 metal-only ECOs, and each spare group contains two ``sg13g2_sdfrbp_1``
@@ -118,7 +119,8 @@ Scan protocol
 #. Set scan mode through the TAP: reset the TAP (``trst_n`` low, then high
    with ``tap_tms`` high), shift ``SCAN_MODE`` (0110) into the instruction
    register and 1 into its 1-bit data register. ``test_mode`` is set at
-   Update-DR, and a second DR scan reads it back as 1. ``tck`` may then
+   the falling edge of ``tck`` in Update-DR, and a second DR scan reads it
+   back as 1. ``tck`` may then
    stop.
 #. Shift with ``scan_en`` high at 25 MHz (40 ns). The tester drives
    ``host_clk`` with the same edges as ``core_clk``, because the host-domain

@@ -37,8 +37,12 @@ controllers and the TAP-to-core synchronizers. The functional reset
 ``func_reset_n`` is ``core_reset_n`` held low while a BIST run is active,
 taken from a flop so that it cannot glitch, and it resets
 ``plaice_frames``, both skid buffers and the engines' ``rst_n``.
-``host_rst_n`` passes its own synchronizer on ``host_clk``. In
-``test_mode`` each reset comes from its pin.
+``host_rst_n`` passes its own synchronizer on ``host_clk`` and, in
+``plaice_port_reset``, reaches the core side of the register handshake as
+``port_reset_n`` only at ``core_clk`` edges. The two sides hand that reset
+over: the host side stays in reset until it has seen the core side in
+reset, so that no request starts while the core side can still answer an
+older one. In ``test_mode`` each reset comes from its pin.
 
 A BIST run does not start the hold at once. On the synchronized start the
 top BIST controller blocks the ingress port and raises ``stop``, so that

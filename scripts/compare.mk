@@ -8,8 +8,13 @@ COMPARE := $(BUILD)/compare
 COMPARE_JOBS ?= 4
 COMPARE_RTL ?= rtl
 COMPARE_OUT ?= $(COMPARE)/ports
+# The reference is release 1.2's RTL with the TAP's falling-edge updates and the register port's host reset
+# handed over between its clocks. The TAP then starts a BIST run half a tck period earlier, which moves the
+# ports' cycles in the runs that start one, while the power changes must move none.
+COMPARE_REFERENCE_PATCH ?= tests/cases/reference_mends.patch
 # Both targets share the release's bench, so they must not run at the same time
-COMPARE_PORTS := $(PYTHON) scripts/compare_ports.py -j $(COMPARE_JOBS) --release-dir $(COMPARE)/release_1_2
+COMPARE_PORTS := $(PYTHON) scripts/compare_ports.py -j $(COMPARE_JOBS) --release-dir $(COMPARE)/release_1_2 \
+  --old-patch $(COMPARE_REFERENCE_PATCH)
 
 .PHONY: compare-ports compare-ports-test
 

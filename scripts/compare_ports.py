@@ -105,6 +105,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new-rtl", type=Path, default=ROOT / "rtl", help="RTL folder to compare (default rtl/)")
     parser.add_argument("--old-tag", default="v1.2", help="git tag of the reference RTL")
+    parser.add_argument("--old-patch", type=Path,
+                        help="patch applied to the reference RTL (patch -p1 from the folder above rtl/)")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "compare" / "ports")
     parser.add_argument("--release-dir", type=Path,
                         help="folder of the reference RTL and its bench, kept between runs (default OUT/release)")
@@ -120,6 +122,12 @@ def main():
         rtl_bench.need_tool("prlimit")
         release = (args.release_dir or out / "release").resolve()
         old_rtl = rtl_bench.release_rtl(args.old_tag, release / "source")
+        if args.old_patch:
+            applied = subprocess.run(["patch", "-p1", "-d", str(release / "source"), "-i", str(args.old_patch.resolve())],
+                                     capture_output=True, text=True)
+            if applied.returncode != 0:
+                raise BenchError(f"patch {args.old_patch} does not apply to {args.old_tag}: {applied.stdout.strip()}")
+            say(f"reference RTL: {args.old_tag} with {args.old_patch}")
         new_rtl = rtl_bench.snapshot_rtl(args.new_rtl, out / "new" / "rtl")
         same = subprocess.run(["diff", "-rq", str(old_rtl), str(new_rtl)], capture_output=True).returncode == 0
         say(f"old RTL: {args.old_tag}, new RTL: {args.new_rtl} ({'identical' if same else 'differs'})")

@@ -113,9 +113,16 @@ reason = "registers are word-aligned, so address bits 1:0 are ignored, and no wr
 # Resets
 [[crossing]]
 scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_port_reset.stage1*"]
+modes = ["func", "bist"]
+reason = "the host reset reaches core_clk only at the first flop of a three-flop chain, which passes it on to the core side of the register handshake at core_clk edges"
+
+[[crossing]]
+scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func", "bist"]
-reason = "each pin asserts at once and is released through a two-flop reset synchronizer on each clock that it resets (host_rst_n on host_clk, and on core_clk for the core side of the register handshake)"
+reason = "each pin clears the flops of its own clock at once, core_rst_n those of core_clk and host_rst_n those of host_clk, and is released through a two-flop reset synchronizer on that clock"
 
 [[crossing]]
 scheme = "other"
@@ -123,6 +130,11 @@ from = ["trst_n"]
 reason = "IEEE 1149.1 TRST: it is released with TMS high, which keeps the controller in Test-Logic-Reset whatever tck edge it meets"
 
 # Register handshake, host_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset.host_ready*", "u_port_reset.core_in_reset*"]
+reason = "handover of the host reset: the host side's ready level into core_clk and the core side's reset level back into host_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs_host.req_level*", "u_regs.ack_level*", "u_regs.ready*"]

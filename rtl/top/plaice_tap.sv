@@ -1,6 +1,8 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS, BIST control and status, and scan mode select.
 // The instruction picks one 32-bit shift register cut to the selected length, and TDO
-// leaves through a falling-edge flop. The BIST fail flags come from the core domain
+// leaves through a falling-edge flop. The instruction, run and test_mode load on the
+// falling edge in Test-Logic-Reset, Update-IR and Update-DR, as the standard asks, so
+// they act even when tck stops low in that state. The BIST fail flags come from the core domain
 // and are only captured while the synchronized done flag is high, since they are
 // stable from done to the end of the next run.
 module plaice_tap (
@@ -89,7 +91,7 @@ module plaice_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -127,7 +129,7 @@ module plaice_tap (
   end
 
   // Run and scan mode
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run <= 1'b0;
       test_mode <= 1'b0;

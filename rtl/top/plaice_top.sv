@@ -49,19 +49,14 @@ module plaice_top (
     .rst_n     (core_reset_n)
   );
 
-  plaice_reset_sync u_host_reset_sync (
-    .clk       (host_clk),
-    .rst_pin_n (host_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (host_reset_n)
-  );
-
-  // Host reset seen on core_clk, for the core side of the register handshake
-  plaice_reset_sync u_port_reset_sync (
-    .clk       (core_clk),
-    .rst_pin_n (host_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (port_reset_n)
+  // Host reset of the register port, handed over between its two clocks
+  plaice_port_reset u_port_reset (
+    .host_clk   (host_clk),
+    .core_clk   (core_clk),
+    .rst_pin_n  (host_rst_n),
+    .test_mode  (test_mode),
+    .host_rst_n (host_reset_n),
+    .core_rst_n (port_reset_n)
   );
 
   assign func_reset_n = test_mode ? core_rst_n : hold_reset_n;

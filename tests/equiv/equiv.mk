@@ -10,6 +10,9 @@ EQUIV_PATCH ?= tests/cases/equiv_wrong_enable.patch
 PYTHON ?= python3
 
 EQUIV_OLD := $(EQUIV_BUILD)/v1_2
+# Release 1.2 with the TAP's falling-edge updates and the register port's host reset handed over between its
+# clocks, which change more than gates and enables
+EQUIV_BASE_PATCH ?= tests/cases/reference_mends.patch
 
 .PHONY: equiv-units equiv-units-test equiv-base
 
@@ -19,6 +22,7 @@ equiv-base:
 	rm -rf $(EQUIV_OLD)
 	mkdir -p $(EQUIV_OLD)
 	git archive $(EQUIV_BASE) rtl | tar -x -C $(EQUIV_OLD)
+	patch --batch -s -p1 -d $(EQUIV_OLD) < $(EQUIV_BASE_PATCH)
 
 equiv-units: equiv-base
 	$(PYTHON) tests/equiv/units.py --old $(EQUIV_OLD)/rtl --new $(EQUIV_RTL) --out $(EQUIV_BUILD)/units \

@@ -221,6 +221,7 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make -f tests/formal/formal.mk survivors` | model checks of the top's mutant survivors and their bad inputs (SymbiYosys, up to 90 minutes each) |
 | `tests/unit/window_buffer/run.sh`, `tests/unit/decoder/alpha_slot_reset.sh`, `sh tests/shadow/run.sh` | simulations of two mutant survivors beside the RTL: the alpha buffer and the decoder with the inverted slot clock, and the top with `ingress_block` stuck at 0 through a BIST drain sweep |
 | `sh tests/unit/control/run_tb_decode.sh`, `sh tests/unit/control/decode_count_restart.sh` | each frame's decode cycle count, from the grant to the last drained word, and `DECODE_MAX` against the engine ports on the full top; the second script also runs a copy whose decode counters restart at 8 and must see it fail |
+| `sh tests/unit/tap/run.sh`, `sh tests/unit/port_reset/run.sh` | the TAP reset by five `tap_tms` ones and a BIST start with `tck` stopped in Update-DR, at the ports, and register writes cut by `host_rst_n` at 0.25 ns steps around the core edge that takes them; each script also runs a copy with the old rising-edge TAP or the old asynchronous clear and must see it fail |
 
 `build/` holds every result and is never committed; `runs/` keeps the run
 table, the run records and the layout pictures.
