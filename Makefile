@@ -61,7 +61,7 @@ INPUTS_pdn = flow/load.tcl flow/pdn_partition.tcl flow/pdn_top.tcl $(SDC_$(1)) $
 INPUTS_place = flow/load.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/spares.tcl \
   $(if $(filter plaice_top,$(1)),flow/static_tree.tcl) flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/pdn.odb
 INPUTS_cts = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_clock.tcl flow/block_feed.tcl flow/clock_balance.tcl flow/gate_balance.tcl \
-  $(SDC_$(1)) $(BUILD)/$(1)/placed.odb
+  $(if $(filter plaice_top,$(1)),flow/clock_reach.tcl) $(SDC_$(1)) $(BUILD)/$(1)/placed.odb
 INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_antennas.tcl $(SDC_$(1)) \
   $(BUILD)/$(1)/cts.odb
 INPUTS_route = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/grt.odb

@@ -33,6 +33,9 @@ if {[info exists gate_balance_margin]} {
 if {[info exists balanced_clocks]} {
   source $flow_dir/clock_balance.tcl
 }
+if {[info exists clock_reach]} {
+  source $flow_dir/clock_reach.tcl
+}
 if {[info exists port_reference_on_wires]} {
   read_sdc $::env(SDC)
   set_dont_use $dont_use

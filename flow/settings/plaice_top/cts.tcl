@@ -57,8 +57,14 @@ set trunk_stage_delay 0.09
 # the platform's figures: built on Metal4's, it spread the top's sinks over 0.91 ns against 0.66 ns.
 set clock_wire_layer Metal4
 
+# Sinks left far from their clock buffer get one of their own (flow/clock_reach.tcl). The engines' SRAM pins
+# may take a net 600 um away (gate_far_reach) but are macros, which this step leaves alone.
+set clock_reach 400.0
+set clock_reach_group 150.0
+
 # The tck inverter of the falling-edge tap_tdo flop hangs on the port, off the tree
 set cts_port_loads {tck}
 
-# The tester shifts host_clk with the edges of core_clk, and chains 0 and 12 cross from one to the other
+# The tester shifts host_clk with the edges of core_clk, and a chain whose top segment holds host_clk flops
+# passes from core_clk to host_clk and back
 set balanced_clocks {host_clk core_clk}
