@@ -392,10 +392,33 @@ Where the interface page leaves room, the bench takes these readings:
 - The four engines are alike, so a frame alone on an idle engine gives the
   same ``DECODE_MAX`` on each, within 64 cycles.
 
+Unit benches of the TAP and the host reset
+------------------------------------------
+
+The top bench is locked, so two benches of their own check the TAP's
+falling-edge updates and the host reset's way into the core domain, each on
+the full top RTL under Verilator. ``tests/unit/tap/run.sh`` first sets
+``test_mode``, then resets the TAP with five rising ``tck`` edges and
+``tap_tms`` high and stops ``tck`` low; after a core reset six 12-byte
+frames of six terminals must come out, ``DROP_LATE`` must read 0 and
+``IDCODE`` must be selected. It then starts BIST with a DR scan that ends
+in Update-DR with ``tck`` stopped low, and the abort word after the run
+must come within 12,032 core cycles of that falling edge (10,264 on this
+RTL), with ``BIST_STATUS`` reading pass. ``tests/unit/port_reset/run.sh``
+cuts writes of ``TIMEOUT`` and ``CONTROL`` (``clear_counters``) by
+``host_rst_n`` at 177 times, 0.25 ns apart, around the core edge that takes
+them: ``TIMEOUT`` must read its old or its new value, every counter its old
+value or 0, all alike, and the core side's access term may change only at
+a ``core_clk`` edge, since a tear does not show in zero-delay simulation.
+Each script also runs a copy with the old behaviour restored by a patch in
+``tests/cases`` and fails unless that copy fails.
+
 Not covered
 -----------
 
-- A write cut by a host reset: the block may perform or lose it.
+- A write cut by a host reset in the top bench: the block may perform or
+  lose it. The port reset bench above checks that it is performed whole or
+  not at all.
 - Fail flags with a real fault: the bench runs BIST only on good memories.
 - Scan shift, and ``test_mode`` with traffic.
 - Sizes at every rate: the ``sizes`` case holds 57 bytes at all seven rates
