@@ -26,6 +26,7 @@ if {[llength [$block getBlockages]]} {
 
 # Parasitics as the finish stage extracts them, from a session of their own
 proc read_parasitics {db name} {
+  set start [clock seconds]
   exec env SPEF=$::out/$name.spef FROM_DB=$db openroad -exit -no_init -threads $::env(THREADS) \
     -log $::out/${name}_extract.log $::flow_dir/extract.tcl >@ stdout
   set file [open $::out/$name.spef]
@@ -44,6 +45,7 @@ proc read_parasitics {db name} {
       read_spef -corner $corner $::out/${name}_$corner.spef
     }
   }
+  puts [format "eco: %s, extraction and parasitics took %d s" $name [expr {[clock seconds] - $start}]]
 }
 
 # OpenSTA's fanout count crashes here (signal 11 in CheckFanouts), so the violators' report is counted instead.
@@ -139,6 +141,7 @@ proc snapshot {} {
 }
 
 proc place_and_route_changes {label} {
+  set start [clock seconds]
   set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
@@ -161,16 +164,18 @@ proc place_and_route_changes {label} {
 
   # Nets of moved cells, and nets whose pins changed (new, merged or swapped), lose their wires
   set nets {}
+  set listed [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $net]} {
         lappend nets $net
+        dict set listed $net 1
       }
     }
   }
   foreach net [$block getNets] {
-    if {[$net isSpecial] || $net in $nets} continue
+    if {[$net isSpecial] || [dict exists $listed $net]} continue
     set pins [lsort [lmap iterm [$net getITerms] {
       string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]]
@@ -189,7 +194,11 @@ proc place_and_route_changes {label} {
   filler_placement $::fill_cells
   global_connect
   set route_args [list -output_drc $::out/eco_drc_$label.rpt -droute_end_iter $::droute_iterations -verbose 1]
+  puts [format "eco: %s, placement and global route took %d s" $label [expr {[clock seconds] - $start}]]
+  set start [clock seconds]
   detailed_route {*}$route_args
+  puts [format "eco: %s, detailed route took %d s" $label [expr {[clock seconds] - $start}]]
+  set start [clock seconds]
 
   # Rerouted nets can break the antenna rules again
   for {set pass 1} {$pass <= $::antenna_rounds && [check_antennas -report_file $::out/eco_antennas.rpt]} {incr pass} {
@@ -201,6 +210,7 @@ proc place_and_route_changes {label} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::out/eco_antennas.rpt
+  puts [format "eco: %s, antenna repair took %d s" $label [expr {[clock seconds] - $start}]]
 }
 
 set db $::env(FROM_DB)

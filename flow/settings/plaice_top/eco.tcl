@@ -1,6 +1,7 @@
-# Two repair rounds before the SRAM pin buffers. On run G10 the third changed 9 cells, and the final
-# rounds repeat its repairs.
-set eco_repair_rounds 2
+# One repair round before the SRAM pin buffers. Each round routes its changes again, which takes most of its
+# time. On run P2 the second round ended worse than the first (-1.223 against -0.946 ns over the floors), and
+# the final rounds repaired both.
+set eco_repair_rounds 1
 
 # A driver within 10% of its capacitance limit on the extracted wires of a final round gets a buffer beside it
 set capacitance_buffer sg13g2_buf_4
