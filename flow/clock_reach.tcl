@@ -37,6 +37,9 @@ dict for {net_name iterms} $reach_sinks {
   set net [$block findNet $net_name]
   set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
   if {$driver eq ""} continue
+
+  # Spare flops' clock pins hang on their group's tie cell, which is no clock
+  if {[$net isDoNotTouch] || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
 
   # Far sinks, farthest first
