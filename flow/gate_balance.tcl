@@ -197,6 +197,7 @@ proc trim_round {round} {
       if {![llength $times]} continue
       set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
       if {$driver eq ""} continue
+      if {[info exists ::trim_skip_gate_outputs] && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
       lassign [$driver getAvgXY] found x y
       dict lappend candidates $domain [list $net [mean_of $times] $x $y [llength $loads]]
     }

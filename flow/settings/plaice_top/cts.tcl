@@ -23,6 +23,10 @@ set gate_tap_reach 150
 set leaf_window 0.08
 set trim_window 0.12
 set trim_reach 250
+# The trim takes no net that a clock gate drives. On the first top of this RTL it hung seven counter flops on
+# the GCLK net of u_regs.g_counter[1], beside the gate's own tree buffer, and the weak sg13g2_slgcp_1 then
+# took 0.52 ns to that buffer, which put the whole branch 0.45 ns after the balance (4.63 ns, 1.20 ns of skew).
+set trim_skip_gate_outputs 1
 # On the routed engines' views the reorder output's gate stayed 0.43 ns late, with no earlier net within
 # 150 um, and the reorder SRAM 0.4 ns early. A gate more than 0.1 ns late, and an SRAM clock pin, may then
 # take a net up to 600 um away.
