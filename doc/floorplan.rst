@@ -331,11 +331,14 @@ buffers at its root until its registers' mean arrival matches that of
 ``core_clk``.
 
 ``tck`` and ``host_clk`` get their trees from the same call as ``core_clk``.
-The clock inverter of the falling-edge ``tap_tdo`` flop sits beside its pin
-at the south edge, 1.4 mm from the TAP, so it is taken off the ``tck`` port
-while the tree is built and hung on the port afterwards, and the tree spans
-only the TAP's flops. A clock net that the tree builder leaves with more
-than 8 loads gets one more level of buffers.
+The clock inverter of the TAP's seven falling-edge flops (the instruction,
+``run``, ``test_mode`` and ``tap_tdo``) is taken off the ``tck`` port while
+the tree is built and hung on the port afterwards, so the tree spans only
+the TAP's rising-edge flops. A clock net that the tree builder leaves with
+more than 8 loads gets one more level of buffers. After the balancing steps,
+sinks more than 400 um from the buffer that drives them are grouped and get
+a buffer of their own beside them (``flow/clock_reach.tcl``), since a long
+leaf wire breaks the 150 ps clock-pin slew at the typical corner.
 
 Scan
 ~~~~
