@@ -224,4 +224,10 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `sh tests/unit/tap/run.sh`, `sh tests/unit/port_reset/run.sh` | the TAP reset by five `tap_tms` ones and a BIST start with `tck` stopped in Update-DR, at the ports, and register writes cut by `host_rst_n` at 0.25 ns steps around the core edge that takes them; each script also runs a copy with the old rising-edge TAP or the old asynchronous clear and must see it fail |
 
 `build/` holds every result and is never committed; `runs/` keeps the run
-table, the run records and the layout pictures.
+table, the run records and the layout pictures. `eco/` keeps the ECO
+scripts of releases 1.1 and 1.2, which the present layout no longer needs
+and which neither `make` nor CI runs: `eco_regs.tcl` (the register port's
+functional ECO) and `eco_spares.tcl` (spare cells and decap), with the
+decap trial `decap_trial.tcl` and `decap_trial_bad.py`. They run as
+`flow/` scripts at commit `6eead79` (tag `v1.2`), whose `make release`
+calls them, and `eco_regs.tcl` also at `1e8890e` (tag `v1.1`).
