@@ -70,16 +70,37 @@ file delete $lengths
 suppress_message GRT 240
 report_wire_length -net [dict values $clock_nets] -detailed_route -file $lengths
 set net_count 0
+set measured {}
 set file [open $lengths]
 foreach line [split [read $file] \n] {
     if {[regexp {^drt: (\S+) (\S+) (\d+)$} $line -> net length pins]} {
         puts $out "net\t[string map {\\ {}} $net]\t$length\t$pins"
+        dict set measured [string map {\\ {}} $net] 1
         incr net_count
     }
 }
 close $file
-if {$net_count != [dict size $clock_nets]} {
-    error "routed length found for $net_count of [dict size $clock_nets] clock nets"
+
+# A net with a single pin has no wire to measure: it counts with length 0. Any other net without a length
+# stops the report, with its name.
+set block [ord::get_db_block]
+set missing {}
+dict for {name net} $clock_nets {
+    set plain [string map {\\ {}} $name]
+    if {[dict exists $measured $plain]} continue
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL"} {
+        set db_net [$block findNet $plain]
+    }
+    if {$db_net ne "NULL" && [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] < 2} {
+        puts $out "net\t$plain\t0\t1"
+        incr net_count
+        continue
+    }
+    lappend missing $plain
+}
+if {[llength $missing]} {
+    error "routed length found for $net_count of [dict size $clock_nets] clock nets, none for: [join [lrange $missing 0 29] { }]"
 }
 close $out
 file rename -force $out_file.part $out_file
