@@ -22,22 +22,35 @@ and the hand-off to chip integration in `doc/integration.rst`.
 the figures below are its own; the picture is release 2.0's development
 top (run P2, commit `7b43d66`). Release 2.0, a power recovery of the same
 block on the same outline and pins, is under way (section Release 2.0
-below). At commit `1117e1b` its engine (development run B5) gives SIGNOFF
-PASS with `frozen` and its power goal passing, at 51.25 mW against release
-1.2's 58.89 mW, with a clock skew of 0.260 ns after the tree and 0.294 ns
-routed. Its top (run P2, flow `7b43d66`) is routed and through its ECO and
-finish: flat skew 0.468 ns and insertion up to 4.441 ns at the finish
-stage's extraction, setup +0.348 ns and hold +0.052 ns at the ECO's last
-round. Its sign-off run (P2, with `--record`, so `runs/signoff.csv` holds
-its figures) passes 29 checks, DRC, LVS, `frozen`, IR and the goals among
-them, with the pool at 234.17 mW (-15.0% against 275.6 mW; goal 248.0)
-and setup +0.348 ns, hold +0.052 ns, but ends SIGNOFF FAIL on clock-pin
-slew at the typical corner (222.9 ps against 150 ps at four `host_clk`
-pins, a leaf net that reaches 1,000 um), with the mutant draw open as
-before; see Release 2.0 below. Release 2.0 has no clean build and no
-tag yet. `make` now builds release 2.0; releases
-1.0 to 1.2 are built from their tags (`make release-from-tag
-RELEASE_TAG=v1.2`).
+below). Its engine gives SIGNOFF PASS with `frozen` and its power goal
+passing, at 51.25 mW against release 1.2's 58.89 mW, with a clock skew of
+0.260 ns after the tree and 0.294 ns routed: run B5 at commit `1117e1b`,
+and the same figures again in run B6, rebuilt at flow `a947fb9` (31 checks
+passed). Its top of run P2 (flow `7b43d66`) passed 29 checks of sign-off,
+with the pool at 234.17 mW (-15.0% against 275.6 mW; goal 248.0), setup
++0.348 ns and hold +0.052 ns, but failed on clock-pin slew at the typical
+corner (222.9 ps against 150 ps at four `host_clk` pins on a leaf net
+1,000 um long); `runs/signoff.csv` holds P2's figures.
+
+Since P2 the top's RTL has two mends (commit `ddab071`, record
+`runs/top_tap_reset.rst`): the TAP loads its instruction, `run` and
+`test_mode` at the falling edge of `tck` in Test-Logic-Reset, Update-IR
+and Update-DR, as IEEE 1149.1 asks, and `host_rst_n` reaches the register
+port's core side only at `core_clk` edges, with the reset handed over
+between the two clocks, so that no write is torn (Interface page, Resets
+and Test access port). Unit benches of both pass and fail on the old
+behaviour; the locked bench, `make compare-ports` and `make equiv-units`
+(both against release 1.2 with the same mends) pass. The top must be laid
+out again for them: run P3 on B6's views has a new tree step that gives
+far clock sinks a buffer of their own, which answers P2's slew failure,
+and went through global routing without overflow and through detailed
+routing with no violations (3,737 s); its antenna repair pass was still
+running when these records were written. Its ECO, finish and sign-off in all four modes, the
+scan and BIST simulations on its final netlist and the hand-off views are
+not run yet, so no top figure of the present RTL stands, and P2's no
+longer describes it. Release 2.0 has no clean build and no tag yet. `make`
+now builds release 2.0; releases 1.0 to 1.2 are built from their tags
+(`make release-from-tag RELEASE_TAG=v1.2`).
 
 Release 1.2 adds spare cells and decoupling fill to
 both levels (below). It was built by one clean `make release` from a fresh
@@ -133,28 +146,25 @@ global placement, decap goes in with the fill, and sign-off's `frozen`
 check holds ports, pins, pin order and outline to release 1.2's
 (`signoff/start`, written by `flow/frozen_start.tcl`).
 
-Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`):
+Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`; run B6 in `runs/top_tap_reset.rst`, from `make power-breakdown`):
 
-| Group | Release 1.2 | Tree only (run T1) | Release 2.0 engine (run B3) |
-|---|---|---|---|
-| clock network | 15.78 mW | 8.83 mW | 9.44 mW |
-| registers | 16.84 mW | 16.80 mW | 16.25 mW |
-| combinational logic | 13.04 mW | 13.00 mW | 13.07 mW |
-| SRAMs | 13.23 mW | 13.23 mW | 13.22 mW |
-| total | 58.89 mW | 51.85 mW | 51.98 mW |
+| Group | Release 1.2 | Tree only (run T1) | Release 2.0 engine (run B3) | Release 2.0 engine (run B6, as B5) |
+|---|---|---|---|---|
+| clock network | 15.78 mW | 8.83 mW | 9.44 mW | 8.92 mW |
+| registers | 16.84 mW | 16.80 mW | 16.25 mW | 16.17 mW |
+| combinational logic | 13.04 mW | 13.00 mW | 13.07 mW | 12.89 mW |
+| SRAMs | 13.23 mW | 13.23 mW | 13.22 mW | 13.22 mW |
+| fill, decap, antenna and spare cells | - | - | - | 0.05 mW |
+| total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
-What is open in release 2.0 (run P2 at flow `7b43d66`; B5 for the
-engine): the top's sign-off fails on clock-pin slew at the typical corner
-at four `host_clk` pins of the register block's read data, whose leaf net
-runs 1,000 um from its buffer to registers placed at the south-west corner
-and carries ten antenna diodes of the ECO; the remaining open work is a
-scripted ECO that gives that far group a buffer of its own, then the top's
-sign-off again, the pool's power against 248.0 mW, flat timing, the scan
-and BIST simulations on the new netlists (`make checks`), the hand-off
-views, the clean `make release` with its record and the tag. The top's
-mutant draw on the new RTL stays at 24 of 30, as before. The port
-comparison passed on the release 2.0 RTL (`2601bca`) in this development
-build: 12 runs, none with a mismatch.
+What is open in release 2.0: the top's layout of the present RTL (run P3,
+from its ECO on), its sign-off in all four modes with the pool's power
+against 248.0 mW and the clock-pin slew that failed P2, flat timing, the
+scan and BIST simulations on the new netlists (`make checks`), the
+hand-off views with the top's power breakdown, the clean `make release`
+with its record and the tag. The top's mutant draw stood at 24 of 30 on
+the release 2.0 RTL before the two mends. The engine's part is closed
+(B6), with its power breakdown above.
 
 ### Release 1.2
 
