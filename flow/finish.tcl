@@ -6,6 +6,100 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
 
+# Nets that extraction splits. On run P3 the routed wire of a spare group's tie net reached every pin, yet
+# extraction gave it two RC trees, one without the driver, which sign-off's parasitics check fails. Such nets
+# lose their wires and are routed again.
+proc split_nets {spef} {
+  set file [open $spef]
+  set section {}
+  set split {}
+  while {[gets $file line] >= 0} {
+    switch -glob -- $line {
+      {\*NAME_MAP} { set section map }
+      {\*D_NET *} {
+        set section conn
+        set net [lindex [split $line] 1]
+        set pins {}
+        array unset parent
+      }
+      {\*RES} { set section res }
+      {\*CAP} { set section cap }
+      {\*END} {
+        if {$section eq "res" && [llength $pins] > 1} {
+          set roots {}
+          foreach pin $pins {
+            set node $pin
+            while {[info exists parent($node)]} {
+              set node $parent($node)
+            }
+            lappend roots $node
+          }
+          if {[llength [lsort -unique $roots]] > 1} {
+            lappend split $names($net)
+          }
+        }
+        set section {}
+      }
+      default {
+        set fields [split $line]
+        switch $section {
+          map {
+            if {[llength $fields] == 2} {
+              set names([lindex $fields 0]) [lindex $fields 1]
+            }
+          }
+          conn {
+            if {[lindex $fields 0] in {*I *P}} {
+              lappend pins [lindex $fields 1]
+            }
+          }
+          res {
+            if {[llength $fields] >= 3} {
+              set roots {}
+              foreach node [lrange $fields 1 2] {
+                while {[info exists parent($node)]} {
+                  set node $parent($node)
+                }
+                lappend roots $node
+              }
+              if {[lindex $roots 0] ne [lindex $roots 1]} {
+                set parent([lindex $roots 0]) [lindex $roots 1]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  close $file
+  return $split
+}
+
+exec env SPEF=$out/finish_check.spef FROM_DB=$::env(FROM_DB) openroad -exit -no_init -threads $::env(THREADS) \
+  -log $out/finish_check_extract.log $flow_dir/extract.tcl >@ stdout
+set split [split_nets $out/finish_check.spef]
+puts "finish: [llength $split] nets split by extraction[expr {[llength $split] ? ": [join $split {, }]" : ""}]"
+if {[llength $split]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  foreach name $split {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/finish_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  puts [format "finish: split nets routed again after %d s" [expr {[clock seconds] - $stage_start}]]
+}
+
 # Outputs, written before extraction, which drops the router's patches
 global_connect
 write_db $out/final.odb

@@ -82,4 +82,5 @@ P1,plaice_top,clock gates (2601bca),12,cts (flat skew 0.877 ns against 0.7; glob
 B5,plaice_engine,clock gates (2601bca),12,sign-off (30 passed; SIGNOFF PASS with frozen and the power goal; 51.25 mW; skew 0.260 ns after the tree),0.390,0.00,0.053,0,0,622210,,power_2_0.rst
 P2,plaice_top,clock gates (2601bca),12,sign-off (29 passed; FAIL on clock-pin slew at 4 host_clk pins; 234.17 mW; flat skew 0.468 ns after the ECO's tree balance; 0.867 ns routed before it),0.348,0.00,0.052,0,0,553408,,power_2_0.rst
 B6,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,sign-off (31 passed; SIGNOFF PASS; 51.25 mW; rebuild of B5 on a new machine with the same figures),0.390,0.00,0.053,0,0,622210,,top_tap_reset.rst
-P3,plaice_top,TAP and host reset mends (ddab071),12,route (tree 1.202 ns with the trim on a gate's output; 0.880 ns after; grt no overflow; detailed route 0 violations; antenna pass running),-0.700,-13.31,-0.130,0,,,,top_tap_reset.rst
+P3,plaice_top,TAP and host reset mends (ddab071),12,route (tree 1.202 ns with the trim on a gate's output; 0.880 ns after; grt no overflow; detailed route 0 violations; two antenna passes; 8273 s),-0.700,-13.31,-0.130,0,0,,,top_tap_reset.rst
+P3,plaice_top,TAP and host reset mends (ddab071),12,eco (six routing passes; 8094 s) and sign-off (28 passed; FAIL parasitics on one split tie net and clock-pin slew 245.6 ps at 11 pins; 236.28 mW; IR 0.78%),0.167,0.00,0.055,0,0,560580,,top_tap_reset.rst

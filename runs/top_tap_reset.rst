@@ -155,18 +155,137 @@ whose extracted spread of 0.867 ns the ECO's tree balance took to
 
 The clock figures at global route rest on the router's estimate of the
 clock wires, which read about 0.9 ns late against extraction on run G8.
-Detailed routing then ended with no violations (``route: detailed routing
-took 3737 s``), and the stage's antenna check found 22 violations, whose
-repair and second routing pass were still running when this record was
-written, so the routed database is not yet written.
+Detailed routing ended with no violations in 3,737 s. The stage's
+antenna check then found 22 nets, which took 35 diodes and a second
+routing pass, and that pass left 6 nets, which took 7 diodes and a third.
+The stage wrote its database after 8,273 s, 4,536 s of it in the two
+antenna passes. In the first of them one tile held the router alone for
+46 minutes on a single Metal2 spacing violation.
+
+.. code-block:: text
+
+   route: detailed routing took 3737 s
+   [INFO GRT-0015] Inserted 35 diodes.
+   [INFO GRT-0015] Inserted 7 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   route: stage took 8273 s
+
+ECO
+---
+
+On extraction the top's own sinks read 3.422 to 4.761 ns (1.338 ns), where
+the tree stage's estimate had 0.880 ns. The latest were the scheduler's
+``ld_data`` and ``decode_cycles`` registers. The ECO's tree balance put
+450 buffers in front of 211 branches, which took the top's sinks to 4.472
+to 4.776 ns, and 10 buffers moved the engines' pins by 0.913 ns. The
+rest followed the steps of P2 with one repair round (top ECO settings):
+
+.. code-block:: text
+
+   eco: blocks' registers 3.553 to 3.868 ns, top sinks 4.472 to 4.776 ns, offset -0.913 ns, 10 buffers
+   eco_before_1: slack setup_slow -0.570 hold_slow -0.341 hold_fast -0.168 tns -11.17
+   eco: 751 SRAM input pins given a buffer of their own
+   eco_final_before_1: slack setup_slow 0.081 hold_slow 0.137 hold_fast 0.030 tns 0.00
+   eco_final_before_4: slack setup_slow 0.166 hold_slow 0.139 hold_fast 0.055 tns 0.00
+   eco: stage took 8094 s
+
+Six edits each routed the design again. The routing passes, not the
+repairs, set the stage's length: 4,198 s of detailed routing and 3,107 s
+of antenna repair out of 8,094 s. A pass costs 510 to 620 s even for 2 to
+19 nets, since the router starts over the whole block:
+
+==================  =====  ======  ===========  ==============
+edit                cells  nets    detailed     antenna
+                                   route (s)    repair (s)
+==================  =====  ======  ===========  ==============
+tree balance        460    543     931          774
+clock gate delay    1      2       620          7
+repair round 1      948    1,612   920          1,605
+final round 1       34     68      636          721
+final round 2       8      19      581          5
+final round 3       3      6       510          4
+==================  =====  ======  ===========  ==============
+
+The finish stage read the flat clock at 4.570 to 5.021 ns (skew 0.451 ns,
+limit 5.1 ns and 0.7 ns), setup +0.166 ns, hold +0.055 ns, and 1,462 hold
+buffers, 4.3% of the top's standard-cell area.
+
+A global route of P3's repaired placement with release 1.2's layer
+adjustments (0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5, in place of
+0.3, 0.4, 0.1 and 0.1) had no overflow, with Metal2 at 34.3% of its
+reduced capacity, in 44 s (scratch run, 2 threads). The smaller
+adjustments were set when the register block still filled the channel west
+of the south-west engine, which placement now keeps clear. Less crowded
+Metal2 is expected to shorten detailed routing, but no detailed route has
+been run with them yet.
+
+Sign-off
+--------
+
+The top's sign-off run on this layout (``signoff run signoff/plaice_top.toml
+--record``, 12 jobs) passed 28 checks, DRC, LVS, ``frozen``, ``crossings``, IR drop and timing
+in all four modes among them, and failed two besides the open mutant draw:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=5.6058e+05 wire_length_um=2.724e+06 power_mw=236.28 period_ns=8.695 setup_slack_ns=0.1665 hold_slack_ns=0.05458 ...
+   SIGNOFF FAIL plaice_top (not signed off): 28 passed; failed: parasitics, clocks; open: mutants; not applicable: rebuilt, faults, record
+
+   FAIL  parasitics   0 of 3 items passed, 173 s
+           fail slow_1p08V_125C: 1 of 31261 loaded nets have no or partial parasitics (unrouted or open?): spare_g34_low1
+   FAIL  clocks       40 of 44 items passed, 298 s
+           fail slew/func/typ_1p20V_25C: 245.63 ps (at most 150), u_tap.run_reg/CLK; 11 of 4627 pins over
+
+The pool draws 236.28 mW (P2: 234.17 mW; release 1.2: 275.6 mW; goal
+248.0 mW), and the IR drop on VDD is 0.78% (9.39 mV).
+
+``spare_g34_low1`` is the tie-low net of a spare group, routed in the
+route stage and not touched by the ECO. Its DEF wire joins every pin, and
+``routing`` and ``lvs`` pass, but the extraction of the route stage, of the
+finish stage and of sign-off each give it two RC trees, and the one with
+the XOR's A pin, the MUX and the spare flop has no driver. The finish stage
+now extracts its input in a session of its own, looks for nets whose RC
+tree does not join every pin, and routes such nets again before it writes
+its outputs. On this layout's SPEF the search names this net alone (22 s),
+and on the engine's it names none (26 s). The stage has not yet been run
+with it.
+
+The eleven clock pins over 150 ps at the typical corner are the seven
+falling-edge TAP flops (246 ps) and four ``DECODE_MAX`` flops behind their
+clock gate (158 to 180 ps). The falling-edge flops hang on one
+``sg13g2_inv_1`` of ``tck`` at (455, 1629) um, which the tree builder leaves
+alone, since it builds no tree behind an inverter. The clock-pin slew that
+failed P2 at four ``host_clk`` pins is gone. Both nets need a stronger
+driver from the tree stage, so the top is laid out once more for them.
+
+Checks on the final layout
+--------------------------
+
+``make handoff`` rebuilt all 25 hand-off views, and their check and its
+test with a missing view passed. ``make checks`` on P3's final databases:
+
+.. code-block:: text
+
+   scan plaice_top seed 1: PASS, 24 chains of 834 to 835 flops; 20023 cells hold their bits in the described order
+   bist u_engine3/u_odd: PASS; status 20 bits 0000000000080001, expected 0000000000080001; cycles 10259 limit 12000 ...
+   flat_timing: FAIL: 1 drivers at slow have parasitics to only some of their loads
+   FAIL      clock                  missing flat timing result build/checks/flat_timing/func.txt
+   PASS      hold/top               1462 hold buffers, 4.29% of cell area (under 10%)
+   PASS      chains                 24 chains of 834 to 835 flops, a spread of 0.12% (24 chains, at most 2%)
+
+The scan shift and BIST simulations of the final netlists pass. Flat timing
+refuses the same split tie net in all four modes, so the flat clock, skew
+and slack have no figure on P3, and the targets script fails on that item
+alone. Sign-off's ``crossings`` passed (16 of 16) with the narrowed reset
+waivers.
 
 Not run
 -------
 
-- The end of the route stage's antenna pass, the top's ECO, finish, GDS
-  and sign-off, so no figure of this layout stands yet, and the clock-pin
-  slew that failed P2 is not yet judged.
-- The scan and BIST simulations on the final netlist, flat timing and the
-  hand-off views.
-- The crossing check with the narrowed waivers, which reads the final
-  netlist.
+- The finish stage with its search for split nets, and the tree stage with
+  stronger drivers for the TAP's falling-edge flops and the ``DECODE_MAX``
+  gate, so no layout of the present RTL passes ``parasitics`` and
+  ``clocks`` yet.
+- A detailed route with release 1.2's layer adjustments, which global
+  routing now allows.
+- The top's power breakdown by group.

@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed, release 2.0 development run P2 at commit 7b43d66 (decap in green)](runs/plaice_top_routed.png)
+![plaice_top, routed, release 2.0 development run P3 (RTL ddab071, flow 4b81175; decap in green)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -20,7 +20,7 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 **Not signed off.** Release 1.2 (tag `v1.2`) is the latest release, and
 the figures below are its own; the picture is release 2.0's development
-top (run P2, commit `7b43d66`). Release 2.0, a power recovery of the same
+top (run P3, RTL `ddab071`, flow `4b81175`). Release 2.0, a power recovery of the same
 block on the same outline and pins, is under way (section Release 2.0
 below). Its engine gives SIGNOFF PASS with `frozen` and its power goal
 passing, at 51.25 mW against release 1.2's 58.89 mW, with a clock skew of
@@ -30,7 +30,7 @@ passed). Its top of run P2 (flow `7b43d66`) passed 29 checks of sign-off,
 with the pool at 234.17 mW (-15.0% against 275.6 mW; goal 248.0), setup
 +0.348 ns and hold +0.052 ns, but failed on clock-pin slew at the typical
 corner (222.9 ps against 150 ps at four `host_clk` pins on a leaf net
-1,000 um long); `runs/signoff.csv` holds P2's figures.
+1,000 um long).
 
 Since P2 the top's RTL has two mends (commit `ddab071`, record
 `runs/top_tap_reset.rst`): the TAP loads its instruction, `run` and
@@ -40,15 +40,25 @@ port's core side only at `core_clk` edges, with the reset handed over
 between the two clocks, so that no write is torn (Interface page, Resets
 and Test access port). Unit benches of both pass and fail on the old
 behaviour; the locked bench, `make compare-ports` and `make equiv-units`
-(both against release 1.2 with the same mends) pass. The top must be laid
-out again for them: run P3 on B6's views has a new tree step that gives
-far clock sinks a buffer of their own, which answers P2's slew failure,
-and went through global routing without overflow and through detailed
-routing with no violations (3,737 s); its antenna repair pass was still
-running when these records were written. Its ECO, finish and sign-off in all four modes, the
-scan and BIST simulations on its final netlist and the hand-off views are
-not run yet, so no top figure of the present RTL stands, and P2's no
-longer describes it. Release 2.0 has no clean build and no tag yet. `make`
+(both against release 1.2 with the same mends) pass. The top was laid
+out again for them in run P3 on B6's views, with a new tree step that
+gives far clock sinks a buffer of their own. P3 routed with no violations
+and went through its ECO and GDS. Its sign-off (`--record`, figures in
+`runs/signoff.csv`) passed 28 checks and failed or left open three: `parasitics`, where
+extraction splits one spare group's tie net into two RC trees although
+its wire reaches every pin (`lvs` and `routing` pass); `clocks`, with
+eleven clock pins over 150 ps at the typical corner (the seven
+falling-edge TAP flops on one `sg13g2_inv_1` of `tck` at 246 ps, and four
+`DECODE_MAX` flops at up to 180 ps); and the open mutant draw. P2's
+clock-pin slew at the `host_clk` pins is gone, and the crossing check
+passes with the narrowed waivers. The run gives setup +0.167 ns and hold
++0.055 ns, the pool at 236.28 mW (-14.3% against 275.6 mW; goal 248.0)
+and an IR drop of 0.78% on VDD. On P3's final netlists the scan
+shift and BIST simulations pass, and all 25 hand-off views were rebuilt
+and their check passed. Flat timing refuses the split net, so it has no
+figure. The finish stage now routes such nets again (not yet run), and the
+two clock nets need stronger drivers from the tree stage, so the top must
+be laid out once more (record `runs/top_tap_reset.rst`). Release 2.0 has no clean build and no tag yet. `make`
 now builds release 2.0; releases 1.0 to 1.2 are built from their tags
 (`make release-from-tag RELEASE_TAG=v1.2`).
 
@@ -157,14 +167,12 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 | fill, decap, antenna and spare cells | - | - | - | 0.05 mW |
 | total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
-What is open in release 2.0: the top's layout of the present RTL (run P3,
-from its ECO on), its sign-off in all four modes with the pool's power
-against 248.0 mW and the clock-pin slew that failed P2, flat timing, the
-scan and BIST simulations on the new netlists (`make checks`), the
-hand-off views with the top's power breakdown, the clean `make release`
-with its record and the tag. The top's mutant draw stood at 24 of 30 on
-the release 2.0 RTL before the two mends. The engine's part is closed
-(B6), with its power breakdown above.
+What is open in release 2.0: a layout of the top that passes
+`parasitics` and `clocks` (run P3 failed them, above), with its flat
+timing, the top's power breakdown, the clean `make release` with its
+record and the tag. The top's mutant draw stands at 24 of 30 on the
+present RTL, as before the two mends. The engine's part is closed (B6),
+with its power breakdown above.
 
 ### Release 1.2
 
