@@ -239,6 +239,24 @@ in all four modes among them, and failed two besides the open mutant draw:
 The pool draws 236.28 mW (P2: 234.17 mW; release 1.2: 275.6 mW; goal
 248.0 mW), and the IR drop on VDD is 0.78% (9.39 mV).
 
+The top's own power by group on this run (``make power-breakdown
+POWER_LABEL=p3 POWER_LEVELS=plaice_top``; the groups add up to sign-off's
+236.277 mW), beside release 1.2's from its own record:
+
+=====================  ==============  ==============
+group                  release 1.2,    P3, mW
+                       mW
+=====================  ==============  ==============
+clock network          19.55           14.82
+registers              14.68           10.46
+combinational logic    2.01            2.20
+SRAMs                  3.75            3.75
+fill, decap, spares    0.05            0.04
+top's own              40.03           31.27
+four engines           235.55          205.01
+pool                   275.58          236.28
+=====================  ==============  ==============
+
 ``spare_g34_low1`` is the tie-low net of a spare group, routed in the
 route stage and not touched by the ECO. Its DEF wire joins every pin, and
 ``routing`` and ``lvs`` pass, but the extraction of the route stage, of the
@@ -288,4 +306,3 @@ Not run
   ``clocks`` yet.
 - A detailed route with release 1.2's layer adjustments, which global
   routing now allows.
-- The top's power breakdown by group.

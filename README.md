@@ -53,7 +53,8 @@ falling-edge TAP flops on one `sg13g2_inv_1` of `tck` at 246 ps, and four
 clock-pin slew at the `host_clk` pins is gone, and the crossing check
 passes with the narrowed waivers. The run gives setup +0.167 ns and hold
 +0.055 ns, the pool at 236.28 mW (-14.3% against 275.6 mW; goal 248.0)
-and an IR drop of 0.78% on VDD. On P3's final netlists the scan
+and an IR drop of 0.78% on VDD. The top's own cells draw 31.27 mW
+(release 1.2: 40.03 mW), 14.82 mW of it in the clock network (19.55). On P3's final netlists the scan
 shift and BIST simulations pass, and all 25 hand-off views were rebuilt
 and their check passed. Flat timing refuses the split net, so it has no
 figure. The finish stage now routes such nets again (not yet run), and the
@@ -169,7 +170,7 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 
 What is open in release 2.0: a layout of the top that passes
 `parasitics` and `clocks` (run P3 failed them, above), with its flat
-timing, the top's power breakdown, the clean `make release` with its
+timing, the clean `make release` with its
 record and the tag. The top's mutant draw stands at 24 of 30 on the
 present RTL, as before the two mends. The engine's part is closed (B6),
 with its power breakdown above.
