@@ -265,8 +265,23 @@ the XOR's A pin, the MUX and the spare flop has no driver. The finish stage
 now extracts its input in a session of its own, looks for nets whose RC
 tree does not join every pin, and routes such nets again before it writes
 its outputs. On this layout's SPEF the search names this net alone (22 s),
-and on the engine's it names none (26 s). The stage has not yet been run
-with it.
+and on the engine's it names none. The top's finish stage was then run
+again on P3's ECO database, by its command line from the Makefile alone,
+since make would also have redone the engine's finish, whose script is the
+same file:
+
+.. code-block:: text
+
+   finish: 1 nets split by extraction: spare_g34_low1
+   [INFO DRT-0199]   Number of violations = 0.
+   finish: split nets routed again after 1245 s
+   final: slack setup_slow 0.164 hold_slow 0.139 hold_fast 0.054 tns 0.00
+   PASS  parasitics   3 of 3 items passed, 279 s
+
+The new SPEF has no split net, and sign-off's ``parasitics`` passes on the
+new layout (``--only parasitics,routing,clocks``, outside ``--record``).
+Routing the one net again took 1,245 s, since the router starts over the
+whole block.
 
 The eleven clock pins over 150 ps at the typical corner are the seven
 falling-edge TAP flops (246 ps) and four ``DECODE_MAX`` flops behind their
@@ -300,9 +315,11 @@ waivers.
 Not run
 -------
 
-- The finish stage with its search for split nets, and the tree stage with
-  stronger drivers for the TAP's falling-edge flops and the ``DECODE_MAX``
-  gate, so no layout of the present RTL passes ``parasitics`` and
+- The tree stage with stronger drivers for the TAP's falling-edge flops
+  and the ``DECODE_MAX`` gate, so no layout of the present RTL passes
   ``clocks`` yet.
+- A whole sign-off run, flat timing, ``make checks`` and the hand-off views
+  on the layout with the net routed again. The figures above are those of
+  the first finish.
 - A detailed route with release 1.2's layer adjustments, which global
   routing now allows.

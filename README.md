@@ -57,9 +57,11 @@ and an IR drop of 0.78% on VDD. The top's own cells draw 31.27 mW
 (release 1.2: 40.03 mW), 14.82 mW of it in the clock network (19.55). On P3's final netlists the scan
 shift and BIST simulations pass, and all 25 hand-off views were rebuilt
 and their check passed. Flat timing refuses the split net, so it has no
-figure. The finish stage now routes such nets again (not yet run), and the
-two clock nets need stronger drivers from the tree stage, so the top must
-be laid out once more (record `runs/top_tap_reset.rst`). Release 2.0 has no clean build and no tag yet. `make`
+figure. The finish stage now routes such nets again: run again on P3,
+it found that net alone and routed it, and `parasitics` then passed
+(setup +0.164 ns, hold +0.054 ns; no whole sign-off run yet). The two
+clock nets need stronger drivers from the tree stage, so the top must be
+laid out once more (record `runs/top_tap_reset.rst`). Release 2.0 has no clean build and no tag yet. `make`
 now builds release 2.0; releases 1.0 to 1.2 are built from their tags
 (`make release-from-tag RELEASE_TAG=v1.2`).
 
@@ -169,8 +171,8 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 | total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
 What is open in release 2.0: a layout of the top that passes
-`parasitics` and `clocks` (run P3 failed them, above), with its flat
-timing, the clean `make release` with its
+`clocks` (run P3 failed it, above), with its whole sign-off, flat timing,
+checks and hand-off views, the clean `make release` with its
 record and the tag. The top's mutant draw stands at 24 of 30 on the
 present RTL, as before the two mends. The engine's part is closed (B6),
 with its power breakdown above.
