@@ -124,94 +124,9 @@ proc buffer_capacitance_misses {pins label} {
   puts "eco: $label, $count drivers over their capacitance limit given a buffer"
 }
 
-# Cells and pins before an edit, so that only new and resized cells move and only changed nets lose their wires
-proc snapshot {} {
-  set block [ord::get_db_block]
-  set ::masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-  set ::pins_before [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set ::pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]]
-  }
-}
-
-proc place_and_route_changes {label} {
-  set start [clock seconds]
-  set block [ord::get_db_block]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::masters_before $name] && [dict get $::masters_before $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  puts "eco: $label, [llength $changed] cells new or resized"
-
-  # Nets of moved cells, and nets whose pins changed (new, merged or swapped), lose their wires
-  set nets {}
-  set listed [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $net]} {
-        lappend nets $net
-        dict set listed $net 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $listed $net]} continue
-    set pins [lsort [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]]
-    if {![dict exists $::pins_before [$net getName]] || [dict get $::pins_before [$net getName]] ne $pins} {
-      lappend nets $net
-    }
-  }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: $label, [llength $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $::out/eco_congestion_$label.rpt
-  filler_placement $::fill_cells
-  global_connect
-  set route_args [list -output_drc $::out/eco_drc_$label.rpt -droute_end_iter $::droute_iterations -verbose 1]
-  puts [format "eco: %s, placement and global route took %d s" $label [expr {[clock seconds] - $start}]]
-  set start [clock seconds]
-  detailed_route {*}$route_args
-  puts [format "eco: %s, detailed route took %d s" $label [expr {[clock seconds] - $start}]]
-  set start [clock seconds]
-
-  # Rerouted nets can break the antenna rules again
-  for {set pass 1} {$pass <= $::antenna_rounds && [check_antennas -report_file $::out/eco_antennas.rpt]} {incr pass} {
-    remove_fillers
-    repair_antennas $::antenna_cell -iterations 3 -ratio_margin $::antenna_margin
-    detailed_placement
-    filler_placement $::fill_cells
-    global_connect
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::out/eco_antennas.rpt
-  puts [format "eco: %s, antenna repair took %d s" $label [expr {[clock seconds] - $start}]]
-}
+set edit_stage eco
+source $flow_dir/route_changes.tcl
+source $flow_dir/clock_pin_slew.tcl
 
 set db $::env(FROM_DB)
 
@@ -315,7 +230,9 @@ if {[info exists sram_pin_buffer] && ![info exists sram_pins_placed]} {
   write_db $db
 }
 # repair_design judges capacitance on its own estimate, which read up to a fifth under the extraction on long
-# nets of the top, so the final rounds may ask for a wider capacitance margin.
+# nets of the top, so the final rounds may ask for a wider capacitance margin. Where a level sets
+# clock_pin_slew, clock pins over it on the extraction get a stronger driver or a buffer in the same edit, and
+# the next round repairs the hold that this moves (flow/clock_pin_slew.tcl).
 set final_cap_margin $electrical_margin
 if {[info exists eco_final_cap_margin]} {
   set final_cap_margin $eco_final_cap_margin
@@ -333,12 +250,23 @@ if {[info exists eco_final_rounds]} {
       set cap_pins [capacitance_misses eco_final_$round $electrical_margin]
       puts "eco: final round $round, [llength $cap_pins] drivers within $electrical_margin% of their capacitance limit"
     }
-    if {($setup >= $setup_floor && $hold >= 0 && $electrical == 0 && [llength $cap_pins] == 0) || $round > $eco_final_rounds} break
+    set clock_misses {}
+    if {[info exists clock_pin_slew]} {
+      set clock_misses [clock_pin_misses $clock_pin_slew]
+      puts [format "eco: final round %d, %d clock pins over %.3f ns of slew at the slow corner%s" $round \
+        [llength $clock_misses] $clock_pin_slew [expr {[llength $clock_misses] ? [format ", worst %s %.3f ns" \
+        [get_full_name [lindex $clock_misses 0 0]] [lindex $clock_misses 0 1]] : ""}]]
+    }
+    if {($setup >= $setup_floor && $hold >= 0 && $electrical == 0 && [llength $cap_pins] == 0 \
+      && [llength $clock_misses] == 0) || $round > $eco_final_rounds} break
 
     snapshot
     remove_fillers
     global_route -start_incremental
     buffer_capacitance_misses $cap_pins final_$round
+    if {[llength $clock_misses]} {
+      puts "eco: final_$round, [repair_clock_pins $clock_misses] cells sized or inserted for clock pin slew"
+    }
     repair_design -slew_margin $electrical_margin -cap_margin $final_cap_margin -max_utilization $max_utilisation
     if {$setup < $setup_floor && [catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilisation} message]} {
       puts "eco: setup repair stopped ($message), again without rebuffering"

@@ -143,6 +143,9 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 set report_path_count 40
 source $flow_dir/report_paths.tcl
 puts "finish: [check_antennas -report_file $out/final_antennas.rpt] antenna violations"
+source $flow_dir/clock_pin_slew.tcl
+set worst [worst_clock_pin]
+puts [format "finish: worst clock pin slew at the slow corner %.3f ns, %s" [lindex $worst 1] [lindex $worst 0]]
 
 # Hold buffers (named hold* by the resizer) as a share of the standard cell area
 set hold_area 0.0

@@ -16,3 +16,15 @@ set eco_tree_window 0.25
 set eco_tree_buffer sg13g2_buf_4
 set eco_tree_stage_delay 0.13
 set eco_tree_overshoot 0.02
+
+# Clock pin slew (flow/clock_pin_slew.tcl), in the final rounds. Sign-off allows 150 ps at the typical corner.
+# On run P3's routed top the clock pins read 1.4 to 1.65 times their typical slew at the slow corner, and the
+# eleven pins over sign-off's limit were the only ones over 0.18 ns there (the next read 0.158 ns, 0.096 ns
+# typical). Pins over 0.18 ns at the slow corner are repaired to 0.15 ns, about 0.10 ns typical. A group of
+# pins behind a new buffer spans at most 150 um, as the tree stage's clock_reach_group, and takes at most the
+# kit's fanout limit of 8.
+set clock_pin_slew 0.18
+set clock_pin_target 0.15
+set clock_pin_group 150.0
+set clock_pin_fanout 8
+set clock_pin_buffer sg13g2_buf_8
