@@ -326,9 +326,9 @@ the routed, extracted top showed (run G8), while Metal4's came within
 0.08 ns. The ECO stage still measures both spans on extracted parasitics
 and adds buffers at the root of the early side where they differ by half
 a buffer's delay or more. ``host_clk`` shifts with the edges of ``core_clk`` on
-the tester, and two chains cross between the two domains, so its tree gets
-buffers at its root until its registers' mean arrival matches that of
-``core_clk``.
+the tester, and the chains that hold ``host_clk`` flops pass from ``core_clk``
+to ``host_clk`` and back, so its tree gets buffers at its root until its
+registers' mean arrival matches that of ``core_clk``.
 
 ``tck`` and ``host_clk`` get their trees from the same call as ``core_clk``.
 The clock inverter of the TAP's seven falling-edge flops (the instruction,
@@ -351,10 +351,11 @@ vertical stripes, ordered so that a segment starts on the side of its
 engine. With 661 flops in each engine chain and segments of 172 or 173
 flops (run G9), every chain holds 833 or 834 flops. The TAP's 61 flops hold
 ``test_mode`` and stay off the chains, with their scan enable tied low. The
-flops of the register port's host side lead the top segments of chains 0
-and 12, so each of these chains passes once from ``host_clk`` to
-``core_clk`` through a lockup latch, and every scan output is driven from
-the core domain.
+flops of the register port's host side lead the top segments of the chains
+whose stripes hold them (chains 1, 12 and 13 on run P3), so each of these
+chains passes from the engine's ``core_clk`` into ``host_clk`` and back into
+``core_clk`` once, through lockup latches, and every scan output is driven
+from the core domain.
 
 ``test_mode`` reaches every engine and every reset bypass from one TAP
 flop, and case analysis holds it constant in every mode, so no repair
@@ -405,23 +406,30 @@ with the PDK's 0.064 pF, the same mend that sign-off makes.
   every engine input and every gate that an engine output drives
   (``flow/block_antennas.tcl``), then global routing, repair on its
   parasitics and antenna repair. It writes ``grt.odb``.
-- ``route`` (``flow/route.tcl``): plain fill cells, detailed routing, and up
-  to two rounds of antenna repair with another routing pass. It writes
-  ``routed.odb``.
+- ``route`` (``flow/route.tcl``): plain fill cells, detailed routing, and
+  in the engine up to two rounds of antenna repair with another routing
+  pass. The top leaves its antennas to the ECO, whose first edit routes the
+  design again in any case. It writes ``routed.odb``.
 - ``eco`` (``flow/eco.tcl``): the routed level is extracted as sign-off
   extracts it, and any setup, hold, slew or capacitance miss is repaired
   there. Only new and resized cells move, and only their nets are routed
-  again. At the top, the engines' clock trunk is balanced against the top's
-  own sinks first, and the last repair round also puts a buffer beside
+  again, each edit followed by up to two rounds of antenna repair. At the
+  top, the engines' clock trunk is balanced against the top's own sinks
+  first, and the last repair round also puts a buffer beside
   every SRAM input pin. Final rounds then repair on fresh parasitics until
   a round finds nothing. In these rounds a driver within 10% of its
   capacitance limit on the extracted wires gets an ``sg13g2_buf_4`` beside
   it, because ``repair_design`` judges a net on its own estimate, which on
   nets routed round the spine's SRAM rows read under half of the extracted
-  wire. It writes ``eco.odb``.
-- ``finish`` (``flow/finish.tcl``): ``final.odb``, ``final.def``,
+  wire. At the top, clock pins over 0.18 ns of slew at the slow corner on the
+  extraction get, in the same rounds, the smallest inverter or buffer size
+  that takes them to 0.15 ns, or else an ``sg13g2_buf_8`` beside them
+  (``flow/clock_pin_slew.tcl``), and the next round repairs the hold that
+  this moves. It writes ``eco.odb``.
+- ``finish`` (``flow/finish.tcl``): nets whose extracted RC tree does not
+  join all their pins are routed again; then ``final.odb``, ``final.def``,
   ``final.v``, the extracted ``final.spef`` and the timing and clock reports
-  on it.
+  on it, with the worst clock-pin slew.
 - ``gds`` (``flow/gds.py``, KLayout): ``final.gds`` from the DEF with the
   platform's ``sg13g2.lyt`` and ``sg13g2.map``, each cell filled from its own
   GDS (the engines' ``final.gds`` at the top).

@@ -1,3 +1,6 @@
+# Antenna passes after each edit, which also take those that the route stage left
+set antenna_rounds 2
+
 # One repair round before the SRAM pin buffers. Each round routes its changes again, which takes most of its
 # time. On run P2 the second round ended worse than the first (-1.223 against -0.946 ns over the floors), and
 # the final rounds repaired both.

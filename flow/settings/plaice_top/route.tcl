@@ -3,10 +3,12 @@
 # only the supply.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-# Release 2.0's register block filled the 60 um channel west of the south-west engine, where global routing
-# overflowed 3,009 times at 0.65 on Metal2 and 256 times at 0.35 on Metal2 and Metal3 and 0.1 above. Global
-# placement now keeps out of that channel (flow/floorplan_top.tcl), and routing keeps the extra room.
-set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+# The engine's adjustments. They overflowed 3,009 times while release 2.0's register block filled the 60 um
+# channel west of the south-west engine. Global placement keeps out of that channel since run P2
+# (flow/floorplan_top.tcl), and run P3's placement then routed globally with no overflow at these figures,
+# with Metal2 at 34% of its reduced capacity. The 0.3, 0.4, 0.1 and 0.1 of run P3 crowded Metal2, and its
+# detailed routing took 3,737 s.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Repair on global routing
 set grt_setup_margin 0.15
@@ -17,7 +19,10 @@ set eco_setup_floor 0.15
 # Antennas, and a diode beside every engine pin before global routing
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set antenna_rounds 2
+# The route stage leaves antennas to the ECO, whose first edit repairs them with its own (settings of the eco
+# stage). On run P3 the route stage's two antenna passes took 4,536 s, and the ECO's six edits routed again
+# after it all the same.
+set antenna_rounds 0
 
 # Detailed routing
 set droute_iterations 64
