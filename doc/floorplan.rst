@@ -413,9 +413,10 @@ with the PDK's 0.064 pF, the same mend that sign-off makes.
 - ``eco`` (``flow/eco.tcl``): the routed level is extracted as sign-off
   extracts it, and any setup, hold, slew or capacitance miss is repaired
   there. Only new and resized cells move, and only their nets are routed
-  again, each edit followed by up to two rounds of antenna repair. At the
-  top, the engines' clock trunk is balanced against the top's own sinks
-  first, and the last repair round also puts a buffer beside
+  again. In the engine each edit is followed by up to two rounds of antenna
+  repair, while the top repairs its antennas once, after its last edit, and
+  checks timing again after that pass while a final round is left. At the top, the engines' clock trunk
+  is balanced against the top's own sinks first, and the last repair round also puts a buffer beside
   every SRAM input pin. Final rounds then repair on fresh parasitics until
   a round finds nothing. In these rounds a driver within 10% of its
   capacitance limit on the extracted wires gets an ``sg13g2_buf_4`` beside

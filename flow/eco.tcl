@@ -257,8 +257,20 @@ if {[info exists eco_final_rounds]} {
         [llength $clock_misses] $clock_pin_slew [expr {[llength $clock_misses] ? [format ", worst %s %.3f ns" \
         [get_full_name [lindex $clock_misses 0 0]] [lindex $clock_misses 0 1]] : ""}]]
     }
-    if {($setup >= $setup_floor && $hold >= 0 && $electrical == 0 && [llength $cap_pins] == 0 \
-      && [llength $clock_misses] == 0) || $round > $eco_final_rounds} break
+    set clean [expr {$setup >= $setup_floor && $hold >= 0 && $electrical == 0 && [llength $cap_pins] == 0
+      && [llength $clock_misses] == 0}]
+
+    # Where a level repairs antennas once after its last edit, they are repaired when the checks pass or the
+    # rounds run out, and the next round, if any is left, checks that edit as well.
+    if {($clean || $round > $eco_final_rounds) && [info exists antennas_last] && $antennas_last
+      && [check_antennas -report_file $out/eco_antennas.rpt]} {
+      repair_routed_antennas antennas_$round
+      set db $out/eco_antennas_$round.odb
+      write_db $db
+      if {$round > $eco_final_rounds} break
+      continue
+    }
+    if {$clean || $round > $eco_final_rounds} break
 
     snapshot
     remove_fillers

@@ -2,7 +2,8 @@
 # edit touched lose their wires and are routed again, with antenna repair after.
 #
 # Reads: edit_stage (the stage's name, which prefixes its messages and reports), fill_cells, droute_iterations,
-# antenna_rounds, antenna_cell, antenna_margin.
+# antenna_rounds, antenna_cell, antenna_margin, and antennas_last where a level repairs antennas once after its
+# last edit.
 
 # Cells and pins before an edit, so that only new and resized cells move and only changed nets lose their wires
 proc snapshot {} {
@@ -78,9 +79,15 @@ proc place_and_route_changes {label} {
   set start [clock seconds]
   detailed_route {*}$route_args
   puts [format "$::edit_stage: %s, detailed route took %d s" $label [expr {[clock seconds] - $start}]]
-  set start [clock seconds]
+  if {![info exists ::antennas_last] || !$::antennas_last} {
+    repair_routed_antennas $label
+  }
+}
 
-  # Rerouted nets can break the antenna rules again
+# Rerouted nets can break the antenna rules again. Each pass routes the whole block again.
+proc repair_routed_antennas {label} {
+  set start [clock seconds]
+  set route_args [list -output_drc $::out/${::edit_stage}_drc_$label.rpt -droute_end_iter $::droute_iterations -verbose 1]
   for {set pass 1} {$pass <= $::antenna_rounds && [check_antennas -report_file $::out/${::edit_stage}_antennas.rpt]} {incr pass} {
     remove_fillers
     repair_antennas $::antenna_cell -iterations 3 -ratio_margin $::antenna_margin
@@ -89,6 +96,6 @@ proc place_and_route_changes {label} {
     global_connect
     detailed_route {*}$route_args
   }
-  check_antennas -report_file $::out/${::edit_stage}_antennas.rpt
-  puts [format "$::edit_stage: %s, antenna repair took %d s" $label [expr {[clock seconds] - $start}]]
+  set left [check_antennas -report_file $::out/${::edit_stage}_antennas.rpt]
+  puts [format "$::edit_stage: %s, antenna repair took %d s, %d nets left" $label [expr {[clock seconds] - $start}] $left]
 }

@@ -312,14 +312,54 @@ and slack have no figure on P3, and the targets script fails on that item
 alone. Sign-off's ``crossings`` passed (16 of 16) with the narrowed reset
 waivers.
 
+Clock pins and a shorter route (runs P4 and P5)
+-----------------------------------------------
+
+Sign-off's clock-pin slew is read at the typical corner, and P3's routed
+top had its clock pins at 1.4 to 1.65 times their typical slew at the slow
+corner. The eleven pins over sign-off's 150 ps were the only ones over
+0.18 ns at slow, so ``flow/clock_pin_slew.tcl`` takes clock pins over
+0.18 ns at slow to 0.15 ns, by the smallest inverter or buffer size that
+reaches it, or else by an ``sg13g2_buf_8`` at the centre of a group of at
+most eight pins within 150 um.
+
+It was tried first in the finish stage, on P3's ECO database. The TAP's
+``sg13g2_inv_1`` became an ``sg13g2_inv_8`` (0.370 to 0.131 ns at slow),
+and one buffer took the four ``DECODE_MAX`` flops. Routing the change, with
+the split tie net, took 913 s and its antenna pass 658 s, with no
+violations left. Setup came out at +0.164 ns, but hold at the fast corner
+fell to -0.002 ns, on ``DECODE_MAX[12]`` from ``decode_cycles[12]``, whose
+capture the buffer put 0.1 ns later. The worst clock pin then read 0.158 ns
+at slow. So the step moved into the ECO's final rounds, where the next
+round repairs hold on fresh parasitics (flow of ``0ecf433``).
+
+Run P4 ran that ECO on P3's routed database. It matched P3 through the
+repair round, and its first final round sized the same two cells, with 15
+capacitance buffers, 36 cells and 72 nets in all. The second final round
+found no clock pin over 0.18 ns, and setup at +0.101 ns against the floor
+of 0.15 ns (figures read from the stage's output while it ran):
+
+===============  ========  ========  ===========  ================
+final round      setup ns  hold ns   clock pins   cells and nets
+                                     over 0.18    of the edit
+===============  ========  ========  ===========  ================
+1                +0.081    +0.030    11           36 and 72
+2                +0.101    +0.013    0            9 and 21
+===============  ========  ========  ===========  ================
+
+The machine was shut down during the second final round's antenna pass,
+and no database of P4 was kept. The routing passes of its edits took 680
+to 1,106 s each, and its antenna passes up to 1,959 s after a 72-net edit,
+since each antenna pass routes the whole top again.
+
+The machine was then replaced, so the engine and the top were built again
+from their sources. Two changes shorten the top's route and ECO stages.
+Global routing takes the engine's layer adjustments (0.65, 0.5, 0.15 and
+0.15 on Metal2 to Metal5, in place of 0.3, 0.4, 0.1 and 0.1), and the
+route stage leaves its antennas to the ECO, which repairs every antenna
+once, after its last edit, and checks that edit again (``antennas_last``
+in the top's ECO settings). Run P5 is this build.
+
 Not run
 -------
 
-- The tree stage with stronger drivers for the TAP's falling-edge flops
-  and the ``DECODE_MAX`` gate, so no layout of the present RTL passes
-  ``clocks`` yet.
-- A whole sign-off run, flat timing, ``make checks`` and the hand-off views
-  on the layout with the net routed again. The figures above are those of
-  the first finish.
-- A detailed route with release 1.2's layer adjustments, which global
-  routing now allows.

@@ -1,5 +1,8 @@
-# Antenna passes after each edit, which also take those that the route stage left
+# Antennas, those that the route stage left among them, are repaired once after the last edit, in up to two
+# passes. Each pass routes the whole top again (510 to 930 s on run P3), and P3's edits took 3,107 s of
+# antenna repair between them.
 set antenna_rounds 2
+set antennas_last 1
 
 # One repair round before the SRAM pin buffers. Each round routes its changes again, which takes most of its
 # time. On run P2 the second round ended worse than the first (-1.223 against -0.946 ns over the floors), and
