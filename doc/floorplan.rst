@@ -324,8 +324,11 @@ sinks. That balance is made on Metal4's wire figures, because the
 platform's clock wire figures put the top's own sinks about 1 ns later than
 the routed, extracted top showed (run G8), while Metal4's came within
 0.08 ns. The ECO stage still measures both spans on extracted parasitics
-and adds buffers at the root of the early side where they differ by half
-a buffer's delay or more. ``host_clk`` shifts with the edges of ``core_clk`` on
+where they differ by half a buffer's delay or more. Where the top's own
+sinks are late, it first takes out the buffers that the tree stage put at
+the root of the top's own tree, down to the last one, and only then adds
+buffers at the root of the engines' trunk, so that the insertion delay
+does not grow on both sides. ``host_clk`` shifts with the edges of ``core_clk`` on
 the tester, and the chains that hold ``host_clk`` flops pass from ``core_clk``
 to ``host_clk`` and back, so its tree gets buffers at its root until its
 registers' mean arrival matches that of ``core_clk``.

@@ -137,7 +137,7 @@ if {[info exists eco_clock_balance] && $eco_clock_balance} {
   remove_fillers
   global_route -start_incremental
   source $flow_dir/eco_clock.tcl
-  if {$clock_stages > 0 || $tree_stages > 0} {
+  if {$clock_stages > 0 || $tree_stages > 0 || $trunk_removed > 0} {
     place_and_route_changes clock
     set db $out/eco_clock.odb
     write_db $db

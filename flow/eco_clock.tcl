@@ -37,6 +37,56 @@ set trunk_first [[$block findInst trunk_${clock_port}_0] findITerm A]
 if {[$trunk_first getNet] ne $clock_net} {
   error "eco: the clock trunk does not start at $clock_port"
 }
+# Where the top's own sinks are late, the row of trunk buffers that the tree stage put at the port in front of
+# the top's own tree goes first, down to its last buffer, which drives the tree's first wire, and only the rest
+# of the offset delays the blocks. On run P5 that row held five buffers while the ECO gave the blocks eleven
+# more, which put the latest top sinks at 5.227 ns against the 5.1 ns limit.
+set trunk_removed 0
+if {$clock_offset < 0 && $clock_stages > 0} {
+  set own_loads [lmap iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $trunk_first} continue
+    set iterm
+  }]
+  set port_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
+  set row_x [expr {max([$port_box xMin], round($trunk_margin * $dbu))}]
+  set row_y [expr {min([$port_box yMin], round($trunk_top * $dbu))}]
+  set row {}
+  if {[llength $own_loads] == 1} {
+    set iterm [lindex $own_loads 0]
+    while {[string match trunk_${clock_port}_* [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if {abs($x - $row_x) > $trunk_margin * $dbu || abs($y - $row_y) > $trunk_margin * $dbu} break
+      lappend row $inst
+      set loads [lmap load [[[$inst findITerm X] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load
+      }]
+      if {[llength $loads] != 1} break
+      set iterm [lindex $loads 0]
+    }
+  }
+  set trunk_removed [expr {min($clock_stages, max(0, [llength $row] - 1))}]
+  foreach inst [lrange $row 0 [expr {$trunk_removed - 1}]] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      set load
+    }]
+    foreach load $loads {
+      $load disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach load $loads {
+      $load connect $input
+    }
+  }
+  set clock_stages [expr {$clock_stages - $trunk_removed}]
+  puts "eco: $trunk_removed trunk buffers taken out in front of the top's own tree, $clock_stages buffers for the blocks"
+}
+
 if {$clock_offset > 0} {
   set late_loads [lmap iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal] || $iterm eq $trunk_first} continue

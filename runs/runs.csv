@@ -85,3 +85,7 @@ B6,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,sign-of
 P3,plaice_top,TAP and host reset mends (ddab071),12,route (tree 1.202 ns with the trim on a gate's output; 0.880 ns after; grt no overflow; detailed route 0 violations; two antenna passes; 8273 s),-0.700,-13.31,-0.130,0,0,,,top_tap_reset.rst
 P3,plaice_top,TAP and host reset mends (ddab071),12,eco (six routing passes; 8094 s) and sign-off (28 passed; FAIL parasitics on one split tie net and clock-pin slew 245.6 ps at 11 pins; 236.28 mW; IR 0.78%),0.167,0.00,0.055,0,0,560580,,top_tap_reset.rst
 P3,plaice_top,TAP and host reset mends (ddab071),12,finish again with split nets routed (1 net; 1245 s; sign-off parasitics passes; whole sign-off not run),0.164,0.00,0.054,0,0,,,top_tap_reset.rst
+B7,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,sign-off (31 passed; SIGNOFF PASS; 51.25 mW; rebuilt on a new machine at flow 645fa08 with B6's figures),0.390,0.00,0.053,0,0,622210,,top_tap_reset.rst
+P5,plaice_top,TAP and host reset mends (ddab071),12,grt (engine's layer adjustments; no overflow; 719 s),0.616,0.00,-0.108,0,,,,top_tap_reset.rst
+P5,plaice_top,TAP and host reset mends (ddab071),12,route (detailed route 979 s with 0 violations; 19 antenna nets left to the ECO),,,,0,0,,,top_tap_reset.rst
+P5,plaice_top,TAP and host reset mends (ddab071),12,eco (four edits and antennas once at the end; 3966 s) and sign-off (28 passed; FAIL antenna on one net and lvs on one short; 236.2 mW; IR 0.72%; flat insertion 5.227 ns against 5.1),0.245,0.00,0.047,0,0,551890,,top_tap_reset.rst

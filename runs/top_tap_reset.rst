@@ -360,6 +360,123 @@ route stage leaves its antennas to the ECO, which repairs every antenna
 once, after its last edit, and checks that edit again (``antennas_last``
 in the top's ECO settings). Run P5 is this build.
 
+Run P5 (flow ``645fa08``)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rebuilt engine (run B7, ``make engine`` and ``make
+signoff-plaice_engine`` at ``645fa08``) came out with B6's figures and
+gave SIGNOFF PASS with 31 checks passed (setup +0.390 ns, hold +0.053 ns,
+51.252 mW). The top's placement and tree equalled P3's (flat skew
+0.880 ns, setup +0.679 ns after the tree). From global routing on:
+
+======================================  ===============  ===============
+stage                                   P3               P5
+======================================  ===============  ===============
+global route, time                      1,971 s          719 s
+global route, setup / hold (fast)       -0.700 / -0.130  +0.616 / -0.108
+detailed route, time                    3,737 s          979 s
+route stage, time                       8,273 s          982 s
+antenna nets left by the route stage    0                19
+ECO stage, time                         8,094 s          3,966 s
+final setup / hold, ns                  +0.166 / +0.055  +0.245 / +0.047
+======================================  ===============  ===============
+
+Global routing had no overflow, with Metal2 at 33.8% of its reduced
+capacity. The ECO made four edits (the clock balance, one repair round with
+the SRAM pin buffers, and two final rounds), each routed in 325 to 609 s.
+Its first final round gave three clock drivers their new size or a buffer:
+the TAP's ``tck`` inverter (0.378 to 0.138 ns at slow), a buffer for four
+``DECODE_MAX`` flops, and the reorder buffer's address clock buffer
+(0.186 to 0.132 ns). The third final round found every check clean and
+repaired the antennas of all edits at once:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 64 net violations.
+   [INFO GRT-0015] Inserted 90 diodes.
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO GRT-0015] Inserted 4 diodes.
+   eco: antennas_3, antenna repair took 957 s, 1 nets left
+   eco: final round 4, setup 0.245 ns, hold 0.047 ns, 0 slew, capacitance and fanout misses
+   eco: antennas_4, antenna repair took 766 s, 1 nets left
+
+The net left, ``net11555``, feeds several SRAM pin buffers, and a Metal2
+piece of it gives ``sram_pin_430``'s ``sg13g2_buf_2`` input an area ratio of
+237 against 200. Each pass put one more diode on the net, which
+``repair_antennas`` took as a repair, but the router joined it elsewhere
+than that piece.
+
+The finish stage found no split net, worst clock pin slew 0.156 ns at
+slow, and 924 hold buffers (2.8% of the top's standard-cell area), but
+the flat clock came out late:
+
+.. code-block:: text
+
+   clock: top sinks insertion 4.691 to 5.227 ns, skew 0.536 ns
+   clock: flat, with the blocks' trees insertion 4.673 to 5.227 ns, skew 0.555 ns
+   final: slack setup_slow 0.245 hold_slow 0.071 hold_fast 0.047 tns 0.00
+
+The latest sinks are the clock pins of ``u_queue1`` and ``u_queue3``
+(5.186 to 5.227 ns) and the ``DECODE_MAX`` flops behind the new buffer
+(5.170 ns), over the specification's 5.1 ns. The ECO's tree balance had
+put the top's sinks at 4.584 to 4.853 ns on its estimate, and routing its
+buffers took them later. Both sides of the port carry a delay row in
+front of them: the tree stage put five ``sg13g2_buf_16`` at the port in
+front of the top's own tree (``trunk_core_clk_26`` to ``_30``, 0.10 ns
+each), and the ECO then found the top 0.965 ns late and put eleven more in
+front of the engines' trunk. The ECO's clock step now takes the top's row
+out first, down to its last buffer, and only the rest of the offset goes
+to the engines (``flow/eco_clock.tcl``), which moves every core sink
+about 0.4 ns earlier with the same skew.
+
+The top's sign-off run on P5 (``signoff run signoff/plaice_top.toml
+--record``, 12 jobs, 53 minutes) passed 28 checks, ``clocks`` among them
+(44 of 44, so the clock-pin slew is closed), DRC, ``frozen``, ``crossings``,
+IR drop and timing in all four modes, and failed two besides the open
+mutant draw:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=5.5189e+05 wire_length_um=2.7474e+06 power_mw=236.2 period_ns=8.695 setup_slack_ns=0.24499 hold_slack_ns=0.046766 ...
+   SIGNOFF FAIL plaice_top (not signed off): 28 passed; failed: antenna, lvs; open: mutants; not applicable: rebuilt, faults, record
+
+   FAIL  antenna      0 of 1 items passed, 35 s
+           fail nets: 1 nets break an antenna rule: net11555 on Metal2 at sram_pin_430/A (ratio 237.43, at most 200.00)
+   FAIL  lvs          12 of 13 items passed, 772 s
+           fail shorts: 1 shorts: net8568 [_30357_/A (143.28, 1279.53)] with _14080_ [_30480_/Y (205.92, 1287.09)]
+
+The pool draws 236.2 mW (goal 248.0 mW) and the IR drop is 0.72% on VDD
+(8.63 mV) and 0.71% on VSS. ``make checks`` passed 23 of 24: the scan shift
+through all 24 chains (834 or 835 flops) and the BIST simulation with a
+fault in each of the 18 macros pass on the final netlists, flat timing
+passes in all four modes (setup +0.223 ns, hold +0.032 ns), and the
+targets script fails on the insertion delay alone:
+
+.. code-block:: text
+
+   FAIL      clock/insertion        5.227 ns over 20033 sinks at the slow corner (at most 5.1 ns)
+   PASS      clock/skew             0.526 ns over 20033 sinks at the slow corner (at most 0.7 ns)
+   PASS      hold/top               924 hold buffers, 2.78% of cell area (under 10%)
+
+``make handoff`` rebuilt every hand-off view from P5, and its check and the
+check's test with a missing view passed.
+
+Both nets of the short were routed by the route stage and not touched
+after it (their DEF wiring in ``routed.odb`` and ``final.def`` is the
+same). They meet at the B and C inputs of ``_30482_`` (``sg13g2_nor3_1``),
+whose vias stand 0.41 um apart. A trace of Metal1 to Metal5 and their vias
+in the final GDS, over a 110 x 60 um window round both nets (KLayout,
+scratch script), found them apart, and the shapes at the two inputs keep
+their spacing, so the short runs through a layer that the trace left out
+or lies outside the window. Its cause is not found yet. The run that
+follows starts from the same routed database, so it is expected to carry
+the short too.
+
 Not run
 -------
 
+- A sign-off of a layout with the ECO's new clock step. Run P6 (above) got
+  as far as its finish stage.
+- The cause of P5's LVS short, and a repair of the antenna net that the
+  ECO's passes left.
+- ``make power-breakdown`` on P5.

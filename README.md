@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed, release 2.0 development run P3 (RTL ddab071, flow 4b81175; decap in green)](runs/plaice_top_routed.png)
+![plaice_top, routed, release 2.0 development run P5 (RTL ddab071, flow 645fa08; decap in green)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -20,19 +20,15 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 **Not signed off.** Release 1.2 (tag `v1.2`) is the latest release, and
 the figures below are its own; the picture is release 2.0's development
-top (run P3, RTL `ddab071`, flow `4b81175`). Release 2.0, a power recovery of the same
-block on the same outline and pins, is under way (section Release 2.0
-below). Its engine gives SIGNOFF PASS with `frozen` and its power goal
-passing, at 51.25 mW against release 1.2's 58.89 mW, with a clock skew of
-0.260 ns after the tree and 0.294 ns routed: run B5 at commit `1117e1b`,
-and the same figures again in run B6, rebuilt at flow `a947fb9` (31 checks
-passed). Its top of run P2 (flow `7b43d66`) passed 29 checks of sign-off,
-with the pool at 234.17 mW (-15.0% against 275.6 mW; goal 248.0), setup
-+0.348 ns and hold +0.052 ns, but failed on clock-pin slew at the typical
-corner (222.9 ps against 150 ps at four `host_clk` pins on a leaf net
-1,000 um long).
+top (run P5, RTL `ddab071`, flow `645fa08`). Release 2.0, a power recovery
+of the same block on the same outline and pins, is under way (section
+Release 2.0 below). Its engine gives SIGNOFF PASS with `frozen` and its
+power goal passing, at 51.25 mW against release 1.2's 58.89 mW, with a
+clock skew of 0.260 ns after the tree and 0.294 ns routed: run B5 at
+commit `1117e1b`, and the same figures again in runs B6 (flow `a947fb9`)
+and B7 (flow `645fa08`, rebuilt on a new machine; 31 checks passed).
 
-Since P2 the top's RTL has two mends (commit `ddab071`, record
+Since run P2 the top's RTL has two mends (commit `ddab071`, record
 `runs/top_tap_reset.rst`): the TAP loads its instruction, `run` and
 `test_mode` at the falling edge of `tck` in Test-Logic-Reset, Update-IR
 and Update-DR, as IEEE 1149.1 asks, and `host_rst_n` reaches the register
@@ -41,29 +37,31 @@ between the two clocks, so that no write is torn (Interface page, Resets
 and Test access port). Unit benches of both pass and fail on the old
 behaviour; the locked bench, `make compare-ports` and `make equiv-units`
 (both against release 1.2 with the same mends) pass. The top was laid
-out again for them in run P3 on B6's views, with a new tree step that
-gives far clock sinks a buffer of their own. P3 routed with no violations
-and went through its ECO and GDS. Its sign-off (`--record`, figures in
-`runs/signoff.csv`) passed 28 checks and failed or left open three: `parasitics`, where
-extraction splits one spare group's tie net into two RC trees although
-its wire reaches every pin (`lvs` and `routing` pass); `clocks`, with
-eleven clock pins over 150 ps at the typical corner (the seven
-falling-edge TAP flops on one `sg13g2_inv_1` of `tck` at 246 ps, and four
-`DECODE_MAX` flops at up to 180 ps); and the open mutant draw. P2's
-clock-pin slew at the `host_clk` pins is gone, and the crossing check
-passes with the narrowed waivers. The run gives setup +0.167 ns and hold
-+0.055 ns, the pool at 236.28 mW (-14.3% against 275.6 mW; goal 248.0)
-and an IR drop of 0.78% on VDD. The top's own cells draw 31.27 mW
-(release 1.2: 40.03 mW), 14.82 mW of it in the clock network (19.55). On P3's final netlists the scan
-shift and BIST simulations pass, and all 25 hand-off views were rebuilt
-and their check passed. Flat timing refuses the split net, so it has no
-figure. The finish stage now routes such nets again: run again on P3,
-it found that net alone and routed it, and `parasitics` then passed
-(setup +0.164 ns, hold +0.054 ns; no whole sign-off run yet). The two
-clock nets need stronger drivers from the tree stage, so the top must be
-laid out once more (record `runs/top_tap_reset.rst`). Release 2.0 has no clean build and no tag yet. `make`
-now builds release 2.0; releases 1.0 to 1.2 are built from their tags
-(`make release-from-tag RELEASE_TAG=v1.2`).
+out again for them in runs P3 and P5. P5 (flow `645fa08`) routes at the
+engine's layer adjustments and repairs its antennas once, after the ECO's
+last edit, which took the route stage from P3's 8,273 s to 982 s and the
+ECO from 8,094 s to 3,966 s. Its ECO also gives clock pins over the slew
+limit a stronger driver or a buffer of their own. Its sign-off
+(`--record`, figures in `runs/signoff.csv`) passed 28 checks, `clocks`,
+DRC, `frozen`, `crossings`, IR drop and timing in all four modes among
+them, with setup +0.245 ns, hold +0.047 ns, the pool at 236.2 mW (-14.3%
+against 275.6 mW; goal 248.0) and an IR drop of 0.72% on VDD. It failed
+`antenna` on one net (an area ratio of 237 against 200 at an SRAM pin
+buffer's input, which two antenna passes did not mend) and `lvs` on one
+short between two nets that the route stage laid, whose cause is not
+found yet, and it leaves the mutant draw open. On P5's final netlists the
+scan shift and BIST simulations pass, flat timing passes in all four
+modes (setup +0.223 ns, hold +0.032 ns, skew 0.526 ns), and all hand-off
+views were rebuilt and their check passed. The targets script fails on
+one item: the core clock's insertion delay is 5.227 ns against 5.1 ns,
+because the ECO delayed the engines' trunk while the top's own tree kept
+the delay row that the tree stage had put at its root. The ECO now takes
+that row out first (`flow/eco_clock.tcl`). Run P6, that ECO on P5's routed database, is under way. These three items
+stand in `signoff/pending`. On run P3 the top's own cells drew 31.27 mW
+(release 1.2: 40.03 mW), 14.82 mW of it in the clock network (19.55).
+Release 2.0 has no clean build and no tag yet. `make` now builds release
+2.0; releases 1.0 to 1.2 are built from their tags (`make
+release-from-tag RELEASE_TAG=v1.2`).
 
 Release 1.2 adds spare cells and decoupling fill to
 both levels (below). It was built by one clean `make release` from a fresh
@@ -170,12 +168,12 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 | fill, decap, antenna and spare cells | - | - | - | 0.05 mW |
 | total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
-What is open in release 2.0: a layout of the top that passes
-`clocks` (run P3 failed it, above), with its whole sign-off, flat timing,
-checks and hand-off views, the clean `make release` with its
-record and the tag. The top's mutant draw stands at 24 of 30 on the
-present RTL, as before the two mends. The engine's part is closed (B6),
-with its power breakdown above.
+What is open in release 2.0: a layout of the top that passes `antenna`,
+`lvs` and the insertion target (run P5 failed them, above), with its whole
+sign-off, flat timing, checks and hand-off views, the clean `make release`
+with its record and the tag. The top's mutant draw stands at 24 of 30 on
+the present RTL, as before the two mends. The engine's part is closed (B6,
+rebuilt as B7), with its power breakdown above.
 
 ### Release 1.2
 
