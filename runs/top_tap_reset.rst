@@ -464,11 +464,14 @@ check's test with a missing view passed.
 Both nets of the short were routed by the route stage and not touched
 after it (their DEF wiring in ``routed.odb`` and ``final.def`` is the
 same). They meet at the B and C inputs of ``_30482_`` (``sg13g2_nor3_1``),
-whose vias stand 0.41 um apart. A trace of Metal1 to Metal5 and their vias
-in the final GDS, over a 110 x 60 um window round both nets (KLayout,
-scratch script), found them apart, and the shapes at the two inputs keep
-their spacing, so the short runs through a layer that the trace left out
-or lies outside the window. Its cause is not found yet. The run that
+whose vias stand 0.41 um apart. A trace of Metal1 to Metal5 with their
+vias, contacts, poly and diffusion (cut by poly), over a 110 x 60 um
+window round both nets (KLayout, scratch script), found the two nets
+apart, both in the flow's GDS and in the GDS that sign-off's LVS reads,
+and the shapes at the two inputs keep their spacing. So the joint is
+either outside the window, through a third shape that leaves it and comes
+back, or in how the extractor reads this place. Its cause is not found
+yet. The run that
 follows starts from the same routed database, so it is expected to carry
 the short too.
 
