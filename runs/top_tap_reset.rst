@@ -475,6 +475,30 @@ yet. The run that
 follows starts from the same routed database, so it is expected to carry
 the short too.
 
+Run P6 (flow ``304a4f0``)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+P6 is the ECO and finish stages again on P5's routed database, with the
+clock step that takes the top's delay row out first. It ran beside P5's
+sign-off, so its times are longer than a run alone:
+
+.. code-block:: text
+
+   eco: blocks' registers 3.593 to 3.913 ns, top sinks 4.584 to 4.853 ns, offset -0.965 ns, 11 buffers
+   eco: 4 trunk buffers taken out in front of the top's own tree, 7 buffers for the blocks
+   eco: final round 4, setup 0.240 ns, hold 0.053 ns, 0 slew, capacitance and fanout misses
+   eco: antennas_4, antenna repair took 919 s, 0 nets left
+   eco: stage took 4643 s
+   clock: flat, with the blocks' trees insertion 4.276 to 4.832 ns, skew 0.556 ns
+   final: slack setup_slow 0.248 hold_slow 0.104 hold_fast 0.053 tns 0.00
+   finish: 0 antenna violations
+
+The flat insertion fell by 0.395 ns to 4.832 ns at the same skew. The
+edits followed P5's, with three final rounds this time, so the antenna
+pass came after the last round and no round checked it; the finish
+stage's timing above is the first read after it. Its 59 antenna nets took
+79 diodes and a second pass 4 more, and none is left.
+
 Not run
 -------
 
