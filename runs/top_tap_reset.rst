@@ -499,11 +499,36 @@ pass came after the last round and no round checked it; the finish
 stage's timing above is the first read after it. Its 59 antenna nets took
 79 diodes and a second pass 4 more, and none is left.
 
+P6's sign-off (``signoff run signoff/plaice_top.toml --record``, 12 jobs,
+34 minutes) gave SIGNOFF OPEN, with ``antenna`` passing now and the LVS
+short of P5 again, since both runs share the routed database:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=5.5135e+05 wire_length_um=2.7468e+06 power_mw=236.05 period_ns=8.695 setup_slack_ns=0.24786 hold_slack_ns=0.052691 ...
+   SIGNOFF OPEN plaice_top (not signed off): 29 passed; open: mutants, lvs; not applicable: rebuilt, faults, record
+
+The IR drop is 0.72% on VDD (8.62 mV) and 0.71% on VSS. ``make checks``
+passed all 24 checks on P6's final netlists: the scan shift through all 24
+chains, the BIST simulation with a fault in each macro, flat timing in all
+four modes (setup +0.225 ns, hold +0.048 ns) and every target:
+
+.. code-block:: text
+
+   PASS      clock/insertion        4.832 ns over 20033 sinks at the slow corner (at most 5.1 ns)
+   PASS      clock/skew             0.544 ns over 20033 sinks at the slow corner (at most 0.7 ns)
+   PASS      hold/top               916 hold buffers, 2.76% of cell area (under 10%)
+
+``make handoff`` rebuilt all 25 views from P6, and their check and its test
+passed.
+
 Not run
 -------
 
-- A sign-off of a layout with the ECO's new clock step. Run P6 (above) got
-  as far as its finish stage.
-- The cause of P5's LVS short, and a repair of the antenna net that the
-  ECO's passes left.
-- ``make power-breakdown`` on P5.
+- The cause of the LVS short, and a route stage that does not make it.
+- A whole top flow with the present scripts from an empty build. P5 was
+  built by make through its finish stage. P6's ECO and finish ran by their
+  command lines from the Makefile on P5's routed database, since make
+  would first have redone the engine's ECO, whose scripts are the same
+  files.
+- ``make power-breakdown`` on P5 or P6.

@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed, release 2.0 development run P5 (RTL ddab071, flow 645fa08; decap in green)](runs/plaice_top_routed.png)
+![plaice_top, routed, release 2.0 development run P6 (RTL ddab071, flow 304a4f0; decap in green)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -20,7 +20,7 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 **Not signed off.** Release 1.2 (tag `v1.2`) is the latest release, and
 the figures below are its own; the picture is release 2.0's development
-top (run P5, RTL `ddab071`, flow `645fa08`). Release 2.0, a power recovery
+top (run P6, RTL `ddab071`, flow `304a4f0`). Release 2.0, a power recovery
 of the same block on the same outline and pins, is under way (section
 Release 2.0 below). Its engine gives SIGNOFF PASS with `frozen` and its
 power goal passing, at 51.25 mW against release 1.2's 58.89 mW, with a
@@ -37,27 +37,27 @@ between the two clocks, so that no write is torn (Interface page, Resets
 and Test access port). Unit benches of both pass and fail on the old
 behaviour; the locked bench, `make compare-ports` and `make equiv-units`
 (both against release 1.2 with the same mends) pass. The top was laid
-out again for them in runs P3 and P5. P5 (flow `645fa08`) routes at the
-engine's layer adjustments and repairs its antennas once, after the ECO's
-last edit, which took the route stage from P3's 8,273 s to 982 s and the
-ECO from 8,094 s to 3,966 s. Its ECO also gives clock pins over the slew
-limit a stronger driver or a buffer of their own. Its sign-off
-(`--record`, figures in `runs/signoff.csv`) passed 28 checks, `clocks`,
-DRC, `frozen`, `crossings`, IR drop and timing in all four modes among
-them, with setup +0.245 ns, hold +0.047 ns, the pool at 236.2 mW (-14.3%
-against 275.6 mW; goal 248.0) and an IR drop of 0.72% on VDD. It failed
-`antenna` on one net (an area ratio of 237 against 200 at an SRAM pin
-buffer's input, which two antenna passes did not mend) and `lvs` on one
-short between two nets that the route stage laid, whose cause is not
-found yet, and it leaves the mutant draw open. On P5's final netlists the
-scan shift and BIST simulations pass, flat timing passes in all four
-modes (setup +0.223 ns, hold +0.032 ns, skew 0.526 ns), and all hand-off
-views were rebuilt and their check passed. The targets script fails on
-one item: the core clock's insertion delay is 5.227 ns against 5.1 ns,
-because the ECO delayed the engines' trunk while the top's own tree kept
-the delay row that the tree stage had put at its root. The ECO now takes
-that row out first (`flow/eco_clock.tcl`). Run P6, that ECO on P5's routed database, is under way. These three items
-stand in `signoff/pending`. On run P3 the top's own cells drew 31.27 mW
+out again for them in runs P3, P5 (flow `645fa08`) and P6 (flow `304a4f0`).
+The top now routes at the engine's layer adjustments and repairs its
+antennas once, after the ECO's last edit, which took the route stage from
+P3's 8,273 s to 982 s and the ECO from 8,094 s to 3,966 s (P5). The ECO
+gives clock pins over the slew limit a stronger driver or a buffer of
+their own, and where the top's own sinks are late it takes out the delay
+row at the root of the top's tree before it delays the engines' trunk
+(P6, on P5's routed database). P6's sign-off (`--record`, figures in
+`runs/signoff.csv`) gives SIGNOFF OPEN with 29 checks passed, `clocks`,
+`antenna`, DRC, `frozen`, `crossings`, IR drop and timing in all four
+modes among them. Open are LVS, which finds one short between two nets
+that the route stage laid, and the mutant draw. P6 has setup +0.248 ns, hold
++0.053 ns, the pool at 236.05 mW (-14.4% against 275.6 mW; goal 248.0)
+and an IR drop of 0.72% on VDD. `make checks` passes on P6's final
+netlists (24 checks): the scan shift through all 24 chains and the BIST
+simulation, flat timing in all four modes (setup +0.225 ns, hold
++0.048 ns), and every target, the core clock's insertion at 4.832 ns
+(5.1 allowed; P5 had 5.227 ns) and skew 0.544 ns among them. The hand-off
+views were rebuilt from P6 and their check passed. The short is traced in
+the run record; its cause is not found, and it stands in `signoff/pending`
+beside the mutant draw. On run P3 the top's own cells drew 31.27 mW
 (release 1.2: 40.03 mW), 14.82 mW of it in the clock network (19.55).
 Release 2.0 has no clean build and no tag yet. `make` now builds release
 2.0; releases 1.0 to 1.2 are built from their tags (`make
@@ -168,12 +168,11 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 | fill, decap, antenna and spare cells | - | - | - | 0.05 mW |
 | total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
-What is open in release 2.0: a layout of the top that passes `antenna`,
-`lvs` and the insertion target (run P5 failed them, above), with its whole
-sign-off, flat timing, checks and hand-off views, the clean `make release`
-with its record and the tag. The top's mutant draw stands at 24 of 30 on
-the present RTL, as before the two mends. The engine's part is closed (B6,
-rebuilt as B7), with its power breakdown above.
+What is open in release 2.0: the LVS short of the top's route stage (runs
+P5 and P6), then a whole sign-off of the mended layout, the clean `make
+release` with its record and the tag. The top's mutant draw stands at 24
+of 30 on the present RTL, as before the two mends. The engine's part is
+closed (B6, rebuilt as B7), with its power breakdown above.
 
 ### Release 1.2
 
