@@ -14,6 +14,21 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 filler_placement $fill_cells
 global_connect
 
+# Cut spacing of the router where a level keeps different nets' vias further apart than the kit's rule. The
+# database keeps it, so the ECO's routing follows it too.
+if {[info exists cut_spacing]} {
+  foreach {layer_name spacing} $cut_spacing {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set kit_spacing [$layer getSpacing]
+    foreach rule [$layer getV54SpacingRules] {
+      if {[$rule getSpacing] == $kit_spacing} {
+        $rule setSpacing [ord::microns_to_dbu $spacing]
+      }
+    }
+    $layer setSpacing [ord::microns_to_dbu $spacing]
+  }
+}
+
 set route_args [list -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
   -droute_end_iter $droute_iterations -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_args

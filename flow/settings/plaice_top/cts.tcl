@@ -66,7 +66,8 @@ set clock_wire_layer Metal4
 set clock_reach 400.0
 set clock_reach_group 150.0
 
-# The tck inverter of the falling-edge tap_tdo flop hangs on the port, off the tree
+# The tck inverter of the TAP's seven falling-edge flops (ir, run, test_mode and tap_tdo) hangs on the port,
+# off the tree
 set cts_port_loads {tck}
 
 # The tester shifts host_clk with the edges of core_clk, and a chain whose top segment holds host_clk flops

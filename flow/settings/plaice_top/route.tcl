@@ -27,6 +27,12 @@ set antenna_rounds 0
 # Detailed routing
 set droute_iterations 64
 
+# Vias of different nets in line at the kit's least cut spacing of 0.22 um are legal, but the kit's Magic
+# input rules close gaps of up to 0.22 um between cuts, so sign-off's LVS extracts such a pair as one
+# contact and reports a short (run P5, at two inputs of one sg13g2_nor3_1). The router keeps them 0.23 um
+# apart.
+set cut_spacing {Via1 0.23 Via2 0.23 Via3 0.23 Via4 0.23}
+
 # ECO: the blocks' clock trunk against the top's own tree, measured on extracted parasitics
 set eco_clock_balance 1
 
