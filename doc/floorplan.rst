@@ -412,7 +412,12 @@ with the PDK's 0.064 pF, the same mend that sign-off makes.
 - ``route`` (``flow/route.tcl``): plain fill cells, detailed routing, and
   in the engine up to two rounds of antenna repair with another routing
   pass. The top leaves its antennas to the ECO, whose first edit routes the
-  design again in any case. It writes ``routed.odb``.
+  design again in any case. At the top the router keeps cuts of different
+  nets on Via1 to Via4 at least 0.23 um apart, one step over the kit's
+  0.22 um, because the kit's Magic input rules join cuts up to 0.22 um
+  apart into one contact, and sign-off's LVS then extracts a short between
+  two legal vias (``cut_spacing``; the database carries the rule into the
+  ECO). It writes ``routed.odb``.
 - ``eco`` (``flow/eco.tcl``): the routed level is extracted as sign-off
   extracts it, and any setup, hold, slew or capacitance miss is repaired
   there. Only new and resized cells move, and only their nets are routed

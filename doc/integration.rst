@@ -323,7 +323,10 @@ type.
 
 A metal-only change may alter Metal1 to Metal5 and Via1 to Via4 at either
 level. Everything below Metal1, the contacts included, and the supply
-layers (TopMetal1, TopMetal2 and their vias) stay as they are. A spare is
+layers (TopMetal1, TopMetal2 and their vias) stay as they are. At the top,
+cuts of different nets on Via1 to Via4 must stay at least 0.23 um apart
+(the top's database carries that rule), since the kit's Magic extraction
+joins cuts 0.22 um apart. A spare is
 taken by cutting its inputs from their tie net and routing its output,
 and the tie cell then has a spare load less.
 

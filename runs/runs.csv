@@ -90,3 +90,7 @@ P5,plaice_top,TAP and host reset mends (ddab071),12,grt (engine's layer adjustme
 P5,plaice_top,TAP and host reset mends (ddab071),12,route (detailed route 979 s with 0 violations; 19 antenna nets left to the ECO),,,,0,0,,,top_tap_reset.rst
 P5,plaice_top,TAP and host reset mends (ddab071),12,eco (four edits and antennas once at the end; 3966 s) and sign-off (28 passed; FAIL antenna on one net and lvs on one short; 236.2 mW; IR 0.72%; flat insertion 5.227 ns against 5.1),0.245,0.00,0.047,0,0,551890,,top_tap_reset.rst
 P6,plaice_top,TAP and host reset mends (ddab071),12,eco with the top's clock delay row taken out first (P5's routed database; beside P5's sign-off; 4643 s) and sign-off (29 passed; SIGNOFF OPEN on lvs and mutants; 236.05 mW; IR 0.72%; flat insertion 4.832 ns; make checks 24 passed),0.248,0.00,0.053,0,0,551350,,top_tap_reset.rst
+B8,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,sign-off (31 passed; SIGNOFF PASS; 51.25 mW; whole build from an empty build/ at flow 00f175e with B7's figures),0.390,0.00,0.053,0,0,622210,52.9,top_tap_reset.rst
+P7,plaice_top,TAP and host reset mends (ddab071),12,grt (as P5; no overflow; 859 s),0.616,0.00,-0.108,0,,,,top_tap_reset.rst
+P7,plaice_top,TAP and host reset mends (ddab071),12,route (different nets' cuts at least 0.23 um apart; 1074 s with 0 violations; 19 antenna nets left to the ECO),,,,0,0,,,top_tap_reset.rst
+P7,plaice_top,TAP and host reset mends (ddab071),12,eco (P6's edits; 3295 s) and sign-off (30 passed; SIGNOFF OPEN on mutants only; LVS clean; 236.05 mW; IR 0.719%; flat insertion 4.832 ns; make checks 24 passed; whole build from an empty build/ at 00f175e),0.248,0.00,0.053,0,0,551350,,top_tap_reset.rst

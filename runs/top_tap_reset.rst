@@ -522,13 +522,147 @@ four modes (setup +0.225 ns, hold +0.048 ns) and every target:
 ``make handoff`` rebuilt all 25 views from P6, and their check and its test
 passed.
 
+The LVS short and run P7 (flow ``00f175e``)
+-------------------------------------------
+
+The two nets of the short end in vias at the B and C inputs of
+``_30482_``, which the P5 trace found 0.41 um apart. With cuts of 0.19 um
+that is a gap of 0.22 um, the kit's least cut spacing (``SPACING 0.22`` on
+Via1 to Via4 in the technology LEF), so DRC and the router's own check
+pass it. P5's database is gone with its machine, so the pair's place was
+not measured again here. Sign-off's LVS extracts the GDS with Magic and
+the kit's input rules, which read each cut of VIA1 to VIA4 as:
+
+.. code-block:: text
+
+   layer m2c VIA1
+    and-not EDGESEAL
+    grow 5
+    grow 105
+    shrink 105
+    shrink 95
+    grow 95
+
+At 10 nm a unit, each cut grows by 0.05 um and the rule then closes gaps of
+up to 2 x 1.05 um. Two cuts in line at 0.22 um are 0.21 um apart after the
+first grow, so the closing joins them into one contact of 0.2 x 0.62 um,
+and Magic paints Metal1 and Metal2 under all of it. A scratch GDS with two
+nets' vias side by side, each with its own Metal1 and Metal2, extracted by
+Magic 8.3.629 with the kit's ``ihp-sg13g2.magicrc``, gave one node for the
+pair at 0.22 um and two nodes each for pairs at 0.23 and 0.25 um and for a
+pair at 0.22 um offset by 0.15 um across the gap. The KLayout trace of the
+P5 record found the nets apart because they are apart in the GDS.
+
+A scratch scan for cuts of different nets in line within 0.225 um
+(OpenROAD, every signal and supply via on Via1 to Via4) found none in the
+engine's routed database (run B8 below, 572,410 cuts), whose LVS passes.
+Vias on neighbouring tracks stand at least 0.23 um apart (tracks at 0.48
+and 0.42 um), so a pair at 0.22 um needs a via off the tracks, as at a pin
+access. P5's pair is at two pins of one cell.
+
+So the top's route stage now raises the spacing of Via1 to Via4 to 0.23 um
+before detailed routing (``cut_spacing`` in the top's route settings,
+applied by ``flow/route.tcl``), and the routed database keeps that rule,
+so that the ECO's and the finish stage's routing follow it too. The engine
+sets no ``cut_spacing`` and was routed unchanged.
+
+Run P7 is a whole build from an empty ``build/`` at ``00f175e``: ``make
+engine plaice_top-synth``, then ``make top`` beside ``make
+signoff-plaice_engine``. The engine (run B8) came out with B7's figures,
+and its sign-off gave SIGNOFF PASS with 31 checks (setup +0.390 ns, hold
++0.053 ns, 51.252 mW). The top's placement, tree and global route equalled
+P5's (setup +0.679 ns after the tree, +0.616 ns and hold -0.108 ns at
+global route). The route stage took 1,074 s with no violation and left
+the same 19 antenna nets to the ECO. The scan found no pair within
+0.225 um in the routed or the final database (146,689 and 149,622 Via1
+cuts). At ``_30482_`` the cuts of ``_14080_`` and ``net8568`` now stand
+0.325 um apart. The ECO took 3,295 s and made P6's edits, with P6's figures:
+
+.. code-block:: text
+
+   eco: 4 trunk buffers taken out in front of the top's own tree, 7 buffers for the blocks
+   eco: _31618_ sg13g2_inv_1 to sg13g2_inv_8, clock pin slew 0.378 to 0.138 ns on 7 pins
+   eco: final round 4, setup 0.240 ns, hold 0.053 ns, 0 slew, capacitance and fanout misses
+   eco: antennas_4, antenna repair took 740 s, 0 nets left
+   clock: flat, with the blocks' trees insertion 4.276 to 4.832 ns, skew 0.556 ns
+   final: slack setup_slow 0.248 hold_slow 0.104 hold_fast 0.053 tns 0.00
+   finish: 916 hold buffers, 15098 um2, 2.8% of 547007 um2 of standard cells
+
+The top's first sign-off run on P7 (``signoff run
+signoff/plaice_top.toml --record``, 12 jobs) passed ``lvs`` with no short;
+it failed that check only on the pending row of the short, which must go
+once nothing fails under it:
+
+.. code-block:: text
+
+   FAIL  lvs          13 of 14 items passed, 700 s
+           fail pending/*: nothing fails under the pending row plaice_top:lvs: remove the row
+
+That run was stopped, the row was taken out, and the whole run was
+started again (35 minutes). It gives SIGNOFF OPEN, with P6's figures and
+only the mutant draw open:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 609 s
+   PASS  lvs          13 of 13 items passed, 630 s
+   PASS  drc          3 of 3 items passed, 1465 s
+   figures: ... cell_area_um2=5.5135e+05 wire_length_um=2.7468e+06 power_mw=236.05 period_ns=8.695 setup_slack_ns=0.24786 hold_slack_ns=0.052691 ...
+   SIGNOFF OPEN plaice_top (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
+The IR drop is 0.719% on VDD (8.62 mV) and 0.706% on VSS. ``make checks``
+passed all 24 checks on P7's final netlists, first on the stopped run's
+parasitics and again on the whole run's, with P6's figures: the scan shift
+through all 24 chains (834 or 835 flops), the BIST simulation with a fault
+in each of the 18 macros (10,259 cycles), flat timing in all four modes
+(setup +0.225 ns, hold +0.048 ns) and every target:
+
+.. code-block:: text
+
+   PASS      utilisation            52.9% of 1690 x 1062 um, allowed 54 +- 4 on final.odb (check_floorplan.py)
+   PASS      chains                 24 chains of 834 to 835 flops, a spread of 0.12% (24 chains, at most 2%)
+   PASS      clock/insertion        4.832 ns over 20033 sinks at the slow corner (at most 5.1 ns)
+   PASS      clock/skew             0.544 ns over 20033 sinks at the slow corner (at most 0.7 ns)
+   PASS      bist                   done 10259 core cycles after the synchronized start, fail flags 0000000000000000 (at most 12000)
+
+``make handoff`` rebuilt all 25 views from P7, and their check and its
+test with a missing view passed.
+
+=====================================  ==================  ==================
+figure                                 P6                  P7
+=====================================  ==================  ==================
+route stage, time                      982 s (P5)          1,074 s
+ECO stage, time                        4,643 s             3,295 s
+setup / hold, sign-off                 +0.248 / +0.053 ns  +0.248 / +0.053 ns
+power at the workload                  236.05 mW           236.05 mW
+IR drop, VDD                           0.72%               0.719%
+LVS                                    1 short             clean
+sign-off                               OPEN (lvs, mutants) OPEN (mutants)
+=====================================  ==================  ==================
+
+P6's ECO ran beside P5's sign-off, so its time is longer.
+
+The top's own power by group on P7 (``make power-breakdown
+POWER_LABEL=p7``; the groups add up to sign-off's 236.047 mW, and the
+engine's to its 51.252 mW), beside P3's and release 1.2's:
+
+=====================  ==============  ==============  ==============
+group                  release 1.2,    P3, mW          P7, mW
+                       mW
+=====================  ==============  ==============  ==============
+clock network          19.55           14.82           14.63
+registers              14.68           10.46           10.49
+combinational logic    2.01            2.20            2.12
+SRAMs                  3.75            3.75            3.75
+fill, decap, spares    0.05            0.04            0.05
+top's own              40.03           31.27           31.04
+four engines           235.55          205.01          205.01
+=====================  ==============  ==============  ==============
+
 Not run
 -------
 
-- The cause of the LVS short, and a route stage that does not make it.
-- A whole top flow with the present scripts from an empty build. P5 was
-  built by make through its finish stage. P6's ECO and finish ran by their
-  command lines from the Makefile on P5's routed database, since make
-  would first have redone the engine's ECO, whose scripts are the same
-  files.
-- ``make power-breakdown`` on P5 or P6.
+- A clean ``make release`` of release 2.0. P7 was built from an empty
+  ``build/`` by ``make engine plaice_top-synth``, ``make top`` and ``make
+  signoff-plaice_engine``, with the top's sign-off by its command line
+  with ``--record``; no run at the release bars was made on it.

@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed, release 2.0 development run P6 (RTL ddab071, flow 304a4f0; decap in green)](runs/plaice_top_routed.png)
+![plaice_top, routed, release 2.0 development run P7 (commit 00f175e; decap in green)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -18,124 +18,96 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** Release 1.2 (tag `v1.2`) is the latest release, and
-the figures below are its own; the picture is release 2.0's development
-top (run P6, RTL `ddab071`, flow `304a4f0`). Release 2.0, a power recovery
-of the same block on the same outline and pins, is under way (section
-Release 2.0 below). Its engine gives SIGNOFF PASS with `frozen` and its
-power goal passing, at 51.25 mW against release 1.2's 58.89 mW, with a
-clock skew of 0.260 ns after the tree and 0.294 ns routed: run B5 at
-commit `1117e1b`, and the same figures again in runs B6 (flow `a947fb9`)
-and B7 (flow `645fa08`, rebuilt on a new machine; 31 checks passed).
+**Not signed off.** The latest layout is release 2.0's development run
+P7, a whole build from an empty `build/` at commit `00f175e` (RTL
+`ddab071`; record `runs/top_tap_reset.rst`), and the figures below are its
+own. Its engine gives SIGNOFF PASS (31 checks). Its top gives SIGNOFF
+OPEN with 30 checks passed, LVS, DRC, `frozen`, `crossings`, IR drop,
+gate-level simulation and timing in all four modes at the slow and fast
+corners among them, and one item open, the mutant draw below. `make
+checks` passes on P7's final netlists (24 checks: the scan shift through
+all 24 chains, the BIST simulation with a fault in each macro, flat timing
+in all four modes and every target), and `make handoff` rebuilt every
+hand-off view from it. Release 2.0 has no clean `make release` and no tag
+yet.
 
-Since run P2 the top's RTL has two mends (commit `ddab071`, record
-`runs/top_tap_reset.rst`): the TAP loads its instruction, `run` and
-`test_mode` at the falling edge of `tck` in Test-Logic-Reset, Update-IR
-and Update-DR, as IEEE 1149.1 asks, and `host_rst_n` reaches the register
-port's core side only at `core_clk` edges, with the reset handed over
-between the two clocks, so that no write is torn (Interface page, Resets
-and Test access port). Unit benches of both pass and fail on the old
-behaviour; the locked bench, `make compare-ports` and `make equiv-units`
-(both against release 1.2 with the same mends) pass. The top was laid
-out again for them in runs P3, P5 (flow `645fa08`) and P6 (flow `304a4f0`).
-The top now routes at the engine's layer adjustments and repairs its
-antennas once, after the ECO's last edit, which took the route stage from
-P3's 8,273 s to 982 s and the ECO from 8,094 s to 3,966 s (P5). The ECO
-gives clock pins over the slew limit a stronger driver or a buffer of
-their own, and where the top's own sinks are late it takes out the delay
-row at the root of the top's tree before it delays the engines' trunk
-(P6, on P5's routed database). P6's sign-off (`--record`, figures in
-`runs/signoff.csv`) gives SIGNOFF OPEN with 29 checks passed, `clocks`,
-`antenna`, DRC, `frozen`, `crossings`, IR drop and timing in all four
-modes among them. Open are LVS, which finds one short between two nets
-that the route stage laid, and the mutant draw. P6 has setup +0.248 ns, hold
-+0.053 ns, the pool at 236.05 mW (-14.4% against 275.6 mW; goal 248.0)
-and an IR drop of 0.72% on VDD. `make checks` passes on P6's final
-netlists (24 checks): the scan shift through all 24 chains and the BIST
-simulation, flat timing in all four modes (setup +0.225 ns, hold
-+0.048 ns), and every target, the core clock's insertion at 4.832 ns
-(5.1 allowed; P5 had 5.227 ns) and skew 0.544 ns among them. The hand-off
-views were rebuilt from P6 and their check passed. The short is traced in
-the run record; its cause is not found, and it stands in `signoff/pending`
-beside the mutant draw. On run P3 the top's own cells drew 31.27 mW
-(release 1.2: 40.03 mW), 14.82 mW of it in the clock network (19.55).
-Release 2.0 has no clean build and no tag yet. `make` now builds release
-2.0; releases 1.0 to 1.2 are built from their tags (`make
-release-from-tag RELEASE_TAG=v1.2`).
+The top's RTL of release 2.0 mends three faults of release 1.2 (Interface
+page, Resets and Test access port). In release 1.2 the TAP acts on the
+rising edge that leaves Test-Logic-Reset, Update-IR or Update-DR, so five
+`tap_tms` ones leave `test_mode` set, and with it every SRAM disabled, and
+a BIST run never starts while `tck` stops in Update-DR. Its `host_rst_n`
+also clears the register port's core side at once, so a reset inside the
+setup window of the core edge that takes a write can leave TIMEOUT,
+CONTROL or a counter neither old nor new. Release 2.0's TAP loads its
+instruction, `run` and `test_mode` on the falling edge of `tck`, and
+`host_rst_n` reaches the core side only at `core_clk` edges. Unit benches
+of each mend fail on the old behaviour and pass on the new
+(`tests/unit/tap`, `tests/unit/port_reset`).
 
-Release 1.2 adds spare cells and decoupling fill to
-both levels (below). It was built by one clean `make release` from a fresh
-clone of commit `d6a0e70` with `build/` empty, on 2026-12-23 in 2 h 59 min
-(record `runs/release_1_2.rst`), and is tagged `v1.2`. In that build
-release 1.0 matched all 15 of its digests and release 1.1's top all 4 of
-its own, and every release 1.2 result equalled the earlier build of
-`runs/eco_1_2.rst` byte for byte. The engine gives SIGNOFF PASS in its
-plain and its release run (30 checks each, `frozen` against release 1.0's
-engine among them). The top passes 30 checks in both runs, `frozen`
-against release 1.1's top, DRC, LVS, `levels`, timing in all four modes,
-IR, equivalence and gate-level simulation among them, and stands SIGNOFF
-OPEN on one item, the mutant draw below. `make checks` passed (24
-checks), and every hand-off view was built and its check passed.
+The top's route stage keeps cuts of different nets on Via1 to Via4 at
+least 0.23 um apart, because the kit's Magic input rules join two cuts
+0.22 um apart, the kit's least spacing, into one contact. Run P5's layout
+had one such pair, which sign-off's LVS found as a short.
+
+Release 1.2 (tag `v1.2`) is the latest release. It has the three faults
+above. It was built by one clean `make release` from a fresh clone of
+commit `d6a0e70` with `build/` empty, on 2026-12-23 in 2 h 59 min (record
+`runs/release_1_2.rst`): the engine gives SIGNOFF PASS in its plain and
+its release run, and the top SIGNOFF OPEN on the mutant draw alone in its
+plain run, which fails it at the release bars. Releases
+1.0 and 1.1 (tags `v1.0` and `v1.1`, `runs/release_1_0.rst`,
+`runs/release_1_1.rst`) were built the same way, and each release is
+built again from its tag by `make release-from-tag`.
 
 The one open item of sign-off:
 
-- Mutants: 25 of 30 over all modules in release 1.0, where 26 are needed
-  (16 of 20 in control logic, met), and 24 of 30 on the RTL of releases
-  1.1 and 1.2. Four attempts have missed the 26th: directed
-  tests at commits `970fa76` and `9b34e4d`, traces through the RTL and the
-  memory model, model checks of four of the five survivors
-  (`make -f tests/formal/formal.mk survivors`), and simulations of the two
-  that the checks left undecided, each beside the RTL. The model checks
-  prove that `access_valid` and `frame_length` without reset change no
-  output under any inputs. In simulation the inverted alpha-slot clock
-  never puts another word into a bank, also with four frames of stronger
-  noise added to the `sizes` run, and `ingress_block` stuck at 0 in
-  `frames_in_held` changes no port and no state that outlives a BIST run
-  (`tests/shadow`). The inverted BIST clock of the sequence table, traced
-  through the memory model but not model-checked, changes no compare of a
-  good memory (verification page, Mutants). The draw on commit `ec2c16d`
-  is 25 of 30 as before. No further attempt is planned on this draw, and
-  the design and the draw were not changed.
+- Mutants: the top's draw catches 24 of 30 over all modules, where 26 are
+  needed (14 of 20 in control logic, met), on release 2.0's RTL, as on
+  the RTL of releases 1.1 and 1.2. Five survivors are release 1.2's, and
+  four attempts have missed them: directed tests at commits `970fa76` and
+  `9b34e4d`, traces through the RTL and the memory model, model checks
+  (`make -f tests/formal/formal.mk survivors`), and simulations beside the
+  RTL (`tests/unit`, `tests/shadow`; verification page, Mutants). The
+  sixth, the scheduler's decode counter restarting at 8, is caught by the
+  unit bench `tests/unit/control/tb_decode_cycles.sv`, which is not part
+  of the locked bench. The design and the draw were not changed.
 
 At the release bars nothing may stand open, so the top fails there on
-that item, and `make release` ends with an error. Releases 1.0 and 1.1
-(tags `v1.0` and `v1.1`, `runs/release_1_0.rst`, `runs/release_1_1.rst`)
-were built the same way and stay buildable from their tags.
+that item.
 
-The figures below come from the clean build of commit `d6a0e70`
-(`runs/release_1_2.rst`; RTL `9b7188d`, as in release 1.1): both levels'
-plain sign-off runs and `make checks`.
+The figures below come from run P7 at commit `00f175e`: both levels'
+sign-off runs and `make checks`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.323 ns, hold +0.051 ns; top setup +0.181 ns, hold +0.054 ns (signoff timing reports) | engine and top sign-off, release 1.2 | met |
+| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.390 ns, hold +0.053 ns; top setup +0.248 ns, hold +0.053 ns (signoff timing reports) | engine and top sign-off | met |
+| Power at the workload | release 2.0 goals: engine 53.0 mW, pool 248.0 mW | engine 51.25 mW; pool 236.05 mW (release 1.2: 58.89 and 275.6) | engine and top sign-off | met |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
-| Partition utilisation | 54% | 54.7% routed, spare cells counted (54.0% in release 1.1) | targets script, release 1.2 | met (54 +- 4) |
-| Channels between partitions | 40 um | 40 um | targets script, release 1.2 | met |
-| Core clock insertion, flat | 5.1 ns | 3.385 to 3.923 ns over 20,032 sinks, engines' flops included | flat timing, release 1.2 | met |
-| Core clock skew, flat | 0.7 ns | 0.539 ns | flat timing, release 1.2 | met |
-| Flat setup and hold | all modes, slow and fast | setup +0.154 ns (func, capture, bist), hold +0.054 ns | flat timing, release 1.2 | met |
-| Hold buffers | under 10% of cell area | engine 0.58%, top 1.91%, whole block 0.81% | targets script, release 1.2 | met |
-| Scan chains | 24, within 2% | 24 chains of 833 to 836 flops (0.36%), each engine first; shift simulation passes | checks, release 1.2 | met |
-| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks, release 1.2 | met |
-| Static IR drop | engine 0.7%, top 0.9% | engine 0.116% (VDD); top 0.879% (VDD, 10.545 mV; 0.872% in release 1.1), fed at its 6 taps a rail; 275.6 mW | engine and top sign-off, release 1.2 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner | sign-off, release 1.2 | met |
-| DRC, LVS, antennas, routing | clean | engine and top 0, 0, 0, 0 | sign-off, release 1.2 | met |
-| Mutants, coverage | 85% and 70%; 90% | engine draw 90% and 75%; top draw 80% (24 of 30) and 80% (16 of 20); top lines 99.4% and branches 97.4% | sign-off | engine met; top all-modules draw open |
-| Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um) | sign-off goals | met |
-| Cells | about 86,000 | 158,634 logic cells over all levels (engine 37,125 synthesised, top 21,448), and 4,326 spare cells (840 an engine, 966 at the top) | sign-off | recorded, not padded or cut |
+| Partition utilisation | 54% | 52.9% routed, spare cells counted | targets script | met (54 +- 4) |
+| Channels between partitions | 40 um | 40 um | targets script | met |
+| Core clock insertion, flat | 5.1 ns | 4.276 to 4.832 ns over 20,033 sinks, engines' flops included | flat timing | met |
+| Core clock skew, flat | 0.7 ns | 0.544 ns | flat timing | met |
+| Flat setup and hold | all modes, slow and fast | setup +0.225 ns (func, capture, bist), hold +0.048 ns | flat timing | met |
+| Hold buffers | under 10% of cell area | engine 0.65%, top 2.76%, whole block 1.03% | targets script | met |
+| Scan chains | 24, within 2% | 24 chains of 834 to 835 flops (0.12%), each engine first; shift simulation passes | checks | met |
+| Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks | met |
+| Static IR drop | engine 0.7%, top 0.9% | engine 0.076% (VDD); top 0.719% (VDD, 8.62 mV), fed at its 6 taps a rail | engine and top sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner | sign-off | met |
+| DRC, LVS, antennas, routing | clean | engine and top 0, 0, 0, 0 | sign-off | met |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 93% and 75%; top draw 80% (24 of 30) and 70% (14 of 20); top lines 99.4% and branches 97.5% | sign-off | engine met; top all-modules draw open |
+| Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um), release 1.2's pins and outline | sign-off goals and `frozen` | met |
+| Cells | about 86,000 | 156,858 logic cells over all levels (engine 34,463, top 19,006), by sign-off's count; the layouts also hold 4,578 cells named `spare_` with their tie cells (861 an engine, 1,134 at the top) | sign-off and final DEF | recorded, not padded or cut |
 
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
-RTL and on both netlists, the engine's layout and sign-off with its spare
-cells and decap, the top's layout through GDS with every sign-off check
-but the mutant draw passing, DRC and LVS among them, the product-test
+RTL and on both netlists, both levels' layouts through GDS with every
+sign-off check but the top's mutant draw passing, the product-test
 descriptions with the scan and BIST simulations that read them, flat
 timing, the hand-off views with their check, and one clean build of each
-of releases 1.0, 1.1 and 1.2. What is open: the all-modules mutant draw
-at the top, one mutant short in release 1.0 and two on the RTL of
-releases 1.1 and 1.2. The block is not signed off.
+of releases 1.0, 1.1 and 1.2. What is open: the top's all-modules mutant
+draw, and release 2.0's clean `make release`, record and tag. The block is
+not signed off.
 
 ### Release 2.0 (in progress)
 
@@ -168,11 +140,10 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 | fill, decap, antenna and spare cells | - | - | - | 0.05 mW |
 | total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
-What is open in release 2.0: the LVS short of the top's route stage (runs
-P5 and P6), then a whole sign-off of the mended layout, the clean `make
-release` with its record and the tag. The top's mutant draw stands at 24
-of 30 on the present RTL, as before the two mends. The engine's part is
-closed (B6, rebuilt as B7), with its power breakdown above.
+What is open in release 2.0: the clean `make release` with its record and
+the tag. The top's mutant draw stands at 24 of 30 on the present RTL, as
+before the mends. The engine's part is closed (B6, rebuilt as B7 and B8),
+with its power breakdown above.
 
 ### Release 1.2
 
