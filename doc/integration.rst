@@ -244,11 +244,22 @@ Release 2.0 is the same block with less power at the workload. Its
 outline, pins and pin order are release 1.2's, which sign-off's ``frozen``
 check holds at both levels against release 1.2's die, rows, macros and
 pins (``signoff/start``), so it drops into the place of release 1.2.
-Its engine draws 51.98 mW at the workload against release 1.2's 58.89 mW
-(run records, release 2.0's power); the pool's figure waits for the top,
-which is not yet routed. Until release 2.0 is built and tagged, every view
-and figure on this page is release 1.2's. For the chip, release 2.0 will
-differ in:
+In its development run P7 (run records, the TAP and host-reset layout)
+an engine draws 51.25 mW at the workload against release 1.2's 58.89 mW,
+and the pool 236.05 mW against 275.6 mW. Until release 2.0 is built and
+tagged, every view and figure on this page but the table below is release
+1.2's. P7's port arrivals (``make port-arrival`` on its build) are later
+than release 1.2's by 0.03 to 0.80 ns, and the four modes agree within 1 ps:
+
+========  ========  ========  ========  ========  ========  ========
+Clock     ``core_clk``        ``host_clk``        ``tck``
+--------  ------------------  ------------------  ------------------
+Run       slow      fast      slow      fast      slow      fast
+========  ========  ========  ========  ========  ========  ========
+P7        4.245 ns  1.833 ns  3.905 ns  1.717 ns  1.105 ns  0.502 ns
+========  ========  ========  ========  ========  ========  ========
+
+For the chip, release 2.0 will differ in:
 
 - the supply current, which the release's goal puts at least 10% lower, and with it
   the IR drop;
