@@ -11,6 +11,9 @@ development folder, at commits ``2601bca`` (RTL) to ``e8ac95a`` (flow).
 The engine was built and passed sign-off but for its outline, which was
 then fixed. The top was built through its clock tree, where its skew
 stopped it; it was not routed, so no pool figure exists yet. The clean build of the release is still to come.
+The last section gives both levels' breakdown from run P7, the first
+whole build of release 2.0 that gives SIGNOFF OPEN on the mutant draw
+alone.
 
 Changes
 -------
@@ -352,8 +355,8 @@ antenna repair then added ten diodes to that net. The next step is a
 scripted ECO that gives a far group of a clock leaf a buffer of its own
 before the tree balance, then sign-off again.
 
-Not run or not met
-------------------
+Not run or not met in runs B5 and P2
+------------------------------------
 
 - The top's sign-off (run P2) fails on clock-pin slew at four ``host_clk``
   pins (above), so release 2.0 is not signed off. The power goal of
@@ -379,3 +382,30 @@ Not run or not met
   miters ``top_frames_in_held`` (PDR to frame 60) and ``alpha_slot_clock``
   (PDR to frame 6) ended undecided at their 90-minute limit, so the target
   fails and both survivors stay listed.
+
+Both levels in run P7
+---------------------
+
+Run P7 (commit ``00f175e``, record ``runs/top_tap_reset.rst``) built both
+levels from an empty ``build/``. Its sign-off runs give SIGNOFF PASS for
+the engine and SIGNOFF OPEN for the top on the mutant draw alone, and
+``make power-breakdown POWER_LABEL=p7`` split their power tables, whose
+groups add up to sign-off's power_mw at both levels:
+
+==========================  ===========  ===========  ===========  ===========
+group, mW                   release 1.2  P7           release 1.2  P7
+                            engine       engine       top's own    top's own
+==========================  ===========  ===========  ===========  ===========
+clock network               15.78        8.92         19.55        14.63
+registers                   16.84        16.17        14.68        10.49
+combinational logic         13.04        12.89        2.01         2.12
+SRAMs                       13.23        13.22        3.75         3.75
+fill, decap, spares         -            0.05         0.05         0.05
+total                       58.89        51.25        40.03        31.04
+==========================  ===========  ===========  ===========  ===========
+
+The pool draws 236.05 mW (4 x 51.25 + 31.04) against release 1.2's
+275.6 mW, 14.4% less, and the goals of 53.0 and 248.0 mW pass. The static
+IR drop on VDD falls from 0.116% to 0.076% in the engine and from 0.879%
+to 0.719% at the top (0.706% on VSS). The macros' priced access counts of
+``make macro-access`` were not run again on P7.
