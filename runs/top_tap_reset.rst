@@ -642,6 +642,22 @@ sign-off                               OPEN (lvs, mutants) OPEN (mutants)
 
 P6's ECO ran beside P5's sign-off, so its time is longer.
 
+Both levels were also run at the release bars on P7's build, by the
+command lines of the Makefile's release targets (``signoff run ...
+--release``; engine 3 jobs, top 12). The top passes 31 checks, ``record``
+against P7's figures among them, and fails on the mutant draw alone, which
+the release bars allow no pending row for:
+
+.. code-block:: text
+
+   SIGNOFF FAIL plaice_top (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+The engine gives SIGNOFF PASS at the release bars too:
+
+.. code-block:: text
+
+   SIGNOFF PASS plaice_engine: 31 passed; not applicable: rebuilt, levels, faults
+
 The top's own power by group on P7 (``make power-breakdown
 POWER_LABEL=p7``; the groups add up to sign-off's 236.047 mW, and the
 engine's to its 51.252 mW), beside P3's and release 1.2's:
@@ -664,5 +680,7 @@ Not run
 
 - A clean ``make release`` of release 2.0. P7 was built from an empty
   ``build/`` by ``make engine plaice_top-synth``, ``make top`` and ``make
-  signoff-plaice_engine``, with the top's sign-off by its command line
-  with ``--record``; no run at the release bars was made on it.
+  signoff-plaice_engine``, with the top's sign-off and both release-bar
+  runs by their command lines. ``make compare-ports``, ``make
+  equiv-units`` and ``make macro-access`` were not run on this build; the
+  RTL is unchanged since commit ``ddab071``.

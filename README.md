@@ -28,8 +28,9 @@ corners among them, and one item open, the mutant draw below. `make
 checks` passes on P7's final netlists (24 checks: the scan shift through
 all 24 chains, the BIST simulation with a fault in each macro, flat timing
 in all four modes and every target), and `make handoff` rebuilt every
-hand-off view from it. Release 2.0 has no clean `make release` and no tag
-yet.
+hand-off view from it. At the release bars, run on the same build, the
+engine gives SIGNOFF PASS and the top fails on the mutant draw alone (31
+checks passed). Release 2.0 has no clean `make release` and no tag yet.
 
 The top's RTL of release 2.0 mends three faults of release 1.2 (Interface
 page, Resets and Test access port). In release 1.2 the TAP acts on the
