@@ -39,7 +39,7 @@ define passes
 @if ! $(2) > $(CHECKS)/logs/$(1).log 2>&1; then echo "FAIL $(1)"; \
   elif grep -qE 'verdict ESTIMATED|, [1-9][0-9]* estimated' $(CHECKS)/logs/$(1).log; then echo "ESTIMATED $(1)"; \
   else echo "PASS $(1)"; fi | tee -a $(CHECKS)/results.txt
-@grep -E '^(scan|bist|xprop|flat_timing|targets)[: ]|^(PASS|FAIL|ESTIMATED) ' $(CHECKS)/logs/$(1).log | sed 's/^/  /' || true
+@grep -E '^(scan|bist|xprop|flat_timing|targets|antennas)[: ]|^(PASS|FAIL|ESTIMATED) ' $(CHECKS)/logs/$(1).log | sed 's/^/  /' || true
 endef
 
 define fails
@@ -51,7 +51,8 @@ endef
 
 # The netlist simulations and the four modes of flat timing run side by side, each into a part of its own,
 # which checks-run then reports in this order
-PARALLEL_CHECKS := scan_engine scan_top bist flat_timing_func flat_timing_shift flat_timing_capture flat_timing_bist
+PARALLEL_CHECKS := scan_engine scan_top bist flat_timing_func flat_timing_shift flat_timing_capture flat_timing_bist \
+  antennas_engine antennas_top
 CHECK_scan_engine = $(TEST_SIM) scan --level plaice_engine --engine $(ENGINE_NETLIST) --chains $(TEST_CHAINS) \
   --bist $(TEST_BIST) --build-dir $(CHECKS)/sim_engine --out $(CHECKS)/scan_engine
 CHECK_scan_top = $(TEST_SIM) scan $(TEST_TOP_ARGS) --chains $(TEST_CHAINS) --bist $(TEST_BIST) --seeds 1 2 \
@@ -61,6 +62,12 @@ CHECK_flat_timing_func = env MODE=func $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/
 CHECK_flat_timing_shift = env MODE=shift $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/shift.txt $(FLAT_STA)
 CHECK_flat_timing_capture = env MODE=capture $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/capture.txt $(FLAT_STA)
 CHECK_flat_timing_bist = env MODE=bist $(FLAT_ENV) RESULT=$(CHECKS)/flat_timing/bist.txt $(FLAT_STA)
+# Antenna ratios of each level's GDS by the strict copy of the kit's deck (scripts/check_antennas.py)
+ANTENNA_CHECK := $(PYTHON) scripts/check_antennas.py --threads 2
+CHECK_antennas_engine = $(ANTENNA_CHECK) --gds $(RELEASE)/plaice_engine/final.gds --top plaice_engine \
+  --out $(CHECKS)/antennas/plaice_engine
+CHECK_antennas_top = $(ANTENNA_CHECK) --gds $(RELEASE)/plaice_top/final.gds --top plaice_top \
+  --out $(CHECKS)/antennas/plaice_top
 
 # The top's scan and BIST runs share one simulator build, so BIST waits for scan
 $(CHECKS)/parts/bist.txt: $(CHECKS)/parts/scan_top.txt
@@ -105,7 +112,7 @@ checks-run: checks-netlists $(TEST_CHAINS) $(TEST_BIST)
 	  $(PARALLEL_CHECKS:%=$(CHECKS)/parts/%.txt)
 	@for name in $(PARALLEL_CHECKS); do \
 	  tee -a $(CHECKS)/results.txt < $(CHECKS)/parts/$$name.txt; \
-	  grep -E '^(scan|bist|xprop|flat_timing|targets)[: ]|^(PASS|FAIL|ESTIMATED) ' $(CHECKS)/logs/$$name.log | sed 's/^/  /' || true; \
+	  grep -E '^(scan|bist|xprop|flat_timing|targets|antennas)[: ]|^(PASS|FAIL|ESTIMATED) ' $(CHECKS)/logs/$$name.log | sed 's/^/  /' || true; \
 	done
 	$(call passes,nearest_spare,env DB=$(ENGINE_DB) CELL=sg13g2_nand2_1 X=850 Y=400 $(OPENROAD) -exit -no_init \
 	  scripts/nearest_spare.tcl)
@@ -148,6 +155,10 @@ checks-bad: checks-netlists $(CHECKS)/bad/scan_chains_top_long.txt $(CHECKS)/bad
 	$(call fails,bad_flat_timing_engine_net,env MODE=func $(SIGNOFF_NETLISTS) KIT_LIB_DIR=$(BUILD)/kit \
 	  RESULT=$(CHECKS)/bad/flat_engine_net.txt TOP_SPEF_DIR=$(word 1,$(SPEF_DIRS)) ENGINE_SPEF_DIR=$(CHECKS)/bad/engine_spef \
 	  $(FLAT_STA),FAIL: 4 drivers at slow have no parasitics)
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) tests/cases/antenna_case.py $(CHECKS)/bad/antenna_case.gds
+	$(call fails,bad_antennas_case,$(ANTENNA_CHECK) --gds $(CHECKS)/bad/antenna_case.gds --top antenna_case \
+	  --out $(CHECKS)/bad/antennas,over 303.8 on Metal4)
 	$(call fails,bad_targets_long_chain,$(OPENROAD) -python -exit scripts/check_targets.py --engine-db $(ENGINE_DB) \
 	  --top-db $(TOP_DB) --top-chains $(CHECKS)/bad/scan_chains_top_long.txt --engine-chains $(ENGINE_CHAINS) \
 	  --flat-timing $(CHECKS)/flat_timing --bist $(CHECKS)/bist/bist_clean.log,^FAIL +chains )
