@@ -62,10 +62,10 @@ INPUTS_place = flow/load.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings/
   $(if $(filter plaice_top,$(1)),flow/static_tree.tcl) flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/pdn.odb
 INPUTS_cts = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_clock.tcl flow/block_feed.tcl flow/clock_balance.tcl flow/gate_balance.tcl \
   $(if $(filter plaice_top,$(1)),flow/clock_reach.tcl) $(SDC_$(1)) $(BUILD)/$(1)/placed.odb
-INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_antennas.tcl $(SDC_$(1)) \
-  $(BUILD)/$(1)/cts.odb
+INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/block_antennas.tcl flow/sram_antennas.tcl \
+  $(SDC_$(1)) $(BUILD)/$(1)/cts.odb
 INPUTS_route = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/grt.odb
-INPUTS_eco = $(wildcard flow/settings/$(1)/eco.tcl) flow/load.tcl flow/extract.tcl flow/route_changes.tcl flow/clock_pin_slew.tcl flow/eco_clock.tcl flow/gate_balance.tcl flow/skew_repair.tcl flow/clock_gates.tcl $(if $(filter plaice_top,$(1)),flow/sram_pins.tcl flow/tree_balance.tcl) flow/report_clock.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
+INPUTS_eco = $(wildcard flow/settings/$(1)/eco.tcl) flow/load.tcl flow/extract.tcl flow/route_changes.tcl flow/sram_antennas.tcl flow/clock_pin_slew.tcl flow/eco_clock.tcl flow/gate_balance.tcl flow/skew_repair.tcl flow/clock_gates.tcl $(if $(filter plaice_top,$(1)),flow/sram_pins.tcl flow/tree_balance.tcl) flow/report_clock.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
 INPUTS_finish = flow/load.tcl flow/extract.tcl flow/clock_pin_slew.tcl flow/report_clock.tcl flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/eco.odb
 BUILT_synth =
 BUILT_floorplan = $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))

@@ -211,6 +211,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -max_utilization $max_utilisation
   if {$round == $eco_rounds && [info exists sram_pin_buffer]} {
     source $flow_dir/sram_pins.tcl
+    source $flow_dir/sram_antennas.tcl
     set sram_pins_placed 1
   }
   place_and_route_changes round_$round
@@ -225,9 +226,29 @@ if {[info exists sram_pin_buffer] && ![info exists sram_pins_placed]} {
   remove_fillers
   global_route -start_incremental
   source $flow_dir/sram_pins.tcl
+  source $flow_dir/sram_antennas.tcl
+  set sram_pins_placed 1
   place_and_route_changes pins
   set db $out/eco_pins.odb
   write_db $db
+}
+
+# Hold repair puts delay cells in front of SRAM pins and leaves their antenna cells on the nets behind, so
+# the pins without one get it again, in the edit above or else in an edit of its own, and in each final round
+if {![info exists sram_pins_placed]} {
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  source $flow_dir/sram_antennas.tcl
+  if {$sram_antennas_added > 0} {
+    place_and_route_changes sram_antennas
+    set db $out/eco_sram_antennas.odb
+    write_db $db
+  } else {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+  }
 }
 # repair_design judges capacitance on its own estimate, which read up to a fifth under the extraction on long
 # nets of the top, so the final rounds may ask for a wider capacitance margin. Where a level sets
@@ -287,6 +308,7 @@ if {[info exists eco_final_rounds]} {
     repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $hold_buffer_percent \
       -max_utilization $max_utilisation
     repair_design -slew_margin $electrical_margin -cap_margin $final_cap_margin -max_utilization $max_utilisation
+    source $flow_dir/sram_antennas.tcl
     place_and_route_changes final_$round
     set db $out/eco_final_$round.odb
     write_db $db

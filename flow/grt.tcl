@@ -34,6 +34,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
   -max_utilization $max_utilisation
 # Delay cells in front of the SRAMs can leave their pins a little over the slew limit
 repair_design
+
+# Antenna cells beside the SRAM inputs, once the repairs have put their cells in front of them
+source $flow_dir/sram_antennas.tcl
 detailed_placement
 
 # Routed afresh: at the top an incremental pass over the repaired nets took longer than this

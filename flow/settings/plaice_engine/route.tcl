@@ -13,6 +13,9 @@ set eco_setup_floor 0.15
 # Antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+# An antenna cell on an SRAM input's net counts as beside the pin within this distance (um). Rows end 10 um
+# from a macro, so a cell placed at a pin is legalised at least that far from it.
+set sram_antenna_reach 40.0
 set antenna_rounds 2
 
 # Detailed routing

@@ -4,6 +4,10 @@
 set antenna_rounds 2
 set antennas_last 1
 
+# The ECO gives an SRAM input pin a new antenna cell only where its net has none within this distance (um).
+# Detailed placement put the engine's cells of global routing up to 110 um from their pins on run B9.
+set sram_antenna_reach 150.0
+
 # One repair round before the SRAM pin buffers. Each round routes its changes again, which takes most of its
 # time. On run P2 the second round ended worse than the first (-1.223 against -0.946 ns over the floors), and
 # the final rounds repaired both.

@@ -16,9 +16,12 @@ set grt_setup_margin 0.15
 # The ECO repairs setup up to release 2.0's floor of 0.15 ns as well as any miss
 set eco_setup_floor 0.15
 
-# Antennas, and a diode beside every engine pin before global routing
+# Antennas, and diodes beside the engines' and SRAMs' pins
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+# An antenna cell on an SRAM input's net counts as beside the pin within this distance (um). Rows end 10 um
+# from a macro, so a cell placed at a pin is legalised at least that far from it.
+set sram_antenna_reach 40.0
 # The route stage leaves antennas to the ECO, whose first edit repairs them with its own (settings of the eco
 # stage). On run P3 the route stage's two antenna passes took 4,536 s, and the ECO's six edits routed again
 # after it all the same.
