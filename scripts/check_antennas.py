@@ -82,6 +82,9 @@ def main():
 
     if not os.path.isfile(args.gds):
         fail(f"missing file {args.gds}")
+    # KLayout takes a relative report path from the layout's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
     pdk_root = os.environ.get("PDK_ROOT")
     if not pdk_root:
         fail("PDK_ROOT is not set")
