@@ -12,12 +12,20 @@
 #
 # Reads: edit_stage, clock_pin_slew, clock_pin_target, clock_pin_group, clock_pin_fanout, clock_pin_buffer, dont_use.
 
-# Clock pins of registers, latches and clock gates, macros left out
+# Clock pins of registers, latches and clock gates. Macros are left out, and so are clock pins on a tie cell's
+# net (the spare flops'), which carry no clock and which sign-off leaves out too. A tie net is dont_touch, so a
+# buffer in front of such pins stops the ECO with RSZ-3006.
 proc clock_pins {} {
+  set ties [list [lindex $::tie_high 0] [lindex $::tie_low 0]]
   set pins [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     if {[$master isBlock]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] ni $ties} continue
+        set iterm
+      }]]} continue
     dict set pins [get_full_name $pin] $pin
   }
   foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
