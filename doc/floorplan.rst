@@ -407,8 +407,14 @@ with the PDK's 0.064 pF, the same mend that sign-off makes.
   ``cts.odb``.
 - ``grt`` (``flow/grt.tcl``): at the top, an ``sg13g2_antennanp`` beside
   every engine input and every gate that an engine output drives
-  (``flow/block_antennas.tcl``), then global routing, repair on its
-  parasitics and antenna repair. It writes ``grt.odb``.
+  (``flow/block_antennas.tcl``), then global routing and repair on its
+  parasitics. After the repairs every SRAM input pin at both levels gets an
+  ``sg13g2_antennanp`` on its net beside it (``flow/sram_antennas.tcl``),
+  because the pin's own wiring inside the macro is up to 85 times its gate
+  area, 42% of the limit, and ``check_antennas`` passes nets that the GDS
+  shows over it (verification page, Antennas in the GDS). Pins of one net
+  within 40 um share a cell. Then the level is routed again and antennas
+  are repaired. It writes ``grt.odb``.
 - ``route`` (``flow/route.tcl``): plain fill cells, detailed routing, and
   in the engine up to two rounds of antenna repair with another routing
   pass. The top leaves its antennas to the ECO, whose first edit routes the
@@ -434,7 +440,11 @@ with the PDK's 0.064 pF, the same mend that sign-off makes.
   extraction get, in the same rounds, the smallest inverter or buffer size
   that takes them to 0.15 ns, or else an ``sg13g2_buf_8`` beside them
   (``flow/clock_pin_slew.tcl``), and the next round repairs the hold that
-  this moves. It writes ``eco.odb``.
+  this moves. Hold repair puts delay cells in front of SRAM pins and leaves
+  their antenna cells on the nets behind, so every SRAM input pin whose net
+  has no antenna cell within 150 um gets a new one: at the top in the SRAM
+  pin edit and in each final round, in the engine in an edit of its own
+  after the repair rounds. It writes ``eco.odb``.
 - ``finish`` (``flow/finish.tcl``): nets whose extracted RC tree does not
   join all their pins are routed again; then ``final.odb``, ``final.def``,
   ``final.v``, the extracted ``final.spef`` and the timing and clock reports

@@ -216,6 +216,14 @@ view comes for both levels. Every view is generated, so none is kept in the
 repository. The SRAM macros' own views are those of the kit and are not
 copied.
 
+The abstracts carry no antenna figures, so a router at the chip level
+cannot see the gate behind an input pin or the driver behind an output.
+The chip should put an antenna diode beside each input pin of
+``plaice_top`` and beside each gate that one of its outputs drives, as
+the top does for its engines (``sg13g2_antennanp``), and judge the result
+on the chip's GDS with the strict copy of the kit's antenna deck
+(verification page, Antennas in the GDS).
+
 Changes in release 1.1
 ----------------------
 

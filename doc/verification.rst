@@ -681,6 +681,8 @@ Script                         Check
                                linked, and the clock's insertion delay and skew
 ``scripts/check_targets.py``   utilisation, channels, clock, hold buffers,
                                chains and BIST length against their targets
+``scripts/check_antennas.py``  antenna ratios of each level's GDS, SRAMs and
+                               engines included
 =============================  ===============================================
 
 Scan
@@ -755,6 +757,27 @@ there and gives no flat figure; the cause was not found in this round. Without p
 says ``verdict ESTIMATED``, which is never a pass. The insertion delay and
 skew of ``core_clk`` are taken over every flop, latch and SRAM clock pin at
 the slow corner, with propagated clocks.
+
+Antennas in the GDS
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's antenna check and the flow's ``check_antennas`` read the routed
+database, where an SRAM or an engine is only its LEF, and the kit's
+``antenna.drc`` counts a gate as protected when any diffusion joins its
+net, even where only a higher metal joins it. ``scripts/check_antennas.py``
+therefore writes a stricter copy of the kit's deck into
+``build/checks/antennas/LEVEL/strict.drc``, in which a diode or driver
+counts only on the layers whose metal joins it, and runs it on the level's
+GDS with the SRAMs' and engines' own layout merged in. The copy is the one
+that the sign-off command's notes for the kit give (``signoff help
+closing``, ihp-sg13g2), made by three edits of the deck's text, each of
+which must match exactly one line. Every gate whose cumulative metal ratio
+reaches the limit of 200 is listed with its first and worst layer. A ratio
+up to 220 may stand, as those notes allow; anything higher, and any item of
+another antenna rule, fails. The deck takes about 23 minutes and 2.9 GB
+on the engine; it has not been run on a top yet. Its bad input, ``tests/cases/antenna_case.py``, draws
+two gates of 0.2 um2 under a 120 um Metal4 wire, one of them with a diode;
+the check must fail on the other at a ratio of 303.8 on Metal4.
 
 Targets
 ~~~~~~~

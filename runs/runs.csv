@@ -94,3 +94,9 @@ B8,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,sign-of
 P7,plaice_top,TAP and host reset mends (ddab071),12,grt (as P5; no overflow; 859 s),0.616,0.00,-0.108,0,,,,top_tap_reset.rst
 P7,plaice_top,TAP and host reset mends (ddab071),12,route (different nets' cuts at least 0.23 um apart; 1074 s with 0 violations; 19 antenna nets left to the ECO),,,,0,0,,,top_tap_reset.rst
 P7,plaice_top,TAP and host reset mends (ddab071),12,eco (P6's edits; 3295 s) and sign-off (30 passed; SIGNOFF OPEN on mutants only; LVS clean; 236.05 mW; IR 0.719%; flat insertion 4.832 ns; make checks 24 passed; whole build from an empty build/ at 00f175e),0.248,0.00,0.053,0,0,551350,,top_tap_reset.rst
+B8s,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,gds (commit c775cd8's flow from B9's clock-tree database in a scratch checkout; strict antenna deck: one SRAM address input at 252.8 on Metal4),,,,0,0,,,sram_antennas.rst
+B9,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,grt (antenna cell beside 545 SRAM input pins after repair; no overflow; 99 s),0.187,0.00,0.009,0,,,,sram_antennas.rst
+B9,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,eco (3 more SRAM antenna cells in an edit of its own; 1509 s) and sign-off (30 passed; SIGNOFF PASS; 51.28 mW; strict antenna deck 0 gates at 200 or over; whole build from an empty build/ at 7763477),0.409,0.00,0.050,0,0,625280,,sram_antennas.rst
+P8,plaice_top,TAP and host reset mends (ddab071),12,grt (antenna cell beside 1154 SRAM input pins after repair; no overflow; 860 s),0.566,0.00,-0.155,0,,,,sram_antennas.rst
+P8,plaice_top,TAP and host reset mends (ddab071),12,route (1998 s with 0 violations; 17 antenna nets left to the ECO),,,,0,0,,,sram_antennas.rst
+P8,plaice_top,TAP and host reset mends (ddab071),12,eco (stopped in final round 1 with RSZ-3006: clock-pin slew repair on a spare tie net; setup -1.121 ns at that round; no layout),-1.121,-1.12,-0.060,,,,,sram_antennas.rst

@@ -4,18 +4,18 @@ plaice_engine,bench_pool_kbps,54489
 plaice_engine,bench_window_cycles,43764
 plaice_engine,bench_window_end_ns,531147
 plaice_engine,bench_window_start_ns,150576
-plaice_engine,cell_area_um2,622210
+plaice_engine,cell_area_um2,625277
 plaice_engine,core_area_um2,1.79517e+06
 plaice_engine,die_area_um2,1.81856e+06
 plaice_engine,excepted_endpoints,36
 plaice_engine,exceptions,12
-plaice_engine,hold_slack_ns,0.052654
+plaice_engine,hold_slack_ns,0.050398
 plaice_engine,period_ns,8.695
-plaice_engine,power_mw,51.2525
-plaice_engine,setup_slack_ns,0.390118
+plaice_engine,power_mw,51.2782
+plaice_engine,setup_slack_ns,0.409482
 plaice_engine,synth_cells,36838
 plaice_engine,timed_endpoints,34026
-plaice_engine,wire_length_um,2.0398e+06
+plaice_engine,wire_length_um,2.04812e+06
 plaice_top,bench_decode_cycles,14913
 plaice_top,bench_pool_kbps,54489
 plaice_top,bench_window_cycles,43764

@@ -18,10 +18,30 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** The latest layout is release 2.0's development run
-P7, a whole build from an empty `build/` at commit `00f175e` (RTL
-`ddab071`; record `runs/top_tap_reset.rst`), and the figures below are its
-own. Its engine gives SIGNOFF PASS (31 checks). Its top gives SIGNOFF
+**Not signed off.** The latest layouts are release 2.0's development
+runs B9 (the engine) and P8 (the top), a whole build from an empty
+`build/` at commit `7763477` that puts an antenna cell beside every SRAM
+input pin (record `runs/sram_antennas.rst`). Run P7's engine broke the
+kit's antenna rule in its GDS, which sign-off's antenna check cannot see,
+since it reads the routed database, where an SRAM is only its LEF: one
+address input of the odd extrinsic bank read 252.8 on Metal4 against 200
+in the stricter copy of the kit's antenna deck that `make checks` now runs
+on both levels' GDS (verification page, Antennas in the GDS). B9 gives
+SIGNOFF PASS (30 checks; setup +0.409 ns, hold +0.050 ns, 51.28 mW) and
+no gate at or over 200 in that deck. Its top, run P8, routed with no
+violation, but its ECO stopped in the first final round (RSZ-3006): the
+clock-pin slew repair tried to buffer the tie net of two spare flops'
+clock pins, which is `dont_touch`. That repair now leaves out clock pins
+on a tie cell's net, as sign-off does, but the top has not been built
+again, so release 2.0 has no top with the SRAM antenna cells yet, and the
+strict deck has judged no top GDS. P7's top holds P7's engine, and with it
+the net above, four times.
+
+The table below keeps the figures of run P7, a whole build from an empty
+`build/` at commit `00f175e` (RTL `ddab071`; record
+`runs/top_tap_reset.rst`), the latest build whose both levels ran
+sign-off and `make checks` to the end, except where a row names B9 or P8.
+P7's engine gives SIGNOFF PASS (31 checks). Its top gives SIGNOFF
 OPEN with 30 checks passed, LVS, DRC, `frozen`, `crossings`, IR drop,
 gate-level simulation and timing in all four modes at the slow and fast
 corners among them, and one item open, the mutant draw below. `make
@@ -60,7 +80,7 @@ plain run, which fails it at the release bars. Releases
 `runs/release_1_1.rst`) were built the same way, and each release is
 built again from its tag by `make release-from-tag`.
 
-The one open item of sign-off:
+The open items:
 
 - Mutants: the top's draw catches 24 of 30 over all modules, where 26 are
   needed (14 of 20 in control logic, met), on release 2.0's RTL, as on
@@ -72,12 +92,16 @@ The one open item of sign-off:
   sixth, the scheduler's decode counter restarting at 8, is caught by the
   unit bench `tests/unit/control/tb_decode_cycles.sv`, which is not part
   of the locked bench. The design and the draw were not changed.
+- Antennas in the GDS (project check, `make checks`): the engine of run
+  B9 has no gate at or over the limit; no top with the SRAM antenna cells
+  has been built, so the top's GDS is not judged, and P7's top carries
+  its engine's net at 252.8 on Metal4 four times.
 
 At the release bars nothing may stand open, so the top fails there on
 that item.
 
-The figures below come from run P7 at commit `00f175e`: both levels'
-sign-off runs and `make checks`.
+The figures below come from run P7 at commit `00f175e` (both levels'
+sign-off runs and `make checks`), except the antenna row of the GDS.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -96,6 +120,7 @@ sign-off runs and `make checks`.
 | Static IR drop | engine 0.7%, top 0.9% | engine 0.076% (VDD); top 0.719% (VDD, 8.62 mV), fed at its 6 taps a rail | engine and top sign-off | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner | sign-off | met |
 | DRC, LVS, antennas, routing | clean | engine and top 0, 0, 0, 0 | sign-off | met |
+| Antennas in the GDS, macros included | ratio 200 (220 may stand) | engine B9: no gate at 200 or over (P7's engine: one SRAM address input at 252.8 on Metal4); top: no GDS judged | `scripts/check_antennas.py` in `make checks` | engine met; top open |
 | Mutants, coverage | 85% and 70%; 90% | engine draw 93% and 75%; top draw 80% (24 of 30) and 70% (14 of 20); top lines 99.4% and branches 97.5% | sign-off | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um), release 1.2's pins and outline | sign-off goals and `frozen` | met |
 | Cells | about 86,000 | 156,858 logic cells over all levels (engine 34,463, top 19,006), by sign-off's count; the layouts also hold 4,578 cells named `spare_` with their tie cells (861 an engine, 1,134 at the top) | sign-off and final DEF | recorded, not padded or cut |
@@ -103,12 +128,14 @@ sign-off runs and `make checks`.
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on both netlists, both levels' layouts through GDS with every
-sign-off check but the top's mutant draw passing, the product-test
+sign-off check but the top's mutant draw passing (run P7), the engine's
+GDS in the strict antenna deck (run B9), the product-test
 descriptions with the scan and BIST simulations that read them, flat
 timing, the hand-off views with their check, and one clean build of each
 of releases 1.0, 1.1 and 1.2. What is open: the top's all-modules mutant
-draw, and release 2.0's clean `make release`, record and tag. The block is
-not signed off.
+draw, a top built with the SRAM antenna cells and judged by the strict
+antenna deck, and release 2.0's clean `make release`, record and tag. The
+block is not signed off.
 
 ### Release 2.0 (in progress)
 
@@ -141,9 +168,10 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 | fill, decap, antenna and spare cells | - | - | - | 0.05 mW |
 | total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
-What is open in release 2.0: the clean `make release` with its record and
-the tag. The top's mutant draw stands at 24 of 30 on the present RTL, as
-before the mends. The engine's part is closed (B6, rebuilt as B7 and B8),
+What is open in release 2.0: the top with the SRAM antenna cells, and the
+clean `make release` with its record and the tag. The top's mutant draw stands at 24 of 30 on the present RTL, as
+before the mends. The engine's part is closed (B6, rebuilt as B7 and B8,
+and as B9 with the SRAM antenna cells),
 with its power breakdown above.
 
 ### Release 1.2
@@ -206,7 +234,7 @@ checks) and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make macro-access`, `make macro-access-test` | each SRAM port's enabled reads and writes in the workload run, priced at the Liberty, for release 1.2 and the working RTL |
 | `make frozen-start FROZEN_FROM=...`, `make frozen-start-test` | release 1.2's die, rows, macros and pins written from its clean build into `signoff/start`, refused for any database without that build's digest |
 | `make handoff` | the hand-off views under `build/handoff` |
-| `make checks` | scan shift, BIST and reset checks on the netlists, flat timing and the targets that `signoff` does not measure |
+| `make checks` | scan shift, BIST and reset checks on the netlists, flat timing, the targets that `signoff` does not measure, and the antenna ratios of both levels' GDS by a strict copy of the kit's deck |
 | `make model` | the Murphi models of the ordering protocol |
 | `make -f tests/formal/formal.mk survivors` | model checks of the top's mutant survivors and their bad inputs (SymbiYosys, up to 90 minutes each) |
 | `tests/unit/window_buffer/run.sh`, `tests/unit/decoder/alpha_slot_reset.sh`, `sh tests/shadow/run.sh` | simulations of two mutant survivors beside the RTL: the alpha buffer and the decoder with the inverted slot clock, and the top with `ingress_block` stuck at 0 through a BIST drain sweep |
