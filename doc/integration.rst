@@ -278,6 +278,9 @@ For the chip, release 2.0 will differ in:
 - 66 more clock gates in the ``core_clk`` domain, all opened by
   ``scan_en``, so the scan protocol and the chain and BIST descriptions
   keep their form (Test page, Clock gates).
+- an ``sg13g2_antennanp`` beside every SRAM input pin at both levels, so
+  that the GDS meets the kit's antenna rule with the SRAMs' own wiring
+  counted. Release 1.2 was not judged by the strict deck.
 
 Changes in release 1.2
 ----------------------

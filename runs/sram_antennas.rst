@@ -68,6 +68,7 @@ strict antenna deck            one input at     no gate at 200
 setup, slow                    +0.390 ns        +0.409 ns
 hold                           +0.053 ns        +0.050 ns
 power at the workload          51.25 mW         51.28 mW
+static IR drop                 0.076%           0.075%
 cell area                      622,210 um2      625,280 um2
 sign-off                       SIGNOFF PASS     SIGNOFF PASS
 =============================  ===============  ===============
@@ -131,7 +132,7 @@ What was not run
   top`` redoes the ECO onwards, and the engine's ECO and finish too, since
   they read the changed script).
 - The strict deck has not judged any top GDS. P7's top holds P7's engine
-  four times, so it carries the net above four times.
+  four times; the deck ran on its rebuild B8s, not on P7's own files.
 - The engine's ``make checks`` parts other than the antenna deck, its
   hand-off views and its power breakdown were not run on B9. B9's sign-off
   ran with ``--record``, so ``runs/signoff.csv`` holds its figures.

@@ -18,13 +18,13 @@ and the hand-off to chip integration in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** The latest layouts are release 2.0's development
-runs B9 (the engine) and P8 (the top), a whole build from an empty
-`build/` at commit `7763477` that puts an antenna cell beside every SRAM
-input pin (record `runs/sram_antennas.rst`). Run P7's engine broke the
-kit's antenna rule in its GDS, which sign-off's antenna check cannot see,
+**Not signed off.** The latest runs are release 2.0's development runs
+B9 (the engine) and P8 (the top), a whole build from an empty `build/` at
+commit `7763477` that puts an antenna cell beside every SRAM input pin
+(record `runs/sram_antennas.rst`). Run P7's engine, rebuilt as run B8s,
+breaks the kit's antenna rule in its GDS, which sign-off's antenna check cannot see,
 since it reads the routed database, where an SRAM is only its LEF: one
-address input of the odd extrinsic bank read 252.8 on Metal4 against 200
+address input of the odd extrinsic bank reads 252.8 on Metal4 against 200
 in the stricter copy of the kit's antenna deck that `make checks` now runs
 on both levels' GDS (verification page, Antennas in the GDS). B9 gives
 SIGNOFF PASS (30 checks; setup +0.409 ns, hold +0.050 ns, 51.28 mW) and
@@ -34,8 +34,8 @@ clock-pin slew repair tried to buffer the tie net of two spare flops'
 clock pins, which is `dont_touch`. That repair now leaves out clock pins
 on a tie cell's net, as sign-off does, but the top has not been built
 again, so release 2.0 has no top with the SRAM antenna cells yet, and the
-strict deck has judged no top GDS. P7's top holds P7's engine, and with it
-the net above, four times.
+strict deck has judged no top GDS. P7's top holds P7's engine four times,
+whose rebuild B8s has the net above.
 
 The table below keeps the figures of run P7, a whole build from an empty
 `build/` at commit `00f175e` (RTL `ddab071`; record
@@ -94,8 +94,8 @@ The open items:
   of the locked bench. The design and the draw were not changed.
 - Antennas in the GDS (project check, `make checks`): the engine of run
   B9 has no gate at or over the limit; no top with the SRAM antenna cells
-  has been built, so the top's GDS is not judged, and P7's top carries
-  its engine's net at 252.8 on Metal4 four times.
+  has been built, so the top's GDS is not judged. P7's top holds P7's
+  engine four times, whose rebuild B8s has one net at 252.8 on Metal4.
 
 At the release bars nothing may stand open, so the top fails there on
 that item.
