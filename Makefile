@@ -31,7 +31,12 @@ OUT_cts := cts.odb
 OUT_grt := grt.odb
 OUT_route := routed.odb
 OUT_eco := eco.odb
+OUT_trim := trim.odb
 OUT_finish := final.odb
+
+# The top's tree balance chains go beside their clock pins after the ECO (flow/trim.tcl), so its finish
+# stage reads that stage's database
+LAST_EDIT = $(if $(filter plaice_top,$(1)),trim.odb,eco.odb)
 
 # The platform's SRAM Liberty with the read data's capacitance limit in pF, as sign-off mends it
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -46,7 +51,7 @@ VIEWS := $(BUILD)/plaice_engine/views/plaice_engine.lef \
   $(foreach corner,slow typ fast,$(BUILD)/plaice_engine/views/plaice_engine_$(corner).lib)
 
 .PHONY: all engine top signoff ci-flow clean FORCE plaice_engine-views \
-  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds))
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) gds)) plaice_top-trim
 
 all: engine top
 engine: plaice_engine-gds plaice_engine-views
@@ -66,7 +71,9 @@ INPUTS_grt = flow/load.tcl flow/report_clock.tcl flow/report_paths.tcl flow/bloc
   $(SDC_$(1)) $(BUILD)/$(1)/cts.odb
 INPUTS_route = flow/load.tcl $(SDC_$(1)) $(BUILD)/$(1)/grt.odb
 INPUTS_eco = $(wildcard flow/settings/$(1)/eco.tcl) flow/load.tcl flow/extract.tcl flow/route_changes.tcl flow/sram_antennas.tcl flow/clock_pin_slew.tcl flow/eco_clock.tcl flow/gate_balance.tcl flow/skew_repair.tcl flow/clock_gates.tcl $(if $(filter plaice_top,$(1)),flow/sram_pins.tcl flow/tree_balance.tcl) flow/report_clock.tcl $(SDC_$(1)) $(BUILD)/$(1)/routed.odb
-INPUTS_finish = flow/load.tcl flow/extract.tcl flow/clock_pin_slew.tcl flow/report_clock.tcl flow/report_paths.tcl $(SDC_$(1)) $(BUILD)/$(1)/eco.odb
+INPUTS_trim = flow/load.tcl flow/route_changes.tcl $(SDC_$(1)) $(BUILD)/$(1)/eco.odb
+INPUTS_finish = flow/load.tcl flow/extract.tcl flow/clock_pin_slew.tcl flow/report_clock.tcl flow/report_paths.tcl $(SDC_$(1)) \
+  $(BUILD)/$(1)/$(call LAST_EDIT,$(1))
 BUILT_synth =
 BUILT_floorplan = $(BUILD)/$(1)/synth.v $(if $(filter plaice_top,$(1)),$(VIEWS))
 BUILT_pdn = $(BUILD)/$(1)/floorplan.odb
@@ -78,12 +85,14 @@ BUILT_cts = $(BUILD)/$(1)/placed.odb
 BUILT_grt = $(BUILD)/$(1)/cts.odb
 BUILT_route = $(BUILD)/$(1)/grt.odb
 BUILT_eco = $(BUILD)/$(1)/routed.odb
-BUILT_finish = $(BUILD)/$(1)/eco.odb
+BUILT_trim = $(BUILD)/$(1)/eco.odb
+BUILT_finish = $(BUILD)/$(1)/$(call LAST_EDIT,$(1))
 PREVIOUS_cts = $(BUILD)/$(1)/placed.odb
 PREVIOUS_grt = $(BUILD)/$(1)/cts.odb
 PREVIOUS_route = $(BUILD)/$(1)/grt.odb
 PREVIOUS_eco = $(BUILD)/$(1)/routed.odb
-PREVIOUS_finish = $(BUILD)/$(1)/eco.odb
+PREVIOUS_trim = $(BUILD)/$(1)/eco.odb
+PREVIOUS_finish = $(BUILD)/$(1)/$(call LAST_EDIT,$(1))
 
 # Settings file of each stage, where it is not named after the stage
 SETTINGS_grt = route
@@ -120,6 +129,8 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stamp,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call openroad_stage,$(level),$(stage)))))
+$(eval $(call stamp,plaice_top,trim))
+$(eval $(call openroad_stage,plaice_top,trim))
 
 # Earlier releases, each built by its own make from its tag, in a checkout of its own under build/releases.
 # Release 1.2's make builds release 1.0 from its commit and the ECOs of releases 1.1 and 1.2 on it.

@@ -445,6 +445,13 @@ with the PDK's 0.064 pF, the same mend that sign-off makes.
   has no antenna cell within 150 um gets a new one: at the top in the SRAM
   pin edit and in each final round, in the engine in an edit of its own
   after the repair rounds. It writes ``eco.odb``.
+- ``trim`` (``flow/trim.tcl``, top only): the ECO's tree balance places
+  each chain of buffers at the lower left corner of the node it feeds,
+  which for an SRAM lies up to 620 um from the clock pin, so the chain's
+  last ``sg13g2_buf_4`` drives that whole wire. Every chain that ends
+  further than 100 um from its pin moves beside the pin, and its nets are
+  routed again with antenna repair. It writes ``trim.odb``, which the
+  top's finish stage reads.
 - ``finish`` (``flow/finish.tcl``): nets whose extracted RC tree does not
   join all their pins are routed again; then ``final.odb``, ``final.def``,
   ``final.v``, the extracted ``final.spef`` and the timing and clock reports
