@@ -252,19 +252,19 @@ Release 2.0 is the same block with less power at the workload. Its
 outline, pins and pin order are release 1.2's, which sign-off's ``frozen``
 check holds at both levels against release 1.2's die, rows, macros and
 pins (``signoff/start``), so it drops into the place of release 1.2.
-In its development run P7 (run records, the TAP and host-reset layout)
-an engine draws 51.25 mW at the workload against release 1.2's 58.89 mW,
-and the pool 236.05 mW against 275.6 mW. Until release 2.0 is built and
+In its development runs B9 and P9 (run records, the SRAM antenna cells)
+an engine draws 51.28 mW at the workload against release 1.2's 58.89 mW,
+and the pool 235.28 mW against 275.6 mW. Until release 2.0 is built and
 tagged, every view and figure on this page but the table below is release
-1.2's. P7's port arrivals (``make port-arrival`` on its build) are later
-than release 1.2's by 0.03 to 0.80 ns, and the four modes agree within 1 ps:
+1.2's. P9's port arrivals (``make port-arrival`` on its build) are later
+than release 1.2's by 0.02 to 0.98 ns, and the four modes agree within 1 ps:
 
 ========  ========  ========  ========  ========  ========  ========
 Clock     ``core_clk``        ``host_clk``        ``tck``
 --------  ------------------  ------------------  ------------------
 Run       slow      fast      slow      fast      slow      fast
 ========  ========  ========  ========  ========  ========  ========
-P7        4.245 ns  1.833 ns  3.905 ns  1.717 ns  1.105 ns  0.502 ns
+P9        4.420 ns  1.932 ns  3.870 ns  1.708 ns  1.217 ns  0.564 ns
 ========  ========  ========  ========  ========  ========  ========
 
 For the chip, release 2.0 will differ in:
@@ -280,7 +280,8 @@ For the chip, release 2.0 will differ in:
   keep their form (Test page, Clock gates).
 - an ``sg13g2_antennanp`` beside every SRAM input pin at both levels, so
   that the GDS meets the kit's antenna rule with the SRAMs' own wiring
-  counted. Release 1.2 was not judged by the strict deck.
+  counted (P9's top and B9's engine pass the strict deck). Release 1.2 was
+  not judged by the strict deck.
 
 Changes in release 1.2
 ----------------------

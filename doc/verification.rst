@@ -775,7 +775,8 @@ which must match exactly one line. Every gate whose cumulative metal ratio
 reaches the limit of 200 is listed with its first and worst layer. A ratio
 up to 220 may stand, as those notes allow; anything higher, and any item of
 another antenna rule, fails. The deck takes about 23 minutes and 2.9 GB
-on the engine; it has not been run on a top yet. Its bad input, ``tests/cases/antenna_case.py``, draws
+on the engine and about 50 minutes and 4 GB on the top (run P9). Its bad
+input, ``tests/cases/antenna_case.py``, draws
 two gates of 0.2 um2 under a 120 um Metal4 wire, one of them with a diode;
 the check must fail on the other at a ratio of 303.8 on Metal4.
 

@@ -100,3 +100,8 @@ B9,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,eco (3 
 P8,plaice_top,TAP and host reset mends (ddab071),12,grt (antenna cell beside 1154 SRAM input pins after repair; no overflow; 860 s),0.566,0.00,-0.155,0,,,,sram_antennas.rst
 P8,plaice_top,TAP and host reset mends (ddab071),12,route (1998 s with 0 violations; 17 antenna nets left to the ECO),,,,0,0,,,sram_antennas.rst
 P8,plaice_top,TAP and host reset mends (ddab071),12,eco (stopped in final round 1 with RSZ-3006: clock-pin slew repair on a spare tie net; setup -1.121 ns at that round; no layout),-1.121,-1.12,-0.060,,,,,sram_antennas.rst
+P9,plaice_engine,TAP and host reset mends (ddab071; engine RTL as B5),12,eco and finish again for the clock-pin fix of 883f295 (eco.odb; final.odb; final.gds and views byte for byte B9's),0.409,0.00,0.050,,0,625280,,sram_antennas.rst
+P9,plaice_top,TAP and host reset mends (ddab071),12,eco from P8's routed.odb with 883f295 (7 TAP clock pins repaired; final round 4 clean; 0 antenna nets; 6337 s),0.216,0.00,0.033,,0,,,sram_antennas.rst
+P9,plaice_top,TAP and host reset mends (ddab071),12,finish on eco.odb (flat skew 0.766 ns: u_queue1 A_CLK at 5.087 ns behind a tree balance chain 621 um from its pin),0.215,0.00,0.033,,,,,sram_antennas.rst
+P9,plaice_top,TAP and host reset mends (ddab071),12,trim (4e41d0a: 16 buffers of 8 chains moved beside their SRAM clock pins; 20 nets routed again; 879 s) and finish (flat 4.333 to 4.852 ns; skew 0.519 ns),0.216,0.00,0.031,,0,,,sram_antennas.rst
+P9,plaice_top,TAP and host reset mends (ddab071),12,sign-off (30 passed; SIGNOFF OPEN on the mutant draw; 235.28 mW; IR 0.75%) and make checks (27 passed; strict antenna deck 0 gates at 200 or over on both levels' GDS; flat insertion 4.959 ns; skew 0.626 ns; setup +0.195 ns),0.216,0.00,0.031,,0,565632,,sram_antennas.rst

@@ -21,16 +21,16 @@ plaice_top,bench_pool_kbps,54489
 plaice_top,bench_window_cycles,43764
 plaice_top,bench_window_end_ns,531147
 plaice_top,bench_window_start_ns,150576
-plaice_top,cell_area_um2,551345
+plaice_top,cell_area_um2,565632
 plaice_top,core_area_um2,1.01001e+07
 plaice_top,die_area_um2,1.01296e+07
-plaice_top,excepted_endpoints,2862
+plaice_top,excepted_endpoints,2882
 plaice_top,exceptions,24
-plaice_top,hold_slack_ns,0.052691
+plaice_top,hold_slack_ns,0.031487
 plaice_top,max_delays_ns,8.695
 plaice_top,period_ns,8.695
-plaice_top,power_mw,236.047
-plaice_top,setup_slack_ns,0.24786
+plaice_top,power_mw,235.278
+plaice_top,setup_slack_ns,0.215718
 plaice_top,synth_cells,20667
-plaice_top,timed_endpoints,42308
-plaice_top,wire_length_um,2.74678e+06
+plaice_top,timed_endpoints,42336
+plaice_top,wire_length_um,2.77304e+06

@@ -1,5 +1,5 @@
-Antenna cells at the SRAM inputs (runs B9 and P8)
-=================================================
+Antenna cells at the SRAM inputs (runs B9, P8 and P9)
+=====================================================
 
 Sign-off's antenna check and the flow's ``check_antennas`` passed on both
 levels of run P7, yet the GDS of its engine breaks the kit's antenna rule
@@ -124,22 +124,146 @@ worst setup path of that round, -1.121 ns, ran from
 ``sg13g2_buf_1`` at 1.8 to 1.9 ns of slew, which the final rounds'
 electrical repair is meant to mend; the stage stopped before it.
 
+Top, run P9
+-----------
+
+P9 is P8's build carried on with the clock-pin fix. ``make engine`` redid
+the engine's ECO and finish, since both read the changed script, and the
+engine's ``eco.odb``, ``final.odb``, ``final.gds`` and views came out byte
+for byte as B9's (sha256 before and after), so B9's sign-off and strict
+deck stand for this engine. The top's stages up to routing kept their
+stamps, so the ECO started from P8's ``routed.odb``. It ran by make's own
+command line at 12 threads into a scratch folder beside the engine's ECO,
+and its outputs were then copied into ``build/plaice_top`` after make had
+written the stage's stamp. The first final round now listed the 7 TAP flops
+and no spare flop, and its repair took the -1.121 ns path to +0.218 ns:
+
+.. code-block:: text
+
+   eco: final round 1, 7 clock pins over 0.180 ns of slew at the slow corner, worst u_tap.run_reg/CLK 0.381 ns
+   eco_final_before_2: slack setup_slow 0.218 hold_slow 0.133 hold_fast 0.034 tns 0.00
+   eco: antennas_2, antenna repair took 1154 s, 0 nets left
+   eco_final_before_3: slack setup_slow 0.216 hold_slow -0.015 hold_fast -0.010 tns 0.00
+   eco_final_before_4: slack setup_slow 0.216 hold_slow 0.087 hold_fast 0.033 tns 0.00
+   eco: antennas_4, antenna repair took 556 s, 0 nets left
+   eco: stage took 6337 s
+
+The finish stage on that ECO then read the flat skew over the limit:
+
+.. code-block:: text
+
+   clock: flat, with the blocks' trees insertion 4.321 to 5.087 ns, skew 0.766 ns
+     5.065 u_queue1.u_macro/A_BIST_CLK
+     5.087 u_queue1.u_macro/A_CLK
+
+The registers ended by 4.841 ns. Each SRAM clock pin of the top hangs on a
+chain of the ECO's tree balance, and ``tree_lift`` places a chain at the
+lower left corner of the node that it feeds. For an SRAM that corner lies
+133 to 623 um from the clock pin, so the chain's last ``sg13g2_buf_4``
+drove the whole wire. In front of ``u_queue1``'s ``A_CLK`` it drove
+0.153 pF with two routing diodes on it, 0.294 ns with 0.364 ns of slew at
+the pin. The balance reads such a chain's new nets without wires, so it did
+not see this. The ECO's other chains, in front of registers and tree
+buffers, lie within 44 um of their pins.
+
+Fix
+^^^
+
+A top-only stage after the ECO (``flow/trim.tcl``, commit ``4e41d0a``)
+moves every chain that ends more than 100 um from its pin beside the pin,
+which gives the parent's wire its old route, and routes the moved nets
+again with antenna repair. On P9's ``eco.odb`` (run as the ECO was, then
+copied into the build after make wrote the stage's stamp):
+
+.. code-block:: text
+
+   trim: 2 buffers in front of u_queue1.u_macro/A_CLK moved 621 um
+   trim: 16 buffers of 8 chains moved beside their pins
+   trim: chains, detailed route took 863 s
+   trim: chains, antenna repair took 6 s, 0 nets left
+
+``make top`` then ran the finish stage on ``trim.odb`` and the GDS:
+
+.. code-block:: text
+
+   clock: flat, with the blocks' trees insertion 4.333 to 4.852 ns, skew 0.519 ns
+   final: slack setup_slow 0.216 hold_slow 0.084 hold_fast 0.031 tns 0.00
+   finish: 0 antenna violations
+   finish: 1249 hold buffers, 20454 um2, 3.7% of 550968 um2 of standard cells
+
+Results
+^^^^^^^
+
+The strict deck on the top's final GDS, with the four engines and the six
+SRAMs merged in (49 minutes, 4 GB, 88 million polygons):
+
+.. code-block:: text
+
+   antennas: 0 gates at or over the ratio of 200, 0 over 220, 0 items of other rules
+   antennas: PASS
+
+Sign-off of the top (``signoff run signoff/plaice_top.toml -j 12
+--record``, 40 minutes) gave SIGNOFF OPEN with 30 checks passed, DRC and
+LVS among them, and the mutant draw open as before:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=5.6563e+05 wire_length_um=2.773e+06 power_mw=235.28 period_ns=8.695 setup_slack_ns=0.21572 hold_slack_ns=0.031487 ...
+   SIGNOFF OPEN plaice_top (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
+``make checks`` on P9's final netlists and GDS, with both sign-off runs'
+parasitics (B9's engine, P9's top), passed all 27 checks, 14 of them bad
+inputs. Flat timing gives setup +0.195 ns and hold +0.030 ns in every mode,
+and the targets script:
+
+.. code-block:: text
+
+   PASS      hold/top               1249 hold buffers, 3.71% of cell area (under 10%)
+   PASS      clock/insertion        4.959 ns over 20033 sinks at the slow corner (at most 5.1 ns)
+   PASS      clock/skew             0.626 ns over 20033 sinks at the slow corner (at most 0.7 ns)
+   PASS antennas_top
+     antennas: 0 gates at or over the ratio of 200, 0 over 220, 0 items of other rules
+
+The latest flat sink is an engine register, 0.127 ns later than P7's
+4.832 ns. The ECO put nine buffers in front of the engines' trunk (P6:
+seven), set against the top's sinks as its balance estimated them before
+the trim moved the SRAM chains; the share of each in the 0.127 ns was not
+traced. ``make handoff`` rebuilt the views
+from P9 and its check and the check's test passed.
+
+=============================  ===============  ===============
+Top                            P7               P9
+=============================  ===============  ===============
+strict antenna deck            not run; its     no gate at 200
+                               engine has one   or over
+                               input at 252.8
+setup, slow                    +0.248 ns        +0.216 ns
+hold                           +0.053 ns        +0.031 ns
+power at the workload          236.05 mW        235.28 mW
+static IR drop, VDD / VSS      0.72% / 0.71%    0.71% / 0.75%
+cell area                      551,345 um2      565,632 um2
+hold buffers (targets)         2.76%            3.71%
+flat clock (finish stage)      4.276 to 4.832   4.333 to 4.852
+                               ns, 0.556 ns     ns, 0.519 ns
+sign-off                       SIGNOFF OPEN     SIGNOFF OPEN
+                               (mutants)        (mutants)
+=============================  ===============  ===============
+
+A first deck run on the GDS before the trim stage was stopped in its last
+rules, with an early sign-off run of that GDS that shared its process
+group, and neither was repeated on that GDS.
+
 What was not run
 ----------------
 
-- The top was not rebuilt after the fix. Its ECO, finish, GDS, sign-off
-  and ``make checks`` remain to be run from P8's routed database (``make
-  top`` redoes the ECO onwards, and the engine's ECO and finish too, since
-  they read the changed script).
-- The strict deck has not judged any top GDS. P7's top holds P7's engine
-  four times; the deck ran on its rebuild B8s, not on P7's own files.
-- The engine's ``make checks`` parts other than the antenna deck, its
-  hand-off views and its power breakdown were not run on B9. B9's sign-off
-  ran with ``--record``, so ``runs/signoff.csv`` holds its figures.
-- ``make checks-selftest`` was not run, since its other bad inputs need a
-  top layout. The antenna check's bad input was run by the same command
-  line (refused at 303.8 on Metal4), and the check also failed on the
-  rebuilt engine of ``c775cd8`` above.
+- The engine was not signed off again: its final database and GDS are
+  B9's to the byte, and B9's sign-off ran with ``--record``, so
+  ``runs/signoff.csv`` holds its figures beside P9's top.
+- The engine's power breakdown was not run on B9.
+- P9 is not one ``make`` from an empty ``build/``: B9 and P8 were, and P9
+  carried P8's build on through make's stages, with the ECO and the trim
+  stage run by make's command lines into scratch folders as described
+  above.
 - The first run of the check on B9 ran the whole deck and then failed
   because KLayout took the relative report path from the GDS's folder; the
   check now passes absolute paths (commit ``4ced2eb``).

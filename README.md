@@ -10,7 +10,7 @@ on its own host clock configures it, and an IEEE 1149.1 TAP runs memory
 BIST over all 18 SRAM macros and selects scan mode. The engine is hardened
 once as `plaice_engine` and placed four times under `plaice_top`.
 
-![plaice_top, routed, release 2.0 development run P7 (commit 00f175e; decap in green)](runs/plaice_top_routed.png)
+![plaice_top, routed, release 2.0 development run P9 (commit 4e41d0a; decap in green)](runs/plaice_top_routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/index.rst`); what the ports and registers do is in `doc/interface.rst`,
@@ -19,38 +19,33 @@ and the hand-off to chip integration in `doc/integration.rst`.
 ## Status
 
 **Not signed off.** The latest runs are release 2.0's development runs
-B9 (the engine) and P8 (the top), a whole build from an empty `build/` at
-commit `7763477` that puts an antenna cell beside every SRAM input pin
-(record `runs/sram_antennas.rst`). Run P7's engine, rebuilt as run B8s,
-breaks the kit's antenna rule in its GDS, which sign-off's antenna check cannot see,
-since it reads the routed database, where an SRAM is only its LEF: one
-address input of the odd extrinsic bank reads 252.8 on Metal4 against 200
-in the stricter copy of the kit's antenna deck that `make checks` now runs
-on both levels' GDS (verification page, Antennas in the GDS). B9 gives
-SIGNOFF PASS (30 checks; setup +0.409 ns, hold +0.050 ns, 51.28 mW) and
-no gate at or over 200 in that deck. Its top, run P8, routed with no
-violation, but its ECO stopped in the first final round (RSZ-3006): the
-clock-pin slew repair tried to buffer the tie net of two spare flops'
-clock pins, which is `dont_touch`. That repair now leaves out clock pins
-on a tie cell's net, as sign-off does, but the top has not been built
-again, so release 2.0 has no top with the SRAM antenna cells yet, and the
-strict deck has judged no top GDS. P7's top holds P7's engine four times,
-whose rebuild B8s has the net above.
+B9 (the engine) and P9 (the top), each stage of which ran on the scripts
+that commit `4e41d0a` holds for it. Both levels have an antenna cell beside every
+SRAM input pin (commit `7763477`, record `runs/sram_antennas.rst`). B9 is
+a whole build from an empty `build/` at commit `7763477`, and its engine
+came out the same to the byte at `4e41d0a`. P9 carries the top on from
+that build, from P8's routed database through the ECO with the clock-pin
+fix of `883f295`, the trim stage of `4e41d0a`, the finish stage and the
+GDS. The engine gives SIGNOFF PASS (30 checks). The top gives SIGNOFF OPEN with 30 checks
+passed, LVS, DRC, `frozen`, `crossings`, IR drop, gate-level simulation
+and timing in all four modes at the slow and fast corners among them, and
+one item open, the mutant draw below. `make checks` passes all its 27
+checks on P9's final netlists and GDS. Thirteen judge the layouts (the
+scan shift through all 24 chains, the BIST simulation with a fault in
+each macro, flat timing in all four modes, every target, and the strict
+copy of the kit's antenna deck on both levels' GDS with the SRAMs and
+engines merged in), and fourteen are bad inputs that they refuse. `make
+handoff` rebuilt every hand-off view from P9, and its check passes.
+Release 2.0 has no clean `make release` and no tag yet.
 
-The table below keeps the figures of run P7, a whole build from an empty
-`build/` at commit `00f175e` (RTL `ddab071`; record
-`runs/top_tap_reset.rst`), the latest build whose both levels ran
-sign-off and `make checks` to the end, except where a row names B9 or P8.
-P7's engine gives SIGNOFF PASS (31 checks). Its top gives SIGNOFF
-OPEN with 30 checks passed, LVS, DRC, `frozen`, `crossings`, IR drop,
-gate-level simulation and timing in all four modes at the slow and fast
-corners among them, and one item open, the mutant draw below. `make
-checks` passes on P7's final netlists (24 checks: the scan shift through
-all 24 chains, the BIST simulation with a fault in each macro, flat timing
-in all four modes and every target), and `make handoff` rebuilt every
-hand-off view from it. At the release bars, run on the same build, the
-engine gives SIGNOFF PASS and the top fails on the mutant draw alone (31
-checks passed). Release 2.0 has no clean `make release` and no tag yet.
+Sign-off's antenna check reads the routed database, where an SRAM or an
+engine is only its LEF, so it cannot see an antenna fault that the
+macros' own wiring completes. The strict deck (verification page,
+Antennas in the GDS) reads the GDS and finds no gate at or over the ratio
+of 200 in B9's engine or P9's top. The last layout before the SRAM
+antenna cells, run P7 at commit `00f175e`, breaks the rule in its GDS: its
+engine, rebuilt as run B8s, has one address input of the odd extrinsic
+bank at 252.8 on Metal4, and P7's top holds that engine four times.
 
 The top's RTL of release 2.0 mends three faults of release 1.2 (Interface
 page, Resets and Test access port). In release 1.2 the TAP acts on the
@@ -71,7 +66,8 @@ least 0.23 um apart, because the kit's Magic input rules join two cuts
 had one such pair, which sign-off's LVS found as a short.
 
 Release 1.2 (tag `v1.2`) is the latest release. It has the three faults
-above. It was built by one clean `make release` from a fresh clone of
+above, and its GDS has not been judged by the strict antenna deck. It was
+built by one clean `make release` from a fresh clone of
 commit `d6a0e70` with `build/` empty, on 2026-12-23 in 2 h 59 min (record
 `runs/release_1_2.rst`): the engine gives SIGNOFF PASS in its plain and
 its release run, and the top SIGNOFF OPEN on the mutant draw alone in its
@@ -80,62 +76,53 @@ plain run, which fails it at the release bars. Releases
 `runs/release_1_1.rst`) were built the same way, and each release is
 built again from its tag by `make release-from-tag`.
 
-The open items:
+The open item is the mutant draw. The top's draw catches 24 of 30 over
+all modules, where 26 are needed (14 of 20 in control logic, met), on
+release 2.0's RTL, as on the RTL of releases 1.1 and 1.2. Five survivors
+are release 1.2's, and four attempts have missed them: directed tests at
+commits `970fa76` and `9b34e4d`, traces through the RTL and the memory
+model, model checks (`make -f tests/formal/formal.mk survivors`), and
+simulations beside the RTL (`tests/unit`, `tests/shadow`; verification
+page, Mutants). The sixth, the scheduler's decode counter restarting at 8,
+is caught by the unit bench `tests/unit/control/tb_decode_cycles.sv`,
+which is not part of the locked bench. The design and the draw were not
+changed. At the release bars nothing may stand open, so the top fails
+there on that item.
 
-- Mutants: the top's draw catches 24 of 30 over all modules, where 26 are
-  needed (14 of 20 in control logic, met), on release 2.0's RTL, as on
-  the RTL of releases 1.1 and 1.2. Five survivors are release 1.2's, and
-  four attempts have missed them: directed tests at commits `970fa76` and
-  `9b34e4d`, traces through the RTL and the memory model, model checks
-  (`make -f tests/formal/formal.mk survivors`), and simulations beside the
-  RTL (`tests/unit`, `tests/shadow`; verification page, Mutants). The
-  sixth, the scheduler's decode counter restarting at 8, is caught by the
-  unit bench `tests/unit/control/tb_decode_cycles.sv`, which is not part
-  of the locked bench. The design and the draw were not changed.
-- Antennas in the GDS (project check, `make checks`): the engine of run
-  B9 has no gate at or over the limit; no top with the SRAM antenna cells
-  has been built, so the top's GDS is not judged. P7's top holds P7's
-  engine four times, whose rebuild B8s has one net at 252.8 on Metal4.
-
-At the release bars nothing may stand open, so the top fails there on
-that item.
-
-The figures below come from run P7 at commit `00f175e` (both levels'
-sign-off runs and `make checks`), except the antenna row of the GDS.
+The figures below come from runs B9 (engine sign-off) and P9 (top
+sign-off, `make checks` on both levels), at commit `4e41d0a`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.390 ns, hold +0.053 ns; top setup +0.248 ns, hold +0.053 ns (signoff timing reports) | engine and top sign-off | met |
-| Power at the workload | release 2.0 goals: engine 53.0 mW, pool 248.0 mW | engine 51.25 mW; pool 236.05 mW (release 1.2: 58.89 and 275.6) | engine and top sign-off | met |
+| Core clock, slow corner | 115 MHz (8.695 ns), all four modes | engine setup +0.409 ns, hold +0.050 ns; top setup +0.216 ns, hold +0.031 ns (signoff timing reports) | engine and top sign-off | met |
+| Power at the workload | release 2.0 goals: engine 53.0 mW, pool 248.0 mW | engine 51.28 mW; pool 235.28 mW (release 1.2: 58.89 and 275.6) | engine and top sign-off | met |
 | Decode time, 216-byte frame | 15,500 cycles | 14,913 cycles | bench `decode_cycles` | met |
 | Pool throughput | 50 Mbit/s | 54.5 Mbit/s | bench `pool_kbps` | met |
 | Partition utilisation | 54% | 52.9% routed, spare cells counted | targets script | met (54 +- 4) |
 | Channels between partitions | 40 um | 40 um | targets script | met |
-| Core clock insertion, flat | 5.1 ns | 4.276 to 4.832 ns over 20,033 sinks, engines' flops included | flat timing | met |
-| Core clock skew, flat | 0.7 ns | 0.544 ns | flat timing | met |
-| Flat setup and hold | all modes, slow and fast | setup +0.225 ns (func, capture, bist), hold +0.048 ns | flat timing | met |
-| Hold buffers | under 10% of cell area | engine 0.65%, top 2.76%, whole block 1.03% | targets script | met |
+| Core clock insertion, flat | 5.1 ns | 4.333 to 4.959 ns over 20,033 sinks, engines' flops included | flat timing | met |
+| Core clock skew, flat | 0.7 ns | 0.626 ns | flat timing | met |
+| Flat setup and hold | all modes, slow and fast | setup +0.195 ns (func, capture, bist), hold +0.030 ns | flat timing | met |
+| Hold buffers | under 10% of cell area | engine 0.65%, top 3.71%, whole block 1.20% | targets script | met |
 | Scan chains | 24, within 2% | 24 chains of 834 to 835 flops (0.12%), each engine first; shift simulation passes | checks | met |
 | Memory BIST | 12,000 cycles | 10,259 cycles; a stuck bit at the last address of each macro is caught | checks | met |
-| Static IR drop | engine 0.7%, top 0.9% | engine 0.076% (VDD); top 0.719% (VDD, 8.62 mV), fed at its 6 taps a rail | engine and top sign-off | met |
+| Static IR drop | engine 0.7%, top 0.9% | engine 0.075% (VDD); top 0.75% (VSS, 9.01 mV) and 0.71% (VDD, 8.53 mV), fed at its 6 taps a rail | engine and top sign-off | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | engine and top clean in every mode and corner | sign-off | met |
 | DRC, LVS, antennas, routing | clean | engine and top 0, 0, 0, 0 | sign-off | met |
-| Antennas in the GDS, macros included | ratio 200 (220 may stand) | engine B9: no gate at 200 or over (P7's engine: one SRAM address input at 252.8 on Metal4); top: no GDS judged | `scripts/check_antennas.py` in `make checks` | engine met; top open |
-| Mutants, coverage | 85% and 70%; 90% | engine draw 93% and 75%; top draw 80% (24 of 30) and 70% (14 of 20); top lines 99.4% and branches 97.5% | sign-off | engine met; top all-modules draw open |
+| Antennas in the GDS, macros included | ratio 200 (220 may stand) | engine and top: no gate at 200 or over, no item of another antenna rule | `scripts/check_antennas.py` in `make checks` | met |
+| Mutants, coverage | 85% and 70%; 90% | engine draw 90% (27 of 30) and 75% (15 of 20); top draw 80% (24 of 30) and 70% (14 of 20); top lines 99.4% and branches 97.5% | sign-off | engine met; top all-modules draw open |
 | Outline | engine 1,840,000 um2, top 10,200,000 um2 | engine 1,818,558 um2; top 10,129,568 um2 (3,540.00 x 2,861.46 um), release 1.2's pins and outline | sign-off goals and `frozen` | met |
 | Cells | about 86,000 | 156,858 logic cells over all levels (engine 34,463, top 19,006), by sign-off's count; the layouts also hold 4,578 cells named `spare_` with their tie cells (861 an engine, 1,134 at the top) | sign-off and final DEF | recorded, not padded or cut |
 
 What is closed: the specification, the reference model and the Murphi
 models of the ordering protocol, the RTL of both levels with the bench on
 RTL and on both netlists, both levels' layouts through GDS with every
-sign-off check but the top's mutant draw passing (run P7), the engine's
-GDS in the strict antenna deck (run B9), the product-test
-descriptions with the scan and BIST simulations that read them, flat
-timing, the hand-off views with their check, and one clean build of each
-of releases 1.0, 1.1 and 1.2. What is open: the top's all-modules mutant
-draw, a top built with the SRAM antenna cells and judged by the strict
-antenna deck, and release 2.0's clean `make release`, record and tag. The
-block is not signed off.
+sign-off check but the top's mutant draw passing and both GDS clean in the
+strict antenna deck (runs B9 and P9), the product-test descriptions with
+the scan and BIST simulations that read them, flat timing, the hand-off
+views with their check, and one clean build of each of releases 1.0, 1.1
+and 1.2. What is open: the top's all-modules mutant draw, and release
+2.0's clean `make release`, record and tag. The block is not signed off.
 
 ### Release 2.0 (in progress)
 
@@ -168,11 +155,11 @@ Power by group of one engine, from sign-off's power check (`runs/power_2_0.rst`;
 | fill, decap, antenna and spare cells | - | - | - | 0.05 mW |
 | total | 58.89 mW | 51.85 mW | 51.98 mW | 51.25 mW |
 
-What is open in release 2.0: the top with the SRAM antenna cells, and the
-clean `make release` with its record and the tag. The top's mutant draw stands at 24 of 30 on the present RTL, as
+What is open in release 2.0: the clean `make release` with its record and
+the tag. The top's mutant draw stands at 24 of 30 on the present RTL, as
 before the mends. The engine's part is closed (B6, rebuilt as B7 and B8,
-and as B9 with the SRAM antenna cells),
-with its power breakdown above.
+and as B9 with the SRAM antenna cells), with its power breakdown above;
+the breakdown was not run again on B9.
 
 ### Release 1.2
 
