@@ -203,7 +203,7 @@ SRAMs merged in (49 minutes, 4 GB, 88 million polygons):
    antennas: PASS
 
 Sign-off of the top (``signoff run signoff/plaice_top.toml -j 12
---record``, 40 minutes) gave SIGNOFF OPEN with 30 checks passed, DRC and
+--record``, 45 minutes) gave SIGNOFF OPEN with 30 checks passed, DRC and
 LVS among them, and the mutant draw open as before:
 
 .. code-block:: text
@@ -213,7 +213,8 @@ LVS among them, and the mutant draw open as before:
 
 ``make checks`` on P9's final netlists and GDS, with both sign-off runs'
 parasitics (B9's engine, P9's top), passed all 27 checks, 14 of them bad
-inputs. Flat timing gives setup +0.195 ns and hold +0.030 ns in every mode,
+inputs, and ``make checks-selftest`` then passed the 14 bad inputs alone.
+Flat timing gives setup +0.195 ns and hold +0.030 ns in every mode,
 and the targets script:
 
 .. code-block:: text

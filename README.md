@@ -34,8 +34,9 @@ checks on P9's final netlists and GDS. Thirteen judge the layouts (the
 scan shift through all 24 chains, the BIST simulation with a fault in
 each macro, flat timing in all four modes, every target, and the strict
 copy of the kit's antenna deck on both levels' GDS with the SRAMs and
-engines merged in), and fourteen are bad inputs that they refuse. `make
-handoff` rebuilt every hand-off view from P9, and its check passes.
+engines merged in), and fourteen are bad inputs that they refuse, which
+`make checks-selftest` also passes alone. `make handoff` rebuilt every
+hand-off view from P9, and its check passes.
 Release 2.0 has no clean `make release` and no tag yet.
 
 Sign-off's antenna check reads the routed database, where an SRAM or an
